@@ -1,0 +1,122 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Review findings and their covering tests
+.. ----------------------------------------------------------------------------
+
+==============================
+Friarbird-SCRB Design Review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across the boundary and the
+corners, the clock and power plans, and the design's own hazards. Each finding
+below names its failing case, its severity, the fix, and the testbench run
+(``+test=NAME``) or layout run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Halves paired by a fixed one-cycle hold. A first half naming device 3,
+       an idle cycle, then a second half naming device 5 reads as corrected
+       device 5, and the miscorrected line is written back. A second half
+       after a reset pairs with reset-state locators.
+     - First-half record loaded by any accepted first half and consumed by
+       the next accepted second half after any gap. A second half without a
+       record is uncorrectable and never enqueued.
+     - ``gaps``, ``errors``, pipeline model
+   * - R2
+     - high
+     - Snoop that hits only the first half. A host write in the cycle of the
+       first half kills P0, the second half is in no compared stage, and the
+       line is enqueued and later overwrites the host write.
+     - The first-half record is compared with S0, and its kill bit joins the
+       second half's enqueue decision.
+     - ``snoop``, pipeline model
+   * - R3
+     - high
+     - Committed write-back loses its second half when a later snoop drops
+       the line, so the controller waits for a second half that never comes.
+     - A committed line is out of the snoop's reach. S0 gates only a first
+       half. Both halves are read before the first is shown.
+     - ``snoop``, message model
+   * - R4
+     - medium
+     - Counter SRAM ports saturated by a failing device, so a register read of
+       a bank counter never finishes or an event is lost uncounted.
+     - Register access and refresh always win. A two-entry merging buffer
+       holds displaced events, and overflow is counted.
+     - ``counters``
+   * - R5
+     - high
+     - The divider held by the AXI reset stops ``axi_clk``, so the AXI
+       domain's synchronous resets never act and ``irq`` stays unknown.
+     - The divider is never stopped by an AXI reset and takes a known phase
+       in a core reset. The AXI reset's minimum length is in ``axi_clk``
+       cycles.
+     - ``resets``, four-state simulation
+   * - R6
+     - medium
+     - Counter SRAMs never cleared, so the first event after a reset reads a
+       random count.
+     - Clearing sweep after every core reset, with events dropped and
+       counted. SRAM models with plain writes.
+     - ``counters``, ``resets``, gate-level runs from random starts
+   * - R7
+     - medium
+     - Core reset released in the top before the partitions, so a register
+       write in the first cycles after reset is lost.
+     - The top's core logic is released from the same pipeline stage as the
+       partitions. SLVERR for core-backed addresses during a core reset.
+     - ``resets``
+   * - R8
+     - high
+     - The skew split leaves no share for the derate between levels, about
+       112 ps against 100.
+     - The top's registers take their tree from the trunk node above the
+       nearest partition. Split 40, 20 and 20 ps, the rest for the derate.
+     - Flat-timing skew script after the first clock tree (not run yet)
+   * - R9
+     - medium
+     - The first floorplan was undersized. With scan flops, padding and SRAMs
+       counted, 90 by 90 um started at about 63%.
+     - Utilization counts cells, taps and SRAMs of the scan-mapped netlist.
+       The partition is sized from the first scan-mapped synthesis.
+     - Floorplan check in CI, first placement run record
+   * - S1
+     - high
+     - An asynchronous AXI reset assertion reaches the D inputs of live
+       synchronous-reset flops. The address and data flops take the reset
+       while the valid flop does not, and the core performs a write of 0 to
+       address 0.
+     - Assertion and release of each reset pass through its own domain's
+       synchronizer before any flop uses them, the divider's phase reset
+       included. The AXI-to-core request is a level whose fall is never a
+       request.
+     - ``resets`` (AXI reset in each cycle of a register transfer)
+   * - S2
+     - high
+     - A host write snooped while the partition is still leaving reset is
+       lost. The line whose first half waited on ``rd_*`` is queued with old
+       data and overwrites the host write.
+     - The first line accepted after every core reset is returned but never
+       enqueued.
+     - ``resets``, message model
+   * - S3
+     - medium
+     - The write-back port withdraws a first half's valid before acceptance,
+       which a controller built to the usual valid-and-ready rule does not
+       expect.
+     - The contract and the interface specification state that a first
+       half's ``wb_valid`` may fall and its payload change before acceptance,
+       and that only valid and ready together make a transfer.
+     - ``snoop`` (withdrawal seen and checked)

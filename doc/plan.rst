@@ -1,0 +1,504 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst  Friarbird-SCRB specification and implementation plan
+.. ----------------------------------------------------------------------------
+
+=====================================
+Friarbird-SCRB Scrub Engine Datasheet
+=====================================
+
+1 Design
+========
+
+Friarbird-SCRB is the patrol and demand scrub engine of one memory-controller
+quadrant. It corrects DDR5 chipkill read data, writes corrected lines back to
+memory, counts errors per rank, device, bank and row, and reports failing parts
+to software. It is built in ASAP7 at 1.0 GHz as two levels.
+
+The levels, instances and names below are fixed.
+
+=====================  =========================================================
+Item                   Name
+=====================  =========================================================
+Partition level        ``scrb_subch``, hardened once, placed six times
+Partition instances    ``u_subch0`` to ``u_subch5``, west to east
+Top level              ``scrb_top``
+Modes                  ``func`` (functional), ``shift`` (scan shift at 200 MHz)
+Clocks                 ``clk`` 1.0 ns, ``axi_clk`` 2.0 ns, ``ref_clk`` 10 ns
+Resets                 ``rst_n``, ``axi_rst_n``, ``ref_rst_n``, active low
+Sizing parameter       ``WBQ_DEPTH``, write-back queue entries, 8 to 32
+=====================  =========================================================
+
+Each partition serves one x4 RDIMM subchannel. A read returns a line of 80
+bytes from ten devices as two 320-bit halves. The partition decodes both
+halves, returns 256-bit corrected halves with a status, queues corrected lines
+for write-back, and updates its error counters. The top holds six patrol
+walkers, the AXI4-Lite register file, a 16-entry error log, the interrupt,
+the decay tick, the clock divider and the reset synchronizers.
+
+The ports and registers are specified in the interface specification. This
+document gives the function, the pipeline, the clocks and resets, and the
+floorplan with its sizes.
+
+2 Line Format and Code
+======================
+
+2.1 Bit map
+-----------
+
+A half holds eight beats of 40 bits. Beat ``b`` is ``data[40*b +: 40]``, and
+device ``d`` (0 to 9) drives ``data[40*b + 4*d +: 4]`` of each beat. Devices 0
+to 7 carry data and devices 8 and 9 carry the check symbols.
+
+A half holds four RS(10,8) codewords. Codeword ``c`` (0 to 3) is beats ``2c``
+and ``2c+1``, which is ``data[80*c +: 80]``. Symbol ``d`` of codeword ``c`` is
+the byte ``{data[80*c + 40 + 4*d +: 4], data[80*c + 4*d +: 4]}``, so the
+nibble of the odd beat is the high nibble. The first half holds line
+codewords 0 to 3 and the second half line codewords 4 to 7.
+
+A corrected half carries the eight data symbols of each codeword. Data symbol
+``d`` of codeword ``c`` is ``rsp_data[64*c + 8*d +: 8]``. Write-back halves use
+the read-return bit map.
+
+2.2 Code
+--------
+
+The symbols are in GF(2^8) with the primitive polynomial
+x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and alpha = 0x02. For the symbols
+``s0`` to ``s9`` of one codeword the syndromes are
+
+* ``S0 = s0 + s1 + ... + s9``
+* ``S1 = s0 + alpha*s1 + alpha^2*s2 + ... + alpha^9*s9``
+
+where ``+`` is XOR. The encoder chooses ``s8`` and ``s9`` so that both
+syndromes are zero. With ``D0`` and ``D1`` the two sums over the data symbols
+alone, ``s9 = (D1 + alpha^8*D0) / (alpha^8 + alpha^9)`` and ``s8 = D0 + s9``.
+Both divisions are by a constant, so the encoder is a fixed XOR network.
+
+A single failed device ``d`` with error value ``e`` gives ``S0 = e`` and
+``S1 = alpha^d * e``. The ten powers ``alpha^0`` to ``alpha^9`` are distinct,
+so the device is found by comparing ``S1`` with ``alpha^d * S0`` for each
+``d``.
+
+2.3 Verdicts
+------------
+
+Each codeword gets one of three results.
+
+==============  ================================================================
+Result          Condition
+==============  ================================================================
+Clean           ``S0 = 0`` and ``S1 = 0``
+Error at d      ``S0 != 0`` and ``S1 = alpha^d * S0`` for one ``d`` in 0 to 9
+Uncorrectable   any other syndrome pair
+==============  ================================================================
+
+A set of codewords (the four of a half, or the eight of a line) is clean when
+every codeword is clean, corrected with device ``d`` when every codeword that
+is not clean names the same device ``d``, and uncorrectable otherwise. A
+corrected half has symbol ``d`` of each failing codeword XORed with its ``S0``
+when ``d`` is a data device. An error on device 8 or 9 changes no data. An
+uncorrectable half leaves the partition unchanged.
+
+``rsp_status`` is 0 for clean, 1 for corrected and 2 for uncorrectable.
+``rsp_device`` names the device when the status is corrected and is 0
+otherwise.
+
+3 Decoder
+=========
+
+3.1 Pipeline
+------------
+
+The decoder is a fixed five-stage pipeline with no stall. ``rd_ready`` is high
+whenever the partition is out of reset, so the decoder takes one half every
+cycle. That is 32 bytes a nanosecond, against the 25.6 bytes a nanosecond of a
+DDR5-6400 subchannel (6,400 MT/s on 32 data bits).
+
+The stages are as follows.
+
+=======  ======================================================================
+Stage    Work
+=======  ======================================================================
+P0       Input port register (data, address, id, patrol flag, last flag)
+P1       Syndromes ``S0`` and ``S1`` of the four codewords
+P2       Locator (ten constant multipliers and compares for each codeword)
+P3       Half verdict and correction, first-half record, line verdict
+P4       Output port register
+=======  ======================================================================
+
+A half accepted in cycle ``c`` leaves on ``rsp_*`` in cycle ``c+5``. The
+limit is seven cycles, which leaves two stages for later timing fixes.
+``rsp_id``, ``rsp_patrol`` and ``rsp_last`` repeat the half's own ``rd_id``,
+``rd_patrol`` and ``rd_last``.
+
+3.2 First-half record
+---------------------
+
+The two halves of a line are consecutive accepted transfers, and any number of
+idle cycles may fall between them. Each accepted half with ``rd_last`` low
+loads the first-half record as it passes P3. The record holds the line
+address, the half verdict and device, the queue entry reserved for the line
+(or none) and a kill bit. The next accepted half with ``rd_last`` high
+consumes the record, however many cycles later it comes.
+
+The first half leaves with the verdict of its own four codewords. The second
+half leaves with the verdict of the whole line, which binds. A second half
+that finds no record, or whose address differs from the record's, is returned
+as uncorrectable and is never enqueued. This covers a reset between the two
+halves. A first half that finds a record already loaded replaces it, and the
+older line is never enqueued.
+
+Every second half produces one line result for the counters and statistics
+(address, line verdict, device).
+
+4 Write-Back Queue and Snoop
+============================
+
+4.1 Queue
+---------
+
+A line whose line verdict is corrected, from a demand read or a patrol read,
+is written back to memory. The queue is a ring of ``WBQ_DEPTH`` entries. Its
+entry table is in flops and holds the 34-bit line address and the state of
+each entry. The data of entry ``e`` takes rows ``2e`` and ``2e+1`` of the one
+64x256 SRAM, so the SRAM holds up to 32 lines.
+
+An entry is reserved when the first half of a line passes P3 and the entry at
+the ring's tail is free. The first half's corrected data is then written to
+its first row, and the record holds the reservation. When the second half
+passes P3, the line is enqueued if its line verdict is corrected, no snoop has
+killed it and the entry is reserved. The second row is then written and the
+tail advances. Otherwise the reservation is released.
+
+Writing the first half before the line verdict is known avoids a 256-bit
+holding register for every line.
+
+4.2 SRAM port
+-------------
+
+The SRAM has one port, which is shared by enqueue writes and write-back reads.
+Enqueue writes always win, and write-back reads take the free cycles. A full
+queue makes no enqueue writes, so it drains under a continuous stream of
+corrected lines. A corrected line that finds no free entry is counted in
+``WB_DROP_FULL``.
+
+4.3 Write-back port
+-------------------
+
+Entries leave in ring order. Both rows of the head entry are read into the
+write-back buffer before its first half is presented, so that no queue write
+can delay the second half. The encoder rebuilds the two check symbols of each
+codeword, and the line leaves on ``wb_*`` as two 320-bit halves.
+
+A write-back is committed when its first half is accepted. Only ``wb_valid``
+and ``wb_ready`` high in the same cycle make a transfer. The first half's
+``wb_valid`` may fall, and its payload change, before it is accepted. From the
+commit on, the second half is presented until it is accepted and is never
+withdrawn. The entry is freed when the second half is accepted.
+
+4.4 Snoop
+---------
+
+A write-back must never overwrite a newer host write. The contract with the
+controller is as follows.
+
+* The controller presents every host write on ``snp_*`` in the cycle in which
+  it accepts that write.
+* Read data that it returns is never older than a host write that it presented
+  before the first half of that read.
+* It orders a committed write-back ahead of any host write to the same line
+  that it accepts in the same or a later cycle.
+* ``rst_n`` is shared by the controller and the partition, so a reset discards
+  a partial write-back at both ends.
+
+The partition therefore catches every snoop from the cycle in which a line's
+first half is on ``rd_*`` until its write-back is committed. The snoop
+register (S0) captures ``snp_*`` in the cycle in which they are presented. In
+the next cycle S0 is compared with every queue entry, every decode stage P0 to
+P3, the first-half record and the line in the write-back buffer. A match kills
+the line.
+
+=========================  =====================================================
+Where the line is          Effect of a match
+=========================  =====================================================
+Decode stage or record     Kill bit set, the line is never enqueued
+Queue entry                Entry marked killed, freed unread at the head
+Write-back buffer          Line dropped unless committed
+=========================  =====================================================
+
+S0 also holds ``wb_valid`` of a first half low in the cycle in which S0 holds
+a valid snoop to the same address, so that the controller can't commit a line
+whose address is still in the snoop pipeline. A committed line is out of the
+snoop's reach. Killed corrected lines are counted in ``WB_KILLED``.
+
+Two queued lines with one address are both written back, in ring order, and a
+snoop to that address kills both.
+
+4.5 After a core reset
+----------------------
+
+A host write presented while the partition is still in reset is not seen,
+because the partition leaves reset after the top's synchronizer and the reset
+pipeline. The line whose first half was waiting on ``rd_*`` during that time
+may therefore carry data older than that write. The first line accepted after
+every core reset is returned but never enqueued. Every later line has its
+first half presented after the partition left reset, so its snoops are seen.
+
+5 Error Counters
+================
+
+5.1 Address decode
+------------------
+
+The counters decode the 34-bit line address ``A`` as follows.
+
+==========  ================================================
+Bits        Field
+==========  ================================================
+A[5:0]      Line within the row
+A[10:6]     Bank (bank group and bank, 32 banks)
+A[27:11]    Row (17 bits)
+A[28]       Rank (2 ranks)
+A[33:29]    Not decoded by the counters
+==========  ================================================
+
+5.2 Counters
+------------
+
+Each line result that is not clean adds one to three leaky-bucket counters.
+
+================  ===========  ========  =========  ========================
+Counter           Store        Entries   Width      Updated by
+================  ===========  ========  =========  ========================
+Rank and device   flops        20        8 bits     corrected lines
+Bank              64x21 SRAM   64        10 bits    corrected, uncorrectable
+Hashed row        256x32 SRAM  256       8 bits     corrected, uncorrectable
+================  ===========  ========  =========  ========================
+
+The bank index is ``{rank, bank}``. The row index is
+``row[7:0] XOR {bank, rank, 2'b00}``, and the 15-bit tag is
+``{rank, bank, row[16:8]}``, so the index and the tag together give the row
+back. A row update that finds a different tag, or an invalid entry, replaces
+the entry with the new row at a count of one. Counts saturate.
+
+A bank entry holds a sticky flag, the epoch of its last write and the count. A
+row entry holds a valid bit, the tag, the epoch and the count.
+
+5.3 Decay and epoch
+-------------------
+
+A 10-bit epoch counter advances on every tick. The flop counters lose one on
+each tick and stop at zero. SRAM entries decay when read: the entry's count is
+reduced by the number of ticks since its stored epoch and stops at zero. Banks
+use the full 10-bit epoch and rows its low eight bits.
+
+The difference of two W-bit epochs is exact while fewer than 2^W ticks pass
+between two writes of an entry. A background refresh therefore rewrites one
+bank entry and one row entry every 8 cycles with the decayed count and the
+current epoch. A row entry is rewritten at least every 256 x 8 = 2,048
+cycles. Ticks come at most once every reference period of 10 cycles, so at
+most 205 ticks pass between two writes, under the 255 that eight bits count.
+
+5.4 Thresholds and events
+-------------------------
+
+A counter that reaches its threshold register (a threshold of zero is off)
+sets a sticky flag and sends an event to the top, once until the flag is
+cleared. Rows have no flag and send an event each time their count crosses
+the threshold from below. An uncorrectable line sends an event of its own.
+Events leave through a two-entry buffer, and an event that finds it full is
+dropped and counted in ``EVT_DROP``.
+
+5.5 SRAM port sharing
+---------------------
+
+Each counter SRAM has one port. An event is a read-modify-write, and events can
+come every two cycles, which would take every port cycle. Register accesses and
+the refresh therefore take the next free slot and always win. A displaced
+event waits in a two-entry buffer that merges events for the same entry into
+one. An event that finds the buffer full is dropped and counted in
+``CNT_DROP``. An update of an entry that is still in flight is forwarded to a
+following read of the same entry.
+
+After every core reset a clearing sweep writes all 64 bank entries and 256 row
+entries to zero, one entry a cycle in each SRAM, before events are taken.
+Events during the sweep are dropped and counted. Software reads of the SRAM
+counters return zero during the sweep, and writes to them are ignored. The
+sweep is needed because the SRAMs hold random or stale contents after power-up
+and reset.
+
+6 Top Units
+===========
+
+6.1 Patrol walkers
+------------------
+
+Each subchannel has a walker in the top strip above its partition. While
+enabled, it waits the programmed interval, offers its current line address on
+``walk_*`` until the partition takes it, then moves to the next address and
+starts the wait again. After the end address it wraps to the start address. The
+partition forwards each offer to the controller on ``pat_*`` through a
+two-entry buffer. The controller gives these reads the lowest priority.
+
+6.2 Register file and bus
+-------------------------
+
+The AXI4-Lite slave runs on ``axi_clk`` and handles one transaction at a time.
+It hands each core-backed access to the register file in the ``clk`` domain
+by a four-phase level handshake. The request level is raised with the
+address and data held, the core performs the access once on the rising
+request and answers with an acknowledge level. The falling request is never a
+request, so an AXI reset can't start an access. Accesses to a partition go
+through a register pipeline on the narrow ``csr_*`` bus, with one request
+outstanding.
+
+6.3 Error log and interrupt
+---------------------------
+
+A round-robin arbiter takes one event a cycle from the six partitions into a
+16-entry log. An event that finds the log full is taken and lost, and is
+counted in the overflow count. The interrupt is the OR of the enabled status
+bits, registered in the ``axi_clk`` domain.
+
+6.4 Tick
+--------
+
+``ref_clk`` clocks one toggle register. A synchronizer brings the toggle into
+the ``clk`` domain, and each change of it marks one reference period. A
+divisor counted in the ``clk`` domain sends one tick to all six partitions
+every programmed number of reference periods.
+
+7 Clocks and Resets
+===================
+
+7.1 Clocks
+----------
+
+``clk`` enters at the north edge. The top divides it by two in one register,
+and ``axi_clk`` is defined at a clock buffer after that register. The divided
+clock also leaves on ``axi_clk_out``, so the bus master receives its phase.
+Paths between ``clk`` and ``axi_clk`` are synchronous and timed. ``ref_clk``
+is asynchronous to both and clocks the tick's toggle register alone.
+
+7.2 Resets
+----------
+
+Each reset is sampled by a two-stage synchronizer of its own domain, for its
+assertion as well as its release, before any flop uses it. Every flop has a
+synchronous reset, because ASAP7's scan flops have no asynchronous one. An
+asynchronous assertion that reached live synchronous-reset flops directly
+could land in the setup window of some and not others, and a half-reset AXI
+request could then be taken by the core as a valid write.
+
+The core reset reaches each partition through one register stage in the top
+and two in the partition. The top's own core logic is released from the same
+depth, so the register file, the walkers and every partition leave reset on
+the same edge. The AXI slave takes its core-in-reset indication from that
+stage.
+
+The divider is never stopped by an AXI reset, because every AXI flop needs
+clock edges for its synchronous reset. In the first cycle of a synchronized
+core reset the divider is set to a known phase, which at most stretches one
+low phase, and it toggles through the rest of the reset.
+
+7.3 Minimum reset lengths
+-------------------------
+
+Each reset must be held low at its port for at least the following time.
+
+============  ====================  ===========================================
+Reset         Minimum               Made of
+============  ====================  ===========================================
+rst_n         16 clk cycles         2 synchronizer stages, 3 pipeline stages,
+                                    2 axi_clk cycles for the AXI slave to end a
+                                    pending access, and margin
+axi_rst_n     4 axi_clk cycles      2 synchronizer stages, one cycle asserted
+                                    at every AXI flop, and margin
+ref_rst_n     4 ref_clk cycles      2 synchronizer stages, one cycle asserted,
+                                    and margin
+============  ====================  ===========================================
+
+7.4 A reset of one domain alone
+-------------------------------
+
+A core reset alone returns all core logic to reset: partitions, walkers,
+register file, error log, counters and tick divisor. Queued lines and a
+partial write-back are discarded. ``rd_ready`` and ``walk_ready`` are low, and
+``rsp_valid``, ``wb_valid``, ``pat_valid`` and ``evt_valid`` are low. While
+the core is in reset the AXI slave answers SLVERR to every address but ``ID``
+and ``STATUS`` and ends a pending core-backed access with SLVERR. After the
+release each partition runs its clearing sweep, and its first accepted line is
+not enqueued.
+
+An AXI reset alone returns the AXI slave to idle. An outstanding transaction
+gets no response, and the slave's ready and valid outputs and ``irq`` are low
+during the reset. Core registers keep their values. An access already handed
+to the core is completed there, and its answer is discarded. The divider keeps
+running.
+
+A reference reset alone holds the toggle register, so ticks stop and resume
+after the release.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+8 Scan and Test
+===============
+
+The design has full scan. In ``test_mode`` every flop, the AXI and reference
+domains included, is clocked from ``clk`` through a clock multiplexer, and
+every clock gate passes the clock while ``scan_en`` is high. Scan flops are
+swapped in after the floorplan and stitched by location after the first global
+placement. Each partition has eight chains that stay inside it, and the top has
+four of its own, so the top has 52 scan inputs and outputs. No chain ends on a
+synchronizer's first stage. Clock gates, SRAMs and synchronizers sit behind
+wrapper modules.
+
+9 Floorplan and Clocking
+========================
+
+The outline is a rectangle of about 5:1. The six partitions stand in a row
+along the south edge, each flush with the south boundary, so that every top
+controller pin lies directly below its partition pin. The channels between
+partitions are at most 12 um wide, and the top's own logic fills the strip
+above them.
+
+Inside the partition the controller port registers form a band along the south
+edge in pin order. The decoder sits above the read-return and response pins,
+and the encoder above the write-back pins. The 64x256 SRAM stands flush with
+one side edge at mid-height with its pins facing the datapath, and the two
+counter SRAMs stand flush with the other side edge near the north, with the
+counter logic between them and the north pins. The partition clock pin is at
+the middle of its north edge.
+
+About 1,070 controller signals leave each partition's south edge. On M3 and M5
+at every second track (0.072 um and 0.096 um) they take about 44 um of edge.
+
+``clk`` enters at the north edge of the top. Its trunk runs on M6 and M7 to
+the six partition clock pins, and the top's own registers take their tree from
+the trunk node above the nearest partition, so that only the partition tree is
+unshared. The skew budget of 100 ps is split as 40 ps inside a partition, 20 ps
+between the six partition clock pins, 20 ps between the top's registers and
+the partitions' mean arrival, and the rest for the derate between levels.
+
+10 Physical Rules
+=================
+
+The product's manufacturability rules are applied by one script over the
+stock kit at both levels.
+
+=====================================  ===================  ===================
+Rule                                   Partition            Top
+=====================================  ===================  ===================
+Routing layers                         M1 to M6             M1 to M7
+Clock trunk layers above the leaves    M5, M6               M6, M7
+Reserved tracks                        one in four on M6    one in four on M7
+Padding, cells with 5+ signal pins     one site each side   one site each side
+Power                                  straps to M6         M8 and M9
+Static IR drop, share of 2% per rail   1.0%                 1.0%
+=====================================  ===================  ===================
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
+hold, with 5% OCV, 30 ps of setup uncertainty and 8 ps of hold uncertainty.
+The SRAMs have a typical view only, so they carry a 10% derate, and figures
+that rest on them are estimates. LVT is the main threshold, and SLVT may be at
+most 28% of the cells.
