@@ -52,6 +52,10 @@ scan_in             in     52     clk        Chains 8N to 8N+7 in u_subchN,
 scan_out            out    52     clk        Chain outputs
 ==================  =====  =====  =========  ==================================
 
+``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are always 0. ``s_axi_awprot``,
+``s_axi_arprot`` and ``scan_in[51:48]`` are not read, and ``scan_out[51:48]``
+is tied low in the RTL, because the top's own chains are stitched in layout.
+
 2 Partition Ports
 =================
 
@@ -71,14 +75,14 @@ rd_last            in     1      Second half of the line
 rd_patrol          in     1      The read came from a patrol request
 rd_id              in     8      Read tag
 rd_addr            in     34     Line address, the same for both halves
-rd_data            in     320    Half of the line (plan section 2.1)
+rd_data            in     320    Half of the line (specification, 2.1)
 rsp_valid          out    1      Corrected half valid; there is no ready
 rsp_last           out    1      Copy of the half's ``rd_last``
 rsp_patrol         out    1      Copy of the half's ``rd_patrol``
 rsp_status         out    2      0 clean, 1 corrected, 2 uncorrectable
 rsp_device         out    4      Corrected device, 0 unless corrected
 rsp_id             out    8      Copy of the half's ``rd_id``
-rsp_data           out    256    Corrected data (plan section 2.1)
+rsp_data           out    256    Corrected data (specification, 2.1)
 wb_valid           out    1      Write-back half valid
 wb_ready           in     1      Write-back half accepted
 wb_last            out    1      Second half of the write-back
@@ -99,8 +103,9 @@ it is accepted (section 4.1).
 2.2 Ports to the top
 --------------------
 
-The north-edge ports connect the partition to the top. Each is registered at
-both ends.
+The north-edge ports connect the partition to the top. Apart from the clock
+and the test ports, each is driven from a register, and each input enters a
+register through at most the handshake logic of its own interface.
 
 =================  =====  =====  ==============================================
 Port               Dir    Bits   Function
@@ -128,8 +133,29 @@ walk_ready         out    1      Patrol offer taken
 walk_addr          in     34     Offered line address
 =================  =====  =====  ==============================================
 
-The top sends one register request at a time and waits for ``csr_rsp_valid``.
-A partition answers within 64 cycles.
+2.3 Transfers between the top and a partition
+---------------------------------------------
+
+The top sends one register request at a time and waits for ``csr_rsp_valid``
+before the next. A partition answers within 64 cycles. ``tick`` is a
+one-cycle pulse, and ticks come at least 9 cycles apart (specification,
+section 6.4).
+
+An event moves when ``evt_valid`` and ``evt_ready`` are both high at a clock
+edge. ``evt_ready`` is a register in the top, low during reset, and the top
+takes at most one event every two cycles. The partition sees ``evt_ready``
+one cycle late through its input register. It therefore shows an event for
+one cycle and lowers ``evt_valid`` in the next, whether or not the event was
+taken, and shows the same event again if it was not. ``evt_valid`` can fall
+without a transfer.
+
+A patrol offer moves when ``walk_valid`` and ``walk_ready`` are both high at a
+clock edge. ``walk_ready`` is a register in the partition, low during reset
+and while its two-entry buffer would be full. The partition loads
+``walk_addr`` into the buffer in every cycle with both high, so the walker
+lowers ``walk_valid`` or presents the next address in the cycle after each
+transfer. ``walk_valid`` falls without a transfer only when the walker is
+disabled.
 
 3 Registers
 ===========
@@ -137,11 +163,23 @@ A partition answers within 64 cycles.
 3.1 Bus rules
 -------------
 
-The AXI4-Lite slave takes one transaction at a time, and a write wins over a
-read offered in the same cycle. A write whose ``wstrb`` is not 4'hF gets
-SLVERR and changes nothing. Unmapped addresses read as zero and ignore writes
-with OKAY. Read-only registers ignore writes. While the core is in reset every
-address except ``ID`` and ``STATUS`` answers SLVERR.
+The AXI4-Lite slave takes one transaction at a time. A write starts only
+when ``s_axi_awvalid`` and ``s_axi_wvalid`` are high together, and
+``s_axi_awready`` and ``s_axi_wready`` then rise together for one cycle. A
+write wins over a read offered in the same cycle. Address bits [1:0] are
+ignored.
+
+A write whose ``wstrb`` is not 4'hF gets SLVERR and changes nothing, at every
+address, ``ID`` and ``STATUS`` included. Otherwise unmapped addresses read as
+zero and ignore writes with OKAY, and read-only registers ignore writes with
+OKAY. Addresses not listed in sections 3.2 and 3.4 are unmapped. While
+``STATUS[0]`` is 1 every address except ``ID`` and ``STATUS`` answers SLVERR.
+
+``STATUS[0]`` and ``irq`` are taken from core-domain registers through one
+``axi_clk`` register. ``STATUS[0]`` follows the reset state of the core logic
+within two ``axi_clk`` cycles, and ``irq`` follows ``IRQ_STATUS`` and
+``IRQ_ENABLE`` within two ``axi_clk`` cycles. ``irq`` is low during an AXI
+reset and a core reset.
 
 3.2 Top registers
 -----------------
@@ -156,19 +194,21 @@ Address          Name                    Access    Bits
 0x0008           CTRL                    RW        [0] TICK_EN, reset 0
 0x000C           TICK_DIV                RW        [15:0] reference periods a
                                                    tick, 0 stops ticks
-0x0010           IRQ_STATUS              RO, W1C   [0] LOG_NONEMPTY (level),
-                                                   [1] LOG_OVERFLOW (sticky)
+0x0010           IRQ_STATUS              RO, W1C   [0] LOG_NONEMPTY (level,
+                                                   RO), [1] LOG_OVERFLOW
+                                                   (sticky, W1C)
 0x0014           IRQ_ENABLE              RW        [1:0], reset 0
 0x0018           LOG_COUNT               RO        [4:0] entries held
-0x001C           LOG_OVERFLOW_COUNT      RO, WC    [15:0] events lost,
-                                                   saturating
+0x001C           LOG_OVERFLOW_COUNT      RO, WC    [15:0] events lost to a
+                                                   full log, saturating
 0x0020           LOG_DATA0               RO        Head entry address [31:0]
 0x0024           LOG_DATA1               RO        Head entry: [31] valid,
                                                    [18:16] subchannel,
                                                    [13:12] kind, [11:8]
                                                    device, [1:0] address
                                                    [33:32]
-0x0028           LOG_POP                 WO        Any write pops the head
+0x0028           LOG_POP                 WO        Any write pops the head,
+                                                   none when empty
 0x0100 + 0x20N   PAT_CTRL_N              RW        [0] enable, reset 0
 0x0104 + 0x20N   PAT_INTERVAL_N          RW        [15:0] cycles between an
                                                    accepted offer and the
@@ -178,15 +218,15 @@ Address          Name                    Access    Bits
 0x0110 + 0x20N   PAT_END_LO_N            RW        End address [31:0],
                                                    inclusive
 0x0114 + 0x20N   PAT_END_HI_N            RW        [1:0] end address [33:32]
-0x0118 + 0x20N   PAT_CUR_LO_N            RO        Next address [31:0]
-0x011C + 0x20N   PAT_CUR_HI_N            RO        [1:0] next address [33:32]
+0x0118 + 0x20N   PAT_CUR_LO_N            RO        Address offered or next
+                                                   [31:0]
+0x011C + 0x20N   PAT_CUR_HI_N            RO        [1:0] address [33:32]
 0x1000 (N+1)     Partition N window      RW        4 KB, section 3.4
 ===============  ======================  ========  ============================
 
-WC means that any write clears the register. Setting ``PAT_CTRL_N`` enable from
-0 to 1 loads the next address from the start address. Clearing it withdraws
-an offer that was not taken. ``LOG_DATA0`` and ``LOG_DATA1`` read as zero when
-the log is empty.
+WC means that any write clears the register. The walker's use of its
+registers is given in the specification, section 6.1. ``LOG_DATA0`` and
+``LOG_DATA1`` read as zero when the log is empty.
 
 3.3 Event kinds
 ---------------
@@ -213,7 +253,7 @@ Offset           Name                    Access    Bits
 ===============  ======================  ========  ============================
 0x000            CTRL                    RW        [0] WB_EN, reset 1,
                                                    [1] CNT_EN, reset 1
-0x004            STATUS                  RO        [0] CLEARING,
+0x004            STATUS                  RO        [0] CLEARING (sweep),
                                                    [1] queue empty,
                                                    [13:8] queued entries
 0x008            RD_THRESH               RW        [7:0], 0 is off
@@ -232,14 +272,20 @@ Offset           Name                    Access    Bits
 0x038            CNT_DROP                RO, WC    Counter events dropped
 0x03C            EVT_DROP                RO, WC    Events to the top dropped
 0x100 + 4i       RD_COUNT[i]             RW        [7:0], i = 10*rank+device
-0x200 + 4i       BANK_COUNT[i]           RW        [20] flag, [9:0] decayed
-                                                   count, i = {rank, bank}
+0x200 + 4i       BANK_COUNT[i]           RW        [20] flag, [9:0] count,
+                                                   i = {rank, bank}
 0x400 + 4i       ROW_ENTRY[i]            RW        [31] valid, [30:16] tag,
-                                                   [7:0] decayed count
+                                                   [7:0] count, i = row index
 ===============  ======================  ========  ============================
 
-The statistics are 32 bits wide and saturate. A write to ``BANK_COUNT`` or
-``ROW_ENTRY`` stores the written fields with the current epoch.
+The statistics are 32 bits wide and saturate. ``CNT_DROP`` can rise by two and
+``EVT_DROP`` by three in one cycle.
+
+A read of ``BANK_COUNT`` or ``ROW_ENTRY`` returns the count decayed to the
+current epoch and reads zero in the epoch field (bits [19:10] of a bank entry,
+[15:8] of a row entry). A write stores the fields in the table with the
+current epoch and ignores the other bits. It raises no flag and sends no
+event, and the bank flag takes the written bit 20.
 
 4 Ordering Rules
 ================
@@ -256,50 +302,182 @@ then holds until it is accepted.
 4.2 Requests on one line
 ------------------------
 
-Where requests meet on one line or resource, the outcome is fixed as follows.
+The snoop register (S0) compares a snoop one cycle after it is presented.
+Where a snoop, the decoder and the queue meet on one line, the outcome is as
+follows.
 
-==============================================  ===============================
-Case                                            Outcome
-==============================================  ===============================
-Snoop presented in the cycle in which the       The line is killed (it is in
-line's first half is accepted                   P0 when S0 compares)
-Snoop while the line is in P0 to P3 or in the   Kill bit set, never enqueued,
-first-half record                               counted in WB_KILLED if
-                                                corrected
-Snoop in the cycle of the second half's         The line is killed
-enqueue
-Snoop matching a queued entry                   Entry killed, freed unread
-Snoop matching an uncommitted line in the       Line dropped, ``wb_valid`` of
-write-back buffer                               its first half held low while
-                                                S0 holds the match
-Snoop presented in the cycle in which the       No effect: the commit is
-first half is accepted (commit)                 ordered ahead of the host write
-Snoop after the commit                          No effect on the second half
-Two queued lines with one address               Both written back in ring order;
-                                                a snoop kills both
-Second half without a record, or with another   Uncorrectable, never enqueued
-address
-First half while a record is loaded             Replaces the record; the older
-                                                line is never enqueued
-First line accepted after a core reset          Returned, never enqueued
-==============================================  ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-4.3 Counter SRAMs
------------------
+   * - Case
+     - Outcome
+   * - Snoop presented before the cycle in which the line's first half is
+       accepted on ``rd_*``
+     - No kill, because the controller returns data no older than that write
+   * - Snoop presented in the cycle in which the line's first half is accepted
+       on ``rd_*``
+     - Killed (S0 compares with the half in P0)
+   * - Snoop while either half is in P0 to P3 or the first half is in the
+       record
+     - Kill bit set, the line is never enqueued
+   * - Snoop compared in the cycle of the enqueue (second half in P3)
+     - Killed, never enqueued
+   * - Snoop matching a reserved or queued entry
+     - Entry killed and freed unread when it reaches the head
+   * - Snoop matching the uncommitted line in the write-back buffer
+     - Line dropped, and ``wb_valid`` of its first half is low while S0 holds
+       the match
+   * - Snoop presented in the cycle in which a write-back's first half is
+       accepted on ``wb_*`` (the commit)
+     - No effect, the commit is ordered ahead of the host write
+   * - Snoop after the commit
+     - No effect, the second half follows
+   * - Two queued lines with one address
+     - Both written back in ring order, and a snoop to the address kills both
+   * - Second half without a record, or with another address
+     - Uncorrectable, never enqueued
+   * - First half while a record is loaded
+     - Replaces the record, the older line is never enqueued and its entry is
+       released
+   * - First line accepted after a core reset
+     - Returned, never enqueued
 
-Register accesses and the refresh always win the counter SRAM port. A
-displaced event waits in a two-entry buffer that merges events for one entry.
-An event that finds the buffer full is dropped and counted in ``CNT_DROP``. A
-register read that follows an event update of the same entry returns the
-updated value. During the clearing sweep, events are dropped and counted,
-register reads of the SRAM counters return zero, and writes to them are
-ignored.
+A killed line whose line verdict is corrected is counted in ``WB_KILLED``.
 
-4.4 Register bus and resets
+4.3 Counter SRAM entries
+------------------------
+
+The SRAM port serves the sweep, update writes, register accesses, the refresh,
+buffered events and new events in that order of priority (specification,
+section 5.5). Where they meet on one entry, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - Register read of an entry whose update has read the SRAM but not
+       written it
+     - Returns the updated entry
+   * - Register write to an entry whose update has read the SRAM but not
+       written it
+     - The update's write is dropped and the written value stands. The
+       update's threshold event is still sent.
+   * - Register write to an entry with events in the merge buffer
+     - The buffered events apply after the write, to the written value
+   * - New event for an entry whose youngest buffered event has the same
+       index (and for rows the same tag)
+     - Merged, the increments add and saturate, one threshold test, the
+       newest line's address and device
+   * - New row event whose index matches the youngest buffered event but not
+       its tag
+     - Buffered separately if there is room, else dropped
+   * - New event that finds no slot, no merge and a full buffer
+     - Dropped, ``CNT_DROP`` + 1 for that SRAM
+   * - Line result during the clearing sweep
+     - No SRAM update, ``CNT_DROP`` + 2
+   * - Register access to ``BANK_COUNT`` or ``ROW_ENTRY`` during the
+       clearing sweep
+     - Read returns 0, write ignored, answered at once
+   * - Refresh of an entry
+     - Count decayed to the current epoch, bank flag and row valid bit and
+       tag kept, no threshold test
+   * - Threshold register write while an update is in flight
+     - The update tests the threshold held in the cycle after its read slot
+   * - Line result with ``CNT_EN`` = 0
+     - No update, nothing dropped or counted
+
+4.4 Flop counters and statistics
+--------------------------------
+
+The cycles in which line results, ticks and register writes reach these
+registers are given in the specification, section 5.7. Where they meet in one
+cycle, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - ``RD_COUNT`` write with a tick or an increment of that counter
+     - The written value stands, and no flag or event is raised
+   * - Tick and increment of one rank-device counter
+     - Decrement first, then increment
+   * - Flag raised in the cycle of an ``RD_FLAGS`` write that clears it
+     - The flag stays set
+   * - Increment that reaches the threshold while the flag is set
+     - No event
+   * - Write to a statistic with an increment of that statistic
+     - Cleared, the increment is lost
+
+4.5 Register bus and resets
 ---------------------------
 
-While the core is in reset the AXI slave answers SLVERR to every address but
-``ID`` and ``STATUS``, and a core-backed access that was pending ends with
-SLVERR. An access in the first cycle after the core reset ends is served
-normally. An AXI reset abandons an outstanding transaction without a response;
-an access already handed to the core completes there.
+The outcomes on the AXI4-Lite bus, including accesses during a reset, are as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - Write (``awvalid`` with ``wvalid``) and read offered in one cycle
+     - Write first, the read after the write's response
+   * - ``awvalid`` without ``wvalid``, or the reverse
+     - No write starts, and a read can be taken meanwhile
+   * - ``wstrb`` not 4'hF, at any address
+     - SLVERR, nothing written
+   * - Write to ``ID``, ``STATUS``, a read-only register or an unmapped
+       address
+     - OKAY, nothing written
+   * - Access to any address but ``ID`` and ``STATUS`` while ``STATUS[0]``
+       is 1
+     - SLVERR
+   * - Core reset while an access waits for the core or runs there
+     - SLVERR. The reset returns every core register to its reset value, so
+       a write in progress leaves no trace.
+   * - Access decoded after ``STATUS[0]`` has returned to 0
+     - Served
+   * - Request level still high when the core leaves reset
+     - Never taken as a new access
+   * - AXI reset while an access runs in the core
+     - The access completes (a write is performed) and its answer is
+       discarded. The next access waits until the core is idle.
+   * - AXI reset with a transaction outstanding
+     - No response. Ready and valid outputs and ``irq`` are low during the
+       reset.
+
+4.6 Error log and walkers
+-------------------------
+
+The outcomes where log events, pops and walker writes meet are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - Events from several lanes in one cycle
+     - One is granted, in round-robin order
+   * - Event granted while the log is full, with or without a pop in the
+       same cycle
+     - Event lost, ``LOG_OVERFLOW_COUNT`` + 1 (saturating),
+       ``LOG_OVERFLOW`` set, and the pop removes the head
+   * - Event granted with a pop, log not full
+     - Both done, the count unchanged
+   * - Loss in the cycle of an ``IRQ_STATUS`` write that clears
+       ``LOG_OVERFLOW``
+     - The flag stays set
+   * - Loss in the cycle of a ``LOG_OVERFLOW_COUNT`` write
+     - The count becomes 1
+   * - ``LOG_POP`` write while the log is empty
+     - No effect
+   * - ``PAT_CTRL`` enable cleared in the cycle in which the offer is taken
+     - The offer counts and the address steps, no further offer
+   * - ``PAT_CTRL`` write of 1 while enabled
+     - No effect, the address is not reloaded

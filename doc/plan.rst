@@ -97,7 +97,9 @@ every codeword is clean, corrected with device ``d`` when every codeword that
 is not clean names the same device ``d``, and uncorrectable otherwise. A
 corrected half has symbol ``d`` of each failing codeword XORed with its ``S0``
 when ``d`` is a data device. An error on device 8 or 9 changes no data. An
-uncorrectable half leaves the partition unchanged.
+uncorrectable half leaves the partition unchanged. Correction follows the
+half's own verdict, also for a second half whose line verdict is
+uncorrectable, and only its status carries the line verdict.
 
 ``rsp_status`` is 0 for clean, 1 for corrected and 2 for uncorrectable.
 ``rsp_device`` names the device when the status is corrected and is 0
@@ -149,7 +151,9 @@ halves. A first half that finds a record already loaded replaces it, and the
 older line is never enqueued.
 
 Every second half produces one line result for the counters and statistics
-(address, line verdict, device).
+(address, line verdict, device) in the cycle in which it leaves on ``rsp_*``.
+Second halves without a record can follow each other in consecutive cycles, so
+line results can come in every cycle.
 
 4 Write-Back Queue and Snoop
 ============================
@@ -279,10 +283,15 @@ The bank index is ``{rank, bank}``. The row index is
 ``row[7:0] XOR {bank, rank, 2'b00}``, and the 15-bit tag is
 ``{rank, bank, row[16:8]}``, so the index and the tag together give the row
 back. A row update that finds a different tag, or an invalid entry, replaces
-the entry with the new row at a count of one. Counts saturate.
+the entry with the new row, marked valid, at the update's own increment. Counts
+saturate.
 
 A bank entry holds a sticky flag, the epoch of its last write and the count. A
 row entry holds a valid bit, the tag, the epoch and the count.
+
+``CTRL.CNT_EN`` = 0 stops the increments of all three counters, and with them
+their threshold events and the ``CNT_DROP`` count. Events of kind 0, the line
+statistics, the decay and the refresh continue.
 
 5.3 Decay and epoch
 -------------------
@@ -294,38 +303,105 @@ use the full 10-bit epoch and rows its low eight bits.
 
 The difference of two W-bit epochs is exact while fewer than 2^W ticks pass
 between two writes of an entry. A background refresh therefore rewrites one
-bank entry and one row entry every 8 cycles with the decayed count and the
-current epoch. A row entry is rewritten at least every 256 x 8 = 2,048
-cycles. Ticks come at most once every reference period of 10 cycles, so at
-most 205 ticks pass between two writes, under the 255 that eight bits count.
+bank entry and one row entry every 8 cycles, in turn, with the decayed count
+and the current epoch. It keeps the bank flag and the row's valid bit and tag.
+A refresh waits at most four cycles for its slot, so a row entry is rewritten
+at least every 2,052 cycles. Ticks must come at least 9 cycles apart, which
+allows at most 228 ticks between two writes, under the 256 that eight bits
+tell apart. Section 6.4 turns this into a rule on ``TICK_DIV``.
 
 5.4 Thresholds and events
 -------------------------
 
-A counter that reaches its threshold register (a threshold of zero is off)
-sets a sticky flag and sends an event to the top, once until the flag is
-cleared. Rows have no flag and send an event each time their count crosses
-the threshold from below. An uncorrectable line sends an event of its own.
-Events leave through a two-entry buffer, and an event that finds it full is
-dropped and counted in ``EVT_DROP``.
+Thresholds are tested only when a counter is incremented. An increment that
+brings a count to or above its threshold register (a threshold of zero is off)
+sets the counter's sticky flag and sends an event to the top if the flag was
+clear. Rows have no flag and send an event each time an increment takes their
+count from below the threshold to at or above it. An uncorrectable line sends
+an event of kind 0 with device 15.
 
-5.5 SRAM port sharing
----------------------
+Each event carries the address of the line that caused it. A kind 1 event
+carries the corrected device. Kinds 2 and 3 carry the device when the line was
+corrected and 15 when it was uncorrectable.
 
-Each counter SRAM has one port. An event is a read-modify-write, and events can
-come every two cycles, which would take every port cycle. Register accesses and
-the refresh therefore take the next free slot and always win. A displaced
-event waits in a two-entry buffer that merges events for the same entry into
-one. An event that finds the buffer full is dropped and counted in
-``CNT_DROP``. An update of an entry that is still in flight is forwarded to a
-following read of the same entry.
+Events enter a two-entry FIFO towards the top. Up to three can arrive in one
+cycle, and they are queued in the order bank, row, then kind 0 or 1. Those
+that find the FIFO full are dropped and counted in ``EVT_DROP``. The kind 0
+or kind 1 event of a line arrives one cycle after its line result, and its
+bank and row events at least four cycles after the line result, not
+necessarily in the same cycle.
+
+5.5 SRAM port schedule
+----------------------
+
+Each counter SRAM has one port. An update of an entry reads it in slot ``s``,
+registers the read data in ``s+1``, computes the decayed and incremented entry
+in ``s+2`` and writes it in ``s+3``. The write slot stays reserved even when a
+register write has cancelled the update, so that the schedule never depends on
+a cancel. A register read passes the same stages and answers in ``s+3``, and a
+register write uses its one slot.
+
+A free slot goes to the first of the following users that wants it.
+
+=========  ==================================================================
+Priority   User
+=========  ==================================================================
+1          Clearing sweep, every slot while it runs
+2          Write of the update that read three slots earlier
+3          Register access
+4          Refresh
+5          Event waiting in the merge buffer, oldest first
+6          New event from the line result
+=========  ==================================================================
+
+Each line result that is not clean asks for one update in each SRAM, and line
+results can come in every cycle. A new event that gets no slot waits in a
+two-entry buffer. It merges into the youngest buffered event for the same SRAM
+entry, and for rows only when the tag matches too. The increments add and
+saturate, the merged event takes the newest line's address and device, and
+the threshold is tested once on the summed increment, which gives at most one
+event. A new event that is neither taken, merged nor buffered is dropped and
+counted in ``CNT_DROP``, once for each SRAM.
+
+An update takes effect in the order of its read slot. A later read of the same
+entry, by an update or a register read, sees it through forwarding before it
+is written. The outcomes where register access, refresh and events meet on one
+entry are listed in the interface specification, section 4.3.
+
+5.6 Clearing sweep
+------------------
 
 After every core reset a clearing sweep writes all 64 bank entries and 256 row
-entries to zero, one entry a cycle in each SRAM, before events are taken.
-Events during the sweep are dropped and counted. Software reads of the SRAM
-counters return zero during the sweep, and writes to them are ignored. The
-sweep is needed because the SRAMs hold random or stale contents after power-up
-and reset.
+entries to zero, one entry a cycle in each SRAM, in the 256 cycles after the
+partition leaves reset. ``STATUS.CLEARING`` reads 1 during the core reset and
+the sweep. The SRAMs take no events and no register accesses while it runs
+(interface specification, section 4.3). The rank-device
+counters, their events and the events of kind 0 work as usual. The refresh
+starts when the sweep ends. The sweep is needed because the SRAMs hold random
+or stale contents after power-up and reset.
+
+5.7 Timing of counter effects
+-----------------------------
+
+The cycles below are counted from the cycle ``V`` in which a second half is on
+``rsp_*``, the cycle ``R`` in which ``csr_req_valid`` is high at the partition
+pin, and the cycle ``T`` in which ``tick`` is high at the partition pin.
+
+=================================================  ==========================
+Effect                                             Cycle
+=================================================  ==========================
+Rank-device count and flag updated                 end of V+1
+Kind 0 or kind 1 event enters the event FIFO       V+1
+SRAM update read slot                              V+1 at the earliest
+SRAM update written, its threshold event enters    read slot + 3 (V+4 at the
+the event FIFO                                     earliest)
+``LINES_*`` statistics updated                     end of V+2
+Register write to a flop register or statistic     end of R+1
+``EPOCH`` advanced, flop counters decayed          end of T+1
+=================================================  ==========================
+
+An event that enters an empty event FIFO in cycle ``E`` is shown on
+``evt_valid`` in cycle ``E+1``.
 
 6 Top Units
 ===========
@@ -334,39 +410,81 @@ and reset.
 ------------------
 
 Each subchannel has a walker in the top strip above its partition. While
-enabled, it waits the programmed interval, offers its current line address on
-``walk_*`` until the partition takes it, then moves to the next address and
-starts the wait again. After the end address it wraps to the start address. The
-partition forwards each offer to the controller on ``pat_*`` through a
+enabled, it offers its current line address on ``walk_*`` and holds the offer
+until the partition takes it. The next offer comes ``PAT_INTERVAL`` cycles
+after the cycle in which the last one was taken, or after the cycle of the
+write that enabled the walker. Intervals 0 and 1 both give offers in
+consecutive cycles.
+
+After each taken offer the address steps by one, or returns to the start
+address when it was equal to or above the end address. An end address below
+the start address therefore repeats the start address. A write of 1 to the
+enable of a disabled walker loads the start address. Start and end addresses
+written while the walker runs are used from its next step. Clearing the enable
+withdraws an offer that has not been taken.
+
+The partition forwards each offer to the controller on ``pat_*`` through a
 two-entry buffer. The controller gives these reads the lowest priority.
 
 6.2 Register file and bus
 -------------------------
 
 The AXI4-Lite slave runs on ``axi_clk`` and handles one transaction at a time.
-It hands each core-backed access to the register file in the ``clk`` domain
-by a four-phase level handshake. The request level is raised with the
-address and data held, the core performs the access once on the rising
-request and answers with an acknowledge level. The falling request is never a
-request, so an AXI reset can't start an access. Accesses to a partition go
-through a register pipeline on the narrow ``csr_*`` bus, with one request
-outstanding.
+It answers ``ID`` and ``STATUS`` itself and hands every other access to the
+register file in the ``clk`` domain by a four-phase level handshake. The slave
+raises the request level with the address and data held. The register file
+performs the access once, on the rising request, and raises an acknowledge
+level with the read data. The slave then lowers the request, and the register
+file lowers the acknowledge.
+
+The register file also holds a busy level from the start of an access until
+it has seen the request fall, and the slave raises a new request only after
+it has sampled busy low. After an AXI reset the slave takes the core as busy
+until its first sample, because an access handed over before the reset may
+still be running. The register file samples the request level in every cycle,
+core reset included, and only a rise that it sees while out of reset starts an
+access. A request that is still high when the core leaves reset is therefore
+never new, and the fall of the request in an AXI reset can't start an access.
+
+Accesses to a partition pass two register stages each way on the narrow
+``csr_*`` bus, with one request outstanding.
 
 6.3 Error log and interrupt
 ---------------------------
 
-A round-robin arbiter takes one event a cycle from the six partitions into a
-16-entry log. An event that finds the log full is taken and lost, and is
-counted in the overflow count. The interrupt is the OR of the enabled status
-bits, registered in the ``axi_clk`` domain.
+A round-robin arbiter takes at most one event a cycle from the six lanes into
+a 16-entry log. It grants the lowest lane above the one granted last, else the
+lowest lane, and lane 0 comes first after reset. Each lane has two register
+slices between its partition and the arbiter, and a slice takes at most one
+event every two cycles. An event granted while the log is full is taken and
+lost. It is counted in ``LOG_OVERFLOW_COUNT`` and sets
+``IRQ_STATUS.LOG_OVERFLOW``.
+
+The interrupt is the OR of the enabled status bits. It is registered once in
+the ``clk`` domain and once in the ``axi_clk`` domain.
 
 6.4 Tick
 --------
 
-``ref_clk`` clocks one toggle register. A synchronizer brings the toggle into
-the ``clk`` domain, and each change of it marks one reference period. A
-divisor counted in the ``clk`` domain sends one tick to all six partitions
-every programmed number of reference periods.
+``ref_clk`` clocks one toggle register and the two stages of its own reset
+synchronizer. The toggle is held at 0 during the reference reset. A
+synchronizer brings it into the ``clk`` domain, where each change marks one
+reference period, so a reference reset that finds the toggle at 1 counts as
+one more period. The core side follows the toggle through a core reset, and
+the release of a core reset is not counted as a period.
+
+While ``TICK_EN`` is 1 and ``TICK_DIV`` is not 0, a divisor counts reference
+periods and sends one tick when the count reaches ``TICK_DIV``, then starts
+again. Clearing ``TICK_EN``, writing 0 to ``TICK_DIV`` or a core reset clears
+the count, and a ``TICK_DIV`` lowered below the current count gives a tick at
+the next period. The tick passes one register in the top and one in each
+partition, so all six partitions take it in the same cycle.
+
+Ticks must come at least 9 cycles apart (section 5.3). The synchronizer can
+shorten one interval by a cycle, so ``TICK_DIV`` times the reference period
+must be at least 10 ``clk`` periods. The nominal 10 ns reference meets this
+with every ``TICK_DIV``, and a faster reference clock needs a ``TICK_DIV``
+that keeps the product at 10 ns or more.
 
 7 Clocks and Resets
 ===================
@@ -378,7 +496,8 @@ every programmed number of reference periods.
 and ``axi_clk`` is defined at a clock buffer after that register. The divided
 clock also leaves on ``axi_clk_out``, so the bus master receives its phase.
 Paths between ``clk`` and ``axi_clk`` are synchronous and timed. ``ref_clk``
-is asynchronous to both and clocks the tick's toggle register alone.
+is asynchronous to both and clocks only the tick's toggle register and the
+reference reset synchronizer.
 
 7.2 Resets
 ----------
@@ -394,7 +513,7 @@ The core reset reaches each partition through one register stage in the top
 and two in the partition. The top's own core logic is released from the same
 depth, so the register file, the walkers and every partition leave reset on
 the same edge. The AXI slave takes its core-in-reset indication from that
-stage.
+stage through one ``axi_clk`` register.
 
 The divider is never stopped by an AXI reset, because every AXI flop needs
 clock edges for its synchronous reset. In the first cycle of a synchronized
@@ -440,6 +559,25 @@ A reference reset alone holds the toggle register, so ticks stop and resume
 after the release.
 
 No port accepts a transfer while the logic behind it is in reset.
+
+7.5 Four-state simulation
+-------------------------
+
+The divider takes a known phase only from a step of the synchronized core
+reset from released to asserted that it has seen. A four-state simulation
+must therefore hold ``rst_n`` high for at least three ``clk`` cycles before
+its first assertion, so that the synchronizer and the first pipeline stage
+hold known released values. The divider then has its phase three ``clk``
+edges after ``rst_n`` falls. The AXI reset synchronizer needs ``axi_clk``
+edges, so ``axi_rst_n`` must stay asserted for its four ``axi_clk`` cycles
+after that point.
+
+Registers that carry only data have no reset, for example the decoder's
+pipeline data, the first-half record's fields, the buffered counter events
+and the log entries. They are unknown until first loaded, and every output
+that could show them is qualified by a valid or reads as zero. ``rsp_data``
+is unknown until the first response. No control output is unknown after
+reset.
 
 8 Scan and Test
 ===============
