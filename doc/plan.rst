@@ -212,6 +212,9 @@ controller is as follows.
   before the first half of that read.
 * It orders a committed write-back ahead of any host write to the same line
   that it accepts in the same or a later cycle.
+* It sends the two halves of a line as consecutive accepted transfers and
+  never abandons a line after its first half, so a second half always belongs
+  to the latest first half.
 * ``rst_n`` is shared by the controller and the partition, so a reset discards
   a partial write-back at both ends.
 
@@ -238,6 +241,14 @@ snoop's reach. Killed corrected lines are counted in ``WB_KILLED``.
 Two queued lines with one address are both written back, in ring order, and a
 snoop to that address kills both.
 
+The write-back handshake needs ``wb_ready`` and the S0 match in the cycle in
+which they occur, so these two are the exceptions to the rule that every port
+is registered. ``wb_ready`` drives the write-back buffer's next state
+directly, because a commit seen one cycle late would offer an accepted first
+half twice. The S0 match gates ``wb_valid`` after its output register, because
+a gate in front of the register would act a cycle late and let an old line be
+committed. Both are a single gate deep.
+
 4.5 After a core reset
 ----------------------
 
@@ -247,6 +258,55 @@ pipeline. The line whose first half was waiting on ``rd_*`` during that time
 may therefore carry data older than that write. The first line accepted after
 every core reset is returned but never enqueued. Every later line has its
 first half presented after the partition left reset, so its snoops are seen.
+
+4.6 Protocol models
+-------------------
+
+The queue protocol is checked by two Murphi models before its RTL, at two line
+addresses and two entries, the smallest size at which two lines collide in the
+queue, the record and the write-back port. The message model covers the
+messages between the controller and the queue. The pipeline model covers the
+decode stages, the record, S0, the entry ring, the SRAM port and the
+write-back port cycle by cycle. Both check freshness, the delivery of a
+committed second half, ring order, entry ownership and progress, and the
+pipeline model also checks that a snoop reaches every copy of its line in the
+cycle after S0.
+
+Both models pass (5,076 and 1,536,382 states, in 0.1 s and 61 s on the project
+machine). Six protocol faults seeded one at a time were each found, and each
+trace is a directed test of the testbench.
+
+=====================================  ========================================
+Seeded fault                           Failing case
+=====================================  ========================================
+Record not compared with S0            Snoop between the halves, old line
+                                       written back
+``wb_valid`` gated by any snoop        Snoops to another line in every cycle
+                                       starve the write-back
+Second half dropped after a commit     The controller waits for a second half
+                                       that never comes
+No kill of the first line after reset  Host write during reset overwritten by
+                                       old data
+No S0 gate on ``wb_valid``             Snoop one cycle before acceptance,
+                                       old data committed
+S0 left out of the enqueue decision    Snoop in the cycle of the second half,
+                                       old line queued
+=====================================  ========================================
+
+The models settled the following rules. A first half that replaces a record
+keeps the record's reserved entry and rewrites its first row. An entry freed
+in a cycle is not reserved again in that cycle, and a head entry that S0 kills
+in a cycle is not read. The head moves at most once a cycle. A reserved entry
+hit by a snoop stays reserved, with the kill held by the record, and its second
+half releases it. The first line after a reset takes a reservation, which its
+second half releases. The second half is offered in the cycle after the
+commit.
+
+The models found one gap in the contract. Without the rule that the halves of
+a line are consecutive, a second read of a line can replace a killed record
+and clear its kill bit, and the old second half of the first read then pairs
+with it. The contract rule above closes it. The models leave out the decoding,
+the SRAM latency, the statistics and progress while reads continue.
 
 5 Error Counters
 ================

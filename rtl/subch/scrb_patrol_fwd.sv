@@ -22,14 +22,16 @@ module scrb_patrol_fwd (
   logic          head_free;
   logic          spare_valid;
   logic [33:0]   spare_addr;
-  logic [1:0]    next_level;
+  logic [1:0]    held_level;
 
   // The head entry is the pat_* port register, the spare entry sits behind it
   assign push      = walk_valid && walk_ready;
   assign pop       = pat_valid && pat_ready;
   assign head_free = !pat_valid || pop;
 
-  assign next_level = 2'(pat_valid) + 2'(spare_valid) + 2'(push) - 2'(pop);
+  // Ready ignores the pop of this cycle, so pat_ready from the south edge never
+  // reaches the walk_ready register at the north edge
+  assign held_level = 2'(pat_valid) + 2'(spare_valid) + 2'(push);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -43,7 +45,7 @@ module scrb_patrol_fwd (
       end else begin
         spare_valid <= spare_valid || push;
       end
-      walk_ready <= next_level != 2'd2;
+      walk_ready <= held_level < 2'd2;
     end
   end
 
