@@ -1,0 +1,181 @@
+# ----------------------------------------------------------------------------
+# Makefile  Friarbird-SCRB build, layout and checks
+# ----------------------------------------------------------------------------
+
+SHELL      := /bin/bash
+FLOW_HOME  ?= /opt/orfs/flow
+BUILD      := build
+export FLOW_HOME
+
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+.PHONY: help FORCE
+
+include tools/tools.mk
+-include murphi/model.mk
+
+help:
+	@echo "make synth        synthesis of both levels"
+	@echo "make subch        partition through detailed placement"
+	@echo "make top          top through detailed placement"
+	@echo "make equiv        partition layout netlist against its RTL"
+	@echo "make check        floorplan and scan check of both levels"
+	@echo "make ci           partition flow, equivalence and checks"
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp changes only when the content of its file does, so a fresh checkout
+# with new dates redoes nothing.
+$(BUILD)/md5/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum < $* | cmp -s - $@ 2>/dev/null || md5sum < $* > $@
+
+stamp = $(patsubst %,$(BUILD)/md5/%.md5,$(1))
+
+# ============================================================================
+# Sources by level
+# ============================================================================
+
+rtl_order = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
+
+RTL_scrb_subch ?= $(call rtl_order,$(wildcard rtl/common/*.sv rtl/subch/*.sv))
+# The top reads the partition only for its ports.
+RTL_scrb_top   ?= $(call rtl_order,$(wildcard rtl/common/*.sv rtl/subch/*_pkg.sv rtl/subch/scrb_subch.sv rtl/top/*.sv))
+
+SDC_scrb_subch ?= constraints/scrb_subch_func.sdc
+SDC_scrb_top   ?= constraints/scrb_top_func.sdc
+
+BOXES_scrb_subch := fakeram7_64x256 fakeram7_64x21 fakeram7_256x32
+BOXES_scrb_top   := fakeram7_64x256 fakeram7_64x21 fakeram7_256x32 scrb_subch
+
+# Planned cell counts of the specification
+PLANNED_scrb_subch := 22000
+PLANNED_scrb_top   := 13000
+
+MACRO_LIBS := $(KIT_LIB)/fakeram7_64x256.lib $(KIT_LIB)/fakeram7_64x21.lib \
+              $(KIT_LIB)/fakeram7_256x32.lib
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+define synth_rules
+$(BUILD)/$(1)/synth.v: $(call stamp,$(RTL_$(1)) $(SDC_$(1)) $(SYNTH_SCRIPT) tools/tools.mk)
+	$$(call synth,$(1),$(RTL_$(1)),$(SDC_$(1)),$(BOXES_$(1)),$(MACRO_LIBS),$(BUILD)/$(1)/synth,$(BUILD)/$(1)/logs/1_synth.log,$(PLANNED_$(1)))
+	@cp $(BUILD)/$(1)/synth/$(1).v $$@
+endef
+$(foreach level,scrb_subch scrb_top,$(eval $(call synth_rules,$(level))))
+
+.PHONY: synth
+synth: $(BUILD)/scrb_subch/synth.v $(BUILD)/scrb_top/synth.v
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+STAGES := 2_floorplan 3_rules 4_macros 5_pins 6_taps 7_pdn 8_scan 9_place 10_stitch 11_detail
+
+script_2_floorplan := flow/floorplan.tcl
+script_3_rules     := flow/rules.tcl
+script_4_macros    := flow/macros.tcl
+script_5_pins      := flow/pins.tcl
+script_6_taps      := flow/taps.tcl
+script_7_pdn       := flow/pdn.tcl
+script_8_scan      := flow/scan_swap.tcl
+script_9_place     := flow/place_global.tcl
+script_10_stitch   := flow/scan_stitch.tcl
+script_11_detail   := flow/place_detail.tcl
+
+extra_5_pins       := flow/pins/south_order.txt
+extra_9_place      := flow/rules.tcl
+extra_11_detail    := flow/rules.tcl
+
+# $(call stage_rules,LEVEL,STAGE,INPUT)
+define stage_rules
+$(BUILD)/$(1)/$(2).odb: export LEVEL     := $(1)
+$(BUILD)/$(1)/$(2).odb: export LEVEL_DIR := $(BUILD)/$(1)
+$(BUILD)/$(1)/$(2).odb: export SDC       := $(SDC_$(1))
+$(BUILD)/$(1)/$(2).odb: export NETLIST   := $(BUILD)/$(1)/synth.v
+$(BUILD)/$(1)/$(2).odb: export STAGE_IN  := $(filter %.odb,$(3))
+$(BUILD)/$(1)/$(2).odb: export STAGE_OUT := $(BUILD)/$(1)/$(2).odb
+$(BUILD)/$(1)/$(2).odb: $(3) $(call stamp,$(script_$(2)) $(extra_$(2)) flow/open.tcl flow/$(1).tcl $(SDC_$(1)))
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	$$(call layout,$(script_$(2)),$(BUILD)/$(1)/logs/$(2).log)
+endef
+
+define level_rules
+$(call stage_rules,$(1),2_floorplan,$(BUILD)/$(1)/synth.v $(2))
+$(call stage_rules,$(1),3_rules,$(BUILD)/$(1)/2_floorplan.odb)
+$(call stage_rules,$(1),4_macros,$(BUILD)/$(1)/3_rules.odb)
+$(call stage_rules,$(1),5_pins,$(BUILD)/$(1)/4_macros.odb)
+$(call stage_rules,$(1),6_taps,$(BUILD)/$(1)/5_pins.odb)
+$(call stage_rules,$(1),7_pdn,$(BUILD)/$(1)/6_taps.odb)
+$(call stage_rules,$(1),8_scan,$(BUILD)/$(1)/7_pdn.odb)
+$(call stage_rules,$(1),9_place,$(BUILD)/$(1)/8_scan.odb)
+$(call stage_rules,$(1),10_stitch,$(BUILD)/$(1)/9_place.odb)
+$(call stage_rules,$(1),11_detail,$(BUILD)/$(1)/10_stitch.odb)
+endef
+
+PARTITION_VIEWS := $(BUILD)/scrb_subch/views/scrb_subch.lef $(BUILD)/scrb_subch/views/scrb_subch_SS.lib
+
+$(eval $(call level_rules,scrb_subch,))
+$(eval $(call level_rules,scrb_top,$(PARTITION_VIEWS)))
+
+# Abstract and timing view of the placed partition for the top
+$(PARTITION_VIEWS) &: $(BUILD)/scrb_subch/11_detail.odb $(call stamp,flow/views.tcl flow/open.tcl flow/scrb_subch.tcl)
+	@mkdir -p $(BUILD)/scrb_subch/views
+	@LEVEL=scrb_subch LEVEL_DIR=$(BUILD)/scrb_subch SDC=$(SDC_scrb_subch) STAGE_IN=$< STAGE_OUT= \
+	$(LAYOUT_CHECK) flow/views.tcl > $(BUILD)/scrb_subch/logs/views.log 2>&1 \
+	  || { tail -20 $(BUILD)/scrb_subch/logs/views.log; false; }
+
+.PHONY: subch top
+subch: $(BUILD)/scrb_subch/11_detail.odb
+top: $(BUILD)/scrb_top/11_detail.odb
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The netlist after global placement and scan stitching, with scan_en held
+# low and scan_out taken off both sides
+.PHONY: equiv
+equiv: $(BUILD)/scrb_subch/equiv/passed
+
+$(BUILD)/scrb_subch/equiv/passed: $(BUILD)/scrb_subch/10_stitch.odb $(call stamp,$(EQUIV_JOB) tools/drop_port.py)
+	$(call equiv,scrb_subch,$(RTL_scrb_subch),$(BUILD)/scrb_subch/10_stitch.v,$(BUILD)/scrb_subch/synth/stages,$(MACRO_LIBS),$(BUILD)/scrb_subch/equiv)
+	@touch $@
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check_floorplan = @echo "check      $(1) $(2)"; LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) STAGE_IN=$(2) \
+	SETTINGS=$(3) $(LAYOUT_CHECK) scripts/check_floorplan.tcl > $(BUILD)/$(1)/reports/check_$(notdir $(basename $(2))).rpt 2>&1; \
+	status=$$?; grep -E '^(MISS|check_floorplan)' $(BUILD)/$(1)/reports/check_$(notdir $(basename $(2))).rpt; exit $$status
+
+.PHONY: check check-subch check-top
+check: check-subch check-top
+
+# The scan checkpoint gives the starting utilization, the placed design the
+# chains and the padding.
+check-subch: $(BUILD)/scrb_subch/8_scan.odb $(BUILD)/scrb_subch/11_detail.odb
+	$(call check_floorplan,scrb_subch,$(word 1,$^),flow/scrb_subch.tcl)
+	$(call check_floorplan,scrb_subch,$(word 2,$^),flow/scrb_subch.tcl)
+
+check-top: $(BUILD)/scrb_top/8_scan.odb $(BUILD)/scrb_top/11_detail.odb
+	$(call check_floorplan,scrb_top,$(word 1,$^),flow/scrb_top.tcl)
+	$(call check_floorplan,scrb_top,$(word 2,$^),flow/scrb_top.tcl)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Other fragments add their own prerequisites to ci.
+.PHONY: ci
+ci: subch equiv check-subch
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/scrb_subch $(BUILD)/scrb_top $(BUILD)/md5

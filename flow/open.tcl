@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------------
+# open.tcl  Loads libraries, level settings and a checkpoint
+# ----------------------------------------------------------------------------
+
+set started   [clock milliseconds]
+set level     $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+set platform  $::env(FLOW_HOME)/platforms/asap7
+
+source flow/$level.tcl
+set_thread_count $threads
+
+# ============================================================================
+# Kit views
+# ============================================================================
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $block_lefs {
+  read_lef $lef
+}
+
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
+                 OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib
+                 SIMPLE_%s_SS_nldm_211120.lib.gz} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+foreach lib $block_libs {
+  read_liberty $lib
+}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+if {$::env(STAGE_IN) ne ""} {
+  read_db $::env(STAGE_IN)
+}
+
+if {[ord::get_db_block] ne "NULL"} {
+  read_sdc $::env(SDC)
+  source $platform/setRC.tcl
+  set_dont_use $dont_use
+}
+
+# ============================================================================
+# Stage report
+# ============================================================================
+
+# Cell count, starting utilization and setup slack of the stage in hand
+proc stage_report {stage {placed 0}} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set micron [$block getDbUnitsPerMicron]
+  set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
+
+  set cells 0
+  set taps 0
+  set macros 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    if {[$master isBlock]} {
+      incr macros
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP" || [$master getType] eq "ENDCAP"} {
+      incr taps
+    } else {
+      incr cells
+    }
+    set cell_area [expr {$cell_area + $area}]
+  }
+
+  if {$placed} {
+    estimate_parasitics -placement
+  }
+  set report [open $::level_dir/reports/$stage.rpt w]
+  puts $report [format "%-22s %s" stage $stage]
+  puts $report [format "%-22s %d" cells $cells]
+  puts $report [format "%-22s %d" taps $taps]
+  puts $report [format "%-22s %d" macros $macros]
+  puts $report [format "%-22s %.1f" core_area_um2 $core_area]
+  puts $report [format "%-22s %.1f" utilization_pct [expr {100.0 * $cell_area / $core_area}]]
+  puts $report [format "%-22s %.1f" outside_macros_pct \
+    [expr {100.0 * ($cell_area - $macro_area) / ($core_area - $macro_area)}]]
+  puts $report [format "%-22s %s" worst_slack_ps [sta::format_time [sta::worst_slack_cmd max] 1]]
+  puts $report [format "%-22s %s" tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]]
+  puts $report [format "%-22s %.1f" run_time_s [expr {([clock milliseconds] - $::started) / 1000.0}]]
+  close $report
+}
+
+# Worst late paths with their start, end, slack and cell depth
+proc path_report {stage count} {
+  set report [open $::level_dir/reports/${stage}_paths.rpt w]
+  puts $report [format "%-10s %-6s  %-40s %s" slack_ps depth start end]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -sort_by_slack] {
+    set start [get_property $path_end startpoint]
+    set depth 0
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]
+          && [get_property $pin full_name] ne [get_property $start full_name]
+          && [get_property [get_cells -of_objects $pin] full_name] ne
+             [get_property [get_cells -quiet -of_objects $start] full_name]} {
+        incr depth
+      }
+    }
+    puts $report [format "%-10.1f %-6d  %-40s %s" \
+      [get_property $path_end slack] $depth \
+      [get_property $start full_name] [get_property [get_property $path_end endpoint] full_name]]
+  }
+  close $report
+}

@@ -1,0 +1,212 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl  Power grid of the partition or the top
+# ----------------------------------------------------------------------------
+
+source flow/open.tcl
+
+set block  [ord::get_db_block]
+set tech   [[ord::get_db] getTech]
+set micron [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $micron}]
+set core_ly [expr {double([$core yMin]) / $micron}]
+
+# ============================================================================
+# Supplies
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Centre of the first track that lies midway between two reserved tracks
+proc first_free_center {layer_name} {
+  global block tech micron reserved_every
+  set layer [$tech findLayer $layer_name]
+  set grid  [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  return [lindex $tracks [expr {$reserved_every / 2}]]
+}
+
+# Single-track straps across a box, VSS and VDD in turn every half pitch,
+# each centred on a track midway between reserved tracks
+proc draw_straps {layer_name width pitch box} {
+  global block tech micron
+  set layer [$tech findLayer $layer_name]
+  set half  [expr {round($pitch * $micron / 2)}]
+  set wide  [expr {round($width * $micron / 2)}]
+  lassign $box x1 y1 x2 y2
+  set center [first_free_center $layer_name]
+  set nets [list VSS VDD]
+  set turn 0
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set low $y1
+    set high $y2
+  } else {
+    set low $x1
+    set high $x2
+  }
+  while {$center - $wide < $low} {
+    incr center $half
+    incr turn
+  }
+  while {$center + $wide <= $high} {
+    set net [$block findNet [lindex $nets [expr {$turn % 2}]]]
+    set wire [lindex [$net getSWires] 0]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      odb::dbSBox_create $wire $layer $x1 [expr {$center - $wide}] $x2 [expr {$center + $wide}] STRIPE
+    } else {
+      odb::dbSBox_create $wire $layer [expr {$center - $wide}] $y1 [expr {$center + $wide}] $y2 STRIPE
+    }
+    incr center $half
+    incr turn
+  }
+}
+
+# Boxes of a supply net's straps on one layer
+proc strap_boxes {net_name layer_name} {
+  global block
+  set boxes {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# One via at the centre of every crossing of two lists of boxes
+proc crossing_vias {net_name via_name lower upper} {
+  global block tech
+  set via  [$tech findVia $via_name]
+  set wire [lindex [[$block findNet $net_name] getSWires] 0]
+  set count 0
+  foreach a $lower {
+    lassign $a ax1 ay1 ax2 ay2
+    foreach b $upper {
+      lassign $b bx1 by1 bx2 by2
+      set x1 [expr {max($ax1, $bx1)}]
+      set x2 [expr {min($ax2, $bx2)}]
+      set y1 [expr {max($ay1, $by1)}]
+      set y2 [expr {min($ay2, $by2)}]
+      if {$x1 < $x2 && $y1 < $y2} {
+        odb::dbSBox_create $wire $via [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Supply pins on every strap of a layer
+proc strap_pins {layer_name} {
+  global block tech
+  set layer [$tech findLayer $layer_name]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+      set bterm [odb::dbBTerm_create $net $net_name]
+      $bterm setIoType INOUT
+      $bterm setSigType [$net getSigType]
+    }
+    foreach box [strap_boxes $net_name $layer_name] {
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $layer {*}$box
+      $pin setPlacementStatus FIRM
+    }
+  }
+}
+
+# Single-track straps have no via rule to the M5 straps below, so pdngen
+# drops them as floating. The script draws them and their vias itself.
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+
+if {![info exists partition_master]} {
+
+  # ==========================================================================
+  # Partition grid
+  # ==========================================================================
+
+  # Rails on M1 and M2 and M5 straps across them
+  define_pdn_grid -name core -voltage_domains CORE
+  add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+  add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
+    -offset $m5_offset -spacing [expr {$m5_pitch / 2 - $m5_width}]
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+
+  # SRAM supply pins run on M4 under the M5 straps
+  define_pdn_grid -name sram -macro -default -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_connect -grid sram -layers {M4 M5}
+
+  pdngen
+
+  # M6 straps between the reserved tracks carry the pins for the top
+  draw_straps M6 $m6_width $m6_pitch $core_box
+  foreach net_name {VDD VSS} {
+    crossing_vias $net_name VIA56 [strap_boxes $net_name M5] [strap_boxes $net_name M6]
+  }
+  strap_pins $supply_pins
+
+} else {
+
+  # ==========================================================================
+  # Top grid
+  # ==========================================================================
+
+  # Rails of the top rows climb straight to single-track M7 straps, which
+  # cross the partitions and land on their M6 pins. M8 and M9 carry the
+  # supply over the whole die. M5 and M6 stay free for the top's signals.
+  set m7_offset [expr {double([first_free_center M7]) / $micron - $m7_width / 2 - $core_lx}]
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+  add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch \
+    -offset $m7_offset -spacing [expr {$m7_pitch / 2 - $m7_width}]
+  add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M7}
+  add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  pdngen
+
+  # Partition pins are single-track M6 straps, which pdngen cannot join to
+  # single-track M7 straps, so each crossing gets a via here.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+      continue
+    }
+    if {[$inst getOrient] ne "R0"} {
+      error "pdn: [$inst getName] is not in R0"
+    }
+    lassign [$inst getOrigin] origin_x origin_y
+    foreach net_name {VDD VSS} {
+      set pins {}
+      foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] eq "M6"} {
+            lappend pins [list [expr {[$box xMin] + $origin_x}] [expr {[$box yMin] + $origin_y}] \
+                               [expr {[$box xMax] + $origin_x}] [expr {[$box yMax] + $origin_y}]]
+          }
+        }
+      }
+      crossing_vias $net_name VIA67 $pins [strap_boxes $net_name M7]
+    }
+  }
+
+}
+
+stage_report pdn
+write_db $::env(STAGE_OUT)

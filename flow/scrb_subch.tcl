@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# scrb_subch.tcl  Layout settings of the subchannel partition
+# ----------------------------------------------------------------------------
+
+set threads 4
+
+set block_lefs [list \
+  $platform/lef/fakeram7_64x256.lef \
+  $platform/lef/fakeram7_64x21.lef \
+  $platform/lef/fakeram7_256x32.lef]
+set block_libs [list \
+  $platform/lib/NLDM/fakeram7_64x256.lib \
+  $platform/lib/NLDM/fakeram7_64x21.lib \
+  $platform/lib/NLDM/fakeram7_256x32.lib]
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* DHL* DLL*}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set site             asap7sc7p5t
+set utilization      0.52
+set aspect_ratio     1.0
+set core_margin      1.08
+set width_step       0.432
+set height_step      0.54
+set tap_master       TAPCELL_ASAP7_75t_L
+set tap_distance     25
+
+# ============================================================================
+# Manufacturability rules
+# ============================================================================
+
+set signal_layers    M2-M6
+set clock_layers     M4-M6
+set clock_trunk      {M5 M6}
+set pad_min_pins     5
+set pad_sites        1
+set reserved_layer   M6
+set reserved_every   4
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# master  edge  height  orientation; height is the share of the core height
+# at the macro's centre, or "north" for a stack under the north margin
+set macro_plan {
+  fakeram7_64x256  west  0.5    MY
+  fakeram7_256x32  east  north  R0
+  fakeram7_64x21   east  north  R0
+}
+set north_margin     12.0
+set macro_halo       2.0
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set south_order      flow/pins/south_order.txt
+set pin_layers       {M3 M5}
+set south_step       2
+set north_step       4
+
+set north_west {scan_in scan_out test_mode scan_en rst_n tick
+                csr_req_valid csr_req_write csr_req_addr csr_req_wdata}
+set north_east {csr_rsp_valid csr_rsp_rdata evt_valid evt_ready evt_kind
+                evt_device evt_addr walk_valid walk_ready walk_addr}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width       0.018
+set m5_width         0.12
+set m5_pitch         5.4
+set m5_offset        2.7
+set m6_width         0.032
+set m6_pitch         5.12
+set supply_pins      M6
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chains      8
+set scan_first       0
+set scan_flops {
+  DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_R  SDFHx1_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+}
+set sync_first_stage *sync_stage1*
+set port_buffer        BUFx2_ASAP7_75t_L
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set straight_ports   {}
+set place_density    0.62

@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------------
+# scrb_top.tcl  Layout settings of the top level
+# ----------------------------------------------------------------------------
+
+set threads 4
+
+set partition_master scrb_subch
+set partition_name   u_subch%d
+set partitions       6
+
+set block_lefs [list $::env(LEVEL_DIR)/../scrb_subch/views/scrb_subch.lef]
+set block_libs [list $::env(LEVEL_DIR)/../scrb_subch/views/scrb_subch_SS.lib]
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* DHL* DLL*}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set site             asap7sc7p5t
+set outline_ratio    5.0
+set channel_max      12.0
+set width_step       0.432
+set height_step      0.54
+set tap_master       TAPCELL_ASAP7_75t_L
+set tap_distance     25
+
+# ============================================================================
+# Manufacturability rules
+# ============================================================================
+
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set clock_trunk      {M6 M7}
+set pad_min_pins     5
+set pad_sites        1
+set reserved_layer   M7
+set reserved_every   4
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+set macro_halo       2.0
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pin_layers       {M3 M5}
+set north_step       4
+
+set north_west {s_axi_awvalid s_axi_awready s_axi_awaddr s_axi_awprot
+                s_axi_wvalid s_axi_wready s_axi_wdata s_axi_wstrb
+                s_axi_bvalid s_axi_bready s_axi_bresp}
+set north_east {ref_clk rst_n axi_rst_n ref_rst_n axi_clk_out irq test_mode scan_en
+                scan_in[48] scan_out[48] scan_in[49] scan_out[49]
+                scan_in[50] scan_out[50] scan_in[51] scan_out[51]
+                s_axi_arvalid s_axi_arready s_axi_araddr s_axi_arprot
+                s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width       0.018
+set m7_width         0.032
+set m7_pitch         5.12
+set m8_width         1.6
+set m8_pitch         20.0
+set m9_width         1.6
+set m9_pitch         20.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chains      4
+set scan_first       48
+set scan_chains_per_partition 8
+set scan_flops {
+  DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_R  SDFHx1_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+}
+set sync_first_stage *sync_stage1*
+set port_buffer      BUFx2_ASAP7_75t_L
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set straight_ports   {mc*}
+set place_density    0.55
