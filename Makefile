@@ -118,17 +118,21 @@ $(call stage_rules,$(1),10_stitch,$(BUILD)/$(1)/9_place.odb)
 $(call stage_rules,$(1),11_detail,$(BUILD)/$(1)/10_stitch.odb)
 endef
 
-PARTITION_VIEWS := $(BUILD)/scrb_subch/views/scrb_subch.lef $(BUILD)/scrb_subch/views/scrb_subch_SS.lib
+PARTITION_VIEWS := $(BUILD)/scrb_subch/views/scrb_subch.lef \
+                   $(patsubst %,$(BUILD)/scrb_subch/views/scrb_subch_%.lib,SS TT FF)
 
 $(eval $(call level_rules,scrb_subch,))
 $(eval $(call level_rules,scrb_top,$(PARTITION_VIEWS)))
 
-# Abstract and timing view of the placed partition for the top
-$(PARTITION_VIEWS) &: $(BUILD)/scrb_subch/11_detail.odb $(call stamp,flow/views.tcl flow/open.tcl flow/scrb_subch.tcl)
+# Abstract and timing views of the partition for the top, one corner a session
+$(PARTITION_VIEWS) &: $(BUILD)/scrb_subch/11_detail.odb $(call stamp,flow/views.tcl flow/scrb_subch.tcl $(SDC_scrb_subch))
 	@mkdir -p $(BUILD)/scrb_subch/views
-	@LEVEL=scrb_subch LEVEL_DIR=$(BUILD)/scrb_subch SDC=$(SDC_scrb_subch) STAGE_IN=$< STAGE_OUT= \
-	$(LAYOUT_CHECK) flow/views.tcl > $(BUILD)/scrb_subch/logs/views.log 2>&1 \
-	  || { tail -20 $(BUILD)/scrb_subch/logs/views.log; false; }
+	@for corner in SS TT FF; do \
+	  echo "views      scrb_subch $$corner"; \
+	  LEVEL=scrb_subch LEVEL_DIR=$(BUILD)/scrb_subch STAGE_IN=$< VIEW_CORNER=$$corner \
+	  $(LAYOUT_CHECK) flow/views.tcl > $(BUILD)/scrb_subch/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/scrb_subch/logs/views_$$corner.log; exit 1; }; \
+	done
 
 .PHONY: subch top
 subch: $(BUILD)/scrb_subch/11_detail.odb
@@ -169,12 +173,55 @@ check-top: $(BUILD)/scrb_top/8_scan.odb $(BUILD)/scrb_top/11_detail.odb
 	$(call check_floorplan,scrb_top,$(word 2,$^),flow/scrb_top.tcl)
 
 # ============================================================================
+# Bad-input check
+# ============================================================================
+
+# The floorplan check must fail on a settings copy that asks for 70%
+# starting utilization, so a check that passes everything is caught.
+.PHONY: check-bad
+check-bad: $(BUILD)/scrb_subch/8_scan.odb
+	@echo "check      scrb_subch with tests/cases/scrb_subch_util70.tcl (must fail)"
+	@LEVEL=scrb_subch LEVEL_DIR=$(BUILD)/scrb_subch STAGE_IN=$< SETTINGS=tests/cases/scrb_subch_util70.tcl \
+	  $(LAYOUT_CHECK) scripts/check_floorplan.tcl > $(BUILD)/scrb_subch/reports/check_bad.rpt 2>&1; \
+	status=$$?; grep -E '^MISS' $(BUILD)/scrb_subch/reports/check_bad.rpt; \
+	if [ $$status -eq 0 ]; then echo "check-bad: the floorplan check passed a bad input"; exit 1; fi; \
+	grep -Eq '^MISS +settings: utilization 0.70' $(BUILD)/scrb_subch/reports/check_bad.rpt
+
+# ============================================================================
+# Sign-off command
+# ============================================================================
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 4
+
+# $(call signoff_only,LEVEL,CHECKS,OUT_NAME)
+signoff_only = $(SIGNOFF) run signoff/$(1).toml --only $(2) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1).$(3)
+
+.PHONY: signoff-bench signoff-mutants signoff-early signoff-early-subch signoff-early-top
+signoff-bench:
+	$(call signoff_only,scrb_subch,lock$(comma)design$(comma)bench,bench)
+	$(call signoff_only,scrb_top,lock$(comma)design$(comma)bench,bench)
+
+signoff-mutants:
+	$(call signoff_only,scrb_subch,mutants,mutants)
+	$(call signoff_only,scrb_top,mutants,mutants)
+
+signoff-early: signoff-early-subch signoff-early-top
+
+signoff-early-subch: $(BUILD)/scrb_subch/11_detail.odb
+	$(SIGNOFF) run signoff/scrb_subch.toml --early $(BUILD)/scrb_subch/11_detail.def -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/scrb_subch.early
+
+signoff-early-top: $(BUILD)/scrb_top/11_detail.odb
+	$(SIGNOFF) run signoff/scrb_top.toml --early $(BUILD)/scrb_top/11_detail.def -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/scrb_top.early
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
-# Other fragments add their own prerequisites to ci.
 .PHONY: ci
-ci: subch equiv check-subch
+ci: signoff-bench subch equiv check-subch check-bad top check-top signoff-early
 
 .PHONY: clean
 clean:

@@ -57,7 +57,7 @@
       "tb/scrb_tb_mc.sv"
     ],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=errors", "+test=gaps", "+test=snoop", "+test=counters", "+test=decay", "+test=errlog", "+test=resets", "+test=resets_bus", "+test=axi"]
   },
   "spec": "doc/plan.rst",
   "model": "model/scrb_ref_pkg.sv",
