@@ -217,6 +217,22 @@ signoff-early-top: $(BUILD)/scrb_top/11_detail.odb
 	  --out $(BUILD)/signoff/scrb_top.early
 
 # ============================================================================
+# Pictures
+# ============================================================================
+
+MACRO_LEFS := $(patsubst %,$(FLOW_HOME)/platforms/asap7/lef/%.lef,fakeram7_64x256 fakeram7_64x21 fakeram7_256x32)
+
+# $(call picture,DEF,LEFS,PNG)
+picture = @echo "picture    $(3)"; mkdir -p $(dir $(3)); QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS='$(2)' \
+	PICTURE_RESOLUTION=$(4) PICTURE_OUT=$(3) openroad -exit -no_init -no_splash flow/picture.tcl > $(3).log 2>&1 \
+	|| { tail -20 $(3).log; false; }
+
+.PHONY: pictures
+pictures: $(BUILD)/scrb_subch/11_detail.odb $(BUILD)/scrb_top/11_detail.odb
+	$(call picture,$(BUILD)/scrb_subch/11_detail.def,$(MACRO_LEFS),$(BUILD)/pictures/scrb_subch_placed.png,0.2)
+	$(call picture,$(BUILD)/scrb_top/11_detail.def,$(BUILD)/scrb_subch/views/scrb_subch.lef,$(BUILD)/pictures/scrb_top_placed.png,0.6)
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 

@@ -1,0 +1,85 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  Table of layout runs
+.. ----------------------------------------------------------------------------
+
+=======================
+Friarbird-SCRB Runs
+=======================
+
+1 Runs
+======
+
+Each run below was made with ``make`` from the commit named. Slacks are setup
+slacks at SS (0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, with ideal
+clocks before the clock tree. Hold, overflow and DRC counts come with routing
+and are not measured before it. Area is the cell area without SRAMs, taps and
+fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 10 12 9 9 8 9 8 17
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS ps
+     - TNS ps
+     - Hold
+     - Overflow
+     - DRC
+     - Area um2
+   * - r01
+     - scrb_subch
+     - f93f363 and the flow before 39ab4e0
+     - detailed placement
+     - -94.0
+     - -94.0
+     - n/a
+     - n/a
+     - n/a
+     - 1,700 (stub queue)
+   * - r02
+     - scrb_subch
+     - 39ab4e0
+     - detailed placement
+     - +29.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a (WBQ_DEPTH 16)
+   * - r02
+     - scrb_top
+     - 39ab4e0
+     - detailed placement
+     - +46.7
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r03
+     - scrb_subch
+     - 9ba5e5a
+     - detailed placement
+     - +29.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 3,260 (WBQ_DEPTH 32)
+   * - r03
+     - scrb_top
+     - 9ba5e5a
+     - detailed placement
+     - +36.7
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 1,902
+
+The records of the runs that decided something are in this folder:
+``r01_r03_trial_placement.rst`` covers the first placements of both levels,
+the patrol ready path and the queue depth.
