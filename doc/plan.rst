@@ -256,7 +256,8 @@ A host write presented while the partition is still in reset is not seen,
 because the partition leaves reset after the top's synchronizer and the reset
 pipeline. The line whose first half was waiting on ``rd_*`` during that time
 may therefore carry data older than that write. The first line accepted after
-every core reset is returned but never enqueued. Every later line has its
+every core reset is returned but never enqueued, and when it is corrected it
+is counted in ``WB_KILLED``. Every later line has its
 first half presented after the partition left reset, so its snoops are seen.
 
 4.6 Protocol models

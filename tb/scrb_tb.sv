@@ -1,0 +1,2743 @@
+// ----------------------------------------------------------------------------
+// scrb_tb.sv  Self-checking testbench of the scrub engine
+// ----------------------------------------------------------------------------
+
+module scrb_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import scrb_ref_pkg::*;
+  import scrb_tb_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [15:0] TOP_ID         = 16'h0000;
+  localparam logic [15:0] TOP_STATUS     = 16'h0004;
+  localparam logic [15:0] TOP_CTRL       = 16'h0008;
+  localparam logic [15:0] TOP_TICK_DIV   = 16'h000C;
+  localparam logic [15:0] TOP_IRQ_STATUS = 16'h0010;
+  localparam logic [15:0] TOP_IRQ_ENABLE = 16'h0014;
+  localparam logic [15:0] TOP_LOG_COUNT  = 16'h0018;
+  localparam logic [15:0] TOP_LOG_LOST   = 16'h001C;
+  localparam logic [15:0] TOP_LOG_DATA0  = 16'h0020;
+  localparam logic [15:0] TOP_LOG_DATA1  = 16'h0024;
+  localparam logic [15:0] TOP_LOG_POP    = 16'h0028;
+
+  localparam int PAT_CTRL     = 'h00;
+  localparam int PAT_INTERVAL = 'h04;
+  localparam int PAT_START_LO = 'h08;
+  localparam int PAT_START_HI = 'h0C;
+  localparam int PAT_END_LO   = 'h10;
+  localparam int PAT_END_HI   = 'h14;
+  localparam int PAT_CUR_LO   = 'h18;
+  localparam int PAT_CUR_HI   = 'h1C;
+
+  localparam int P_CTRL        = 'h000;
+  localparam int P_STATUS      = 'h004;
+  localparam int P_RD_THRESH   = 'h008;
+  localparam int P_BANK_THRESH = 'h00C;
+  localparam int P_ROW_THRESH  = 'h010;
+  localparam int P_EPOCH       = 'h014;
+  localparam int P_RD_FLAGS    = 'h018;
+  localparam int P_LINES_CLEAN = 'h020;
+  localparam int P_LINES_CORR  = 'h024;
+  localparam int P_LINES_UNC   = 'h028;
+  localparam int P_WB_DONE     = 'h02C;
+  localparam int P_WB_DROP     = 'h030;
+  localparam int P_WB_KILLED   = 'h034;
+  localparam int P_CNT_DROP    = 'h038;
+  localparam int P_EVT_DROP    = 'h03C;
+  localparam int P_RD_COUNT    = 'h100;
+  localparam int P_BANK        = 'h200;
+  localparam int P_ROW         = 'h400;
+
+  localparam logic [31:0] ID_VALUE    = 32'h5C2B_0001;
+  localparam logic [1:0]  RESP_OKAY   = 2'b00;
+  localparam logic [1:0]  RESP_SLVERR = 2'b10;
+
+  localparam int NS = SUBCHANNELS;
+
+  function automatic logic [15:0] pat_reg(int n, int offset);
+    return 16'(32'h0100 + 32'h20 * n + offset);
+  endfunction
+
+  function automatic logic [15:0] part_reg(int n, int offset);
+    return 16'(32'h1000 * (n + 1) + offset);
+  endfunction
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  period_ns;
+  real  ref_period_ns = 10.0;
+  logic clk           = 0;
+  logic ref_clk       = 0;
+  logic rst_n         = 0;
+  logic axi_rst_n     = 0;
+  logic ref_rst_n     = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Reference clock starts at a phase that is not a multiple of the core period
+  initial begin
+    #3.37;
+    forever begin
+      ref_clk = ~ref_clk;
+      #(ref_period_ns / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Controller ports, one row per subchannel
+  // ==========================================================================
+
+  logic         rd_valid   [NS];
+  logic         rd_ready   [NS];
+  logic         rd_last    [NS];
+  logic         rd_patrol  [NS];
+  logic [7:0]   rd_id      [NS];
+  logic [33:0]  rd_addr    [NS];
+  logic [319:0] rd_data    [NS];
+  logic         rsp_valid  [NS];
+  logic         rsp_last   [NS];
+  logic         rsp_patrol [NS];
+  logic [1:0]   rsp_status [NS];
+  logic [3:0]   rsp_device [NS];
+  logic [7:0]   rsp_id     [NS];
+  logic [255:0] rsp_data   [NS];
+  logic         wb_valid   [NS];
+  logic         wb_ready   [NS];
+  logic         wb_last    [NS];
+  logic [33:0]  wb_addr    [NS];
+  logic [319:0] wb_data    [NS];
+  logic         snp_valid  [NS];
+  logic [33:0]  snp_addr   [NS];
+  logic         pat_valid  [NS];
+  logic         pat_ready  [NS];
+  logic [33:0]  pat_addr   [NS];
+
+  logic         axi_clk_out;
+  logic         irq;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [15:0]  s_axi_awaddr;
+  logic [2:0]   s_axi_awprot;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [15:0]  s_axi_araddr;
+  logic [2:0]   s_axi_arprot;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic [51:0]  scan_out;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  scrb_top dut (
+    .clk            (clk),
+    .ref_clk        (ref_clk),
+    .rst_n          (rst_n),
+    .axi_rst_n      (axi_rst_n),
+    .ref_rst_n      (ref_rst_n),
+    .axi_clk_out    (axi_clk_out),
+    .irq            (irq),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_awprot   (s_axi_awprot),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_arprot   (s_axi_arprot),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (52'd0),
+    .scan_out       (scan_out),
+    // Subchannel 0
+    .mc0_rd_valid  (rd_valid[0]),
+    .mc0_rd_ready  (rd_ready[0]),
+    .mc0_rd_last   (rd_last[0]),
+    .mc0_rd_patrol (rd_patrol[0]),
+    .mc0_rd_id     (rd_id[0]),
+    .mc0_rd_addr   (rd_addr[0]),
+    .mc0_rd_data   (rd_data[0]),
+    .mc0_rsp_valid (rsp_valid[0]),
+    .mc0_rsp_last  (rsp_last[0]),
+    .mc0_rsp_patrol(rsp_patrol[0]),
+    .mc0_rsp_status(rsp_status[0]),
+    .mc0_rsp_device(rsp_device[0]),
+    .mc0_rsp_id    (rsp_id[0]),
+    .mc0_rsp_data  (rsp_data[0]),
+    .mc0_wb_valid  (wb_valid[0]),
+    .mc0_wb_ready  (wb_ready[0]),
+    .mc0_wb_last   (wb_last[0]),
+    .mc0_wb_addr   (wb_addr[0]),
+    .mc0_wb_data   (wb_data[0]),
+    .mc0_snp_valid (snp_valid[0]),
+    .mc0_snp_addr  (snp_addr[0]),
+    .mc0_pat_valid (pat_valid[0]),
+    .mc0_pat_ready (pat_ready[0]),
+    .mc0_pat_addr  (pat_addr[0]),
+    // Subchannel 1
+    .mc1_rd_valid  (rd_valid[1]),
+    .mc1_rd_ready  (rd_ready[1]),
+    .mc1_rd_last   (rd_last[1]),
+    .mc1_rd_patrol (rd_patrol[1]),
+    .mc1_rd_id     (rd_id[1]),
+    .mc1_rd_addr   (rd_addr[1]),
+    .mc1_rd_data   (rd_data[1]),
+    .mc1_rsp_valid (rsp_valid[1]),
+    .mc1_rsp_last  (rsp_last[1]),
+    .mc1_rsp_patrol(rsp_patrol[1]),
+    .mc1_rsp_status(rsp_status[1]),
+    .mc1_rsp_device(rsp_device[1]),
+    .mc1_rsp_id    (rsp_id[1]),
+    .mc1_rsp_data  (rsp_data[1]),
+    .mc1_wb_valid  (wb_valid[1]),
+    .mc1_wb_ready  (wb_ready[1]),
+    .mc1_wb_last   (wb_last[1]),
+    .mc1_wb_addr   (wb_addr[1]),
+    .mc1_wb_data   (wb_data[1]),
+    .mc1_snp_valid (snp_valid[1]),
+    .mc1_snp_addr  (snp_addr[1]),
+    .mc1_pat_valid (pat_valid[1]),
+    .mc1_pat_ready (pat_ready[1]),
+    .mc1_pat_addr  (pat_addr[1]),
+    // Subchannel 2
+    .mc2_rd_valid  (rd_valid[2]),
+    .mc2_rd_ready  (rd_ready[2]),
+    .mc2_rd_last   (rd_last[2]),
+    .mc2_rd_patrol (rd_patrol[2]),
+    .mc2_rd_id     (rd_id[2]),
+    .mc2_rd_addr   (rd_addr[2]),
+    .mc2_rd_data   (rd_data[2]),
+    .mc2_rsp_valid (rsp_valid[2]),
+    .mc2_rsp_last  (rsp_last[2]),
+    .mc2_rsp_patrol(rsp_patrol[2]),
+    .mc2_rsp_status(rsp_status[2]),
+    .mc2_rsp_device(rsp_device[2]),
+    .mc2_rsp_id    (rsp_id[2]),
+    .mc2_rsp_data  (rsp_data[2]),
+    .mc2_wb_valid  (wb_valid[2]),
+    .mc2_wb_ready  (wb_ready[2]),
+    .mc2_wb_last   (wb_last[2]),
+    .mc2_wb_addr   (wb_addr[2]),
+    .mc2_wb_data   (wb_data[2]),
+    .mc2_snp_valid (snp_valid[2]),
+    .mc2_snp_addr  (snp_addr[2]),
+    .mc2_pat_valid (pat_valid[2]),
+    .mc2_pat_ready (pat_ready[2]),
+    .mc2_pat_addr  (pat_addr[2]),
+    // Subchannel 3
+    .mc3_rd_valid  (rd_valid[3]),
+    .mc3_rd_ready  (rd_ready[3]),
+    .mc3_rd_last   (rd_last[3]),
+    .mc3_rd_patrol (rd_patrol[3]),
+    .mc3_rd_id     (rd_id[3]),
+    .mc3_rd_addr   (rd_addr[3]),
+    .mc3_rd_data   (rd_data[3]),
+    .mc3_rsp_valid (rsp_valid[3]),
+    .mc3_rsp_last  (rsp_last[3]),
+    .mc3_rsp_patrol(rsp_patrol[3]),
+    .mc3_rsp_status(rsp_status[3]),
+    .mc3_rsp_device(rsp_device[3]),
+    .mc3_rsp_id    (rsp_id[3]),
+    .mc3_rsp_data  (rsp_data[3]),
+    .mc3_wb_valid  (wb_valid[3]),
+    .mc3_wb_ready  (wb_ready[3]),
+    .mc3_wb_last   (wb_last[3]),
+    .mc3_wb_addr   (wb_addr[3]),
+    .mc3_wb_data   (wb_data[3]),
+    .mc3_snp_valid (snp_valid[3]),
+    .mc3_snp_addr  (snp_addr[3]),
+    .mc3_pat_valid (pat_valid[3]),
+    .mc3_pat_ready (pat_ready[3]),
+    .mc3_pat_addr  (pat_addr[3]),
+    // Subchannel 4
+    .mc4_rd_valid  (rd_valid[4]),
+    .mc4_rd_ready  (rd_ready[4]),
+    .mc4_rd_last   (rd_last[4]),
+    .mc4_rd_patrol (rd_patrol[4]),
+    .mc4_rd_id     (rd_id[4]),
+    .mc4_rd_addr   (rd_addr[4]),
+    .mc4_rd_data   (rd_data[4]),
+    .mc4_rsp_valid (rsp_valid[4]),
+    .mc4_rsp_last  (rsp_last[4]),
+    .mc4_rsp_patrol(rsp_patrol[4]),
+    .mc4_rsp_status(rsp_status[4]),
+    .mc4_rsp_device(rsp_device[4]),
+    .mc4_rsp_id    (rsp_id[4]),
+    .mc4_rsp_data  (rsp_data[4]),
+    .mc4_wb_valid  (wb_valid[4]),
+    .mc4_wb_ready  (wb_ready[4]),
+    .mc4_wb_last   (wb_last[4]),
+    .mc4_wb_addr   (wb_addr[4]),
+    .mc4_wb_data   (wb_data[4]),
+    .mc4_snp_valid (snp_valid[4]),
+    .mc4_snp_addr  (snp_addr[4]),
+    .mc4_pat_valid (pat_valid[4]),
+    .mc4_pat_ready (pat_ready[4]),
+    .mc4_pat_addr  (pat_addr[4]),
+    // Subchannel 5
+    .mc5_rd_valid  (rd_valid[5]),
+    .mc5_rd_ready  (rd_ready[5]),
+    .mc5_rd_last   (rd_last[5]),
+    .mc5_rd_patrol (rd_patrol[5]),
+    .mc5_rd_id     (rd_id[5]),
+    .mc5_rd_addr   (rd_addr[5]),
+    .mc5_rd_data   (rd_data[5]),
+    .mc5_rsp_valid (rsp_valid[5]),
+    .mc5_rsp_last  (rsp_last[5]),
+    .mc5_rsp_patrol(rsp_patrol[5]),
+    .mc5_rsp_status(rsp_status[5]),
+    .mc5_rsp_device(rsp_device[5]),
+    .mc5_rsp_id    (rsp_id[5]),
+    .mc5_rsp_data  (rsp_data[5]),
+    .mc5_wb_valid  (wb_valid[5]),
+    .mc5_wb_ready  (wb_ready[5]),
+    .mc5_wb_last   (wb_last[5]),
+    .mc5_wb_addr   (wb_addr[5]),
+    .mc5_wb_data   (wb_data[5]),
+    .mc5_snp_valid (snp_valid[5]),
+    .mc5_snp_addr  (snp_addr[5]),
+    .mc5_pat_valid (pat_valid[5]),
+    .mc5_pat_ready (pat_ready[5]),
+    .mc5_pat_addr  (pat_addr[5])
+  );
+
+  // ==========================================================================
+  // Controller model and bus master
+  // ==========================================================================
+
+  scrb_tb_mc u_mc (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rd_valid   (rd_valid),
+    .rd_ready   (rd_ready),
+    .rd_last    (rd_last),
+    .rd_patrol  (rd_patrol),
+    .rd_id      (rd_id),
+    .rd_addr    (rd_addr),
+    .rd_data    (rd_data),
+    .rsp_valid  (rsp_valid),
+    .rsp_last   (rsp_last),
+    .rsp_patrol (rsp_patrol),
+    .rsp_status (rsp_status),
+    .rsp_device (rsp_device),
+    .rsp_id     (rsp_id),
+    .rsp_data   (rsp_data),
+    .wb_valid   (wb_valid),
+    .wb_ready   (wb_ready),
+    .wb_last    (wb_last),
+    .wb_addr    (wb_addr),
+    .wb_data    (wb_data),
+    .snp_valid  (snp_valid),
+    .snp_addr   (snp_addr),
+    .pat_valid  (pat_valid),
+    .pat_ready  (pat_ready),
+    .pat_addr   (pat_addr)
+  );
+
+  scrb_tb_axi u_axi (
+    .aclk      (axi_clk_out),
+    .axi_rst_n (axi_rst_n),
+    .awvalid   (s_axi_awvalid),
+    .awready   (s_axi_awready),
+    .awaddr    (s_axi_awaddr),
+    .awprot    (s_axi_awprot),
+    .wvalid    (s_axi_wvalid),
+    .wready    (s_axi_wready),
+    .wdata     (s_axi_wdata),
+    .wstrb     (s_axi_wstrb),
+    .bvalid    (s_axi_bvalid),
+    .bready    (s_axi_bready),
+    .bresp     (s_axi_bresp),
+    .arvalid   (s_axi_arvalid),
+    .arready   (s_axi_arready),
+    .araddr    (s_axi_araddr),
+    .arprot    (s_axi_arprot),
+    .rvalid    (s_axi_rvalid),
+    .rready    (s_axi_rready),
+    .rdata     (s_axi_rdata),
+    .rresp     (s_axi_rresp),
+    .irq       (irq)
+  );
+
+  // ==========================================================================
+  // Port checks outside the controller interface
+  // ==========================================================================
+
+  longint clk_count   = 0;
+  longint axi_edges   = 0;
+  bit     ports_armed = 0;
+
+  always @(posedge clk) begin
+    clk_count++;
+    if (ports_armed) begin
+      top_no_x: assert (!$isunknown({axi_clk_out, irq, scan_out}))
+        else tb_error("axi_clk_out, irq or scan_out is X");
+      scan_low: assert (scan_out == '0)
+        else tb_error("scan_out not tied low");
+    end
+  end
+
+  // The bus clock must run at half the core clock whatever the resets do
+  longint axi_last_edge = -1;
+
+  always @(posedge axi_clk_out) begin
+    if (ports_armed && axi_last_edge >= 0) begin
+      divider_rate: assert (clk_count - axi_last_edge == 2 || !rst_n || core_reset_recent())
+        else tb_error($sformatf("axi_clk_out period of %0d core cycles", clk_count - axi_last_edge));
+    end
+    axi_last_edge = clk_count;
+    axi_edges++;
+  end
+
+  longint core_reset_at = -1000;
+
+  always @(posedge clk)
+    if (!rst_n)
+      core_reset_at = clk_count;
+
+  function automatic bit core_reset_recent();
+    return clk_count - core_reset_at < 12;
+  endfunction
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    bit         done;
+    u_axi.write(addr, data, 4'hF, resp, done);
+    if (!done)
+      tb_error($sformatf("write 0x%04h did not finish", addr));
+    else if (resp != RESP_OKAY)
+      tb_error($sformatf("write 0x%04h answered %0d", addr, resp));
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    bit         done;
+    u_axi.read(addr, data, resp, done);
+    if (!done)
+      tb_error($sformatf("read 0x%04h did not finish", addr));
+    else if (resp != RESP_OKAY)
+      tb_error($sformatf("read 0x%04h answered %0d", addr, resp));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    reg_value: assert (data === expected)
+      else tb_error($sformatf("%s (0x%04h) reads 0x%08h, expected 0x%08h", what, addr, data, expected));
+  endtask
+
+  task automatic reg_expect_resp(input logic [15:0] addr, input bit write, input logic [1:0] expected,
+                                 input string what);
+    logic [1:0]  resp;
+    logic [31:0] data;
+    bit          done;
+    if (write)
+      u_axi.write(addr, 32'h0000_0001, 4'hF, resp, done);
+    else
+      u_axi.read(addr, data, resp, done);
+    if (!done)
+      tb_error($sformatf("%s (0x%04h) did not finish", what, addr));
+    else begin
+      bus_resp: assert (resp == expected)
+        else tb_error($sformatf("%s (0x%04h) answered %0d, expected %0d", what, addr, resp, expected));
+    end
+  endtask
+
+  task automatic cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Core reset for exactly `length` core cycles, as the controller sees it
+  task automatic core_reset(input int length);
+    @(posedge clk);
+    #(0.2 * period_ns);
+    rst_n = 0;
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      u_mc.walk_check[s] = 0;
+    repeat (length) @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic axi_reset(input int axi_cycles);
+    @(posedge axi_clk_out);
+    #(0.4 * period_ns);
+    axi_rst_n = 0;
+    repeat (axi_cycles) @(posedge axi_clk_out);
+    #(0.4 * period_ns);
+    axi_rst_n = 1;
+  endtask
+
+  task automatic ref_reset(input int ref_cycles);
+    @(posedge ref_clk);
+    #(0.5);
+    ref_rst_n = 0;
+    repeat (ref_cycles) @(posedge ref_clk);
+    #(0.5);
+    ref_rst_n = 1;
+  endtask
+
+  // Wait until every partition has finished its clearing sweep
+  task automatic wait_sweep();
+    logic [31:0] data;
+    int          polls;
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      polls = 0;
+      do begin
+        reg_read(part_reg(s, P_STATUS), data);
+        polls++;
+        if (data[0])
+          cycles(32);
+      end while (data[0] && polls < 40);
+      sweep_ends: assert (!data[0])
+        else tb_error($sformatf("sc%0d STATUS.CLEARING still set", s));
+    end
+  endtask
+
+  // Start with the core reset released for a few cycles, because the divider
+  // takes its phase from a release-to-assert step of the synchronized reset.
+  task automatic power_on();
+    rst_n     = 1;
+    axi_rst_n = 0;
+    ref_rst_n = 0;
+    repeat (5) @(posedge clk);
+    #(0.2 * period_ns);
+    rst_n = 0;
+    repeat (50) @(posedge clk);
+    #(0.2 * period_ns);
+    ref_rst_n = 1;
+    @(posedge clk);
+    #(0.3 * period_ns);
+    axi_rst_n = 1;
+    @(posedge clk);
+    #(0.1 * period_ns);
+    rst_n = 1;
+    repeat (16) @(posedge clk);
+    ports_armed = 1;
+  endtask
+
+  task automatic startup();
+    power_on();
+    wait_sweep();
+  endtask
+
+  // ==========================================================================
+  // Line helpers
+  // ==========================================================================
+
+  int unsigned unique_row = 1;
+
+  // Address never used before in this run
+  function automatic addr_t fresh_addr(int s);
+    unique_row++;
+    return make_addr(unique_row[0], (unique_row >> 1) % 32, 17'(unique_row * 7 + s), s, 31);
+  endfunction
+
+  task automatic wait_idle(input int s, input int limit);
+    int waited;
+    waited = 0;
+    while (!u_mc.idle(s) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    idle_reached: assert (u_mc.idle(s))
+      else tb_error($sformatf("sc%0d reads still outstanding after %0d cycles", s, limit));
+  endtask
+
+  task automatic wait_all_idle(input int limit);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      wait_idle(s, limit);
+  endtask
+
+  // Every write-back has left and the port has been quiet for a while
+  task automatic drain_writebacks(input int s, input int limit, input int quiet_needed = 48);
+    int quiet;
+    int waited;
+    quiet  = 0;
+    waited = 0;
+    u_mc.wb_force[s] = 1;
+    while (quiet < quiet_needed && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      if (wb_valid[s] || u_mc.wb_phase[s])
+        quiet = 0;
+      else
+        quiet++;
+    end
+    drained: assert (quiet >= quiet_needed)
+      else tb_error($sformatf("sc%0d write-backs still leaving after %0d cycles", s, limit));
+    u_mc.resolve_all(s);
+    u_mc.wb_force[s] = -1;
+  endtask
+
+  // A corrected line right after reset is returned but never written back
+  task automatic prime_lines();
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      u_mc.push_read(s, corrected_item(fresh_addr(s), $urandom_range(9)));
+    wait_all_idle(200);
+  endtask
+
+  task automatic stop_traffic();
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      u_mc.gen_on[s] = 0;
+    u_mc.snoop_pm = 0;
+    wait_all_idle(3000);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      drain_writebacks(s, 4000);
+  endtask
+
+  // ==========================================================================
+  // Statistics against the model
+  // ==========================================================================
+
+  task automatic check_stats(input int s);
+    logic [31:0] data;
+    logic [31:0] killed;
+    logic [31:0] dropped;
+    drain_writebacks(s, 2000);
+    reg_expect(part_reg(s, P_LINES_CLEAN), u_mc.cm[s].lines_clean, $sformatf("sc%0d LINES_CLEAN", s));
+    reg_expect(part_reg(s, P_LINES_CORR), u_mc.cm[s].lines_corrected, $sformatf("sc%0d LINES_CORRECTED", s));
+    reg_expect(part_reg(s, P_LINES_UNC), u_mc.cm[s].lines_uncorr, $sformatf("sc%0d LINES_UNCORR", s));
+    reg_expect(part_reg(s, P_WB_DONE), u_mc.wb_done[s], $sformatf("sc%0d WB_DONE", s));
+    reg_read(part_reg(s, P_WB_KILLED), killed);
+    killed_count: assert (killed >= u_mc.killed_min[s] && killed <= u_mc.killed_max[s])
+      else tb_error($sformatf("sc%0d WB_KILLED %0d, expected %0d..%0d", s, killed, u_mc.killed_min[s],
+                              u_mc.killed_max[s]));
+    reg_read(part_reg(s, P_WB_DROP), dropped);
+    drop_count: assert (dropped >= u_mc.drop_min[s] && dropped <= u_mc.drop_max[s])
+      else tb_error($sformatf("sc%0d WB_DROP_FULL %0d, expected %0d..%0d", s, dropped, u_mc.drop_min[s],
+                              u_mc.drop_max[s]));
+    every_loss_counted: assert (killed + dropped >= u_mc.lost_lines[s])
+      else tb_error($sformatf("sc%0d %0d corrected lines not written back, WB_KILLED %0d and WB_DROP_FULL %0d",
+                              s, u_mc.lost_lines[s], killed, dropped));
+    reg_read(part_reg(s, P_STATUS), data);
+    queue_idle: assert (data[1] && data[13:8] == 0 && !data[0])
+      else tb_error($sformatf("sc%0d STATUS 0x%08h after the queue drained", s, data));
+  endtask
+
+  task automatic check_all_stats();
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      check_stats(s);
+  endtask
+
+  // Every uncorrectable line event reached the log, was lost to a full log,
+  // or was dropped in its partition
+  task automatic check_event_total();
+    logic [31:0] held;
+    logic [31:0] lost;
+    logic [31:0] data;
+    int unsigned dropped;
+    int unsigned expected;
+    dropped  = 0;
+    expected = 0;
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      reg_read(part_reg(s, P_EVT_DROP), data);
+      dropped += data;
+      expected += u_mc.cm[s].event_count();
+    end
+    reg_read(TOP_LOG_COUNT, held);
+    reg_read(TOP_LOG_LOST, lost);
+    event_total: assert (held + lost + dropped == expected)
+      else tb_error($sformatf("log holds %0d, lost %0d, partitions dropped %0d, expected %0d events",
+                              held, lost, dropped, expected));
+  endtask
+
+  // ==========================================================================
+  // Patrol walkers
+  // ==========================================================================
+
+  task automatic program_walker(input int s, input addr_t start, input addr_t last, input int interval);
+    reg_write(pat_reg(s, PAT_CTRL), 0);
+    reg_write(pat_reg(s, PAT_INTERVAL), interval);
+    reg_write(pat_reg(s, PAT_START_LO), start[31:0]);
+    reg_write(pat_reg(s, PAT_START_HI), 32'(start[33:32]));
+    reg_write(pat_reg(s, PAT_END_LO), last[31:0]);
+    reg_write(pat_reg(s, PAT_END_HI), 32'(last[33:32]));
+    u_mc.walk_start[s]    = start;
+    u_mc.walk_end[s]      = last;
+    u_mc.walk_next[s]     = start;
+    u_mc.walk_interval[s] = interval;
+    u_mc.walk_check[s]    = 1;
+    u_mc.pat_gap_min[s]   = 1 << 30;
+    u_mc.pat_gap_max[s]   = 0;
+    u_mc.pat_last_at[s]   = -1;
+    reg_write(pat_reg(s, PAT_CTRL), 1);
+  endtask
+
+  // ==========================================================================
+  // Error log
+  // ==========================================================================
+
+  typedef struct {
+    int    sub;
+    int    kind;
+    int    device;
+    addr_t addr;
+  } log_entry_t;
+
+  log_entry_t log_seen [$];
+
+  // Pop every entry of the log into log_seen
+  task automatic read_log();
+    logic [31:0] count;
+    logic [31:0] data0;
+    logic [31:0] data1;
+    log_entry_t  entry;
+    log_seen.delete();
+    reg_read(TOP_LOG_COUNT, count);
+    log_count_range: assert (count <= 16)
+      else tb_error($sformatf("LOG_COUNT %0d", count));
+    /* verilator unroll_disable */
+    for (int i = 0; i < int'(count); i++) begin
+      reg_read(TOP_LOG_DATA0, data0);
+      reg_read(TOP_LOG_DATA1, data1);
+      log_entry_valid: assert (data1[31] && data1[18:16] < 6 && data1[30:19] == 0 && data1[15:14] == 0
+                               && data1[7:2] == 0)
+        else tb_error($sformatf("log entry %0d: LOG_DATA1 0x%08h", i, data1));
+      entry.sub    = data1[18:16];
+      entry.kind   = data1[13:12];
+      entry.device = data1[11:8];
+      entry.addr   = {data1[1:0], data0};
+      log_seen.push_back(entry);
+      reg_write(TOP_LOG_POP, 0);
+    end
+    reg_expect(TOP_LOG_COUNT, 0, "LOG_COUNT after popping");
+    reg_expect(TOP_LOG_DATA1, 0, "LOG_DATA1 of an empty log");
+    reg_expect(TOP_LOG_DATA0, 0, "LOG_DATA0 of an empty log");
+  endtask
+
+  // Log contents against the counter models, whose events are then cleared
+  task automatic check_log_model(input string what);
+    logic [31:0] lost;
+    log_entry_t  pending [$];
+    log_entry_t  entry;
+    event_t      expected;
+    bit          found;
+    read_log();
+    reg_read(TOP_LOG_LOST, lost);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      /* verilator unroll_disable */
+      for (int j = 0; j < u_mc.cm[s].event_count(); j++) begin
+        expected     = u_mc.cm[s].event_at(j);
+        entry.sub    = s;
+        entry.kind   = expected.kind;
+        entry.device = expected.device;
+        entry.addr   = expected.addr;
+        pending.push_back(entry);
+      end
+      u_mc.cm[s].clear_events();
+    end
+    /* verilator unroll_disable */
+    foreach (log_seen[i]) begin
+      found = 0;
+      /* verilator unroll_disable */
+      foreach (pending[j]) begin
+        if (pending[j] == log_seen[i]) begin
+          pending.delete(j);
+          found = 1;
+          break;
+        end
+      end
+      log_expected: assert (found)
+        else tb_error($sformatf("%s: unexpected log entry sc%0d kind %0d device %0d addr 0x%09h", what,
+                                log_seen[i].sub, log_seen[i].kind, log_seen[i].device, log_seen[i].addr));
+    end
+    if (pending.size() > int'(lost)) begin
+      /* verilator unroll_disable */
+      foreach (pending[j])
+        tb_note($sformatf("%s: sc%0d event kind %0d device %0d addr 0x%09h not logged", what, pending[j].sub,
+                          pending[j].kind, pending[j].device, pending[j].addr));
+    end
+    log_complete: assert (pending.size() == int'(lost))
+      else tb_error($sformatf("%s: %0d events not in the log, LOG_OVERFLOW_COUNT %0d", what, pending.size(),
+                              lost));
+    reg_write(TOP_LOG_LOST, 0);
+    reg_write(TOP_IRQ_STATUS, 2);
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  bit          poll_stop = 0;
+  int unsigned polls_done = 0;
+
+  // Statistics polled while traffic runs never fall
+  task automatic poll_statistics();
+    logic [31:0] data;
+    logic [31:0] last_seen [NS];
+    int          s;
+    /* verilator unroll_disable */
+    foreach (last_seen[i])
+      last_seen[i] = 0;
+    while (!poll_stop) begin
+      s = $urandom_range(NS - 1);
+      reg_read(part_reg(s, P_LINES_CORR), data);
+      poll_monotonic: assert (data >= last_seen[s] && data <= u_mc.cm[s].lines_corrected)
+        else tb_error($sformatf("sc%0d LINES_CORRECTED polled %0d after %0d, model %0d", s, data, last_seen[s],
+                                u_mc.cm[s].lines_corrected));
+      last_seen[s] = data;
+      polls_done++;
+    end
+  endtask
+
+  task automatic test_workload();
+    int  window;
+    real gbps;
+    real lowest;
+    window = 6000;
+    prime_lines();
+
+    // Patrol on every subchannel, decay ticks running
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      program_walker(s, make_addr(s % 2, 4 * s, 1000 + s, 0, s), make_addr(s % 2, 4 * s, 1000 + s, 63, s), 24);
+    reg_write(TOP_TICK_DIV, 3);
+    reg_write(TOP_CTRL, 1);
+
+    // Back-to-back halves with a realistic error mix
+    u_mc.err_device_pm  = 70;
+    u_mc.err_check_pm   = 10;
+    u_mc.err_two_pm     = 4;
+    u_mc.err_split_pm   = 3;
+    u_mc.err_garbage_pm = 3;
+    u_mc.gap_pm         = 0;
+    u_mc.after_pm       = 0;
+    u_mc.snoop_pm       = 40;
+    u_mc.snoop_hit_pm   = 500;
+    u_mc.wb_ready_pm    = 850;
+    u_mc.pat_ready_pm   = 900;
+    u_mc.pool_size      = 48;
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      u_mc.gen_on[s] = 1;
+    cycles(200);
+
+    poll_stop = 0;
+    fork
+      poll_statistics();
+    join_none
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      u_mc.window_rsp[s] = 0;
+    u_mc.window_cycles = 0;
+    u_mc.window_on     = 1;
+    cycles(window);
+    u_mc.window_on = 0;
+    poll_stop      = 1;
+    cycles(100);
+    wait (!u_axi.busy);
+
+    lowest = 1.0e9;
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      gbps = 32.0 * real'(u_mc.window_rsp[s]) / real'(u_mc.window_cycles);
+      $display("sc%0d returned %0d halves in %0d cycles (%0.2f bytes per ns)", s, u_mc.window_rsp[s],
+               u_mc.window_cycles, gbps);
+      if (gbps < lowest)
+        lowest = gbps;
+    end
+    $display("FIGURE read_gbps %0.2f", lowest);
+
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      reg_write(pat_reg(s, PAT_CTRL), 0);
+      tb_check(u_mc.pat_count[s] > 0, $sformatf("sc%0d no patrol request seen", s));
+    end
+    reg_write(TOP_CTRL, 0);
+    stop_traffic();
+    check_all_stats();
+    check_event_total();
+    tb_check(polls_done > 10, "too few statistics polls");
+    $display("latency %0d..%0d cycles, %0d polls", u_mc.latency_min, u_mc.latency_max, polls_done);
+  endtask
+
+  // ==========================================================================
+  // Run: errors
+  // ==========================================================================
+
+  task automatic test_errors();
+    rd_item_t item;
+    int       count [NS];
+    prime_lines();
+    u_mc.wb_ready_pm = 700;
+
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      count[s] = 0;
+
+      // Single-device errors in every device, in either half or both
+      /* verilator unroll_disable */
+      for (int d = 0; d < DEVICES; d++) begin
+        /* verilator unroll_disable */
+        for (int halves = 1; halves <= 3; halves++) begin
+          item            = corrected_item(fresh_addr(s), d);
+          item.err_halves = halves;
+          u_mc.push_read(s, item);
+        end
+      end
+
+      // Every symbol of one device wrong by all ones
+      item          = corrected_item(fresh_addr(s), s);
+      item.err_kind = ERR_ONES;
+      u_mc.push_read(s, item);
+
+      // Two devices in one line
+      /* verilator unroll_disable */
+      for (int i = 0; i < 12; i++) begin
+        item            = read_item(fresh_addr(s));
+        item.err_kind   = ERR_TWO;
+        item.dev_a      = $urandom_range(9);
+        item.dev_b      = (item.dev_a + $urandom_range(9, 1)) % 10;
+        item.err_halves = $urandom_range(3, 1);
+        u_mc.push_read(s, item);
+      end
+
+      // Different devices in the two halves
+      /* verilator unroll_disable */
+      for (int i = 0; i < 10; i++)
+        u_mc.push_read(s, uncorrectable_item(fresh_addr(s)));
+
+      // First half names device 3, one idle cycle, second half device 5
+      item       = uncorrectable_item(fresh_addr(s));
+      item.dev_a = 3;
+      item.dev_b = 5;
+      item.gap   = 1;
+      u_mc.push_read(s, item);
+
+      // Check-symbol devices only, clean lines between
+      /* verilator unroll_disable */
+      for (int i = 0; i < 6; i++) begin
+        item            = corrected_item(fresh_addr(s), 8 + i % 2);
+        item.err_halves = 1 + i % 3;
+        u_mc.push_read(s, item);
+        u_mc.push_read(s, read_item(fresh_addr(s)));
+      end
+
+      // Noise beyond the code
+      /* verilator unroll_disable */
+      for (int i = 0; i < 6; i++) begin
+        item          = read_item(fresh_addr(s));
+        item.err_kind = ERR_GARBAGE;
+        u_mc.push_read(s, item);
+      end
+    end
+    wait_all_idle(4000);
+
+    // Enqueue refused while WB_EN is 0
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      reg_write(part_reg(s, P_CTRL), 2);
+      u_mc.wb_enable[s] = 0;
+      /* verilator unroll_disable */
+      for (int i = 0; i < 4; i++)
+        u_mc.push_read(s, corrected_item(fresh_addr(s), i + s));
+    end
+    wait_all_idle(500);
+    cycles(40);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      reg_write(part_reg(s, P_CTRL), 3);
+      u_mc.wb_enable[s] = 1;
+    end
+
+    // Random mix with the same error kinds
+    u_mc.err_device_pm  = 300;
+    u_mc.err_check_pm   = 80;
+    u_mc.err_two_pm     = 80;
+    u_mc.err_split_pm   = 60;
+    u_mc.err_garbage_pm = 40;
+    u_mc.gap_pm         = 200;
+    u_mc.gap_max        = 3;
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      u_mc.gen_on[s] = 1;
+    cycles(1500);
+    stop_traffic();
+    check_all_stats();
+    /* verilator unroll_disable */
+    for (int d = 0; d < DEVICES; d++)
+      tb_check(u_mc.corr_seen[d] > 0, $sformatf("no line corrected in device %0d", d));
+    tb_check(u_mc.uncorr_seen > 0, "no uncorrectable line returned");
+  endtask
+
+  // ==========================================================================
+  // Run: gaps
+  // ==========================================================================
+
+  task automatic test_gaps();
+    rd_item_t item;
+    addr_t    a;
+    int       done_before;
+    prime_lines();
+    u_mc.wb_ready_pm = 800;
+
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      // Split devices across a gap of every length up to 12
+      /* verilator unroll_disable */
+      for (int g = 0; g <= 12; g++) begin
+        item     = uncorrectable_item(fresh_addr(s));
+        item.gap = g;
+        u_mc.push_read(s, item);
+        item     = corrected_item(fresh_addr(s), (g + s) % 10);
+        item.gap = g;
+        u_mc.push_read(s, item);
+      end
+
+      // A first half replaced by another first half
+      item             = corrected_item(fresh_addr(s), 2);
+      item.send_second = 0;
+      item.after       = s;
+      u_mc.push_read(s, item);
+      u_mc.push_read(s, corrected_item(fresh_addr(s), 4));
+
+      // A second half with no record
+      item            = corrected_item(fresh_addr(s), 6);
+      item.send_first = 0;
+      u_mc.push_read(s, item);
+
+      // A second half whose address is not the record's
+      item       = corrected_item(fresh_addr(s), 1);
+      item.addr2 = fresh_addr(s);
+      item.gap   = s;
+      u_mc.push_read(s, item);
+
+      // A second half after the record was consumed
+      a                = fresh_addr(s);
+      item             = corrected_item(a, 7);
+      u_mc.push_read(s, item);
+      item             = corrected_item(a, 7);
+      item.send_first  = 0;
+      u_mc.push_read(s, item);
+    end
+    wait_all_idle(3000);
+
+    // Reset between the halves of a line
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      item             = corrected_item(fresh_addr(s), 5);
+      item.send_second = 0;
+      u_mc.push_read(s, item);
+    end
+    wait_all_idle(200);
+    core_reset(20);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      item             = corrected_item(u_mc.drv_item[s].addr, 5);
+      item.send_first  = 0;
+      u_mc.push_read(s, item);
+      u_mc.push_read(s, corrected_item(fresh_addr(s), 3));
+    end
+    wait_sweep();
+    wait_all_idle(500);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      tb_check(u_mc.no_record_lines[s] >= 3, $sformatf("sc%0d second halves without a record not covered", s));
+
+    // Random gaps with errors split across them
+    u_mc.err_device_pm = 250;
+    u_mc.err_split_pm  = 120;
+    u_mc.err_two_pm    = 30;
+    u_mc.gap_pm        = 700;
+    u_mc.gap_max       = 20;
+    u_mc.after_pm      = 300;
+    u_mc.after_max     = 6;
+    u_mc.snoop_pm      = 20;
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      u_mc.gen_on[s] = 1;
+    cycles(2500);
+    stop_traffic();
+    check_all_stats();
+  endtask
+
+  // ==========================================================================
+  // Run: snoop
+  // ==========================================================================
+
+  int unsigned trials_killed    [NS] = '{default: 0};
+  int unsigned trials_committed [NS] = '{default: 0};
+
+  // One corrected line with a host write `offset` cycles after its first half.
+  // The line waits in the write-back buffer, a one-cycle wb_ready pulse
+  // commits it, and its second half then waits with wb_ready low.
+  task automatic snoop_trial(input int s, input int offset, input int gap);
+    rd_item_t    item;
+    int          waited;
+    int unsigned done_before;
+    item            = corrected_item(fresh_addr(s), $urandom_range(9));
+    item.gap        = gap;
+    item.snoop_en   = 1;
+    item.snoop_off  = offset;
+    u_mc.wb_force[s] = 0;
+    done_before     = u_mc.wb_done_total[s];
+    u_mc.push_read(s, item);
+    waited = 0;
+    while (waited < 60 && !(wb_valid[s] && !wb_last[s])) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles(6);
+    u_mc.wb_force[s] = 1;
+    @(posedge clk);
+    u_mc.wb_force[s] = 0;
+    cycles(5);
+    u_mc.wb_force[s] = 1;
+    wait_idle(s, 100);
+    drain_writebacks(s, 200, 12);
+    u_mc.wb_force[s] = 0;
+    if (u_mc.wb_done_total[s] == done_before)
+      trials_killed[s]++;
+    else
+      trials_committed[s]++;
+  endtask
+
+  task automatic snoop_sweep(input int s);
+    int gaps [3];
+    gaps = '{0, 4, 9};
+    /* verilator unroll_disable */
+    foreach (gaps[g]) begin
+      /* verilator unroll_disable */
+      for (int offset = -2 + s; offset <= 46; offset += NS)
+        snoop_trial(s, offset, gaps[g]);
+    end
+    u_mc.wb_force[s] = -1;
+  endtask
+
+  // Two queued lines with one address
+  task automatic same_address(input int s);
+    rd_item_t    item;
+    addr_t       a;
+    int unsigned done_before;
+
+    // Both written back, in ring order
+    a = fresh_addr(s);
+    u_mc.wb_force[s] = 0;
+    done_before = u_mc.wb_done_total[s];
+    u_mc.push_read(s, corrected_item(a, 1));
+    item       = corrected_item(a, 2);
+    item.lead = 3;
+    u_mc.push_read(s, item);
+    wait_idle(s, 100);
+    cycles(30);
+    drain_writebacks(s, 300);
+    tb_check(u_mc.wb_done_total[s] - done_before == 2,
+             $sformatf("sc%0d two queued lines with one address: %0d write-backs", s,
+                       u_mc.wb_done_total[s] - done_before));
+
+    // One snoop kills both
+    a = fresh_addr(s);
+    u_mc.wb_force[s] = 0;
+    done_before = u_mc.wb_done_total[s];
+    u_mc.push_read(s, corrected_item(a, 3));
+    u_mc.push_read(s, corrected_item(a, 4));
+    wait_idle(s, 100);
+    cycles(30);
+    u_mc.schedule_snoop(s, u_mc.cycle + 2, a);
+    cycles(6);
+    drain_writebacks(s, 300);
+    tb_check(u_mc.wb_done_total[s] == done_before,
+             $sformatf("sc%0d snooped pair: %0d write-backs", s, u_mc.wb_done_total[s] - done_before));
+
+    // Snoop between the reads, only the newer line written back
+    a = fresh_addr(s);
+    u_mc.wb_force[s] = 0;
+    done_before = u_mc.wb_done_total[s];
+    u_mc.push_read(s, corrected_item(a, 5));
+    wait_idle(s, 100);
+    cycles(20);
+    u_mc.schedule_snoop(s, u_mc.cycle + 2, a);
+    cycles(6);
+    u_mc.push_read(s, corrected_item(a, 6));
+    wait_idle(s, 100);
+    cycles(20);
+    drain_writebacks(s, 300);
+    tb_check(u_mc.wb_done_total[s] - done_before == 1,
+             $sformatf("sc%0d pair snooped between reads: %0d write-backs", s,
+                       u_mc.wb_done_total[s] - done_before));
+  endtask
+
+  // Fill the queue with wb_ready low, then drain it under a stream of corrected lines
+  task automatic full_queue(input int s);
+    logic [31:0] status;
+    logic [31:0] data;
+    int          depth;
+    int unsigned done_before;
+    int          lines;
+    lines = 40;
+    drain_writebacks(s, 300);
+    reg_write(part_reg(s, P_WB_DROP), 0);
+    reg_write(part_reg(s, P_WB_KILLED), 0);
+    u_mc.drop_min[s]   = 0;
+    u_mc.drop_max[s]   = 0;
+    u_mc.killed_min[s] = 0;
+    u_mc.killed_max[s] = 0;
+    u_mc.lost_lines[s] = 0;
+
+    u_mc.wb_force[s] = 0;
+    done_before = u_mc.wb_done_total[s];
+    /* verilator unroll_disable */
+    for (int i = 0; i < lines; i++)
+      u_mc.push_read(s, corrected_item(fresh_addr(s), i % 10));
+    wait_idle(s, 400);
+    cycles(40);
+    reg_read(part_reg(s, P_STATUS), status);
+    depth = status[13:8];
+    $display("%0.1f ns: sc%0d queue full at %0d entries", $realtime, s, depth);
+    depth_range: assert (depth >= WBQ_DEPTH_MIN && depth <= WBQ_DEPTH_MAX && !status[1])
+      else tb_error($sformatf("sc%0d STATUS 0x%08h with a full queue", s, status));
+    drain_writebacks(s, 1000);
+    tb_check(int'(u_mc.wb_done_total[s] - done_before) == depth,
+             $sformatf("sc%0d full queue gave %0d write-backs, STATUS said %0d", s,
+                       u_mc.wb_done_total[s] - done_before, depth));
+    reg_read(part_reg(s, P_WB_DROP), data);
+    tb_check(int'(data) == lines - depth,
+             $sformatf("sc%0d WB_DROP_FULL %0d after %0d lines into %0d entries", s, data, lines, depth));
+
+    // Refill, then stream corrected lines while the port drains
+    u_mc.wb_force[s] = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < lines; i++)
+      u_mc.push_read(s, corrected_item(fresh_addr(s), i % 10));
+    wait_idle(s, 400);
+    cycles(20);
+    done_before = u_mc.wb_done_total[s];
+    u_mc.wb_force[s] = 1;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 300; i++)
+      u_mc.push_read(s, corrected_item(fresh_addr(s), i % 10));
+    wait_idle(s, 2000);
+    tb_check(int'(u_mc.wb_done_total[s] - done_before) >= depth,
+             $sformatf("sc%0d only %0d write-backs while 300 corrected lines streamed into a full queue", s,
+                       u_mc.wb_done_total[s] - done_before));
+    drain_writebacks(s, 2000);
+  endtask
+
+  // A presented first half withdrawn by a snoop is no transfer
+  task automatic withdraw_trial(input int s);
+    addr_t       a;
+    int          waited;
+    int unsigned done_before;
+    int unsigned withdrawn_before;
+    a = fresh_addr(s);
+    u_mc.wb_force[s] = 0;
+    done_before      = u_mc.wb_done_total[s];
+    withdrawn_before = u_mc.withdrawn[s];
+    u_mc.push_read(s, corrected_item(a, 7));
+    waited = 0;
+    while (waited < 60 && !(wb_valid[s] && !wb_last[s] && wb_addr[s] == a)) begin
+      @(posedge clk);
+      waited++;
+    end
+    tb_check(waited < 60, $sformatf("sc%0d corrected line never presented for write-back", s));
+    cycles(3);
+    u_mc.schedule_snoop(s, u_mc.cycle + 1, a);
+    cycles(4);
+    u_mc.wb_force[s] = 1;
+    cycles(3);
+    drain_writebacks(s, 200);
+    tb_check(u_mc.wb_done_total[s] == done_before,
+             $sformatf("sc%0d withdrawn write-back was committed", s));
+    tb_check(u_mc.withdrawn[s] > withdrawn_before,
+             $sformatf("sc%0d write-back valid not withdrawn after the snoop", s));
+  endtask
+
+  task automatic test_snoop();
+    prime_lines();
+    on_every_subchannel("snoop_sweep");
+    on_every_subchannel("same_address");
+    on_every_subchannel("withdraw_trial");
+    on_every_subchannel("full_queue");
+
+    // Random host writes against a slow write-back port
+    u_mc.err_device_pm = 400;
+    u_mc.gap_pm        = 300;
+    u_mc.gap_max       = 8;
+    u_mc.snoop_pm      = 120;
+    u_mc.snoop_hit_pm  = 800;
+    u_mc.wb_ready_pm   = 400;
+    u_mc.pool_size     = 12;
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      u_mc.gen_on[s] = 1;
+    cycles(2000);
+    stop_traffic();
+    check_all_stats();
+
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      $display("sc%0d snoop trials: %0d killed, %0d written back, %0d snoops after commit, %0d withdrawn",
+               s, trials_killed[s], trials_committed[s], u_mc.snoop_after_commit[s], u_mc.withdrawn[s]);
+      tb_check(trials_killed[s] > 0 && trials_committed[s] > 0, $sformatf("sc%0d snoop sweep one-sided", s));
+      tb_check(u_mc.snoop_after_commit[s] > 0, $sformatf("sc%0d no snoop reached a committed line", s));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: counters
+  // ==========================================================================
+
+  task automatic spaced_line(input int s, input rd_item_t item);
+    item.after = 22;
+    u_mc.push_read(s, item);
+  endtask
+
+  task automatic expect_counters(input int s, input int rd_list [$], input int bank_list [$], input int row_list [$],
+                                 input string what);
+    /* verilator unroll_disable */
+    foreach (rd_list[i])
+      reg_expect(part_reg(s, P_RD_COUNT + 4 * rd_list[i]), u_mc.cm[s].rd_count[rd_list[i]],
+                 $sformatf("%s sc%0d RD_COUNT[%0d]", what, s, rd_list[i]));
+    reg_expect(part_reg(s, P_RD_FLAGS), u_mc.cm[s].rd_flags_word(), $sformatf("%s sc%0d RD_FLAGS", what, s));
+    /* verilator unroll_disable */
+    foreach (bank_list[i])
+      reg_expect(part_reg(s, P_BANK + 4 * bank_list[i]), u_mc.cm[s].bank_word(bank_list[i]),
+                 $sformatf("%s sc%0d BANK_COUNT[%0d]", what, s, bank_list[i]));
+    /* verilator unroll_disable */
+    foreach (row_list[i])
+      reg_expect(part_reg(s, P_ROW + 4 * row_list[i]), u_mc.cm[s].row_word(row_list[i]),
+                 $sformatf("%s sc%0d ROW_ENTRY[%0d]", what, s, row_list[i]));
+  endtask
+
+  // Thresholds, flags, saturation, row replacement and CNT_EN, one line at a time
+  task automatic counters_exact(input int s);
+    addr_t    a0;
+    addr_t    a1;
+    addr_t    a2;
+    addr_t    a3;
+    int       index;
+    int       rds [$];
+    int       banks [$];
+    int       rows [$];
+    rd_item_t item;
+    a0 = make_addr(0, 3 + s, 100 + s, 1, s);
+    a1 = make_addr(1, 3 + s, 100 + s, 2, s);
+    a2 = make_addr(0, 3 + s, 356 + s, 1, s);
+    a3 = make_addr(0, 20 + s, 7, 0, s);
+
+    reg_write(part_reg(s, P_RD_THRESH), 3);
+    reg_write(part_reg(s, P_BANK_THRESH), 4);
+    reg_write(part_reg(s, P_ROW_THRESH), 2);
+    u_mc.cm[s].rd_thresh   = 3;
+    u_mc.cm[s].bank_thresh = 4;
+    u_mc.cm[s].row_thresh  = 2;
+
+    // Counters one step below saturation
+    index = rd_index(a3, 6);
+    reg_write(part_reg(s, P_RD_COUNT + 4 * index), 254);
+    u_mc.cm[s].rd_count[index] = 254;
+    index = bank_index(a3);
+    reg_write(part_reg(s, P_BANK + 4 * index), 1022);
+    u_mc.cm[s].write_bank(index, 1022);
+    index = row_index(a3);
+    reg_write(part_reg(s, P_ROW + 4 * index), {1'b1, 15'(row_tag(a3)), 8'd0, 8'd254});
+    u_mc.cm[s].write_row(index, {1'b1, 15'(row_tag(a3)), 8'd0, 8'd254});
+
+    repeat (3) spaced_line(s, corrected_item(a0, 2));
+    repeat (2) spaced_line(s, corrected_item(a1, 2));
+    spaced_line(s, corrected_item(a2, 2));
+    spaced_line(s, corrected_item(a0, 2));
+    repeat (2) spaced_line(s, corrected_item(a3, 6));
+    spaced_line(s, uncorrectable_item(a0));
+    spaced_line(s, corrected_item(a3, 9));
+    wait_idle(s, 2000);
+    cycles(60);
+
+    // Sticky flags cleared by software fire again
+    index = rd_index(a0, 2);
+    reg_write(part_reg(s, P_RD_FLAGS), 32'h1 << index);
+    u_mc.cm[s].rd_flag[index] = 0;
+    index = bank_index(a0);
+    reg_write(part_reg(s, P_BANK + 4 * index), 1);
+    u_mc.cm[s].write_bank(index, 1);
+    repeat (3) spaced_line(s, corrected_item(a0, 2));
+    wait_idle(s, 1000);
+    cycles(60);
+
+    // Counting off
+    reg_write(part_reg(s, P_CTRL), 1);
+    u_mc.cm[s].counters_on = 0;
+    repeat (2) spaced_line(s, corrected_item(a3, 6));
+    wait_idle(s, 1000);
+    cycles(40);
+    reg_write(part_reg(s, P_CTRL), 3);
+    u_mc.cm[s].counters_on = 1;
+
+    rds   = '{rd_index(a0, 2), rd_index(a1, 2), rd_index(a3, 6), rd_index(a3, 9), 0, 19};
+    banks = '{bank_index(a0), bank_index(a1), bank_index(a3)};
+    rows  = '{row_index(a0), row_index(a1), row_index(a3)};
+    expect_counters(s, rds, banks, rows, "thresholds");
+    reg_expect(part_reg(s, P_CNT_DROP), 0, $sformatf("sc%0d CNT_DROP with spaced lines", s));
+  endtask
+
+  bit          burst_stop = 0;
+  int unsigned burst_reads = 0;
+
+  localparam int BURST_LINES = 16;
+
+  // Sixteen lines with their own bank and row entries
+  function automatic addr_t burst_addr(int s, int i);
+    int j;
+    j = i % BURST_LINES;
+    return make_addr(j / 8, 4 * (j % 8) + 1, row_for_index(j / 8, 4 * (j % 8) + 1, 16 * j, 1 + s), i % 64, s);
+  endfunction
+
+  // Software reads counters while a failing device corrects every line
+  task automatic burst_reader();
+    logic [31:0] data;
+    int          s;
+    int          j;
+    int          bank;
+    int          row;
+    int unsigned last_bank [NS][BURST_LINES];
+    int unsigned last_row  [NS][BURST_LINES];
+    /* verilator unroll_disable */
+    for (int a = 0; a < NS; a++) begin
+      /* verilator unroll_disable */
+      for (int b = 0; b < BURST_LINES; b++) begin
+        last_bank[a][b] = 0;
+        last_row[a][b]  = 0;
+      end
+    end
+    while (!burst_stop) begin
+      s = $urandom_range(NS - 1);
+      j = $urandom_range(BURST_LINES - 1);
+      bank = bank_index(burst_addr(s, j));
+      row  = row_index(burst_addr(s, j));
+      reg_read(part_reg(s, P_BANK + 4 * bank), data);
+      burst_bank: assert (data[9:0] >= last_bank[s][j] && data[9:0] <= u_mc.cm[s].bank_count[bank])
+        else tb_error($sformatf("sc%0d BANK_COUNT[%0d] read %0d after %0d, at most %0d", s, bank, data[9:0],
+                                last_bank[s][j], u_mc.cm[s].bank_count[bank]));
+      last_bank[s][j] = data[9:0];
+      reg_read(part_reg(s, P_ROW + 4 * row), data);
+      burst_row: assert (data[7:0] >= last_row[s][j] && data[7:0] <= u_mc.cm[s].row_count[row])
+        else tb_error($sformatf("sc%0d ROW_ENTRY[%0d] read %0d after %0d, at most %0d", s, row, data[7:0],
+                                last_row[s][j], u_mc.cm[s].row_count[row]));
+      last_row[s][j] = data[7:0];
+      burst_reads++;
+    end
+  endtask
+
+  // Counts applied plus counts dropped equal the updates asked for
+  task automatic check_conservation(input int s);
+    logic [31:0] data;
+    logic [31:0] dropped;
+    int unsigned applied;
+    int          bank;
+    int          row;
+    applied = 0;
+    /* verilator unroll_disable */
+    for (int j = 0; j < BURST_LINES; j++) begin
+      bank = bank_index(burst_addr(s, j));
+      row  = row_index(burst_addr(s, j));
+      reg_read(part_reg(s, P_BANK + 4 * bank), data);
+      tb_check(data[9:0] <= u_mc.cm[s].bank_count[bank],
+               $sformatf("sc%0d BANK_COUNT[%0d] %0d above %0d", s, bank, data[9:0], u_mc.cm[s].bank_count[bank]));
+      applied += data[9:0];
+      reg_read(part_reg(s, P_ROW + 4 * row), data);
+      tb_check(data[7:0] <= u_mc.cm[s].row_count[row],
+               $sformatf("sc%0d ROW_ENTRY[%0d] %0d above %0d", s, row, data[7:0], u_mc.cm[s].row_count[row]));
+      applied += data[7:0];
+    end
+    reg_read(part_reg(s, P_CNT_DROP), dropped);
+    $display("sc%0d counter updates: %0d applied, %0d dropped, %0d asked", s, applied, dropped,
+             u_mc.cm[s].bank_events + u_mc.cm[s].row_events);
+    cnt_drop_model: assert (applied + dropped == u_mc.cm[s].bank_events + u_mc.cm[s].row_events)
+      else tb_error($sformatf("sc%0d %0d counts applied and CNT_DROP %0d, model asked for %0d updates", s,
+                              applied, dropped, u_mc.cm[s].bank_events + u_mc.cm[s].row_events));
+    /* verilator unroll_disable */
+    for (int i = 0; i < 20; i++)
+      reg_expect(part_reg(s, P_RD_COUNT + 4 * i), u_mc.cm[s].rd_count[i], $sformatf("burst sc%0d RD_COUNT[%0d]", s, i));
+  endtask
+
+  task automatic test_counters();
+    logic [31:0] data;
+    addr_t       a;
+    int          banks [$];
+    int          rows [$];
+
+    // Lines during the clearing sweep after power-on
+    power_on();
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 12; i++) begin
+        rd_item_t item;
+        item       = uncorrectable_item(make_addr(i % 2, i, 40 + i, 0, s));
+        item.after = 6;
+        u_mc.push_read(s, item);
+      end
+    end
+    cycles(30);
+    reg_read(part_reg(0, P_STATUS), data);
+    tb_check(data[0] == 1, $sformatf("STATUS.CLEARING not set during the sweep (0x%08h)", data));
+    reg_write(part_reg(0, P_BANK + 4 * 5), 32'h0010_0155);
+    reg_expect(part_reg(0, P_BANK + 4 * 5), 0, "BANK_COUNT[5] during the sweep");
+    reg_expect(part_reg(1, P_ROW + 4 * 9), 0, "ROW_ENTRY[9] during the sweep");
+    wait_all_idle(1000);
+    wait_sweep();
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      reg_read(part_reg(s, P_CNT_DROP), data);
+      tb_check(data == 24, $sformatf("sc%0d CNT_DROP %0d after 12 lines in the sweep, expected 24", s, data));
+      reg_write(part_reg(s, P_CNT_DROP), 0);
+      reg_expect(part_reg(s, P_CNT_DROP), 0, $sformatf("sc%0d CNT_DROP after a write", s));
+    end
+    /* verilator unroll_disable */
+    for (int j = 0; j < 64; j += 2)
+      reg_expect(part_reg(0, P_BANK + 4 * j), 0, $sformatf("sc0 BANK_COUNT[%0d] after the sweep", j));
+    /* verilator unroll_disable */
+    for (int j = 0; j < 256; j += 8)
+      reg_expect(part_reg(0, P_ROW + 4 * j), 0, $sformatf("sc0 ROW_ENTRY[%0d] after the sweep", j));
+    /* verilator unroll_disable */
+    for (int s = 1; s < NS; s++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 12; i += 3) begin
+        a = make_addr(i % 2, i, 40 + i, 0, s);
+        reg_expect(part_reg(s, P_BANK + 4 * bank_index(a)), 0, $sformatf("sc%0d bank entry after the sweep", s));
+        reg_expect(part_reg(s, P_ROW + 4 * row_index(a)), 0, $sformatf("sc%0d row entry after the sweep", s));
+      end
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < 20; i++)
+      reg_expect(part_reg(0, P_RD_COUNT + 4 * i), 0, $sformatf("sc0 RD_COUNT[%0d] after reset", i));
+    check_log_model("events during the sweep");
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      u_mc.cm[s].clear_counters();
+
+    // Exact counts and events, one line at a time
+    on_every_subchannel("counters_exact");
+    check_log_model("threshold events");
+    check_all_stats();
+
+    // Core reset clears every counter
+    core_reset(20);
+    wait_sweep();
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      a = make_addr(0, 3 + s, 100 + s, 1, s);
+      reg_expect(part_reg(s, P_BANK + 4 * bank_index(a)), 0, $sformatf("sc%0d bank entry after a core reset", s));
+      reg_expect(part_reg(s, P_ROW + 4 * row_index(a)), 0, $sformatf("sc%0d row entry after a core reset", s));
+      reg_expect(part_reg(s, P_RD_COUNT + 4 * rd_index(a, 2)), 0, $sformatf("sc%0d RD_COUNT after a core reset", s));
+      reg_expect(part_reg(s, P_RD_THRESH), 0, $sformatf("sc%0d RD_THRESH after a core reset", s));
+    end
+
+    // A failing device corrects every line at full rate
+    u_mc.wb_ready_pm = 900;
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 800; i++)
+        u_mc.push_read(s, corrected_item(burst_addr(s, i), (3 * s) % 10));
+    end
+    burst_stop = 0;
+    fork
+      burst_reader();
+    join_none
+    wait_all_idle(4000);
+    burst_stop = 1;
+    cycles(100);
+    wait (!u_axi.busy);
+    tb_check(burst_reads > 20, $sformatf("only %0d counter reads during the burst", burst_reads));
+    check_conservation(0);
+    check_conservation(2);
+    check_conservation(5);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      drain_writebacks(s, 3000);
+    check_all_stats();
+  endtask
+
+  // ==========================================================================
+  // Run: decay
+  // ==========================================================================
+
+  // Ticks for a while, then the epoch advance as every partition reports it
+  task automatic run_ticks(input int core_cycles, output int unsigned advance);
+    logic [31:0] prior;
+    logic [31:0] after;
+    logic [31:0] other;
+    reg_read(part_reg(0, P_EPOCH), prior);
+    reg_write(TOP_CTRL, 1);
+    cycles(core_cycles);
+    reg_write(TOP_CTRL, 0);
+    cycles(60);
+    reg_read(part_reg(0, P_EPOCH), after);
+    /* verilator unroll_disable */
+    for (int s = 1; s < NS; s++) begin
+      reg_read(part_reg(s, P_EPOCH), other);
+      tb_check(other == after, $sformatf("sc%0d EPOCH %0d, sc0 %0d", s, other, after));
+    end
+    advance = (after - prior) & 32'h3FF;
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      u_mc.cm[s].ticks(advance);
+  endtask
+
+  task automatic write_counter_set(input int s, input int rd [$], input int bank [$], input int row [$],
+                                   input int unsigned value);
+    logic [31:0] word;
+    /* verilator unroll_disable */
+    foreach (rd[i]) begin
+      reg_write(part_reg(s, P_RD_COUNT + 4 * rd[i]), (value + 17 * i) % 256);
+      u_mc.cm[s].rd_count[rd[i]] = (value + 17 * i) % 256;
+    end
+    /* verilator unroll_disable */
+    foreach (bank[i]) begin
+      word = 32'((value * 4 + 91 * i) % 1024);
+      reg_write(part_reg(s, P_BANK + 4 * bank[i]), word);
+      u_mc.cm[s].write_bank(bank[i], word);
+    end
+    /* verilator unroll_disable */
+    foreach (row[i]) begin
+      word = {1'b1, 15'(13 * row[i] + s), 8'd0, 8'((value + 23 * i) % 256)};
+      reg_write(part_reg(s, P_ROW + 4 * row[i]), word);
+      u_mc.cm[s].write_row(row[i], word);
+    end
+  endtask
+
+  function automatic addr_t addr_for_row(int index, int tag, int column);
+    logic [14:0] t;
+    t = 15'(tag);
+    return make_addr(t[14], t[13:9], row_for_index(t[14], t[13:9], index, t[8:0]), column, 0);
+  endfunction
+
+  task automatic test_decay();
+    int          rd_set [$];
+    int          bank_set [$];
+    int          row_set [$];
+    int unsigned advance;
+    int unsigned total;
+    logic [31:0] epoch;
+    addr_t       a;
+    int          needed;
+    prime_lines();
+    reg_write(TOP_TICK_DIV, 1);
+
+    // Short decay of every counter kind
+    rd_set   = '{0, 7, 13, 19};
+    bank_set = '{1, 10, 33, 63};
+    row_set  = '{0, 77, 128, 255};
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s += NS - 1)
+      write_counter_set(s, rd_set, bank_set, row_set, 200 + 9 * s);
+    run_ticks(700, advance);
+    $display("short decay: %0d ticks", advance);
+    tb_check(advance >= 50 && advance <= 90, $sformatf("%0d ticks in 700 cycles at TICK_DIV 1", advance));
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s += NS - 1)
+      expect_counters(s, rd_set, bank_set, row_set, "short decay");
+
+    // A row crosses its threshold again after decay
+    a = addr_for_row(77, 13 * 77, 5);
+    reg_write(part_reg(0, P_ROW + 4 * 77), {1'b1, 15'(13 * 77), 8'd0, 8'd10});
+    u_mc.cm[0].write_row(77, {1'b1, 15'(13 * 77), 8'd0, 8'd10});
+    reg_write(part_reg(0, P_ROW_THRESH), 12);
+    u_mc.cm[0].row_thresh = 12;
+    repeat (3) spaced_line(0, corrected_item(a, 4));
+    wait_idle(0, 500);
+    cycles(40);
+    run_ticks(60, advance);
+    needed = 12 - int'(u_mc.cm[0].row_count[77]);
+    /* verilator unroll_disable */
+    for (int i = 0; i < needed; i++)
+      spaced_line(0, corrected_item(a, 4));
+    wait_idle(0, 1000);
+    cycles(40);
+    expect_counters(0, '{rd_index(a, 4)}, bank_set, row_set, "row threshold after decay");
+    check_log_model("row events across decay");
+    tb_check(u_mc.cm[0].row_count[77] >= 12, "row threshold case did not reach the threshold");
+
+    // Long decay across the wrap of the epoch
+    reg_read(part_reg(0, P_EPOCH), epoch);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s += NS - 1)
+      write_counter_set(s, '{2, 3}, '{5, 6, 7}, '{10, 11, 12}, 250);
+    total = 0;
+    /* verilator unroll_disable */
+    for (int step = 0; step < 12 && epoch < 980; step++) begin
+      run_ticks((1000 - int'(epoch)) * 9 > 1500 ? 1500 : (1000 - int'(epoch)) * 9, advance);
+      total += advance;
+      reg_read(part_reg(0, P_EPOCH), epoch);
+    end
+    $display("long decay: %0d ticks, EPOCH %0d", total, epoch);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s += NS - 1)
+      expect_counters(s, '{2, 3}, '{5, 6, 7}, '{10, 11, 12}, "long decay");
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s += NS - 1)
+      write_counter_set(s, '{4}, '{8, 9}, '{13, 14}, 180);
+    run_ticks(900, advance);
+    reg_read(part_reg(0, P_EPOCH), epoch);
+    $display("wrap: %0d ticks, EPOCH %0d", advance, epoch);
+    tb_check(epoch < 200, $sformatf("EPOCH %0d did not wrap", epoch));
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s += NS - 1)
+      expect_counters(s, '{2, 3, 4}, '{5, 6, 7, 8, 9}, '{10, 11, 12, 13, 14}, "decay across the epoch wrap");
+
+    // Saturating increments on decayed entries
+    a = addr_for_row(14, 13 * 14, 9);
+    reg_write(part_reg(0, P_ROW + 4 * 14), {1'b1, 15'(13 * 14), 8'd0, 8'd254});
+    u_mc.cm[0].write_row(14, {1'b1, 15'(13 * 14), 8'd0, 8'd254});
+    reg_write(part_reg(0, P_BANK + 4 * bank_index(a)), 1022);
+    u_mc.cm[0].write_bank(bank_index(a), 1022);
+    repeat (3) spaced_line(0, corrected_item(a, 1));
+    wait_idle(0, 500);
+    cycles(40);
+    expect_counters(0, '{rd_index(a, 1)}, '{bank_index(a)}, '{14}, "saturation");
+    check_log_model("decay run events");
+    stop_traffic();
+    check_all_stats();
+  endtask
+
+  // ==========================================================================
+  // Run: errlog
+  // ==========================================================================
+
+  task automatic irq_expect(input bit level, input string what);
+    repeat (8) @(posedge axi_clk_out);
+    irq_level: assert (irq === level)
+      else tb_error($sformatf("irq %b, expected %b: %s", irq, level, what));
+  endtask
+
+  task automatic test_errlog();
+    logic [31:0] data;
+    logic [31:0] held;
+    addr_t       sent [$];
+    int          seen [NS];
+    int          accepted [NS];
+    int          lo;
+    int          hi;
+    int unsigned dropped;
+    int unsigned lost_before;
+    prime_lines();
+
+    // Fields and order, interrupt enable and level status
+    /* verilator unroll_disable */
+    for (int i = 0; i < 6; i++) begin
+      addr_t a;
+      a = make_addr(i % 2, 7 * i, 300 + i, i, 8 + i);
+      a[33:32] = 2'(i);
+      sent.push_back(a);
+      u_mc.push_read(i, uncorrectable_item(a));
+      wait_idle(i, 200);
+      cycles(20);
+    end
+    reg_expect(TOP_LOG_COUNT, 6, "LOG_COUNT after six events");
+    reg_expect(TOP_IRQ_STATUS, 1, "IRQ_STATUS with a non-empty log");
+    irq_expect(0, "log non-empty, interrupts disabled");
+    reg_write(TOP_IRQ_ENABLE, 1);
+    irq_expect(1, "log non-empty, LOG_NONEMPTY enabled");
+    reg_write(TOP_IRQ_ENABLE, 2);
+    irq_expect(0, "log non-empty, only LOG_OVERFLOW enabled");
+    reg_write(TOP_IRQ_ENABLE, 1);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 6; i++) begin
+      reg_expect(TOP_LOG_DATA0, sent[i][31:0], $sformatf("LOG_DATA0 of entry %0d", i));
+      reg_expect(TOP_LOG_DATA1, {1'b1, 12'd0, 3'(i), 2'd0, 2'd0, 4'd15, 6'd0, sent[i][33:32]},
+                 $sformatf("LOG_DATA1 of entry %0d", i));
+      reg_write(TOP_LOG_POP, 0);
+    end
+    reg_expect(TOP_LOG_COUNT, 0, "LOG_COUNT after popping");
+    reg_expect(TOP_IRQ_STATUS, 0, "IRQ_STATUS of an empty log");
+    irq_expect(0, "empty log");
+    reg_write(TOP_LOG_POP, 0);
+    reg_expect(TOP_LOG_COUNT, 0, "LOG_COUNT after popping an empty log");
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      u_mc.cm[s].clear_events();
+
+    // Six ports raise an event in one cycle, twice
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      /* verilator unroll_disable */
+      for (int s = 0; s < NS; s++) begin
+        rd_item_t item;
+        item        = uncorrectable_item(make_addr(0, s, 500 + round, 0, s));
+        item.lead = 2;
+        u_mc.push_read(s, item);
+      end
+      wait_all_idle(200);
+      cycles(30);
+    end
+    read_log();
+    tb_check(log_seen.size() == 12, $sformatf("%0d log entries after twelve events", log_seen.size()));
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2 && log_seen.size() == 12; round++) begin
+      /* verilator unroll_disable */
+      foreach (seen[s])
+        seen[s] = 0;
+      /* verilator unroll_disable */
+      for (int i = 0; i < 6; i++)
+        seen[log_seen[6 * round + i].sub]++;
+      /* verilator unroll_disable */
+      foreach (seen[s])
+        rr_fair: assert (seen[s] == 1)
+          else tb_error($sformatf("round %0d of simultaneous events: sc%0d logged %0d times", round, s, seen[s]));
+    end
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      u_mc.cm[s].clear_events();
+
+    // Twenty events into sixteen entries
+    sent.delete();
+    /* verilator unroll_disable */
+    for (int i = 0; i < 20; i++) begin
+      addr_t a;
+      a = make_addr(1, i, 700 + i, 3, 2);
+      sent.push_back(a);
+      u_mc.push_read(i % NS, uncorrectable_item(a));
+      wait_idle(i % NS, 200);
+      cycles(12);
+    end
+    reg_expect(TOP_LOG_COUNT, 16, "LOG_COUNT of a full log");
+    reg_expect(TOP_LOG_LOST, 4, "LOG_OVERFLOW_COUNT after four lost events");
+    reg_expect(TOP_IRQ_STATUS, 3, "IRQ_STATUS after an overflow");
+    reg_write(TOP_IRQ_ENABLE, 2);
+    irq_expect(1, "overflow enabled");
+    reg_write(TOP_IRQ_STATUS, 1);
+    reg_expect(TOP_IRQ_STATUS, 3, "IRQ_STATUS after writing 1 to the level bit");
+    reg_write(TOP_IRQ_STATUS, 2);
+    reg_expect(TOP_IRQ_STATUS, 1, "IRQ_STATUS after clearing LOG_OVERFLOW");
+    irq_expect(0, "overflow cleared");
+    reg_write(TOP_LOG_LOST, 32'h1234);
+    reg_expect(TOP_LOG_LOST, 0, "LOG_OVERFLOW_COUNT after a write");
+    read_log();
+    /* verilator unroll_disable */
+    for (int i = 0; i < 16 && i < log_seen.size(); i++)
+      log_first_kept: assert (log_seen[i].addr == sent[i] && log_seen[i].sub == i % NS && log_seen[i].kind == 0)
+        else tb_error($sformatf("full log entry %0d: sc%0d addr 0x%09h, expected sc%0d 0x%09h", i,
+                                log_seen[i].sub, log_seen[i].addr, i % NS, sent[i]));
+    reg_write(TOP_IRQ_ENABLE, 0);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      u_mc.cm[s].clear_events();
+
+    // Events faster than the log takes them
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 40; i++)
+        u_mc.push_read(s, uncorrectable_item(make_addr(0, i % 32, 900 + i, 0, s)));
+    end
+    wait_all_idle(400);
+    cycles(60);
+    reg_read(TOP_LOG_COUNT, held);
+    reg_read(TOP_LOG_LOST, data);
+    dropped = 0;
+    lo      = 1000;
+    hi      = 0;
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      logic [31:0] evt_drop;
+      reg_read(part_reg(s, P_EVT_DROP), evt_drop);
+      dropped += evt_drop;
+      accepted[s] = 40 - int'(evt_drop);
+      if (accepted[s] < lo)
+        lo = accepted[s];
+      if (accepted[s] > hi)
+        hi = accepted[s];
+    end
+    $display("event burst: log %0d, lost %0d, dropped in partitions %0d, accepted per port %0d..%0d",
+             held, data, dropped, lo, hi);
+    tb_check(held + data + dropped == 240,
+             $sformatf("240 events: log %0d, lost %0d, dropped %0d", held, data, dropped));
+    tb_check(dropped > 0, "no EVT_DROP under a burst of events");
+    tb_check(hi - lo <= 3, $sformatf("round robin served ports %0d..%0d times", lo, hi));
+    read_log();
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      reg_write(part_reg(s, P_EVT_DROP), 0);
+      reg_expect(part_reg(s, P_EVT_DROP), 0, $sformatf("sc%0d EVT_DROP after a write", s));
+      u_mc.cm[s].clear_events();
+    end
+    reg_write(TOP_LOG_LOST, 0);
+    reg_write(TOP_IRQ_STATUS, 2);
+    stop_traffic();
+    check_all_stats();
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+
+  // Bus behaviour while the core is in reset
+  task automatic probe_core_reset();
+    logic [31:0] data;
+    reg_expect(TOP_ID, ID_VALUE, "ID during core reset");
+    reg_read(TOP_STATUS, data);
+    tb_check(data == 32'h1, $sformatf("STATUS 0x%08h during core reset", data));
+    reg_expect_resp(TOP_CTRL, 0, RESP_SLVERR, "CTRL read during core reset");
+    reg_expect_resp(TOP_TICK_DIV, 1, RESP_SLVERR, "TICK_DIV write during core reset");
+    reg_expect_resp(part_reg(1, P_CTRL), 0, RESP_SLVERR, "partition CTRL read during core reset");
+    reg_expect_resp(part_reg(5, P_ROW + 12), 1, RESP_SLVERR, "ROW_ENTRY write during core reset");
+    reg_expect_resp(16'h0080, 0, RESP_SLVERR, "unmapped read during core reset");
+    reg_expect_resp(16'h7004, 1, RESP_SLVERR, "unmapped write during core reset");
+  endtask
+
+  task automatic restart_walkers();
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      program_walker(s, make_addr(0, s, 2000 + s, 0, s), make_addr(0, s, 2000 + s, 15, s), 30);
+  endtask
+
+  // Corrected first line after a reset, with host writes to it while the partitions leave reset
+  task automatic after_core_reset(input bit snoops);
+    addr_t    a;
+    rd_item_t item;
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      a = fresh_addr(s);
+      u_mc.push_read(s, corrected_item(a, $urandom_range(9)));
+      item        = corrected_item(a, $urandom_range(9));
+      item.lead = 14;
+      u_mc.push_read(s, item);
+      if (snoops) begin
+        /* verilator unroll_disable */
+        for (int i = 0; i < 10; i++)
+          u_mc.schedule_snoop(s, u_mc.cycle + i, a);
+      end
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] epoch [4];
+    logic [31:0] old_value;
+    logic [1:0]  resp;
+    bit          done;
+    prime_lines();
+    restart_walkers();
+    u_mc.err_device_pm = 150;
+    u_mc.err_split_pm  = 20;
+    u_mc.gap_pm        = 100;
+    u_mc.gap_max       = 4;
+    u_mc.snoop_pm      = 30;
+    u_mc.wb_ready_pm   = 800;
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      u_mc.gen_on[s] = 1;
+    cycles(400);
+
+    // Core reset alone, in mid traffic, with the bus probing it
+    reg_write(part_reg(2, P_RD_THRESH), 32'h33);
+    reg_write(TOP_TICK_DIV, 5);
+    reg_write(TOP_IRQ_ENABLE, 1);
+    fork
+      core_reset(200);
+      begin
+        cycles(14);
+        probe_core_reset();
+      end
+    join
+    after_core_reset(1);
+    cycles(20);
+    reg_read(part_reg(0, P_STATUS), data);
+    tb_check(data[0], $sformatf("STATUS.CLEARING not set right after a core reset (0x%08h)", data));
+    wait_sweep();
+    reg_expect(part_reg(2, P_RD_THRESH), 0, "RD_THRESH after a core reset");
+    reg_expect(TOP_TICK_DIV, 0, "TICK_DIV after a core reset");
+    reg_expect(TOP_IRQ_ENABLE, 0, "IRQ_ENABLE after a core reset");
+    reg_expect(pat_reg(3, PAT_CTRL), 0, "PAT_CTRL after a core reset");
+    irq_expect(0, "after a core reset");
+    restart_walkers();
+    cycles(300);
+
+    // Host writes while the partitions leave reset
+    core_reset(24);
+    after_core_reset(1);
+    wait_sweep();
+    restart_walkers();
+    cycles(200);
+
+    // Bus reset alone, at several points of a write
+    reg_write(TOP_TICK_DIV, 7);
+    reg_write(TOP_IRQ_ENABLE, 3);
+    reg_read(part_reg(2, P_RD_THRESH), old_value);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++) begin
+      fork
+        u_axi.write(part_reg(2, P_RD_THRESH), 32'h40 + k, 4'hF, resp, done);
+        begin
+          repeat (k) @(posedge axi_clk_out);
+          axi_reset(4);
+        end
+      join
+      reg_read(part_reg(2, P_RD_THRESH), data);
+      tb_check(data == old_value || data == 32'h40 + k,
+               $sformatf("RD_THRESH 0x%08h after a write cut by axi_rst_n (before 0x%08h)", data, old_value));
+      old_value = data;
+    end
+    reg_expect(TOP_TICK_DIV, 7, "TICK_DIV across bus resets");
+    reg_expect(TOP_IRQ_ENABLE, 3, "IRQ_ENABLE across bus resets");
+    reg_read(TOP_IRQ_STATUS, data);
+    tb_check(data != 0, "no interrupt source to show across bus resets");
+    irq_expect(1, "interrupt enabled and pending after bus resets");
+    reg_write(TOP_IRQ_ENABLE, 0);
+    reg_write(TOP_TICK_DIV, 1);
+    reg_write(TOP_CTRL, 1);
+
+    // Reference reset alone
+    reg_read(part_reg(0, P_EPOCH), epoch[0]);
+    fork
+      ref_reset(50);
+      begin
+        cycles(120);
+        reg_read(part_reg(0, P_EPOCH), epoch[1]);
+        cycles(200);
+        reg_read(part_reg(0, P_EPOCH), epoch[2]);
+      end
+    join
+    cycles(300);
+    reg_read(part_reg(0, P_EPOCH), epoch[3]);
+    tb_check(epoch[2] == epoch[1], $sformatf("EPOCH moved from %0d to %0d during ref_rst_n", epoch[1], epoch[2]));
+    tb_check(epoch[3] != epoch[2], "ticks did not resume after ref_rst_n");
+    tb_check(epoch[1] != epoch[0], "no tick before ref_rst_n");
+
+    // All three together, released in turn
+    fork
+      begin
+        core_reset(40);
+        after_core_reset(0);
+      end
+      axi_reset(12);
+      ref_reset(6);
+    join
+    reg_expect(TOP_ID, ID_VALUE, "ID after all resets");
+    wait_sweep();
+    reg_expect(TOP_CTRL, 0, "CTRL after all resets");
+    restart_walkers();
+    cycles(300);
+
+    // Minimum lengths
+    reg_write(part_reg(4, P_CTRL), 1);
+    reg_write(TOP_TICK_DIV, 9);
+    core_reset(16);
+    after_core_reset(1);
+    wait_sweep();
+    reg_expect(part_reg(4, P_CTRL), 3, "partition CTRL after a minimum core reset");
+    reg_expect(TOP_TICK_DIV, 0, "TICK_DIV after a minimum core reset");
+    restart_walkers();
+    fork
+      begin
+        logic [31:0] unused;
+        u_axi.read(part_reg(1, P_STATUS), unused, resp, done);
+      end
+      begin
+        @(posedge axi_clk_out);
+        axi_reset(4);
+      end
+    join
+    reg_expect(TOP_ID, ID_VALUE, "ID after a minimum bus reset");
+    reg_write(TOP_TICK_DIV, 1);
+    reg_write(TOP_CTRL, 1);
+    reg_read(part_reg(0, P_EPOCH), epoch[0]);
+    ref_reset(4);
+    cycles(200);
+    reg_read(part_reg(0, P_EPOCH), epoch[1]);
+    tb_check(epoch[1] != epoch[0], "no tick after a minimum ref_rst_n");
+    reg_write(TOP_CTRL, 0);
+
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      reg_write(pat_reg(s, PAT_CTRL), 0);
+    stop_traffic();
+    check_all_stats();
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      tb_check(u_mc.first_lines_seen[s] >= 5, $sformatf("sc%0d corrected first lines after reset not covered", s));
+  endtask
+
+  // ==========================================================================
+  // Run: resets_bus
+  // ==========================================================================
+
+  task automatic test_resets_bus();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [1:0]  resp;
+    logic [1:0]  resp_next;
+    bit          done;
+    bit          done_next;
+    int          n;
+    prime_lines();
+
+    // Core reset in every cycle of a partition register access
+    /* verilator unroll_disable */
+    for (int write = 0; write < 2; write++) begin
+      /* verilator unroll_disable */
+      for (int k = 0; k < 32; k++) begin
+        n = k % NS;
+        @(posedge axi_clk_out);
+        fork
+          begin
+            if (write)
+              u_axi.write(part_reg(n, P_RD_THRESH), k + 1, 4'hF, resp, done);
+            else
+              u_axi.read(part_reg(n, P_CTRL), data, resp, done);
+          end
+          begin
+            cycles(k);
+            core_reset(16);
+          end
+        join
+        tb_check(done, $sformatf("access %0d cycles before a core reset never answered", k));
+        tb_check(resp == RESP_OKAY || resp == RESP_SLVERR, $sformatf("access answered %0d", resp));
+
+        // Access in the first cycle after the reset
+        if (write)
+          u_axi.write(part_reg((n + 1) % NS, P_ROW_THRESH), k + 7, 4'hF, resp_next, done_next);
+        else
+          u_axi.read(part_reg((n + 1) % NS, P_CTRL), data, resp_next, done_next);
+        tb_check(done_next, "access in the first cycle after a core reset never answered");
+        if (!write && resp_next == RESP_OKAY)
+          tb_check(data == 3, $sformatf("partition CTRL 0x%08h right after a core reset", data));
+        if (write && done_next) begin
+          cycles(20);
+          reg_expect(part_reg((n + 1) % NS, P_ROW_THRESH), (resp_next == RESP_OKAY) ? k + 7 : 0,
+                     $sformatf("ROW_THRESH written %s right after a core reset",
+                               (resp_next == RESP_OKAY) ? "OKAY" : "SLVERR"));
+        end
+      end
+    end
+    wait_sweep();
+
+    // Bus reset in every cycle of a partition register write
+    reg_read(part_reg(1, P_BANK_THRESH), old_value);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 24; k++) begin
+      @(posedge axi_clk_out);
+      fork
+        u_axi.write(part_reg(1, P_BANK_THRESH), 32'h100 + k, 4'hF, resp, done);
+        begin
+          cycles(k);
+          axi_reset(4);
+        end
+      join
+      reg_expect(TOP_ID, ID_VALUE, "ID in the first cycle after a bus reset");
+      reg_read(part_reg(1, P_BANK_THRESH), data);
+      tb_check(data == old_value || data == 32'h100 + k,
+               $sformatf("BANK_THRESH 0x%08h after a write cut by axi_rst_n (before 0x%08h)", data, old_value));
+      old_value = data;
+    end
+    stop_traffic();
+    check_all_stats();
+  endtask
+
+  // ==========================================================================
+  // Run: axi
+  // ==========================================================================
+
+  const logic [31:0] PATTERNS [3] = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h0000_0000};
+
+  task automatic rw_check(input logic [15:0] addr, input logic [31:0] mask, input string what);
+    /* verilator unroll_disable */
+    foreach (PATTERNS[i]) begin
+      reg_write(addr, PATTERNS[i]);
+      reg_expect(addr, PATTERNS[i] & mask, what);
+    end
+  endtask
+
+  task automatic ro_check(input logic [15:0] addr, input string what);
+    logic [31:0] prior;
+    reg_read(addr, prior);
+    reg_write(addr, ~prior);
+    reg_expect(addr, prior, {what, " after a write"});
+  endtask
+
+  // Distinct values into an array of entries, read back after all writes
+  task automatic entry_sweep(input int n, input int base, input int entries, input int stride,
+                             input logic [31:0] mask);
+    logic [31:0] value;
+    /* verilator unroll_disable */
+    for (int i = n % stride; i < entries; i += stride) begin
+      value = mix64(64'(i * 7 + n))[31:0];
+      if (i % 16 == n % stride)
+        value = 32'hFFFF_FFFF;
+      reg_write(part_reg(n, base + 4 * i), value);
+      case (base)
+        P_RD_COUNT: u_mc.cm[n].rd_count[i] = value[7:0];
+        P_BANK:     u_mc.cm[n].write_bank(i, value);
+        default:    u_mc.cm[n].write_row(i, value);
+      endcase
+    end
+    /* verilator unroll_disable */
+    for (int i = n % stride; i < entries; i += stride) begin
+      value = mix64(64'(i * 7 + n))[31:0];
+      if (i % 16 == n % stride)
+        value = 32'hFFFF_FFFF;
+      reg_expect(part_reg(n, base + 4 * i), value & mask, $sformatf("sc%0d entry 0x%03h", n, base + 4 * i));
+    end
+  endtask
+
+  // A write with a partial strobe is refused and changes nothing
+  task automatic strobe_check(input logic [15:0] addr, input logic [31:0] value, input string what);
+    logic [1:0]  resp;
+    logic [31:0] prior;
+    bit          done;
+    logic [3:0]  strobes [6];
+    strobes = '{4'h0, 4'h1, 4'h3, 4'h7, 4'h8, 4'hE};
+    reg_read(addr, prior);
+    /* verilator unroll_disable */
+    foreach (strobes[i]) begin
+      u_axi.write(addr, value, strobes[i], resp, done);
+      strobe_slverr: assert (done && resp == RESP_SLVERR)
+        else tb_error($sformatf("%s with wstrb %h answered %0d", what, strobes[i], resp));
+    end
+    reg_expect(addr, prior, {what, " after partial-strobe writes"});
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [31:0] cur;
+    logic [31:0] epoch [4];
+    longint      start_cycle;
+    longint      tick_cycles;
+    bit          write_first;
+    bit          done;
+    logic [15:0] unmapped [$];
+    int          count_before [NS];
+    addr_t       a;
+    prime_lines();
+
+    // Top registers
+    reg_expect(TOP_ID, ID_VALUE, "ID");
+    reg_expect(TOP_STATUS, 0, "STATUS");
+    reg_expect(TOP_CTRL, 0, "CTRL reset");
+    reg_expect(TOP_TICK_DIV, 0, "TICK_DIV reset");
+    reg_expect(TOP_IRQ_STATUS, 0, "IRQ_STATUS reset");
+    reg_expect(TOP_IRQ_ENABLE, 0, "IRQ_ENABLE reset");
+    reg_expect(TOP_LOG_COUNT, 0, "LOG_COUNT reset");
+    reg_expect(TOP_LOG_LOST, 0, "LOG_OVERFLOW_COUNT reset");
+    reg_expect(TOP_LOG_DATA0, 0, "LOG_DATA0 reset");
+    reg_expect(TOP_LOG_DATA1, 0, "LOG_DATA1 reset");
+    reg_expect(TOP_LOG_POP, 0, "LOG_POP read");
+    ro_check(TOP_ID, "ID");
+    ro_check(TOP_STATUS, "STATUS");
+    ro_check(TOP_LOG_COUNT, "LOG_COUNT");
+    ro_check(TOP_LOG_DATA0, "LOG_DATA0");
+    ro_check(TOP_LOG_DATA1, "LOG_DATA1");
+    rw_check(TOP_TICK_DIV, 32'h0000_FFFF, "TICK_DIV");
+    rw_check(TOP_IRQ_ENABLE, 32'h0000_0003, "IRQ_ENABLE");
+    irq_expect(0, "interrupts enabled with an empty log");
+    rw_check(TOP_CTRL, 32'h0000_0001, "CTRL");
+    reg_write(TOP_IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_expect(TOP_IRQ_STATUS, 0, "IRQ_STATUS after writing ones");
+    /* verilator unroll_disable */
+    for (int n = 0; n < NS; n++) begin
+      reg_expect(pat_reg(n, PAT_CTRL), 0, $sformatf("PAT_CTRL_%0d reset", n));
+      if (n == 0 || n == NS - 1) begin
+        rw_check(pat_reg(n, PAT_INTERVAL), 32'h0000_FFFF, $sformatf("PAT_INTERVAL_%0d", n));
+        rw_check(pat_reg(n, PAT_START_LO), 32'hFFFF_FFFF, $sformatf("PAT_START_LO_%0d", n));
+        rw_check(pat_reg(n, PAT_START_HI), 32'h0000_0003, $sformatf("PAT_START_HI_%0d", n));
+        rw_check(pat_reg(n, PAT_END_LO), 32'hFFFF_FFFF, $sformatf("PAT_END_LO_%0d", n));
+        rw_check(pat_reg(n, PAT_END_HI), 32'h0000_0003, $sformatf("PAT_END_HI_%0d", n));
+        ro_check(pat_reg(n, PAT_CUR_LO), $sformatf("PAT_CUR_LO_%0d", n));
+        ro_check(pat_reg(n, PAT_CUR_HI), $sformatf("PAT_CUR_HI_%0d", n));
+      end else begin
+        /* verilator unroll_disable */
+        for (int r = PAT_INTERVAL; r <= PAT_END_HI; r += 4) begin
+          reg_write(pat_reg(n, r), 32'h1234_5679 * (n + r));
+          reg_expect(pat_reg(n, r), (32'h1234_5679 * (n + r)) & ((r == PAT_INTERVAL) ? 32'hFFFF :
+                                                                  (r[2] ? 32'h3 : 32'hFFFF_FFFF)),
+                     $sformatf("walker %0d register 0x%02h", n, r));
+        end
+      end
+    end
+
+    // Partition registers
+    /* verilator unroll_disable */
+    for (int n = 0; n < NS; n++) begin
+      reg_expect(part_reg(n, P_CTRL), 3, $sformatf("sc%0d CTRL reset", n));
+      reg_expect(part_reg(n, P_STATUS), 2, $sformatf("sc%0d STATUS idle", n));
+      reg_expect(part_reg(n, P_RD_THRESH), 0, $sformatf("sc%0d RD_THRESH reset", n));
+      reg_expect(part_reg(n, P_BANK_THRESH), 0, $sformatf("sc%0d BANK_THRESH reset", n));
+      reg_expect(part_reg(n, P_ROW_THRESH), 0, $sformatf("sc%0d ROW_THRESH reset", n));
+      reg_expect(part_reg(n, P_RD_FLAGS), 0, $sformatf("sc%0d RD_FLAGS reset", n));
+      if (n == 0 || n == NS - 1) begin
+        ro_check(part_reg(n, P_STATUS), $sformatf("sc%0d STATUS", n));
+        ro_check(part_reg(n, P_EPOCH), $sformatf("sc%0d EPOCH", n));
+        rw_check(part_reg(n, P_RD_THRESH), 32'h0000_00FF, $sformatf("sc%0d RD_THRESH", n));
+        rw_check(part_reg(n, P_BANK_THRESH), 32'h0000_03FF, $sformatf("sc%0d BANK_THRESH", n));
+        rw_check(part_reg(n, P_ROW_THRESH), 32'h0000_00FF, $sformatf("sc%0d ROW_THRESH", n));
+        rw_check(part_reg(n, P_CTRL), 32'h0000_0003, $sformatf("sc%0d CTRL", n));
+      end else begin
+        reg_write(part_reg(n, P_BANK_THRESH), 32'hFFFF_FC00 | 32'(37 * n));
+        reg_expect(part_reg(n, P_BANK_THRESH), 32'(37 * n), $sformatf("sc%0d BANK_THRESH", n));
+        reg_write(part_reg(n, P_BANK_THRESH), 0);
+      end
+      reg_write(part_reg(n, P_CTRL), 3);
+      u_mc.wb_enable[n] = 1;
+
+      // Counter entries: every one in partition 0, a few elsewhere
+      entry_sweep(n, P_RD_COUNT, 20, (n == 0) ? 1 : 7, 32'h0000_00FF);
+      entry_sweep(n, P_BANK, 64, (n == 0) ? 1 : 21, 32'h0010_03FF);
+      entry_sweep(n, P_ROW, 256, (n == 0) ? 5 : 85, 32'hFFFF_00FF);
+
+      // Statistics clear on a write
+      check_stats(n);
+      reg_write(part_reg(n, P_LINES_CORR), 32'h5555_5555);
+      u_mc.cm[n].lines_corrected = 0;
+      reg_expect(part_reg(n, P_LINES_CORR), 0, $sformatf("sc%0d LINES_CORRECTED after a write", n));
+      reg_write(part_reg(n, P_WB_DONE), 1);
+      u_mc.wb_done[n] = 0;
+      reg_expect(part_reg(n, P_WB_DONE), 0, $sformatf("sc%0d WB_DONE after a write", n));
+    end
+
+    // A flag set by a line, cleared by writing one
+    a = make_addr(1, 9, 77, 0, 3);
+    reg_write(part_reg(2, P_RD_THRESH), 1);
+    u_mc.cm[2].rd_thresh = 1;
+    u_mc.push_read(2, corrected_item(a, 4));
+    wait_idle(2, 200);
+    cycles(40);
+    reg_expect(part_reg(2, P_RD_FLAGS), 32'h1 << 14, "RD_FLAGS after one line at threshold 1");
+    reg_write(part_reg(2, P_RD_FLAGS), ~(32'h1 << 14));
+    reg_expect(part_reg(2, P_RD_FLAGS), 32'h1 << 14, "RD_FLAGS after writing zero to the flag");
+    reg_write(part_reg(2, P_RD_FLAGS), 32'h1 << 14);
+    u_mc.cm[2].rd_flag[14] = 0;
+    reg_expect(part_reg(2, P_RD_FLAGS), 0, "RD_FLAGS after writing one to the flag");
+    reg_write(part_reg(2, P_RD_THRESH), 0);
+    u_mc.cm[2].rd_thresh = 0;
+    check_log_model("flag event");
+    reg_write(TOP_IRQ_STATUS, 2);
+
+    // Partial strobes
+    strobe_check(TOP_CTRL, 1, "CTRL");
+    strobe_check(TOP_IRQ_ENABLE, 3, "IRQ_ENABLE");
+    strobe_check(TOP_ID, 0, "ID");
+    strobe_check(part_reg(1, P_CTRL), 0, "partition CTRL");
+    strobe_check(part_reg(4, P_RD_COUNT + 8), 32'h77, "RD_COUNT");
+    strobe_check(part_reg(5, P_LINES_CLEAN), 0, "LINES_CLEAN");
+    strobe_check(pat_reg(2, PAT_START_LO), 32'h1234_5678, "PAT_START_LO");
+    strobe_check(16'h0040, 32'h1, "unmapped top address");
+    strobe_check(16'h9000, 32'h1, "unmapped address");
+
+    // Unmapped addresses read 0 and ignore writes
+    unmapped = '{16'h002C, 16'h0030, 16'h0080, 16'h00FC, 16'h01C0, 16'h0200, 16'h0800, 16'h0FFC,
+                 16'h7000, 16'h8000, 16'hA5A4, 16'hFFFC};
+    /* verilator unroll_disable */
+    for (int n = 0; n < NS; n++) begin
+      unmapped.push_back(part_reg(n, 'h01C));
+      unmapped.push_back(part_reg(n, 'h800 + 4 * n));
+      if (n == 0 || n == NS - 1) begin
+        unmapped.push_back(part_reg(n, 'h040));
+        unmapped.push_back(part_reg(n, 'h150));
+        unmapped.push_back(part_reg(n, 'h300));
+        unmapped.push_back(part_reg(n, 'hFFC));
+      end
+    end
+    /* verilator unroll_disable */
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 0, "unmapped address");
+    end
+    reg_expect(TOP_CTRL, 0, "CTRL after writes to unmapped addresses");
+
+    // Write and read offered in one cycle
+    u_axi.write_and_read(part_reg(4, P_ROW_THRESH), 32'h9C, data, write_first, done);
+    tb_check(done && write_first && data == 32'h9C,
+             $sformatf("write and read in one cycle: done %b, write first %b, read 0x%08h", done, write_first, data));
+    reg_write(part_reg(4, P_ROW_THRESH), 0);
+
+    // Slow master
+    u_axi.skew_max        = 3;
+    u_axi.ready_delay_max = 5;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 24; i++) begin
+      reg_write(part_reg(i % NS, P_BANK_THRESH), 32'(i * 37));
+      reg_expect(part_reg(i % NS, P_BANK_THRESH), 32'(i * 37) & 32'h3FF, "BANK_THRESH with a slow master");
+      reg_expect(TOP_ID, ID_VALUE, "ID with a slow master");
+    end
+    u_axi.skew_max        = 0;
+    u_axi.ready_delay_max = 0;
+
+    // Walker order, wrap and interval
+    /* verilator unroll_disable */
+    for (int n = 0; n < NS; n++)
+      program_walker(n, make_addr(n % 2, n, 4000 + n, 60, n), make_addr(n % 2, n, 4000 + n, 63, n), 20 + 4 * n);
+    cycles(800);
+    /* verilator unroll_disable */
+    for (int n = 0; n < NS; n++) begin
+      tb_check(u_mc.pat_count[n] >= 8, $sformatf("sc%0d only %0d patrol requests", n, u_mc.pat_count[n]));
+      tb_check(u_mc.pat_gap_min[n] >= 20 + 4 * n && u_mc.pat_gap_max[n] <= 23 + 4 * n,
+               $sformatf("sc%0d patrol requests %0d..%0d cycles apart at PAT_INTERVAL %0d", n, u_mc.pat_gap_min[n],
+                         u_mc.pat_gap_max[n], 20 + 4 * n));
+      reg_read(pat_reg(n, PAT_CUR_LO), cur);
+      tb_check(cur[5:0] >= 60, $sformatf("sc%0d PAT_CUR_LO 0x%08h outside the range", n, cur));
+    end
+
+    // Clearing enable withdraws a waiting offer
+    /* verilator unroll_disable */
+    for (int n = 0; n < NS; n++)
+      u_mc.pat_force[n] = 0;
+    cycles(300);
+    /* verilator unroll_disable */
+    for (int n = 0; n < NS; n++) begin
+      reg_write(pat_reg(n, PAT_CTRL), 0);
+      count_before[n] = u_mc.pat_count[n];
+    end
+    cycles(20);
+    /* verilator unroll_disable */
+    for (int n = 0; n < NS; n++)
+      u_mc.pat_force[n] = 1;
+    cycles(300);
+    /* verilator unroll_disable */
+    for (int n = 0; n < NS; n++) begin
+      tb_check(u_mc.pat_count[n] - count_before[n] <= 3,
+               $sformatf("sc%0d %0d patrol requests after the walker was disabled", n, u_mc.pat_count[n] - count_before[n]));
+      reg_read(pat_reg(n, PAT_CUR_LO), cur);
+      tb_check(cur == u_mc.walk_next[n][31:0],
+               $sformatf("sc%0d PAT_CUR_LO 0x%08h after disable, next expected 0x%08h", n, cur, u_mc.walk_next[n][31:0]));
+      u_mc.pat_force[n] = -1;
+    end
+
+    // Interval 0 acts as 1, re-enable restarts at PAT_START
+    program_walker(1, make_addr(0, 0, 5000, 0, 1), make_addr(0, 0, 5000, 2, 1), 0);
+    cycles(100);
+    tb_check(u_mc.pat_gap_min[1] >= 1, "patrol requests at interval 0");
+    reg_write(pat_reg(1, PAT_CTRL), 0);
+    cycles(60);
+    u_mc.gen_on[1] = 1;
+    while (u_mc.lanes[1].patrol_count() != 0)
+      @(posedge clk);
+    u_mc.gen_on[1] = 0;
+
+    // Ticks follow TICK_DIV and TICK_EN
+    reg_write(TOP_TICK_DIV, 0);
+    reg_write(TOP_CTRL, 1);
+    reg_read(part_reg(0, P_EPOCH), epoch[0]);
+    cycles(300);
+    reg_read(part_reg(0, P_EPOCH), epoch[1]);
+    tb_check(epoch[1] == epoch[0], "ticks with TICK_DIV 0");
+    start_cycle = clk_count;
+    reg_write(TOP_TICK_DIV, 2);
+    cycles(600);
+    reg_write(TOP_CTRL, 0);
+    tick_cycles = clk_count - start_cycle;
+    cycles(60);
+    reg_read(part_reg(0, P_EPOCH), epoch[2]);
+    tb_check(int'(epoch[2] - epoch[1]) >= int'(tick_cycles / 20) - 3 && int'(epoch[2] - epoch[1]) <= int'(tick_cycles / 20) + 3,
+             $sformatf("%0d ticks in %0d cycles at TICK_DIV 2", epoch[2] - epoch[1], tick_cycles));
+    cycles(300);
+    reg_expect(part_reg(0, P_EPOCH), epoch[2], "EPOCH with TICK_EN 0");
+
+    stop_traffic();
+    check_all_stats();
+  endtask
+
+
+  // ==========================================================================
+  // Run: mixed
+  // ==========================================================================
+
+  task automatic random_knobs();
+    u_mc.err_device_pm  = $urandom_range(300, 40);
+    u_mc.err_check_pm   = $urandom_range(50);
+    u_mc.err_two_pm     = $urandom_range(40);
+    u_mc.err_split_pm   = $urandom_range(40);
+    u_mc.err_garbage_pm = $urandom_range(20);
+    u_mc.gap_pm         = $urandom_range(500);
+    u_mc.gap_max        = $urandom_range(12);
+    u_mc.after_pm       = $urandom_range(300);
+    u_mc.after_max      = $urandom_range(5);
+    u_mc.snoop_pm       = $urandom_range(150);
+    u_mc.snoop_hit_pm   = $urandom_range(900, 300);
+    u_mc.wb_ready_pm    = $urandom_range(1000, 300);
+    u_mc.pat_ready_pm   = $urandom_range(1000, 300);
+    u_mc.pool_size      = $urandom_range(48, 4);
+  endtask
+
+  task automatic random_setup();
+    addr_t start;
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      start = make_addr($urandom_range(1), $urandom_range(31), $urandom_range(1000), $urandom_range(63), s);
+      program_walker(s, start, start + $urandom_range(40), $urandom_range(60, 8));
+    end
+    reg_write(TOP_TICK_DIV, $urandom_range(4, 1));
+    reg_write(TOP_CTRL, 1);
+  endtask
+
+  // Random traffic, broken by core resets and write-back enables at random
+  task automatic test_mixed();
+    int n;
+    prime_lines();
+    random_setup();
+    random_knobs();
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      u_mc.gen_on[s] = 1;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 4; round++) begin
+      cycles($urandom_range(2000, 800));
+      case ($urandom_range(2))
+        0: begin
+          core_reset($urandom_range(40, 16));
+          after_core_reset($urandom_range(1));
+          wait_sweep();
+          random_setup();
+        end
+        1: begin
+          n = $urandom_range(NS - 1);
+          u_mc.wb_enable_known[n] = 0;
+          reg_write(part_reg(n, P_CTRL), {1'b1, ~u_mc.wb_enable[n]});
+          u_mc.wb_enable[n] = ~u_mc.wb_enable[n];
+          cycles(12);
+          u_mc.wb_enable_known[n] = 1;
+        end
+        default: random_knobs();
+      endcase
+    end
+    cycles(1000);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      reg_write(pat_reg(s, PAT_CTRL), 0);
+    reg_write(TOP_CTRL, 0);
+    stop_traffic();
+    check_all_stats();
+    check_event_total();
+  endtask
+
+  // ==========================================================================
+  // One task on every subchannel at once
+  // ==========================================================================
+
+  task automatic subchannel_task(input string name, input int s);
+    case (name)
+      "snoop_sweep":    snoop_sweep(s);
+      "same_address":   same_address(s);
+      "withdraw_trial": withdraw_trial(s);
+      "full_queue":     full_queue(s);
+      "counters_exact": counters_exact(s);
+      default:          tb_error({"no subchannel task ", name});
+    endcase
+  endtask
+
+  task automatic on_every_subchannel(input string name);
+    fork
+      begin
+        /* verilator unroll_disable */
+        for (int s = 0; s < NS; s++) begin
+          fork
+            automatic int k = s;
+            subchannel_task(name, k);
+          join_none
+        end
+        wait fork;
+      end
+    join
+  endtask
+
+  // ==========================================================================
+  // Run selection and end of run
+  // ==========================================================================
+
+  string test_name;
+  int    seed;
+  real   watchdog_ns;
+
+  task automatic end_run();
+    $display("corrected lines for write-back: %0d must, %0d may, %0d never", u_mc.class_seen[WBQ_MUST],
+             u_mc.class_seen[WBQ_MAY], u_mc.class_seen[WBQ_NEVER]);
+    $display("response latency %0d..%0d cycles, second write-back half at most %0d cycles after its commit",
+             u_mc.latency_min, u_mc.latency_max, u_mc.second_gap_max);
+    $display("run %s: %0d core cycles, %0d errors", test_name, clk_count, error_count);
+    if (test_name == "workload")
+      $display("FIGURE cycles %0d", clk_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Watchdog, in core cycles
+  initial begin
+    #1;
+    case (test_name)
+      "counters": watchdog_ns = 60000.0;
+      "decay":    watchdog_ns = 60000.0;
+      default:    watchdog_ns = 40000.0;
+    endcase
+    #(watchdog_ns * period_ns);
+    tb_error($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns * period_ns));
+    end_run();
+  end
+
+  // Each run has its own process, so that the simulator compiles the runs
+  // as separate routines instead of one very large one.
+  bit run_go   = 0;
+  bit run_done = 0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    tb_check(self_check() == 0, "reference model self check");
+    if (test_name == "counters")
+      power_on();
+    else
+      startup();
+    run_go = 1;
+    wait (run_done);
+    end_run();
+  end
+
+  initial begin
+    wait (run_go);
+    case (test_name)
+      "workload", "errors", "gaps", "snoop", "counters", "decay", "errlog", "resets", "resets_bus", "axi",
+      "mixed": ;
+      default: begin
+        tb_error($sformatf("unknown run %s", test_name));
+        run_done = 1;
+      end
+    endcase
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "workload") begin
+      test_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "errors") begin
+      test_errors();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "gaps") begin
+      test_gaps();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "snoop") begin
+      test_snoop();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "counters") begin
+      test_counters();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "decay") begin
+      test_decay();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "errlog") begin
+      test_errlog();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "resets") begin
+      test_resets();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "resets_bus") begin
+      test_resets_bus();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "axi") begin
+      test_axi();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "mixed") begin
+      test_mixed();
+      run_done = 1;
+    end
+  end
+
+endmodule
