@@ -1,0 +1,242 @@
+# ----------------------------------------------------------------------------
+# checks.mk  The project's own checks beside the sign-off command
+# ----------------------------------------------------------------------------
+
+include tools/checks_tools.mk
+
+CHECKS        := $(BUILD)/checks
+CHECK_LEVELS  := scrb_subch scrb_top
+CHECK_CORNERS ?= SS TT FF
+
+CHECK_SDC_scrb_subch := constraints/scrb_subch_func.sdc
+CHECK_SDC_scrb_top   := constraints/scrb_top_func.sdc
+
+# Layout of each level: the newest of its checkpoints from detailed placement
+# on, so that a stage left over from an earlier run is not judged. The
+# netlist and parasitics follow from it.
+newest        = $(firstword $(shell ls -t $(wildcard $(1)) 2>/dev/null) $(2))
+check_db      = $(call newest,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/1[1-4]_*.odb,$(BUILD)/$(1)/11_detail.odb)
+check_def     = $(call newest,$(BUILD)/$(1)/final.def $(BUILD)/$(1)/11_detail.def,$(BUILD)/$(1)/11_detail.def)
+check_netlist = $(call newest,$(BUILD)/$(1)/final.v $(BUILD)/$(1)/10_stitch.v,$(BUILD)/$(1)/10_stitch.v)
+
+# Each choice is made once, so that one run judges the same files throughout
+# while a layout run writes new ones.
+$(foreach level,$(CHECK_LEVELS),$(if $(CHECK_DB_$(level)),,$(eval CHECK_DB_$(level) := $(call check_db,$(level)))))
+
+# A check prints its verdict on a line of its own, starting with ok or MISS.
+# Only an ok with exit code 0 passes, so a tool that stops early fails.
+# $(call verdict,LOG,NAME)
+verdict = line=$$(grep -E '^(ok|MISS) ' $(1) | tail -1); \
+  if [ -z "$$line" ]; then line="MISS  $(2): did not run, see $(1)"; code=2; fi; \
+  echo "$$line"; case "$$line" in ok*) ;; *) [ $$code -ne 0 ] || code=1 ;; esac
+
+.PHONY: checks checks-flat checks-skew checks-slvt checks-rules checks-fourstate checks-scan checks-bad
+
+checks: checks-flat checks-skew checks-slvt checks-rules checks-fourstate checks-scan
+
+# ============================================================================
+# Flat timing and skew
+# ============================================================================
+
+# Netlist of each level for the flat timer, and parasitics estimated from its
+# placement for a level that is not routed yet. The checks judge the
+# databases as they stand and never name a layout stage as a prerequisite,
+# so that they start no layout run.
+# $(call flat_export,LEVEL)
+flat_export = mkdir -p $(CHECKS)/$(1); echo "export     $(1) from $(CHECK_DB_$(1))"; \
+  LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) STAGE_IN=$(CHECK_DB_$(1)) SDC=$(CHECK_SDC_$(1)) \
+    EXPORT_NETLIST=$(CHECKS)/$(1)/flat.v EXPORT_SPEF=$(CHECKS)/$(1)/estimated.spef \
+    $(LAYOUT_CHECK) scripts/flat_export.tcl > $(CHECKS)/$(1)/export.log 2>&1 \
+    || { tail -20 $(CHECKS)/$(1)/export.log; echo "MISS  export of $(1) failed"; exit 2; }
+
+check_spef = $(if $(filter %/final.odb,$(CHECK_DB_$(1))),$(BUILD)/$(1)/final.spef,$(CHECKS)/$(1)/estimated.spef)
+
+FLAT_TOP_NETLIST       ?= $(CHECKS)/scrb_top/flat.v
+FLAT_TOP_SPEF          ?= $(call check_spef,scrb_top)
+FLAT_PARTITION_NETLIST ?= $(CHECKS)/scrb_subch/flat.v
+FLAT_PARTITION_SPEF    ?= $(call check_spef,scrb_subch)
+FLAT_SDC               ?= $(CHECK_SDC_scrb_top)
+
+flat_env = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+  FLAT_SDC=$(FLAT_SDC)
+
+# One session a corner, because a generated clock's latency mixes corners
+# $(call flat_corners,SCRIPT,REPORT_VARIABLE,NAME,CORNERS)
+define flat_corners
+	@mkdir -p $(CHECKS); failed=""; \
+	for corner in $(4); do \
+	  $(flat_env) FLAT_CORNER=$$corner $(2)=$(CHECKS)/$(3)_$$corner.rpt \
+	    $(LAYOUT_CHECK) $(1) > $(CHECKS)/$(3)_$$corner.log 2>&1; code=$$?; \
+	  $(call verdict,$(CHECKS)/$(3)_$$corner.log,$(3) $$corner); \
+	  [ $$code -eq 0 ] || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-$(3): FAIL at$$failed"; exit 1; fi; \
+	echo "checks-$(3): PASS at $(4)"
+endef
+
+# A netlist given from outside is taken as it is.
+.PHONY: checks-export
+checks-export:
+	@$(if $(filter $(CHECKS)/scrb_top/flat.v,$(FLAT_TOP_NETLIST)),$(call flat_export,scrb_top);) \
+	$(if $(filter $(CHECKS)/scrb_subch/flat.v,$(FLAT_PARTITION_NETLIST)),$(call flat_export,scrb_subch);) true
+
+checks-flat: checks-export
+	$(call flat_corners,scripts/flat_timing.tcl,FLAT_REPORT,flat,$(CHECK_CORNERS))
+
+checks-skew: checks-export
+	$(call flat_corners,scripts/clock_skew.tcl,SKEW_REPORT,skew,$(CHECK_CORNERS))
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+
+SLVT_DEFS ?= $(SLVT_DEF_scrb_subch) $(SLVT_DEF_scrb_top)
+$(foreach level,$(CHECK_LEVELS),$(eval SLVT_DEF_$(level) := $(call check_def,$(level))))
+
+checks-slvt:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/slvt_share.py $(SLVT_DEFS) > $(CHECKS)/slvt.rpt 2>&1; code=$$?; \
+	$(call verdict,$(CHECKS)/slvt.rpt,slvt); \
+	if [ $$code -ne 0 ]; then echo "checks-slvt: FAIL"; exit 1; fi; echo "checks-slvt: PASS"
+
+# ============================================================================
+# Manufacturability rules
+# ============================================================================
+
+# The per-level report is a delivery: build/checks/LEVEL/rules.rpt
+# $(call rules_level,LEVEL)
+rules_level = mkdir -p $(CHECKS)/$(1); echo "rules      $(1) on $(CHECK_DB_$(1))"; \
+  LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) STAGE_IN=$(CHECK_DB_$(1)) SDC=$(CHECK_SDC_$(1)) \
+    RULES_REPORT=$(CHECKS)/$(1)/rules.rpt $(LAYOUT_CHECK) scripts/check_rules.tcl \
+    > $(CHECKS)/$(1)/rules.log 2>&1; code=$$?; \
+  grep -E '^(ok|MISS) ' $(CHECKS)/$(1)/rules.log \
+    || echo "MISS  rules $(1): did not run, see $(CHECKS)/$(1)/rules.log"; \
+  grep -q '^check_rules: $(1): all rules met' $(CHECKS)/$(1)/rules.log || code=1; \
+  [ $$code -eq 0 ] || failed="$$failed $(1)"
+
+checks-rules:
+	@failed=""; \
+	$(foreach level,$(CHECK_LEVELS),$(call rules_level,$(level));) \
+	if [ -n "$$failed" ]; then echo "checks-rules: FAIL at$$failed"; exit 1; fi; \
+	echo "checks-rules: PASS at $(CHECK_LEVELS)"
+
+# ============================================================================
+# Cell models for simulation
+# ============================================================================
+
+# The kit's models name the RVT cells only. Copies for LVT and SLVT differ in
+# the suffix alone, and their primitives are guarded against redefinition.
+KIT_VERILOG  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS   := $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*.v) $(KIT_VERILOG)/empty.v
+CHECK_MODELS := $(KIT_MODELS) \
+  $(foreach vt,L SL,$(patsubst $(KIT_VERILOG)/%,$(CHECKS)/cells/$(vt)/%,$(KIT_MODELS)))
+
+$(CHECKS)/cells/L/%.v: $(KIT_VERILOG)/%.v
+	@mkdir -p $(@D)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECKS)/cells/SL/%.v: $(KIT_VERILOG)/%.v
+	@mkdir -p $(@D)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+MACRO_MODELS := $(wildcard macros/*.v)
+
+# ============================================================================
+# Four-state simulation
+# ============================================================================
+
+FOURSTATE_RTL      := $(filter %_pkg.sv,$(wildcard rtl/*/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*/*.sv))
+FOURSTATE_NETLISTS ?= $(BUILD)/scrb_top/synth.v $(BUILD)/scrb_subch/synth.v
+FOURSTATE_BENCH    := tests/fourstate/scrb_fourstate_tb.sv
+
+# $(call file_list,FILES,LIST)
+file_list = mkdir -p $(dir $(2)); printf '%s\n' $(1) > $(2)
+
+# $(call fourstate_run,LIST,LABEL,PLUSARGS)
+fourstate_run = $(call check_sim,$(1),scrb_fourstate_tb,$(CHECKS)/fourstate_$(2).log,+label=$(2) $(3)); \
+  code=$$?; $(call verdict,$(CHECKS)/fourstate_$(2).log,fourstate $(2))
+
+checks-fourstate: $(CHECK_MODELS)
+	@$(call file_list,$(FOURSTATE_RTL) $(MACRO_MODELS) $(CHECK_MODELS) $(FOURSTATE_BENCH),$(CHECKS)/fourstate_rtl.f)
+	@$(call file_list,$(FOURSTATE_NETLISTS) $(MACRO_MODELS) $(CHECK_MODELS) $(FOURSTATE_BENCH),$(CHECKS)/fourstate_netlist.f)
+	@failed=""; \
+	$(call fourstate_run,$(CHECKS)/fourstate_rtl.f,rtl,); [ $$code -eq 0 ] || failed="$$failed rtl"; \
+	$(call fourstate_run,$(CHECKS)/fourstate_netlist.f,netlist,); [ $$code -eq 0 ] || failed="$$failed netlist"; \
+	if [ -n "$$failed" ]; then echo "checks-fourstate: FAIL at$$failed"; exit 1; fi; \
+	echo "checks-fourstate: PASS on RTL and netlist"
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+$(foreach level,$(CHECK_LEVELS),$(if $(SCAN_NETLIST_$(level)),,$(eval SCAN_NETLIST_$(level) := $(call check_netlist,$(level)))))
+
+# The top's chains run through the partition's netlist.
+# $(call scan_run,LEVEL,NETLISTS,DIR): traces the chains, writes the
+# testbench and shifts a pattern through every chain
+scan_run = mkdir -p $(3); \
+  python3 scripts/scan_bench.py --top $(1) --bench $(3)/scrb_scan_tb.sv --report $(3)/chains.rpt \
+    --label "$(1) ($(notdir $(firstword $(2))))" $(2) > $(3)/trace.log 2>&1; code=$$?; \
+  if [ $$code -ne 0 ]; then cat $(3)/trace.log; \
+    grep -q '^MISS ' $(3)/trace.log || echo "MISS  scan $(1): chains not traced, see $(3)/trace.log"; \
+  else \
+    $(call file_list,$(2) $(MACRO_MODELS) $(CHECK_MODELS) $(3)/scrb_scan_tb.sv,$(3)/files.f); \
+    $(call check_sim,$(3)/files.f,scrb_scan_tb,$(3)/sim.log,); code=$$?; \
+    grep -E '^MISS  chain' $(3)/sim.log | head -8; \
+    $(call verdict,$(3)/sim.log,scan $(1)); \
+  fi
+
+checks-scan: $(CHECK_MODELS)
+	@failed=""; \
+	$(call scan_run,scrb_subch,$(SCAN_NETLIST_scrb_subch),$(CHECKS)/scan_scrb_subch); \
+	[ $$code -eq 0 ] || failed="$$failed scrb_subch"; \
+	$(call scan_run,scrb_top,$(SCAN_NETLIST_scrb_top) $(SCAN_NETLIST_scrb_subch),$(CHECKS)/scan_scrb_top); \
+	[ $$code -eq 0 ] || failed="$$failed scrb_top"; \
+	if [ -n "$$failed" ]; then echo "checks-scan: FAIL at$$failed"; exit 1; fi; \
+	echo "checks-scan: PASS at $(CHECK_LEVELS)"
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+
+# Every check must fail on its bad input from tests/cases, with the miss
+# that the input was made for, so that a check that passes everything is
+# caught.
+BAD := $(CHECKS)/bad
+
+# $(call expect_miss,NAME,LOG,PATTERN)
+expect_miss = if [ $$code -eq 0 ]; then echo "checks-bad: $(1) passed its bad input"; bad=1; \
+  elif grep -Eq '$(3)' $(2); then echo "checks-bad: $(1) failed as it must: $$(grep -Em1 '$(3)' $(2))"; \
+  else echo "checks-bad: $(1) failed without the expected miss, see $(2)"; bad=1; fi
+
+LONG_BRANCH_ENV = FLAT_TOP_NETLIST=tests/cases/long_branch_top.v FLAT_TOP_SPEF=tests/cases/long_branch_top.spef \
+  FLAT_PARTITION_NETLIST=tests/cases/long_branch_subch.v FLAT_PARTITION_SPEF=tests/cases/long_branch_subch.spef \
+  FLAT_SDC=tests/cases/long_branch.sdc FLAT_CORNER=SS
+
+checks-bad: $(CHECK_MODELS)
+	@mkdir -p $(BAD); bad=0; \
+	$(LONG_BRANCH_ENV) FLAT_REPORT=$(BAD)/flat.rpt $(LAYOUT_CHECK) scripts/flat_timing.tcl > $(BAD)/flat.log 2>&1; code=$$?; \
+	$(call expect_miss,flat,$(BAD)/flat.log,^MISS  flat SS: .*hold WNS -); \
+	$(LONG_BRANCH_ENV) SKEW_REPORT=$(BAD)/skew.rpt $(LAYOUT_CHECK) scripts/clock_skew.tcl > $(BAD)/skew.log 2>&1; code=$$?; \
+	$(call expect_miss,skew,$(BAD)/skew.log,^MISS  skew SS: [0-9.]+ ps \(limit 100\)); \
+	python3 scripts/slvt_share.py tests/cases/slvt_over_limit.def > $(BAD)/slvt.log 2>&1; code=$$?; \
+	$(call expect_miss,slvt,$(BAD)/slvt.log,^MISS  slvt: 30.0%); \
+	LEVEL=scrb_subch LEVEL_DIR=$(BUILD)/scrb_subch STAGE_IN=$(CHECK_DB_scrb_subch) STAGE_OUT=$(BAD)/rules.odb \
+	  SDC=$(CHECK_SDC_scrb_subch) $(LAYOUT_CHECK) tests/cases/rules_violations.tcl > $(BAD)/rules_make.log 2>&1 \
+	  || { tail -20 $(BAD)/rules_make.log; exit 1; }; \
+	LEVEL=scrb_subch LEVEL_DIR=$(BUILD)/scrb_subch STAGE_IN=$(BAD)/rules.odb SDC=$(CHECK_SDC_scrb_subch) \
+	  RULES_REPORT=$(BAD)/rules.rpt $(LAYOUT_CHECK) scripts/check_rules.tcl > $(BAD)/rules.log 2>&1; code=$$?; \
+	$(call expect_miss,rules padding,$(BAD)/rules.log,^MISS  padding: 1 of); \
+	$(call expect_miss,rules trunk,$(BAD)/rules.log,^MISS  clock trunks: 1 segments); \
+	$(call expect_miss,rules tracks,$(BAD)/rules.log,^MISS  reserved tracks: 1 wire shapes); \
+	$(call file_list,$(FOURSTATE_NETLISTS) $(MACRO_MODELS) $(CHECK_MODELS) $(FOURSTATE_BENCH),$(BAD)/fourstate.f); \
+	$(call check_sim,$(BAD)/fourstate.f,scrb_fourstate_tb,$(BAD)/fourstate.log,+label=netlist \
+	  $$(grep -v '^#' tests/cases/fourstate_no_lead.args)); code=$$?; \
+	$(call expect_miss,fourstate,$(BAD)/fourstate.log,^MISS  fourstate netlist: .* unknown); \
+	python3 tests/cases/scan_stuck_enable.py $(SCAN_NETLIST_scrb_subch) $(BAD)/scan_stuck_enable.v > $(BAD)/scan_make.log 2>&1 \
+	  || { cat $(BAD)/scan_make.log; exit 1; }; \
+	{ $(call scan_run,scrb_subch,$(BAD)/scan_stuck_enable.v,$(BAD)/scan); } > $(BAD)/scan.log 2>&1; \
+	$(call expect_miss,scan,$(BAD)/scan.log,^MISS  chain [0-9]+: .* bits wrong); \
+	if [ $$bad -ne 0 ]; then echo "checks-bad: FAIL"; exit 1; fi; \
+	echo "checks-bad: PASS, every check failed on its bad input"
