@@ -63,28 +63,30 @@ below names its failing case, its severity, the fix, and the testbench run
      - The divider is never stopped by an AXI reset and takes a known phase
        in a core reset. The AXI reset's minimum length is in ``axi_clk``
        cycles.
-     - ``resets``, four-state simulation
+     - ``resets``, ``resets_bus``, four-state check (``checks-fourstate``)
    * - R6
      - medium
      - Counter SRAMs never cleared, so the first event after a reset reads a
        random count.
      - Clearing sweep after every core reset, with events dropped and
        counted. SRAM models with plain writes.
-     - ``counters``, ``resets``, gate-level runs from random starts
+     - ``counters``, ``resets_bus`` (random start), gate-level runs from
+       random starts
    * - R7
      - medium
      - Core reset released in the top before the partitions, so a register
        write in the first cycles after reset is lost.
      - The top's core logic is released from the same pipeline stage as the
        partitions. SLVERR for core-backed addresses during a core reset.
-     - ``resets``
+     - ``resets_bus``, ``resets``
    * - R8
      - high
      - The skew split leaves no share for the derate between levels, about
        112 ps against 100.
      - The top's registers take their tree from the trunk node above the
        nearest partition. Split 40, 20 and 20 ps, the rest for the derate.
-     - Flat-timing skew script after the first clock tree (not run yet)
+     - Skew check across the hierarchy (``checks-skew``) after the first
+       clock tree
    * - R9
      - medium
      - The first floorplan was undersized. With scan flops, padding and SRAMs
@@ -102,7 +104,8 @@ below names its failing case, its severity, the fix, and the testbench run
        synchronizer before any flop uses them, the divider's phase reset
        included. The AXI-to-core request is a level whose fall is never a
        request.
-     - ``resets`` (AXI reset in each cycle of a register transfer)
+     - ``resets_bus`` (AXI reset in every cycle of a write, core reset in
+       every cycle of a register access)
    * - S2
      - high
      - A host write snooped while the partition is still leaving reset is
@@ -110,7 +113,8 @@ below names its failing case, its severity, the fix, and the testbench run
        data and overwrites the host write.
      - The first line accepted after every core reset is returned but never
        enqueued.
-     - ``resets``, message model
+     - ``resets`` (host writes while the partitions leave reset), message
+       and pipeline models
    * - S3
      - medium
      - The write-back port withdraws a first half's valid before acceptance,
@@ -119,4 +123,4 @@ below names its failing case, its severity, the fix, and the testbench run
      - The contract and the interface specification state that a first
        half's ``wb_valid`` may fall and its payload change before acceptance,
        and that only valid and ready together make a transfer.
-     - ``snoop`` (withdrawal seen and checked)
+     - ``snoop`` (withdrawn first half seen and checked)
