@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "instance": "dut.u_subch0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=errors", "+test=gaps", "+test=snoop", "+test=counters", "+test=decay", "+test=errlog", "+test=resets", "+test=resets_bus +verilator+rand+reset+2 +verilator+seed+7", "+test=axi", "+test=mixed +seed=1", "+test=mixed +seed=2"]
   },
   "spec": "doc/plan.rst",
   "model": "model/scrb_ref_pkg.sv",

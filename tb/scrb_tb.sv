@@ -425,6 +425,39 @@ module scrb_tb;
     axi_edges++;
   end
 
+  // Divider phase after a core reset. The clear holds axi_clk_out low in the
+  // cycle after the third clk edge that follows the fall of rst_n, and a high
+  // phase never lasts longer than one clk cycle.
+  int released_for = 0;
+  int phase_edges  = -1;
+  bit phase_known  = 0;
+  bit last_high    = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1)
+      released_for++;
+    if (phase_edges >= 0)
+      phase_edges++;
+  end
+
+  always @(negedge rst_n) begin
+    phase_edges  = (released_for >= 3) ? 0 : -1;
+    released_for = 0;
+  end
+
+  always @(negedge clk) begin
+    if (phase_edges == 3) begin
+      divider_phase: assert (axi_clk_out === 1'b0)
+        else tb_error("axi_clk_out high in the cycle in which the core reset clears the divider");
+      phase_edges = -1;
+      phase_known = 1;
+    end else if (phase_known) begin
+      divider_high: assert (!(last_high && axi_clk_out === 1'b1))
+        else tb_error("axi_clk_out high for two clk cycles");
+    end
+    last_high = (axi_clk_out === 1'b1);
+  end
+
   longint core_reset_at = -1000;
 
   always @(posedge clk)
@@ -951,6 +984,17 @@ module scrb_tb;
       for (int i = 0; i < 10; i++)
         u_mc.push_read(s, uncorrectable_item(fresh_addr(s)));
 
+      // Uncorrectable first half, second half corrected, mostly in device 0
+      /* verilator unroll_disable */
+      for (int i = 0; i < 6; i++) begin
+        item          = read_item(fresh_addr(s));
+        item.err_kind = ERR_BAD_FIRST;
+        item.dev_a    = (i < 4) ? 0 : $urandom_range(9, 1);
+        item.dev_b    = $urandom_range(9);
+        item.gap      = i % 3;
+        u_mc.push_read(s, item);
+      end
+
       // First half names device 3, one idle cycle, second half device 5
       item       = uncorrectable_item(fresh_addr(s));
       item.dev_a = 3;
@@ -1369,6 +1413,13 @@ module scrb_tb;
     a2 = make_addr(0, 3 + s, 356 + s, 1, s);
     a3 = make_addr(0, 20 + s, 7, 0, s);
 
+    // One line for every rank and device
+    /* verilator unroll_disable */
+    for (int i = 0; i < 20; i++)
+      spaced_line(s, corrected_item(make_addr(i / 10, 31, 600 + 3 * i + s, i, s), i % 10));
+    wait_idle(s, 2000);
+    cycles(40);
+
     reg_write(part_reg(s, P_RD_THRESH), 3);
     reg_write(part_reg(s, P_BANK_THRESH), 4);
     reg_write(part_reg(s, P_ROW_THRESH), 2);
@@ -1417,7 +1468,10 @@ module scrb_tb;
     reg_write(part_reg(s, P_CTRL), 3);
     u_mc.cm[s].counters_on = 1;
 
-    rds   = '{rd_index(a0, 2), rd_index(a1, 2), rd_index(a3, 6), rd_index(a3, 9), 0, 19};
+    rds.delete();
+    /* verilator unroll_disable */
+    for (int i = 0; i < 20; i++)
+      rds.push_back(i);
     banks = '{bank_index(a0), bank_index(a1), bank_index(a3)};
     rows  = '{row_index(a0), row_index(a1), row_index(a3)};
     expect_counters(s, rds, banks, rows, "thresholds");
@@ -1504,6 +1558,66 @@ module scrb_tb;
       reg_expect(part_reg(s, P_RD_COUNT + 4 * i), u_mc.cm[s].rd_count[i], $sformatf("burst sc%0d RD_COUNT[%0d]", s, i));
   endtask
 
+  // Every rank-device counter and flag of every subchannel reads zero
+  task automatic reset_counts(input string what);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 20; i++)
+        reg_expect(part_reg(s, P_RD_COUNT + 4 * i), 0, $sformatf("sc%0d RD_COUNT[%0d] %s", s, i, what));
+      reg_expect(part_reg(s, P_RD_FLAGS), 0, $sformatf("sc%0d RD_FLAGS %s", s, what));
+    end
+  endtask
+
+  localparam int MERGE_LINES = 120;
+
+  // Counts applied plus CNT_DROP equal the updates asked for when two lines
+  // alternate faster than the SRAM port serves them
+  task automatic merge_burst(input int s);
+    logic [31:0] data;
+    logic [31:0] dropped;
+    addr_t       pair [2];
+    int unsigned applied;
+    pair[0] = make_addr(0, 29, row_for_index(0, 29, 200 + s, 3), 5, s);
+    pair[1] = make_addr(1, 30, row_for_index(1, 30, 220 + s, 4), 6, s);
+    reg_write(part_reg(s, P_CNT_DROP), 0);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 2; k++) begin
+      reg_write(part_reg(s, P_BANK + 4 * bank_index(pair[k])), 0);
+      u_mc.cm[s].write_bank(bank_index(pair[k]), 0);
+      reg_write(part_reg(s, P_ROW + 4 * row_index(pair[k])), 0);
+      u_mc.cm[s].write_row(row_index(pair[k]), 0);
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < MERGE_LINES; i++)
+      u_mc.push_read(s, corrected_item(pair[i % 2], 7));
+    wait_idle(s, 2000);
+    cycles(40);
+    applied = 0;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 2; k++) begin
+      reg_read(part_reg(s, P_BANK + 4 * bank_index(pair[k])), data);
+      merge_bank: assert (data[9:0] <= MERGE_LINES / 2 && data[20] == 0)
+        else tb_error($sformatf("sc%0d BANK_COUNT[%0d] 0x%08h after %0d lines", s, bank_index(pair[k]), data,
+                                MERGE_LINES / 2));
+      applied += data[9:0];
+      reg_read(part_reg(s, P_ROW + 4 * row_index(pair[k])), data);
+      merge_row: assert (data[7:0] <= MERGE_LINES / 2 && data[31] && data[30:16] == 15'(row_tag(pair[k])))
+        else tb_error($sformatf("sc%0d ROW_ENTRY[%0d] 0x%08h after %0d lines", s, row_index(pair[k]), data,
+                                MERGE_LINES / 2));
+      applied += data[7:0];
+    end
+    reg_read(part_reg(s, P_CNT_DROP), dropped);
+    $display("sc%0d merged updates: %0d applied, %0d dropped", s, applied, dropped);
+    merge_total: assert (applied + dropped == 2 * MERGE_LINES)
+      else tb_error($sformatf("sc%0d %0d counts applied and CNT_DROP %0d after %0d alternating lines", s, applied,
+                              dropped, MERGE_LINES));
+    reg_expect(part_reg(s, P_RD_COUNT + 4 * rd_index(pair[0], 7)), u_mc.cm[s].rd_count[rd_index(pair[0], 7)],
+               $sformatf("merge sc%0d RD_COUNT rank 0", s));
+    reg_expect(part_reg(s, P_RD_COUNT + 4 * rd_index(pair[1], 7)), u_mc.cm[s].rd_count[rd_index(pair[1], 7)],
+               $sformatf("merge sc%0d RD_COUNT rank 1", s));
+  endtask
+
   task automatic test_counters();
     logic [31:0] data;
     addr_t       a;
@@ -1552,9 +1666,7 @@ module scrb_tb;
         reg_expect(part_reg(s, P_ROW + 4 * row_index(a)), 0, $sformatf("sc%0d row entry after the sweep", s));
       end
     end
-    /* verilator unroll_disable */
-    for (int i = 0; i < 20; i++)
-      reg_expect(part_reg(0, P_RD_COUNT + 4 * i), 0, $sformatf("sc0 RD_COUNT[%0d] after reset", i));
+    reset_counts("after power-on");
     check_log_model("events during the sweep");
     /* verilator unroll_disable */
     for (int s = 0; s < NS; s++)
@@ -1573,9 +1685,9 @@ module scrb_tb;
       a = make_addr(0, 3 + s, 100 + s, 1, s);
       reg_expect(part_reg(s, P_BANK + 4 * bank_index(a)), 0, $sformatf("sc%0d bank entry after a core reset", s));
       reg_expect(part_reg(s, P_ROW + 4 * row_index(a)), 0, $sformatf("sc%0d row entry after a core reset", s));
-      reg_expect(part_reg(s, P_RD_COUNT + 4 * rd_index(a, 2)), 0, $sformatf("sc%0d RD_COUNT after a core reset", s));
       reg_expect(part_reg(s, P_RD_THRESH), 0, $sformatf("sc%0d RD_THRESH after a core reset", s));
     end
+    reset_counts("after a core reset");
 
     // A failing device corrects every line at full rate
     u_mc.wb_ready_pm = 900;
@@ -1597,6 +1709,9 @@ module scrb_tb;
     check_conservation(0);
     check_conservation(2);
     check_conservation(5);
+
+    // Two lines in turn at full rate, so that buffered events merge
+    on_every_subchannel("merge_burst");
     /* verilator unroll_disable */
     for (int s = 0; s < NS; s++)
       drain_writebacks(s, 3000);
@@ -1657,6 +1772,57 @@ module scrb_tb;
     return make_addr(t[14], t[13:9], row_for_index(t[14], t[13:9], index, t[8:0]), column, 0);
   endfunction
 
+  localparam int TICK_PERIODS = 40;
+
+  // Starts the divisor with one register write, then checks that the first
+  // tick comes exactly TICK_PERIODS reference periods later
+  task automatic tick_start(input logic [15:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] start_epoch;
+    logic [31:0] data;
+    longint      started;
+    longint      written;
+    int          ref_cycles;
+    ref_cycles = int'(ref_period_ns / period_ns);
+    reg_read(part_reg(0, P_EPOCH), start_epoch);
+    started = clk_count;
+    reg_write(addr, value);
+    written = clk_count;
+    cycles(int'(started + 3 * TICK_PERIODS * ref_cycles / 4 - clk_count));
+    reg_read(part_reg(0, P_EPOCH), data);
+    tick_early: assert (data == start_epoch)
+      else tb_error($sformatf("%s: tick within %0d reference periods at TICK_DIV %0d", what, 3 * TICK_PERIODS / 4,
+                              TICK_PERIODS));
+    cycles(int'(written + (TICK_PERIODS + 3) * ref_cycles - clk_count));
+    reg_read(part_reg(0, P_EPOCH), data);
+    tick_late: assert (data == ((start_epoch + 1) & 32'h3FF))
+      else tb_error($sformatf("%s: EPOCH %0d after %0d reference periods, expected %0d", what, data,
+                              TICK_PERIODS + 3, (start_epoch + 1) & 32'h3FF));
+  endtask
+
+  // Each way of stopping the divisor clears its count
+  task automatic tick_period();
+    logic [31:0] first;
+    logic [31:0] last;
+    reg_read(part_reg(0, P_EPOCH), first);
+    reg_write(TOP_TICK_DIV, TICK_PERIODS);
+    tick_start(TOP_CTRL, 1, "TICK_EN set");
+    cycles(150);
+    reg_write(TOP_CTRL, 0);
+    cycles(130);
+    tick_start(TOP_CTRL, 1, "TICK_EN set again");
+    cycles(150);
+    reg_write(TOP_TICK_DIV, 0);
+    cycles(130);
+    tick_start(TOP_TICK_DIV, TICK_PERIODS, "TICK_DIV written after 0");
+    reg_write(TOP_CTRL, 0);
+    cycles(60);
+    reg_read(part_reg(0, P_EPOCH), last);
+    tb_check(((last - first) & 32'h3FF) == 3, $sformatf("EPOCH went from %0d to %0d in three tick trials", first, last));
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      u_mc.cm[s].ticks((last - first) & 32'h3FF);
+  endtask
+
   task automatic test_decay();
     int          rd_set [$];
     int          bank_set [$];
@@ -1667,6 +1833,7 @@ module scrb_tb;
     addr_t       a;
     int          needed;
     prime_lines();
+    tick_period();
     reg_write(TOP_TICK_DIV, 1);
 
     // Short decay of every counter kind
@@ -1674,13 +1841,27 @@ module scrb_tb;
     bank_set = '{1, 10, 33, 63};
     row_set  = '{0, 77, 128, 255};
     /* verilator unroll_disable */
-    for (int s = 0; s < NS; s += NS - 1)
+    for (int s = 0; s < NS; s++)
       write_counter_set(s, rd_set, bank_set, row_set, 200 + 9 * s);
+
+    // More entries written while EPOCH[5] is set
+    reg_read(part_reg(0, P_EPOCH), epoch);
+    /* verilator unroll_disable */
+    for (int step = 0; step < 8 && !epoch[5]; step++) begin
+      run_ticks(120, advance);
+      reg_read(part_reg(0, P_EPOCH), epoch);
+    end
+    tb_check(epoch[5], $sformatf("EPOCH %0d before the second counter set", epoch));
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++)
+      write_counter_set(s, '{}, '{2, 20, 40, 62}, '{3, 90, 140, 250}, 150 + 7 * s);
+    bank_set = '{1, 10, 33, 63, 2, 20, 40, 62};
+    row_set  = '{0, 77, 128, 255, 3, 90, 140, 250};
     run_ticks(700, advance);
     $display("short decay: %0d ticks", advance);
     tb_check(advance >= 50 && advance <= 90, $sformatf("%0d ticks in 700 cycles at TICK_DIV 1", advance));
     /* verilator unroll_disable */
-    for (int s = 0; s < NS; s += NS - 1)
+    for (int s = 0; s < NS; s++)
       expect_counters(s, rd_set, bank_set, row_set, "short decay");
 
     // A row crosses its threshold again after decay
@@ -1706,7 +1887,7 @@ module scrb_tb;
     // Long decay across the wrap of the epoch
     reg_read(part_reg(0, P_EPOCH), epoch);
     /* verilator unroll_disable */
-    for (int s = 0; s < NS; s += NS - 1)
+    for (int s = 0; s < NS; s++)
       write_counter_set(s, '{2, 3}, '{5, 6, 7}, '{10, 11, 12}, 250);
     total = 0;
     /* verilator unroll_disable */
@@ -1717,17 +1898,17 @@ module scrb_tb;
     end
     $display("long decay: %0d ticks, EPOCH %0d", total, epoch);
     /* verilator unroll_disable */
-    for (int s = 0; s < NS; s += NS - 1)
+    for (int s = 0; s < NS; s++)
       expect_counters(s, '{2, 3}, '{5, 6, 7}, '{10, 11, 12}, "long decay");
     /* verilator unroll_disable */
-    for (int s = 0; s < NS; s += NS - 1)
+    for (int s = 0; s < NS; s++)
       write_counter_set(s, '{4}, '{8, 9}, '{13, 14}, 180);
     run_ticks(900, advance);
     reg_read(part_reg(0, P_EPOCH), epoch);
     $display("wrap: %0d ticks, EPOCH %0d", advance, epoch);
     tb_check(epoch < 200, $sformatf("EPOCH %0d did not wrap", epoch));
     /* verilator unroll_disable */
-    for (int s = 0; s < NS; s += NS - 1)
+    for (int s = 0; s < NS; s++)
       expect_counters(s, '{2, 3, 4}, '{5, 6, 7, 8, 9}, '{10, 11, 12, 13, 14}, "decay across the epoch wrap");
 
     // Saturating increments on decayed entries
@@ -2565,6 +2746,7 @@ module scrb_tb;
       "withdraw_trial": withdraw_trial(s);
       "full_queue":     full_queue(s);
       "counters_exact": counters_exact(s);
+      "merge_burst":    merge_burst(s);
       default:          tb_error({"no subchannel task ", name});
     endcase
   endtask

@@ -481,6 +481,10 @@ module scrb_tb_mc
         mask0 = device_mask(item.dev_a, 0);
         mask1 = device_mask(item.dev_b, 0);
       end
+      ERR_BAD_FIRST: begin
+        mask0 = device_mask(item.dev_b, 1) ^ device_mask((item.dev_b + 1) % DEVICES, 1);
+        mask1 = device_mask(item.dev_a, 0);
+      end
       ERR_ONES: begin
         /* verilator unroll_disable */
         for (int c = 0; c < CODEWORDS; c++) begin

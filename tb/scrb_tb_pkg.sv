@@ -12,12 +12,13 @@ package scrb_tb_pkg;
   localparam int ERROR_PRINT_LIMIT = 40;
 
   // Error kinds of a read
-  localparam int ERR_NONE    = 0;
-  localparam int ERR_DEVICE  = 1;
-  localparam int ERR_TWO     = 2;
-  localparam int ERR_SPLIT   = 3;
-  localparam int ERR_GARBAGE = 4;
-  localparam int ERR_ONES    = 5;
+  localparam int ERR_NONE      = 0;
+  localparam int ERR_DEVICE    = 1;
+  localparam int ERR_TWO       = 2;
+  localparam int ERR_SPLIT     = 3;
+  localparam int ERR_GARBAGE   = 4;
+  localparam int ERR_ONES      = 5;
+  localparam int ERR_BAD_FIRST = 6;
 
   // One line read by the controller model
   typedef struct {
