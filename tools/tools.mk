@@ -52,6 +52,10 @@ endef
 
 LAYOUT_CHECK = $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS)
 
+# Commands of the router's own that the layout scripts reach through procs
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 # $(call layout,SCRIPT,LOG): the stage's variables come from the environment
 define layout
 	@echo "layout     $(1) -> $(2)"
