@@ -13,6 +13,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 -include murphi/model.mk
+include scripts/checks.mk
 
 help:
 	@echo "make synth        synthesis of both levels"
@@ -20,6 +21,10 @@ help:
 	@echo "make top          top through detailed placement"
 	@echo "make equiv        partition layout netlist against its RTL"
 	@echo "make check        floorplan and scan check of both levels"
+	@echo "make subch-gds    partition routed, filled and streamed"
+	@echo "make top-gds      top routed on the routed partition's views"
+	@echo "make gds          both levels to GDS, partition first"
+	@echo "make signoff      full sign-off runs of both levels"
 	@echo "make ci           partition flow, equivalence and checks"
 
 # ============================================================================
@@ -75,7 +80,8 @@ synth: $(BUILD)/scrb_subch/synth.v $(BUILD)/scrb_top/synth.v
 # Layout stages
 # ============================================================================
 
-STAGES := 2_floorplan 3_rules 4_macros 5_pins 6_taps 7_pdn 8_scan 9_place 10_stitch 11_detail
+STAGES := 2_floorplan 3_rules 4_macros 5_pins 6_taps 7_pdn 8_scan 9_place 10_stitch 11_detail \
+          12_cts 13_groute 14_droute 15_fill
 
 script_2_floorplan := flow/floorplan.tcl
 script_3_rules     := flow/rules.tcl
@@ -87,10 +93,18 @@ script_8_scan      := flow/scan_swap.tcl
 script_9_place     := flow/place_global.tcl
 script_10_stitch   := flow/scan_stitch.tcl
 script_11_detail   := flow/place_detail.tcl
+script_12_cts      := flow/clock_tree.tcl
+script_13_groute   := flow/route_global.tcl
+script_14_droute   := flow/route_detail.tcl
+script_15_fill     := flow/fill.tcl
 
 extra_5_pins       := flow/pins/south_order.txt
 extra_9_place      := flow/rules.tcl
 extra_11_detail    := flow/rules.tcl
+extra_12_cts       := flow/rules.tcl $(LAYOUT_HOOKS)
+extra_13_groute    := flow/rules.tcl $(LAYOUT_HOOKS)
+extra_14_droute    := flow/rules.tcl $(LAYOUT_HOOKS)
+extra_15_fill      := $(LAYOUT_HOOKS)
 
 # $(call stage_rules,LEVEL,STAGE,INPUT)
 define stage_rules
@@ -116,6 +130,10 @@ $(call stage_rules,$(1),8_scan,$(BUILD)/$(1)/7_pdn.odb)
 $(call stage_rules,$(1),9_place,$(BUILD)/$(1)/8_scan.odb)
 $(call stage_rules,$(1),10_stitch,$(BUILD)/$(1)/9_place.odb)
 $(call stage_rules,$(1),11_detail,$(BUILD)/$(1)/10_stitch.odb)
+$(call stage_rules,$(1),12_cts,$(BUILD)/$(1)/11_detail.odb)
+$(call stage_rules,$(1),13_groute,$(BUILD)/$(1)/12_cts.odb)
+$(call stage_rules,$(1),14_droute,$(BUILD)/$(1)/13_groute.odb)
+$(call stage_rules,$(1),15_fill,$(BUILD)/$(1)/14_droute.odb)
 endef
 
 PARTITION_VIEWS := $(BUILD)/scrb_subch/views/scrb_subch.lef \
@@ -124,8 +142,12 @@ PARTITION_VIEWS := $(BUILD)/scrb_subch/views/scrb_subch.lef \
 $(eval $(call level_rules,scrb_subch,))
 $(eval $(call level_rules,scrb_top,$(PARTITION_VIEWS)))
 
-# Abstract and timing views of the partition for the top, one corner a session
-$(PARTITION_VIEWS) &: $(BUILD)/scrb_subch/11_detail.odb $(call stamp,flow/views.tcl flow/scrb_subch.tcl $(SDC_scrb_subch))
+# Abstract and timing views of the partition for the top, one corner a session.
+# They come from the routed partition once it exists, else from its placement,
+# which lets the top's placement start early.
+PARTITION_DB := $(if $(wildcard $(BUILD)/scrb_subch/final.odb),$(BUILD)/scrb_subch/15_fill.odb,$(BUILD)/scrb_subch/11_detail.odb)
+
+$(PARTITION_VIEWS) &: $(PARTITION_DB) $(call stamp,flow/views.tcl flow/scrb_subch.tcl $(SDC_scrb_subch))
 	@mkdir -p $(BUILD)/scrb_subch/views
 	@for corner in SS TT FF; do \
 	  echo "views      scrb_subch $$corner"; \
@@ -137,6 +159,41 @@ $(PARTITION_VIEWS) &: $(BUILD)/scrb_subch/11_detail.odb $(call stamp,flow/views.
 .PHONY: subch top
 subch: $(BUILD)/scrb_subch/11_detail.odb
 top: $(BUILD)/scrb_top/11_detail.odb
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+PLATFORM     := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS     := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(patsubst %,$(PLATFORM)/lef/asap7sc7p5t_28_%_1x_220121a.lef,L R SL)
+KIT_GDS      := $(patsubst %,$(PLATFORM)/gds/asap7sc7p5t_28_%_220121a.gds,L R SL)
+MACRO_LEFS   := $(patsubst %,$(PLATFORM)/lef/%.lef,fakeram7_64x256 fakeram7_64x21 fakeram7_256x32)
+
+# The SRAMs have no layout in the kit and stay empty cells.
+# $(call stream,LEVEL,LEFS,BLOCKS)
+define stream
+	@echo "gds        $(1)"
+	@klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$(1)/final.def -rd out=$(BUILD)/$(1)/final.gds \
+	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(KIT_LEFS) $(abspath $(2))' -rd cell_gds='$(KIT_GDS)' \
+	  -rd blocks='$(3)' -rd empty_allowed='fakeram7_*' > $(BUILD)/$(1)/logs/16_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/16_gds.log; false; }
+endef
+
+$(BUILD)/scrb_subch/final.gds: $(BUILD)/scrb_subch/15_fill.odb $(call stamp,flow/gds.py)
+	$(call stream,scrb_subch,$(MACRO_LEFS),)
+
+$(BUILD)/scrb_top/final.gds: $(BUILD)/scrb_top/15_fill.odb $(BUILD)/scrb_subch/final.gds $(call stamp,flow/gds.py)
+	$(call stream,scrb_top,$(BUILD)/scrb_subch/views/scrb_subch.lef,scrb_subch=$(BUILD)/scrb_subch/final.gds)
+
+# The top is made in a second call, so that its views come from the routed
+# partition.
+.PHONY: subch-gds top-gds gds
+subch-gds: $(BUILD)/scrb_subch/final.gds
+top-gds: $(BUILD)/scrb_top/final.gds
+gds:
+	$(MAKE) subch-gds
+	$(MAKE) top-gds
 
 # ============================================================================
 # Equivalence
@@ -197,7 +254,13 @@ SIGNOFF_JOBS ?= 4
 # $(call signoff_only,LEVEL,CHECKS,OUT_NAME)
 signoff_only = $(SIGNOFF) run signoff/$(1).toml --only $(2) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1).$(3)
 
-.PHONY: signoff-bench signoff-mutants signoff-early signoff-early-subch signoff-early-top
+.PHONY: signoff signoff-bench signoff-mutants signoff-early signoff-early-subch signoff-early-top
+
+# One whole run at a time: an ASAP7 run takes up to 36 GB.
+signoff: gds
+	$(SIGNOFF) run signoff/scrb_subch.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/scrb_top.toml -j $(SIGNOFF_JOBS)
+
 signoff-bench:
 	$(call signoff_only,scrb_subch,lock$(comma)design$(comma)bench,bench)
 	$(call signoff_only,scrb_top,lock$(comma)design$(comma)bench,bench)
@@ -220,8 +283,6 @@ signoff-early-top: $(BUILD)/scrb_top/11_detail.odb
 # Pictures
 # ============================================================================
 
-MACRO_LEFS := $(patsubst %,$(FLOW_HOME)/platforms/asap7/lef/%.lef,fakeram7_64x256 fakeram7_64x21 fakeram7_256x32)
-
 # $(call picture,DEF,LEFS,PNG)
 picture = @echo "picture    $(3)"; mkdir -p $(dir $(3)); QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS='$(2)' \
 	PICTURE_RESOLUTION=$(4) PICTURE_OUT=$(3) openroad -exit -no_init -no_splash flow/picture.tcl > $(3).log 2>&1 \
@@ -232,12 +293,17 @@ pictures: $(BUILD)/scrb_subch/11_detail.odb $(BUILD)/scrb_top/11_detail.odb
 	$(call picture,$(BUILD)/scrb_subch/11_detail.def,$(MACRO_LEFS),$(BUILD)/pictures/scrb_subch_placed.png,0.2)
 	$(call picture,$(BUILD)/scrb_top/11_detail.def,$(BUILD)/scrb_subch/views/scrb_subch.lef,$(BUILD)/pictures/scrb_top_placed.png,0.6)
 
+.PHONY: pictures-routed
+pictures-routed: $(BUILD)/scrb_subch/15_fill.odb $(BUILD)/scrb_top/15_fill.odb
+	$(call picture,$(BUILD)/scrb_subch/final.def,$(MACRO_LEFS),$(BUILD)/pictures/scrb_subch_routed.png,0.2)
+	$(call picture,$(BUILD)/scrb_top/final.def,$(BUILD)/scrb_subch/views/scrb_subch.lef,$(BUILD)/pictures/scrb_top_routed.png,0.6)
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
 .PHONY: ci
-ci: signoff-bench subch equiv check-subch check-bad top check-top signoff-early
+ci: signoff-bench signoff-mutants subch equiv check-subch check-bad top check-top signoff-early
 
 .PHONY: clean
 clean:

@@ -10,6 +10,11 @@ set platform  $::env(FLOW_HOME)/platforms/asap7
 source flow/$level.tcl
 set_thread_count $threads
 
+# Router commands behind procs
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # ============================================================================
 # Kit views
 # ============================================================================
@@ -22,15 +27,29 @@ foreach lef $block_lefs {
   read_lef $lef
 }
 
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
-                 OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib
-                 SIMPLE_%s_SS_nldm_211120.lib.gz} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
-  }
+# A stage that repairs hold sets corners to {SS FF} before it sources this
+# file. Block views name their corner as CORNER in the path.
+if {![info exists corners]} {
+  set corners {SS}
 }
-foreach lib $block_libs {
-  read_liberty $lib
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
+                   SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+    }
+  }
+  foreach lib $block_libs {
+    read_liberty {*}$corner_option [string map [list CORNER $corner] $lib]
+  }
 }
 
 # ============================================================================
@@ -91,6 +110,7 @@ proc stage_report {stage {placed 0}} {
     [expr {100.0 * ($cell_area - $macro_area) / ($core_area - $macro_area)}]]
   puts $report [format "%-22s %s" worst_slack_ps [sta::format_time [sta::worst_slack_cmd max] 1]]
   puts $report [format "%-22s %s" tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]]
+  puts $report [format "%-22s %s" hold_slack_ps [sta::format_time [sta::worst_slack_cmd min] 1]]
   puts $report [format "%-22s %.1f" run_time_s [expr {([clock milliseconds] - $::started) / 1000.0}]]
   close $report
 }
@@ -116,4 +136,76 @@ proc path_report {stage count} {
       [get_property $start full_name] [get_property [get_property $path_end endpoint] full_name]]
   }
   close $report
+}
+
+# ============================================================================
+# Clock networks
+# ============================================================================
+
+# Nets of every clock tree, from the clock sources through buffers,
+# clock gates and multiplexers, up to register and macro clock pins
+proc clock_network_nets {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set name [get_full_name $source]
+      set bterm [$block findBTerm $name]
+      if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+        lappend queue [$bterm getNet]
+      } elseif {$bterm eq "NULL"} {
+        set iterm [$block findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend queue [$iterm getNet]
+        }
+      }
+    }
+  }
+  set found {}
+  while {$queue ne {}} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set gate [string match ICG* [$master getName]]
+      set clock_pin [expr {[[$iterm getMTerm] getName] eq "CLK"}]
+      if {[$master isBlock] || $gate != $clock_pin} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Clock nets above the last buffer level: those that reach no register or
+# macro clock pin directly
+proc clock_trunk_nets {} {
+  set trunk {}
+  foreach net [clock_network_nets] {
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ([[$inst getMaster] isBlock]
+          || [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]])} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} {
+      lappend trunk $net
+    }
+  }
+  return $trunk
 }

@@ -96,7 +96,11 @@ proc crossing_vias {net_name via_name lower upper} {
       set x2 [expr {min($ax2, $bx2)}]
       set y1 [expr {max($ay1, $by1)}]
       set y2 [expr {min($ay2, $by2)}]
-      if {$x1 < $x2 && $y1 < $y2} {
+      # Only full crossings: a strap that ends inside the other would leave
+      # a notch beside the via pad.
+      set full_x [expr {$x2 - $x1 == min($ax2 - $ax1, $bx2 - $bx1)}]
+      set full_y [expr {$y2 - $y1 == min($ay2 - $ay1, $by2 - $by1)}]
+      if {$x1 < $x2 && $y1 < $y2 && $full_x && $full_y} {
         odb::dbSBox_create $wire $via [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
         incr count
       }
@@ -144,12 +148,49 @@ if {![info exists partition_master]} {
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
 
-  # SRAM supply pins run on M4 under the M5 straps
+  # SRAM supply pins run on M4 under the M5 straps. The core straps alone
+  # cross the narrow counter SRAMs once or twice, and their current then
+  # dropped over 3% through the few single cuts up to M6, so those SRAMs get
+  # dense M5 straps of their own.
+  define_pdn_grid -name sram_narrow -macro -cells $narrow_srams -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_stripe -grid sram_narrow -layer M5 -width $m5_width -pitch $sram_m5_pitch \
+    -offset $sram_m5_offset -spacing [expr {$sram_m5_pitch / 2 - $m5_width}]
+  add_pdn_connect -grid sram_narrow -layers {M4 M5}
+
   define_pdn_grid -name sram -macro -default -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
   add_pdn_connect -grid sram -layers {M4 M5}
 
   pdngen
+
+  # The narrow SRAMs' straps end at the extent of their supply pins, short
+  # of the M6 straps above and below. Each is drawn again over the whole
+  # macro, so that it meets every M6 strap that crosses the macro.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $narrow_srams} {
+      continue
+    }
+    set macro_box [$inst getBBox]
+    set low  [$macro_box yMin]
+    set high [$macro_box yMax]
+    foreach net_name {VDD VSS} {
+      foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+            continue
+          }
+          set x1 [$box xMin]
+          set x2 [$box xMax]
+          if {$x1 >= [$macro_box xMin] && $x2 <= [$macro_box xMax] && [$box yMin] >= $low
+              && [$box yMax] <= $high && [$box yMax] - [$box yMin] < $high - $low} {
+            odb::dbSBox_create $wire [$box getTechLayer] $x1 $low $x2 $high STRIPE
+            odb::dbSBox_destroy $box
+          }
+        }
+      }
+    }
+  }
 
   # M6 straps between the reserved tracks carry the pins for the top
   draw_straps M6 $m6_width $m6_pitch $core_box

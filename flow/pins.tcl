@@ -45,22 +45,36 @@ foreach layer_name $pin_layers {
 # M5 pins keep clear of the level's M5 supply straps, which run the full
 # core height. The straps alternate VDD and VSS every half pitch.
 set core_lx  [expr {double([$core xMin]) / $micron}]
+
+# The top's M7 straps, which the grid puts on the M7 track midway between
+# the first two reserved tracks, drop stacked vias to the rails through M5.
+if {[info exists m7_pitch]} {
+  set m7_grid [$block findTrackGrid [$tech findLayer M7]]
+  set m7_center [expr {double([lindex [$m7_grid getGridX] [expr {$reserved_every / 2}]]) / $micron}]
+}
+
 proc clear_of_straps {layer_name x} {
-  global core_lx m5_offset m5_pitch m5_width
-  if {$layer_name ne "M5" || ![info exists m5_pitch]} {
+  global core_lx m5_offset m5_pitch m5_width m7_center m7_pitch m7_width
+  if {$layer_name ne "M5"} {
     return 1
   }
-  set strap_keepout [expr {$m5_width / 2 + 0.072}]
-  set half [expr {$m5_pitch / 2}]
-  set phase [expr {fmod($x - ($core_lx + $m5_offset + $m5_width / 2), $half)}]
+  if {[info exists m5_pitch]} {
+    set strap_keepout [expr {$m5_width / 2 + 0.072}]
+    set half [expr {$m5_pitch / 2}]
+    set phase [expr {fmod($x - ($core_lx + $m5_offset + $m5_width / 2), $half)}]
+  } elseif {[info exists m7_pitch]} {
+    set strap_keepout [expr {$m7_width / 2 + 0.12}]
+    set half [expr {$m7_pitch / 2}]
+    set phase [expr {fmod($x - $m7_center, $half)}]
+  } else {
+    return 1
+  }
   if {$phase < 0} {
     set phase [expr {$phase + $half}]
   }
   return [expr {$phase > $strap_keepout && $half - $phase > $strap_keepout}]
 }
 
-# Places ports east of start on alternating layers, every step tracks of a
-# layer, and returns the pin positions without placing when dry is 1
 proc pin_row {names start step edge_y {dry 0}} {
   global slots pin_layers
   set used [dict create]
@@ -175,8 +189,9 @@ if {![info exists partition_master]} {
   # Top north edge
   # ==========================================================================
 
-  # Scan ports of a partition stand above its own scan pins. The clock, the
-  # resets, the bus and the top's own chains sit around the middle.
+  # Scan ports of a partition stand above its own scan pins, on the nearest
+  # M5 track clear of the straps. The clock, the resets, the bus and the
+  # top's own chains sit around the middle.
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_(in|out)\[([0-9]+)\]$} [$bterm getName] -> direction bit]} {
       continue
@@ -189,7 +204,13 @@ if {![info exists partition_master]} {
     set iterm [$inst findITerm "scan_$direction\[[expr {$bit % $scan_chains_per_partition}]\]"]
     set box [$iterm getBBox]
     set x [expr {double([$box xMin] + [$box xMax]) / 2 / $micron}]
-    place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $die_uy] -force_to_die_boundary
+    set nearest ""
+    foreach track [dict get $slots M5] {
+      if {[clear_of_straps M5 $track] && ($nearest eq "" || abs($track - $x) < abs($nearest - $x))} {
+        set nearest $track
+      }
+    }
+    place_pin -pin_name [$bterm getName] -layer M5 -location [list $nearest $die_uy] -force_to_die_boundary
   }
 
   place_pin -pin_name clk -layer M5 -location [list $middle $die_uy] -force_to_die_boundary

@@ -165,7 +165,17 @@ foreach members $chains {
   if {$input eq ""} {
     error "scan: scan_out\[$chain\] is not tied low behind buffers"
   }
-  $input connect $previous
+
+  # The chain leaves through a gate that holds scan_out low while scan_en is
+  # low, so that functional mode keeps the tie of the RTL.
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_${chain}_gated"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  [$gate findITerm Y] connect $gated
+  $input connect $gated
+  $gate setLocation {*}[[$input getInst] getLocation]
+  $gate setPlacementStatus PLACED
 
   puts $report [format "%-6d %-6d  %-36s %s" $chain [llength $members] \
     [[lindex $members 0] getName] [[lindex $members end] getName]]

@@ -78,6 +78,9 @@ set m5_pitch         5.4
 set m5_offset        2.7
 set m6_width         0.032
 set m6_pitch         5.12
+set narrow_srams     {fakeram7_64x21 fakeram7_256x32}
+set sram_m5_pitch    0.54
+set sram_m5_offset   0.135
 set supply_pins      M6
 
 # ============================================================================
@@ -92,6 +95,7 @@ set scan_flops {
   DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
 }
 set sync_first_stage *sync_stage1*
+set scan_out_gate    AND2x2_ASAP7_75t_L
 set port_buffer        BUFx2_ASAP7_75t_L
 
 # ============================================================================
@@ -100,3 +104,32 @@ set port_buffer        BUFx2_ASAP7_75t_L
 
 set straight_ports   {}
 set place_density    0.62
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root             BUFx16f_ASAP7_75t_L
+set clock_skew             30
+set clock_slew             60
+set detached_macros        {fakeram7_*}
+set setup_margin           10
+set hold_margin            5
+set port_hold_margin       20
+set forwarded_clock        ""
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set routing_adjustment     0.25
+set routed_setup_margin    5
+set routed_hold_margin     3
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+set filler_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
+                            FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

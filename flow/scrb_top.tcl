@@ -9,7 +9,7 @@ set partition_name   u_subch%d
 set partitions       6
 
 set block_lefs [list $::env(LEVEL_DIR)/../scrb_subch/views/scrb_subch.lef]
-set block_libs [list $::env(LEVEL_DIR)/../scrb_subch/views/scrb_subch_SS.lib]
+set block_libs [list $::env(LEVEL_DIR)/../scrb_subch/views/scrb_subch_CORNER.lib]
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* DHL* DLL*}
 
@@ -84,6 +84,7 @@ set scan_flops {
   DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
 }
 set sync_first_stage *sync_stage1*
+set scan_out_gate    AND2x2_ASAP7_75t_L
 set port_buffer      BUFx2_ASAP7_75t_L
 
 # ============================================================================
@@ -92,3 +93,34 @@ set port_buffer      BUFx2_ASAP7_75t_L
 
 set straight_ports   {mc*}
 set place_density    0.55
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root             BUFx16f_ASAP7_75t_L
+set clock_skew             20
+set clock_slew             60
+set detached_macros        {}
+set setup_margin           10
+set hold_margin            5
+set port_hold_margin       0
+set forwarded_clock        axi_clk_out
+set forwarded_hold_margin  15
+set shift_sdc              constraints/scrb_top_shift.sdc
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set routing_adjustment     0.25
+set routed_setup_margin    5
+set routed_hold_margin     3
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+set filler_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
+                            FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

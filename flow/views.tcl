@@ -42,9 +42,12 @@ foreach lib $block_libs {
 read_db $::env(STAGE_IN)
 source $platform/setRC.tcl
 
+# A routed partition is timed on its own parasitics with its tree
+# propagated, so the views carry its clock latency.
 set spef $level_dir/final.spef
-if {[file exists $spef]} {
+if {[file tail $::env(STAGE_IN)] eq "15_fill.odb" && [file exists $spef]} {
   read_spef $spef
+  set ::clock_tree_built 1
 } else {
   estimate_parasitics -placement
 }
@@ -56,11 +59,15 @@ if {[file exists $spef]} {
 # The timing model counts an input's driving cell into every arc, the clock
 # port's too, which makes hold at the top look about 25 ps better than it is.
 # The functional SDC is therefore read without its set_driving_cell lines.
+# The scan enable's case analysis goes too, because scan_out is gated by
+# scan_en and would have no arc in the views, while the top times its scan
+# ports in functional mode.
 set view_dir $level_dir/views
 file mkdir $view_dir
 
 set source [open constraints/${level}_func.sdc]
-set kept [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell\s}]
+set kept [lsearch -all -inline -not -regexp [split [read $source] "\n"] \
+  {^\s*(set_driving_cell\s|set_case_analysis\s.*scan_en)}]
 close $source
 
 set view_sdc $view_dir/${level}_${corner}.sdc

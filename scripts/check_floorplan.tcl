@@ -420,10 +420,13 @@ if {![info exists partition_master]} {
 if {$placed} {
 
   # Scan chains from scan_in[i] to scan_out[i], through buffers at the ports
+  # and the gate that holds each scan output low outside shift
   set twins [dict values $scan_flops]
   proc buffer_output {iterm} {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match -nocase *BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    set gate [expr {$master eq $::scan_out_gate && [[$iterm getMTerm] getName] eq "A"}]
+    if {![$iterm isInputSignal] || !([string match -nocase *BUF* $master] || $gate)} {
       return ""
     }
     foreach output [$inst getITerms] {

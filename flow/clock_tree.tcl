@@ -1,0 +1,286 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl  Clock trees, port budgets and timing repair
+# ----------------------------------------------------------------------------
+
+set corners {SS FF}
+source flow/open.tcl
+source flow/rules.tcl
+
+set block [ord::get_db_block]
+
+# The platform estimates clock wires at 51 ohm/um. The trees run on M4 to
+# M6, so they are estimated as M5.
+set_wire_rc -clock -layer M5
+
+# ============================================================================
+# SRAM clock pins off the tree
+# ============================================================================
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well ahead of the registers. Their clock pins are taken off the net now and
+# fed from the register tree once it stands.
+set detached {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach pattern $detached_macros {
+    if {[string match $pattern [$master getName]]} {
+      set iterm [$inst findITerm clk]
+      lappend detached $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# ============================================================================
+# Tree
+# ============================================================================
+
+# The partitions' views give their own tree's latency, so the builder
+# balances the top's registers against the partitions' registers.
+build_clock_tree $clock_buffers $clock_root $clock_skew $clock_slew
+
+# ============================================================================
+# SRAM clock pins onto the register tree
+# ============================================================================
+
+# Ungated nets of the tree, from the clock port through tree buffers only
+proc ungated_nets {port_name} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm $port_name] getNet]]
+  set found {}
+  while {$queue ne {}} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Leaf buffers of the ungated tree, those that drive register clock pins
+set leaf_buffers {}
+foreach net [ungated_nets clk] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend leaf_buffers [$driver getInst]
+        }
+      }
+      break
+    }
+  }
+}
+
+# Each SRAM gets a buffer of its own at its clock pin, fed from the net that
+# feeds the nearest leaf buffer, so it is clocked at the registers' level
+# without loading a register leaf with its pin and wire.
+set sram_buffer [[ord::get_db] findMaster [lindex $clock_buffers end]]
+foreach iterm $detached {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  foreach leaf $leaf_buffers {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set feed [[$nearest findITerm A] getNet]
+  set name [string map {. _} [[$iterm getInst] getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer "${name}_clock_buffer"]
+  set net [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts "clock pin [[$iterm getInst] getName]/clk behind [$buffer getName] on [$feed getName]"
+}
+detailed_placement
+
+# ============================================================================
+# Data loads on a divided clock's source path
+# ============================================================================
+
+# A register input on the net between a divider and its clock buffer (a scan
+# chain passing the divider) is split off behind a buffer of its own, because
+# hold repair leaves nets of the clock network alone.
+set split 0
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $source]]]
+    while {$inst ne "NULL" && [$inst findITerm CLK] eq "NULL"} {
+      set input ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input [$iterm getNet]
+        }
+      }
+      if {$input eq ""} {
+        break
+      }
+      set data_pins {}
+      set driver "NULL"
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] in {D SI}} {
+          lappend data_pins [get_pins [$iterm getName /]]
+        }
+      }
+      if {$data_pins ne {}} {
+        insert_buffer -buffer_cell $port_buffer -load_pins $data_pins \
+          -buffer_name clock_split_$split -net_name clock_split_net_$split
+        incr split
+      }
+      set inst $driver
+    }
+  }
+}
+
+# ============================================================================
+# Port budgets after the tree
+# ============================================================================
+
+# at_mean_arrival gives the reference pin only once the tree is built, so
+# the constraints are read again here and by every later stage.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+report_clock_skew -setup > $level_dir/reports/cts_skew.rpt
+report_clock_skew -hold >> $level_dir/reports/cts_skew.rpt
+report_clock_latency >> $level_dir/reports/cts_skew.rpt
+
+# ============================================================================
+# Shift mode
+# ============================================================================
+
+# Shift mode times the forwarded clock as data, held against the core clock's
+# registers, while the tree clocks the divider ahead of them. Hold repair
+# leaves clock nets alone, so buffers go in front of the port buffer here
+# until that hold check is met with margin at both corners.
+proc forwarded_hold {port} {
+  estimate_parasitics -placement
+  set paths [find_timing_paths -to [get_ports $port] -path_delay min]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+
+if {$forwarded_clock ne ""} {
+  read_sdc $shift_sdc
+  set delays 0
+  while {[forwarded_hold $forwarded_clock] < $forwarded_hold_margin && $delays < 16} {
+    set port_net [[$block findBTerm $forwarded_clock] getNet]
+    foreach iterm [$port_net getITerms] {
+      set port_driver [$iterm getInst]
+    }
+    insert_buffer -buffer_cell $port_buffer -load_pins [get_pins [$port_driver getName]/A] \
+      -buffer_name forward_delay_$delays -net_name forward_delay_net_$delays
+    incr delays
+  }
+  puts "forwarded clock: $delays delay buffers, shift hold [forwarded_hold $forwarded_clock]"
+
+  # Paths that only shift mode times, such as the reference toggle into its
+  # synchronizer once both run on clk, get their hold repair here.
+  repair_timing -hold -hold_margin $hold_margin
+
+  # The functional constraints make the port a clock and set no delay on it,
+  # so the shift mode's delay is taken off before they are read again.
+  unset_output_delay -clock clk [get_ports $forwarded_clock]
+  read_sdc $::env(SDC)
+}
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Nets held constant by case analysis are left out of repair, so the scan
+# enable tree is repaired once more with its case analysis lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+read_sdc $::env(SDC)
+
+# A partition's ports keep hold slack for the top, where the derate on the
+# top's tree between the partition pin and the top's registers is seen. The
+# margins are asked for here only, and the constraints are read again after.
+if {$port_hold_margin > 0} {
+  set outside [at_mean_arrival clk]
+  set_output_delay {*}$outside -min [expr {-$port_hold_margin}] [all_outputs]
+  set_input_delay {*}$outside -min [expr {-$port_hold_margin}] \
+    [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+}
+repair_timing -hold -hold_margin $hold_margin
+if {$port_hold_margin > 0} {
+  read_sdc $::env(SDC)
+}
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ============================================================================
+# Scan enable tree
+# ============================================================================
+
+# The enable must reach its flops through a tree of buffers.
+set queue [list [[$block findBTerm scan_en] getNet]]
+set scan_buffers 0
+set scan_fanout 0
+while {$queue ne {}} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set loads [llength [$net getITerms]]
+  set scan_fanout [expr {max($scan_fanout, $loads)}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      incr scan_buffers
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+puts "scan_en tree: $scan_buffers buffers, largest fanout $scan_fanout"
+if {$scan_buffers == 0} {
+  error "scan_en has no buffer tree ($scan_buffers buffers, fanout $scan_fanout)"
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+stage_report cts 1
+path_report cts 20
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  > $level_dir/reports/cts_checks.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  > $level_dir/reports/cts_hold.rpt
+report_clock_skew -setup >> $level_dir/reports/cts_skew.rpt
+report_clock_skew -hold >> $level_dir/reports/cts_skew.rpt
+
+write_db $::env(STAGE_OUT)
