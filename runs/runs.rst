@@ -80,6 +80,33 @@ fill.
      - n/a
      - 1,902
 
+   * - r04
+     - scrb_subch
+     - d7fe408
+     - GDS, sign-off run 4
+     - +24.1
+     - 0
+     - +6.3 (FF)
+     - 1 track
+     - 0
+     - n/a
+   * - r04
+     - scrb_top
+     - d7fe408
+     - GDS, sign-off run 1
+     - +84.2
+     - 0
+     - +6.4 (FF)
+     - 575 tracks
+     - 19
+     - n/a
+
 The records of the runs that decided something are in this folder:
 ``r01_r03_trial_placement.rst`` covers the first placements of both levels,
-the patrol ready path and the queue depth.
+the patrol ready path and the queue depth, and
+``scrb_subch_first_pass_signoff.rst`` and ``scrb_top_first_pass_signoff.rst``
+cover run r04, the first routed layouts and their sign-off runs. From r04 on,
+the slacks are the sign-off command's, on extracted parasitics with propagated
+clocks, and overflow is global routing's count before detailed routing, which
+closed with no router violation at both levels. DRC counts markers that stock
+blocks do not have.

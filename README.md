@@ -9,47 +9,61 @@ the clocking. Each partition decodes eight RS(10,8) codewords a line, returns
 corrected halves at one a cycle, writes corrected lines back behind a
 host-write snoop, and counts errors per rank, device, bank and row.
 
-![Top level after detailed placement (run r03)](runs/scrb_top_placed.png)
+![Top level after routing (run r04)](runs/scrb_top_routed.png)
 
 ## Targets and results
 
-The figures below come from commit 9ba5e5a (runs r03 and the testbench
-runs named), unless the table says otherwise. Slacks are at SS with 5% OCV and
-30 ps of uncertainty, with ideal clocks, because no clock tree has been built
-yet.
+The table gives each target against the latest measured figure and the run
+that gave it. Runs r03 and r04 are in `runs/runs.rst`. Figures marked r04
+come from the sign-off command's runs on the routed partition (its run 4)
+and the routed top (its run 1), built from commit d7fe408, on extracted
+parasitics with propagated clocks. The own checks ran on the same databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, partition | WNS >= 0 at sign-off | +29.8 ps at detailed placement | r03 |
-| Setup at SS, top | WNS >= 0 at sign-off | +36.7 ps at detailed placement | r03 |
-| Hold at SS and FF | >= 0 | not measured (no clock tree) | |
+| Setup at SS, partition | >= 0 | +24.1 ps | r04 |
+| Setup at SS, top (partitions by their views) | >= 0 | +84.2 ps | r04 |
+| Hold at SS and FF, partition and top | >= 0 | +6.3 ps and +6.4 ps (FF) | r04 |
+| Flat setup and hold across the hierarchy | >= 0 at SS, TT, FF | setup +16.2 ps (SS), hold +6.7 ps (FF) | r04, `make checks-flat` |
+| Core-clock skew across the hierarchy | <= 100 ps | 93.7 ps (SS), 68.1 (TT), 54.5 (FF) | r04, `make checks-skew` |
 | Throughput (`FIGURE read_gbps`) | >= 32.0 | 32.00 | testbench `workload` |
 | Half-line latency, input to output port | <= 7 cycles | 5 cycles | testbench assertion |
-| Snoop resolution | cycle after the port register | met by design, checked by the protocol models and the `snoop` run | `make model`, testbench |
-| Partition cells | about 22,000 (ceiling 44,000) | 18,441 at synthesis, 20,989 placed with taps | r03 |
-| Top's own cells | about 13,000 (ceiling 26,000) | 10,379 at synthesis | r03 |
+| Snoop resolution | cycle after the port register | checked by the protocol models and the `snoop` run | `make model`, testbench |
+| Partition cells | about 22,000 (ceiling 44,000) | 18,441 at synthesis, 24,605 placed | r04 |
+| Top's own cells | about 13,000 (ceiling 26,000) | 10,379 at synthesis, 15,200 placed | r04 |
 | Partition starting utilization | 52% | 51.8% | r03 |
 | Channels between partitions | <= 12 um | 11.664 um | r03 |
 | Outline | about 5:1 | 675.2 x 135.5 um (4.98:1) | r03 |
-| SLVT share of cells | <= 28% | 3.6% partition, 1.5% top | r03 |
-| Core-clock skew across the hierarchy | <= 100 ps | not measured (no clock tree) | |
-| Static IR drop per rail | <= 2% (1.0% a level) | not measured | |
-| DRC and LVS | clean | not run | |
+| SLVT share of cells | <= 28% | 1.1% over all levels | r04, `make checks-slvt` |
+| Static IR drop, share of a level | <= 1.0% per rail | partition 0.75%, top 0.83% | r04 |
+| Manufacturability rules report | clean | partition clean; top has 5 clock segments off M6 and M7 | r04, `make checks-rules` |
+| DRC | no class beyond a stock block's | partition clean; top 19 V7 enclosure markers | r04 |
+| LVS | clean | clean at both levels | r04 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 at each level | testbench |
+
+Power on the workload is 22.3 mW for a partition (15.5 mW of it the SRAMs'
+stated power) and 1.5 mW for the top's own logic. The SRAMs have a typical
+view only, so every figure that rests on them is an estimate.
 
 ## Status
+
+Nothing is signed off yet. The partition's fourth sign-off run failed only
+on its run record (`runs/signoff.csv`), and the top's first run failed on the
+items listed in `signoff/pending`: port buffers and parasitics of the 6,402
+controller ports that abut their partition pins, 19 DRC markers on the top
+grid's V7 vias, the levels check and the run record. The project's own checks
+(flat timing, skew, SLVT share, four-state simulation, scan shift, rules
+report) pass but for the top's clock segments noted there.
 
 Closed: the specification and interface (`doc/`), the protocol models of the
 write-back queue (`make model`), the whole RTL at full size with
 `WBQ_DEPTH` = 32, the testbench and reference model, constraints by level and
-mode, and the flow from synthesis to detailed placement at both levels with
-the manufacturability rules applied. The partition's stitched netlist is
-proved equivalent to its RTL, and the early constraint checks pass at both
-levels.
+mode, and the flow from synthesis to GDS at both levels with the
+manufacturability rules applied.
 
-Open: clock trees, routing, GDS and the full sign-off runs of both levels,
-coverage, RTL freeze with the controller pin order, and the project's own
-hierarchy-wide timing, skew, rules and scan checks. Nothing is signed off.
-`signoff/pending` lists what is known to fail.
+Open: the pending items, the RTL freeze with the controller pin order file
+and the outline as a goal, and a whole sign-off run of each level with the
+run record.
 
 ## Building and testing
 
@@ -61,8 +75,11 @@ It runs the sign-off command's lock, design and bench checks at both levels,
 the partition and top flows to detailed placement, equivalence of the
 partition's netlist with its RTL, the floorplan and scan check (and its
 failure on a bad input), and the sign-off command's early constraint checks
-on both placed levels. `make model` runs the protocol models, and
-`make pictures` draws the placed layouts.
+on both placed levels. It runs the mutant check at both levels as well.
+`make model` runs the protocol models, `make checks` the project's own
+checks (`make checks-bad` shows each failing on a bad input), `make gds`
+builds both levels to GDS, and `make signoff` runs the sign-off command on
+both. `make pictures` draws the layouts.
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD for pictures, Verilator, and the synthesis, layout, simulation and
@@ -80,7 +97,7 @@ steps they run. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 | `murphi/` | Protocol models of the write-back queue and snoop |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout scripts, one a stage, and level settings |
-| `scripts/` | Floorplan and scan check |
+| `scripts/` | Own checks: floorplan, flat timing, skew, SLVT, rules, four-state, scan |
 | `signoff/`, `designs/` | Sign-off configurations and design descriptions |
 | `tools/` | Tool-specific make include, synthesis script, equivalence job |
 | `runs/` | Run table and records |
