@@ -124,3 +124,46 @@ below names its failing case, its severity, the fix, and the testbench run
        half's ``wb_valid`` may fall and its payload change before acceptance,
        and that only valid and ready together make a transfer.
      - ``snoop`` (withdrawn first half seen and checked)
+   * - W1
+     - high
+     - Found by the pipeline model. A snoop kills a line's record, a second
+       read of the same line replaces the record and clears the kill, and the
+       old second half of the first read pairs with it, so a line with an old
+       half is written back.
+     - The controller contract states that the halves of a line are
+       consecutive accepted transfers and that a line is never abandoned
+       after its first half.
+     - Pipeline model, ``gaps`` (replaced records)
+   * - W2
+     - high
+     - Found by the models. With ``wb_ready`` registered at the port, the
+       partition sees a commit a cycle late and offers the accepted first
+       half again; with the S0 gate in front of the ``wb_valid`` register, a
+       snoop one cycle before acceptance commits old data.
+     - ``wb_ready`` drives the write-back buffer directly and the S0 match
+       gates ``wb_valid`` after its register, the two named exceptions to the
+       port register rule.
+     - Both models, ``snoop``
+   * - W3
+     - medium
+     - First placement. ``pat_ready`` at the south edge reached the
+       ``walk_ready`` register at the north edge in one cycle and missed by
+       94 ps.
+     - ``walk_ready`` is computed from the patrol buffer's level without the
+       pop of the same cycle.
+     - Run r01 to r03 record
+   * - W4
+     - medium
+     - First routed sign-off run. Scan stitching replaced the RTL's tied-low
+       ``scan_out`` with the last flop of each chain, so the ports toggled in
+       functional mode and the workload failed on the final netlist.
+     - Each scan output passes through an AND with ``scan_en``.
+     - Partition sign-off run 2, ``checks-scan``
+   * - W5
+     - medium
+     - First routed top. The 6,402 controller ports abut their partition pins,
+       so they have neither a buffer nor a wire at the top, and the sign-off
+       command's port-buffer and parasitics checks fail on them.
+     - Open. A buffer band between the south edge and the partitions needs a
+       floorplan change against the plan's flush placement.
+     - Top sign-off run 1, listed as pending
