@@ -129,3 +129,20 @@ Power (mW)                             22.3            22.3            --
 The one track of global route overflow in run 4 is counted against the
 capacity less the 25% layer adjustment, and detailed routing closed clean.
 Run 4 leaves only ``record`` open.
+
+7 Recorded run (run 5)
+======================
+
+Run 5 is ``signoff run signoff/scrb_subch.toml -j 8 --record`` on the
+databases of run 4, from commit ed10a47. It wrote the partition's rows of
+``runs/signoff.csv`` and ended::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS scrb_subch: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+The partition is signed off at this commit. Its figures are those of run 4.

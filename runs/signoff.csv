@@ -1,0 +1,15 @@
+name,figure,value
+scrb_subch,bench_cycles,9683
+scrb_subch,bench_read_gbps,32
+scrb_subch,cell_area_um2,3781.1
+scrb_subch,core_area_um2,10164.2
+scrb_subch,die_area_um2,10604.4
+scrb_subch,excepted_endpoints,0
+scrb_subch,exceptions,2
+scrb_subch,hold_slack_ns,0.00631
+scrb_subch,period_ns,1
+scrb_subch,power_mw,22.2942
+scrb_subch,setup_slack_ns,0.024117
+scrb_subch,synth_cells,18441
+scrb_subch,timed_endpoints,23290
+scrb_subch,wire_length_um,154785
