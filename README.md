@@ -47,13 +47,14 @@ view only, so every figure that rests on them is an estimate.
 
 ## Status
 
-Nothing is signed off yet. The partition's fourth sign-off run failed only
-on its run record (`runs/signoff.csv`), and the top's first run failed on the
-items listed in `signoff/pending`: port buffers and parasitics of the 6,402
-controller ports that abut their partition pins, 19 DRC markers on the top
-grid's V7 vias, the levels check and the run record. The project's own checks
-(flat timing, skew, SLVT share, four-state simulation, scan shift, rules
-report) pass but for the top's clock segments noted there.
+The partition `scrb_subch` is signed off: its recorded sign-off run (run 5 in
+`runs/scrb_subch_first_pass_signoff.rst`) ends with SIGNOFF PASS. The top is
+not signed off. Its first run failed on the items listed in
+`signoff/pending`: port buffers and parasitics of the 6,402 controller ports
+that abut their partition pins, 19 DRC markers on the top grid's V7 vias, the
+levels check and the run record. The project's own checks (flat timing, skew,
+SLVT share, four-state simulation, scan shift, rules report) pass but for the
+top's clock segments and the skew shares noted there.
 
 Closed: the specification and interface (`doc/`), the protocol models of the
 write-back queue (`make model`), the whole RTL at full size with
@@ -62,8 +63,7 @@ mode, and the flow from synthesis to GDS at both levels with the
 manufacturability rules applied.
 
 Open: the pending items, the RTL freeze with the controller pin order file
-and the outline as a goal, and a whole sign-off run of each level with the
-run record.
+and the outline as a goal, and a recorded sign-off run of the top.
 
 ## Building and testing
 
