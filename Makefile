@@ -257,13 +257,18 @@ signoff_only = $(SIGNOFF) run signoff/$(1).toml --only $(2) -j $(SIGNOFF_JOBS) -
 .PHONY: signoff signoff-bench signoff-mutants signoff-early signoff-early-subch signoff-early-top
 
 # One whole run at a time: an ASAP7 run takes up to 36 GB.
+# Every level and every own check runs, whatever an earlier one found, and the
+# target fails at the end if any of them did.
 signoff: gds
-	$(SIGNOFF) run signoff/scrb_subch.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/scrb_top.toml -j $(SIGNOFF_JOBS)
+	@status=0; \
+	$(SIGNOFF) run signoff/scrb_subch.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/scrb_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 signoff-bench:
-	$(call signoff_only,scrb_subch,lock$(comma)design$(comma)bench,bench)
-	$(call signoff_only,scrb_top,lock$(comma)design$(comma)bench,bench)
+	$(call signoff_only,scrb_subch,lock$(comma)design$(comma)bench$(comma)coverage,bench)
+	$(call signoff_only,scrb_top,lock$(comma)design$(comma)bench$(comma)coverage,bench)
 
 signoff-mutants:
 	$(call signoff_only,scrb_subch,mutants,mutants)

@@ -61,8 +61,8 @@ places them in that order on M3 and M5 in turn, centred on its south edge,
 and every ``mcN_`` pin of the top lies straight below the partition pin that
 it feeds, on the same layer.
 
-The order is the controller's pin order. It becomes fixed at RTL freeze and
-has not been declared fixed yet, so it can still change until then.
+The order is the controller's pin order. It was fixed at the RTL freeze
+(the specification, section 11) and is not changed afterwards.
 
 4 Clocks
 ========

@@ -701,3 +701,29 @@ hold, with 5% OCV, 30 ps of setup uncertainty and 8 ps of hold uncertainty.
 The SRAMs have a typical view only, so they carry a 10% derate, and figures
 that rest on them are estimates. LVT is the main threshold, and SLVT may be at
 most 28% of the cells.
+
+11 RTL Freeze
+=============
+
+The RTL is frozen from the commit that adds this section. Later RTL changes
+need a reason from a report, a review or a failing test, and are listed with
+it in the run records.
+
+The controller's pin order is fixed in ``flow/pins/south_order.txt``, one
+port bit a line, west to east, in the order that the controller's integration
+uses. The partition's south pins follow it, and each top pin ``mcN_`` lies
+directly below its partition pin. The file is not changed after the freeze.
+
+The outline at the freeze is given below. Its area is a goal of the top's
+sign-off configuration.
+
+======================  ======================
+Item                    Value
+======================  ======================
+Die                     675.216 um x 135.540 um
+Die area                91,518.8 um2
+Partition               102.816 um x 103.140 um
+Partition pitch         114.480 um
+Channels                11.664 um
+Top strip               32.400 um
+======================  ======================

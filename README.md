@@ -62,8 +62,11 @@ write-back queue (`make model`), the whole RTL at full size with
 mode, and the flow from synthesis to GDS at both levels with the
 manufacturability rules applied.
 
-Open: the pending items, the RTL freeze with the controller pin order file
-and the outline as a goal, and a recorded sign-off run of the top.
+The RTL is frozen (the specification, section 11). The controller pin order
+is fixed in `flow/pins/south_order.txt`, and the outline, 675.216 by 135.540
+um (91,518.8 um2), is a goal of the top's sign-off configuration.
+
+Open: the pending items and a recorded sign-off run of the top.
 
 ## Building and testing
 
