@@ -1150,6 +1150,253 @@ module scrb_tb;
   endtask
 
   // ==========================================================================
+  // Directed protocol cases
+  // ==========================================================================
+
+  // Cycles from the accepted second half to the first write-back offer, measured
+  // on an empty queue
+  int          offer_delay  [NS] = '{default: -1};
+  logic [31:0] case_done    [NS];
+  logic [31:0] case_killed  [NS];
+
+  function automatic longint first_offer(int s, addr_t a);
+    port_sample_t p;
+    for (int i = 0; i < u_mc.lanes[s].sample_count(); i++) begin
+      p = u_mc.lanes[s].sample_at(i);
+      if (p.wb_valid && !p.wb_last && p.wb_addr == a)
+        return p.cycle;
+    end
+    return -1;
+  endfunction
+
+  function automatic longint last_offer(int s, addr_t a);
+    port_sample_t p;
+    longint       found;
+    found = -1;
+    for (int i = 0; i < u_mc.lanes[s].sample_count(); i++) begin
+      p = u_mc.lanes[s].sample_at(i);
+      if (p.wb_valid && !p.wb_last && p.wb_addr == a)
+        found = p.cycle;
+    end
+    return found;
+  endfunction
+
+  function automatic longint accepted_at(int s, addr_t a, bit last);
+    port_sample_t p;
+    for (int i = 0; i < u_mc.lanes[s].sample_count(); i++) begin
+      p = u_mc.lanes[s].sample_at(i);
+      if (p.rd_accept && p.rd_last == last && p.rd_addr == a)
+        return p.cycle;
+    end
+    return -1;
+  endfunction
+
+  // Samples are kept for every cycle outside reset, so the index follows the cycle
+  function automatic port_sample_t sample_in(int s, longint c);
+    port_sample_t p;
+    longint       index;
+    p       = '{default: '0};
+    p.cycle = -1;
+    if (u_mc.lanes[s].sample_count() == 0)
+      return p;
+    index = c - u_mc.lanes[s].sample_at(0).cycle;
+    if (index >= 0 && index < u_mc.lanes[s].sample_count())
+      p = u_mc.lanes[s].sample_at(int'(index));
+    return p;
+  endfunction
+
+  function automatic void arm_plan(int s, addr_t a, addr_t snoop_addr, int snoop_from, int snoop_count,
+                                   int ready_from, int ready_len, logic [31:0] ready_bits);
+    u_mc.plan_addr[s]        = a;
+    u_mc.plan_snoop_addr[s]  = snoop_addr;
+    u_mc.plan_snoop_from[s]  = snoop_from;
+    u_mc.plan_snoop_count[s] = snoop_count;
+    u_mc.plan_ready_from[s]  = ready_from;
+    u_mc.plan_ready_len[s]   = ready_len;
+    u_mc.plan_ready_bits[s]  = ready_bits;
+    u_mc.plan_first_at[s]    = -1;
+    u_mc.plan_armed[s]       = 1;
+  endfunction
+
+  task automatic case_start(input int s);
+    drain_writebacks(s, 300, 12);
+    u_mc.wb_force[s] = 0;
+    reg_read(part_reg(s, P_WB_DONE), case_done[s]);
+    reg_read(part_reg(s, P_WB_KILLED), case_killed[s]);
+    u_mc.lanes[s].sample_clear();
+    u_mc.trace_on[s] = 1;
+  endtask
+
+  // The trace stays on through the drain, so that a late offer is seen
+  task automatic case_end(input int s, input string name, input int done_step, input int killed_step);
+    logic [31:0] done;
+    logic [31:0] killed;
+    drain_writebacks(s, 300, 12);
+    u_mc.trace_on[s]  = 0;
+    u_mc.ready_len[s] = 0;
+    reg_read(part_reg(s, P_WB_DONE), done);
+    reg_read(part_reg(s, P_WB_KILLED), killed);
+    tb_check(done - case_done[s] == done_step && killed - case_killed[s] == killed_step,
+             $sformatf("sc%0d %s: WB_DONE +%0d and WB_KILLED +%0d, expected +%0d and +%0d", s, name,
+                       done - case_done[s], killed - case_killed[s], done_step, killed_step));
+  endtask
+
+  task automatic wait_line(input int s, input int settle);
+    wait_idle(s, 100);
+    cycles(settle);
+  endtask
+
+  // Probe line with wb_ready low until its offer
+  task automatic measure_offer(input int s);
+    addr_t  a;
+    longint second;
+    longint offer;
+    case_start(s);
+    a = fresh_addr(s);
+    u_mc.push_read(s, corrected_item(a, 2));
+    wait_line(s, 30);
+    second = accepted_at(s, a, 1);
+    offer  = first_offer(s, a);
+    tb_check(second >= 0 && offer > second, $sformatf("sc%0d probe line 0x%09h not offered", s, a));
+    offer_delay[s] = int'(offer - second);
+    tb_note($sformatf("sc%0d write-back offered %0d cycles after the second half", s, offer_delay[s]));
+    case_end(s, "probe", 1, 0);
+  endtask
+
+  // 7.1 The snoop finds the line only in the first-half record
+  task automatic record_snoop_case(input int s);
+    addr_t    a;
+    rd_item_t item;
+    longint   c;
+    case_start(s);
+    a         = fresh_addr(s);
+    item      = corrected_item(a, 4);
+    item.gap  = 7;
+    arm_plan(s, a, a, 6, 1, 0, 0, '0);
+    u_mc.push_read(s, item);
+    wait_line(s, 30);
+    c = u_mc.plan_first_at[s];
+    tb_check(c >= 0 && accepted_at(s, a, 1) == c + 8 && sample_in(s, c + 6).snp_valid,
+             $sformatf("sc%0d 7.1: stimulus off its cycles", s));
+    case_end(s, "7.1", 0, 1);
+    tb_check(first_offer(s, a) < 0, $sformatf("sc%0d 7.1: line 0x%09h snooped in the record was offered", s, a));
+  endtask
+
+  // 7.2 Snoops to another line in every cycle must not hold the write-back
+  task automatic snoop_storm_case(input int s);
+    addr_t        a;
+    addr_t        b;
+    longint       c;
+    longint       offer;
+    port_sample_t p;
+    case_start(s);
+    a = fresh_addr(s);
+    b = fresh_addr(s);
+    arm_plan(s, b, a, 2, 40, 0, 0, '0);
+    u_mc.wb_force[s] = 1;
+    u_mc.push_read(s, corrected_item(b, 5));
+    wait_line(s, 45);
+    c     = u_mc.plan_first_at[s];
+    offer = first_offer(s, b);
+    p     = sample_in(s, offer);
+    tb_check(c >= 0 && accepted_at(s, b, 1) == c + 1, $sformatf("sc%0d 7.2: stimulus off its cycles", s));
+    tb_check(offer == c + 1 + offer_delay[s] && p.wb_ready && offer < c + 42,
+             $sformatf("sc%0d 7.2: line 0x%09h offered at %0d under a snoop storm, expected %0d", s, b,
+                       offer - c, 1 + offer_delay[s]));
+    case_end(s, "7.2", 1, 0);
+  endtask
+
+  // 7.3 A snoop at or after the commit leaves the second half in place
+  task automatic commit_snoop_case(input int s, input int shift);
+    addr_t        a;
+    longint       c;
+    longint       w;
+    port_sample_t p;
+    bit           held;
+    string        name;
+    name = $sformatf("7.3 (snoop at W+%0d)", shift);
+    case_start(s);
+    a = fresh_addr(s);
+    arm_plan(s, a, a, 1 + offer_delay[s] + shift, 1, 1 + offer_delay[s], 5, 32'b10001);
+    u_mc.push_read(s, corrected_item(a, 6));
+    wait_line(s, offer_delay[s] + 15);
+    c = u_mc.plan_first_at[s];
+    w = c + 1 + offer_delay[s];
+    p = sample_in(s, w);
+    tb_check(c >= 0 && first_offer(s, a) == w && p.wb_ready && sample_in(s, w + shift).snp_valid,
+             $sformatf("sc%0d %s: no commit at W", s, name));
+    held = 1;
+    for (int i = 1; i <= 4; i++) begin
+      p = sample_in(s, w + i);
+      if (!(p.wb_valid && p.wb_last && p.wb_addr == a))
+        held = 0;
+    end
+    tb_check(held && sample_in(s, w + 4).wb_ready,
+             $sformatf("sc%0d %s: second half of 0x%09h not held from W+1 to W+4", s, name, a));
+    case_end(s, name, 1, 0);
+  endtask
+
+  // 7.5 A snoop in S0 holds wb_valid of its line low
+  task automatic offer_gate_case(input int s, input int shift);
+    addr_t        a;
+    longint       c;
+    longint       w;
+    port_sample_t p;
+    bit           offered;
+    string        name;
+    name = (shift < 0) ? $sformatf("7.5 (snoop at W-%0d)", -shift) : $sformatf("7.5 (snoop at W+%0d)", shift);
+    case_start(s);
+    a = fresh_addr(s);
+    arm_plan(s, a, a, 1 + offer_delay[s] + shift, 1, 2 + offer_delay[s] + shift, 4, 32'hF);
+    u_mc.push_read(s, corrected_item(a, 7));
+    wait_line(s, offer_delay[s] + 15);
+    c = u_mc.plan_first_at[s];
+    w = c + 1 + offer_delay[s];
+    tb_check(c >= 0 && sample_in(s, w + shift).snp_valid, $sformatf("sc%0d %s: stimulus off its cycles", s, name));
+    offered = 1;
+    for (int i = 0; i <= shift; i++) begin
+      p = sample_in(s, w + i);
+      if (!(p.wb_valid && !p.wb_last && p.wb_addr == a))
+        offered = 0;
+    end
+    tb_check(offered, $sformatf("sc%0d %s: line 0x%09h not offered from W", s, name, a));
+    p = sample_in(s, w + shift + 1);
+    tb_check(!p.wb_valid, $sformatf("sc%0d %s: wb_valid high in the cycle after the snoop", s, name));
+    case_end(s, name, 0, 1);
+    tb_check(last_offer(s, a) <= w + shift, $sformatf("sc%0d %s: line 0x%09h offered after its snoop", s, name, a));
+  endtask
+
+  // 7.6 A snoop in S0 while the second half is in P3
+  task automatic p3_snoop_case(input int s);
+    addr_t  a;
+    longint c;
+    case_start(s);
+    a = fresh_addr(s);
+    arm_plan(s, a, a, 4, 1, 0, 0, '0);
+    u_mc.push_read(s, corrected_item(a, 8));
+    wait_line(s, 30);
+    c = u_mc.plan_first_at[s] + 1;
+    tb_check(c > 0 && accepted_at(s, a, 1) == c && sample_in(s, c + 3).snp_valid,
+             $sformatf("sc%0d 7.6: stimulus off its cycles", s));
+    case_end(s, "7.6", 0, 1);
+    tb_check(first_offer(s, a) < 0, $sformatf("sc%0d 7.6: line 0x%09h snooped in P3 was offered", s, a));
+  endtask
+
+  task automatic directed_snoop(input int s);
+    measure_offer(s);
+    record_snoop_case(s);
+    snoop_storm_case(s);
+    /* verilator unroll_disable */
+    for (int shift = 0; shift <= 2; shift++)
+      commit_snoop_case(s, shift);
+    /* verilator unroll_disable */
+    for (int shift = -1; shift <= 2; shift++)
+      offer_gate_case(s, shift);
+    p3_snoop_case(s);
+    u_mc.wb_force[s] = -1;
+  endtask
+
+  // ==========================================================================
   // Run: snoop
   // ==========================================================================
 
@@ -1342,6 +1589,7 @@ module scrb_tb;
 
   task automatic test_snoop();
     prime_lines();
+    on_every_subchannel("directed_snoop");
     on_every_subchannel("snoop_sweep");
     on_every_subchannel("same_address");
     on_every_subchannel("withdraw_trial");
@@ -2136,6 +2384,55 @@ module scrb_tb;
     end
   endtask
 
+  // 7.4 A read held across a core reset, with a host write to it in reset.
+  // The line must be returned and counted in WB_KILLED, never written back.
+  task automatic first_line_case();
+    addr_t        a [NS];
+    longint       first;
+    port_sample_t p;
+    logic [31:0]  killed;
+    fork
+      core_reset(24);
+      begin
+        cycles(3);
+        /* verilator unroll_disable */
+        for (int s = 0; s < NS; s++) begin
+          a[s] = fresh_addr(s);
+          u_mc.lanes[s].sample_clear();
+          u_mc.trace_on[s]       = 1;
+          u_mc.drive_in_reset[s] = 1;
+          u_mc.wb_force[s]       = 0;
+          u_mc.push_read(s, corrected_item(a[s], $urandom_range(9)));
+          u_mc.schedule_snoop(s, u_mc.cycle + 6, a[s]);
+        end
+      end
+    join
+    wait_all_idle(200);
+    cycles(30);
+    wait_sweep();
+
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      u_mc.drive_in_reset[s] = 0;
+      first = -1;
+      for (int i = 0; i < u_mc.lanes[s].sample_count() && first < 0; i++) begin
+        p = u_mc.lanes[s].sample_at(i);
+        if (p.rd_accept)
+          first = p.cycle;
+      end
+      p = sample_in(s, first);
+      tb_check(first >= 0 && !p.rd_last && p.rd_addr == a[s] && accepted_at(s, a[s], 1) == first + 1,
+               $sformatf("sc%0d 7.4: held first half of 0x%09h not accepted first after the reset", s, a[s]));
+      drain_writebacks(s, 300, 12);
+      u_mc.trace_on[s] = 0;
+      tb_check(first_offer(s, a[s]) < 0,
+               $sformatf("sc%0d 7.4: first line 0x%09h after the reset was offered for write-back", s, a[s]));
+      reg_expect(part_reg(s, P_WB_DONE), 0, $sformatf("sc%0d 7.4: WB_DONE", s));
+      reg_read(part_reg(s, P_WB_KILLED), killed);
+      tb_check(killed == 1, $sformatf("sc%0d 7.4: WB_KILLED %0d after the first line, expected 1", s, killed));
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic [31:0] epoch [4];
@@ -2278,6 +2575,8 @@ module scrb_tb;
     for (int s = 0; s < NS; s++)
       reg_write(pat_reg(s, PAT_CTRL), 0);
     stop_traffic();
+    check_all_stats();
+    first_line_case();
     check_all_stats();
     /* verilator unroll_disable */
     for (int s = 0; s < NS; s++)
@@ -2744,6 +3043,7 @@ module scrb_tb;
       "snoop_sweep":    snoop_sweep(s);
       "same_address":   same_address(s);
       "withdraw_trial": withdraw_trial(s);
+      "directed_snoop": directed_snoop(s);
       "full_queue":     full_queue(s);
       "counters_exact": counters_exact(s);
       "merge_burst":    merge_burst(s);

@@ -110,11 +110,12 @@ module scrb_tb_mc
   // through its methods, because the simulator loses queue updates made
   // through an element of an array of queues.
   class lane_queues;
-    rd_item_t reads   [$];
-    rsp_exp_t rsps    [$];
-    cand_t    cands   [$];
-    snoop_t   snoops  [$];
-    addr_t    patrols [$];
+    rd_item_t     reads   [$];
+    rsp_exp_t     rsps    [$];
+    cand_t        cands   [$];
+    snoop_t       snoops  [$];
+    addr_t        patrols [$];
+    port_sample_t samples [$];
 
     function void clear();
       reads.delete();
@@ -122,6 +123,22 @@ module scrb_tb_mc
       cands.delete();
       snoops.delete();
       patrols.delete();
+    endfunction
+
+    function void sample_push(port_sample_t entry);
+      samples.push_back(entry);
+    endfunction
+
+    function int sample_count();
+      return samples.size();
+    endfunction
+
+    function port_sample_t sample_at(int index);
+      return samples[index];
+    endfunction
+
+    function void sample_clear();
+      samples.delete();
     endfunction
 
     function void read_push(rd_item_t item);
@@ -238,6 +255,22 @@ module scrb_tb_mc
   bit          wb_enable_known [NS];
   bit          drive_junk     = 1;
 
+  // Directed stimulus, placed relative to the accepted first half of plan_addr
+  bit          trace_on         [NS];
+  bit          drive_in_reset   [NS];
+  bit          plan_armed       [NS];
+  addr_t       plan_addr        [NS];
+  addr_t       plan_snoop_addr  [NS];
+  int          plan_snoop_from  [NS];
+  int          plan_snoop_count [NS];
+  int          plan_ready_from  [NS];
+  int          plan_ready_len   [NS];
+  logic [31:0] plan_ready_bits  [NS];
+  longint      plan_first_at    [NS];
+  longint      ready_from       [NS];
+  int          ready_len        [NS];
+  logic [31:0] ready_bits       [NS];
+
   // Walker expectation per subchannel
   bit          walk_check    [NS];
   addr_t       walk_start    [NS];
@@ -273,6 +306,7 @@ module scrb_tb_mc
   int unsigned drv_version [NS];
   bit          drv_busy    [NS];
   bit          drv_shown   [NS];
+  bit          drv_held    [NS];
 
   // Write-back port
   bit          wb_phase       [NS];
@@ -366,6 +400,11 @@ module scrb_tb_mc
       first_lines_seen[s]    = 0;
       no_record_lines[s]     = 0;
       pat_count[s]           = 0;
+      trace_on[s]            = 0;
+      drive_in_reset[s]      = 0;
+      plan_armed[s]          = 0;
+      plan_first_at[s]       = -1;
+      ready_len[s]           = 0;
       clear_subchannel(s);
       clear_results(s);
       for (int i = 0; i < 64; i++)
@@ -423,6 +462,7 @@ module scrb_tb_mc
     drv_count[s]          = 0;
     drv_busy[s]           = 0;
     drv_shown[s]          = 0;
+    drv_held[s]           = 0;
     wb_phase[s]           = 0;
     wb_second_seen[s]     = 0;
     wb_first_wait[s]      = 0;
@@ -567,6 +607,17 @@ module scrb_tb_mc
     entry.cycle = c;
     entry.addr  = a;
     lanes[s].snoop_push(entry);
+  endfunction
+
+  // Snoops and a wb_ready pattern placed when the first half of plan_addr is accepted in cycle c
+  function automatic void apply_plan(int s, longint c);
+    for (int i = 0; i < plan_snoop_count[s]; i++)
+      schedule_snoop(s, c + plan_snoop_from[s] + i, plan_snoop_addr[s]);
+    ready_from[s]    = c + plan_ready_from[s];
+    ready_len[s]     = plan_ready_len[s];
+    ready_bits[s]    = plan_ready_bits[s];
+    plan_first_at[s] = c;
+    plan_armed[s]    = 0;
   endfunction
 
   // Upper bound of queue entries held when a first half accepted in cycle c reaches P3
@@ -876,9 +927,10 @@ module scrb_tb_mc
     half_t image;
     half_t mask;
     addr_t a;
-    if (!second)
-      drv_version[s] = version_of(s, drv_item[s].addr);
-    else if (!drv_item[s].send_first)
+    if (!second) begin
+      if (!drv_held[s])
+        drv_version[s] = version_of(s, drv_item[s].addr);
+    end else if (!drv_item[s].send_first)
       drv_version[s] = version_of(s, drv_item[s].addr2);
     a     = second ? drv_item[s].addr2 : drv_item[s].addr;
     image = image_half(s, a, drv_version[s], second);
@@ -892,6 +944,8 @@ module scrb_tb_mc
     if (!second && !drv_shown[s] && drv_item[s].snoop_en && drv_item[s].snoop_off >= 0)
       schedule_snoop(s, next + drv_item[s].snoop_off, drv_item[s].addr);
     drv_shown[s] = 1;
+    if (!rst_n && !second)
+      drv_held[s] = 1;
   endfunction
 
   function automatic void present_idle(int s);
@@ -984,6 +1038,7 @@ module scrb_tb_mc
   // Half presented in the cycle just ended was accepted
   function automatic void driver_accepted(int s);
     drv_shown[s] = 0;
+    drv_held[s]  = 0;
     if (drv_step[s] == STEP_FIRST) begin
       drv_step[s]  = STEP_GAP;
       drv_count[s] = drv_item[s].gap;
@@ -1007,10 +1062,11 @@ module scrb_tb_mc
   end
 
   function automatic void subchannel_cycle(int s, longint c);
-    rsp_exp_t e;
-    int       latency;
-    addr_t    a;
-    bit       snoop_done;
+    rsp_exp_t     e;
+    int           latency;
+    addr_t        a;
+    bit           snoop_done;
+    port_sample_t sample;
 
     // Nothing is judged before the first core reset
     if (rst_n && !reset_seen) begin
@@ -1035,12 +1091,24 @@ module scrb_tb_mc
           else tb_error($sformatf("sc%0d controller port active during core reset (rd_ready %b rsp %b wb %b pat %b)",
                                   s, rd_ready[s], rsp_valid[s], wb_valid[s], pat_valid[s]));
       end
-      present_idle(s);
-      snp_valid[s] <= 0;
-      wb_ready[s]  <= 0;
-      pat_ready[s] <= 0;
       snp_now_valid[s]  = 0;
       snp_prev_valid[s] = 0;
+      snp_valid[s]     <= 0;
+      wb_ready[s]      <= 0;
+      pat_ready[s]     <= 0;
+
+      // A read held across the reset keeps the data of its first showing,
+      // and a host write in reset is not seen by the partition.
+      if (drive_in_reset[s]) begin
+        drive_read(s, c + 1);
+        if (lanes[s].snoop_due(c + 1, a)) begin
+          host_write(s, a, c + 1);
+          snp_valid[s] <= 1;
+          snp_addr[s]  <= a;
+        end
+      end else begin
+        present_idle(s);
+      end
       return;
     end
     reset_low[s] = 0;
@@ -1086,8 +1154,25 @@ module scrb_tb_mc
                          s, e.t_acc, RSP_LATENCY_LIMIT));
     end
 
+    // Port trace
+    if (trace_on[s]) begin
+      sample.cycle     = c;
+      sample.rd_accept = rd_valid[s] && rd_ready[s];
+      sample.rd_last   = rd_last[s];
+      sample.rd_addr   = rd_addr[s];
+      sample.wb_valid  = wb_valid[s];
+      sample.wb_ready  = wb_ready[s];
+      sample.wb_last   = wb_last[s];
+      sample.wb_addr   = wb_addr[s];
+      sample.snp_valid = snp_now_valid[s];
+      sample.snp_addr  = snp_now_addr[s];
+      lanes[s].sample_push(sample);
+    end
+
     // Read return
     if (rd_valid[s] && rd_ready[s]) begin
+      if (plan_armed[s] && !rd_last[s] && rd_addr[s] == plan_addr[s])
+        apply_plan(s, c);
       accept_half(s, c);
       driver_accepted(s);
     end
@@ -1206,7 +1291,9 @@ module scrb_tb_mc
     end
 
     // Next write-back and patrol acceptance
-    if (wb_force[s] >= 0)
+    if (ready_len[s] > 0 && c + 1 >= ready_from[s] && c + 1 < ready_from[s] + ready_len[s])
+      wb_ready[s] <= ready_bits[s][c + 1 - ready_from[s]];
+    else if (wb_force[s] >= 0)
       wb_ready[s] <= wb_force[s][0];
     else
       wb_ready[s] <= chance(wb_ready_pm);

@@ -39,6 +39,20 @@ package scrb_tb_pkg;
     int         snoop_off;
   } rd_item_t;
 
+  // Controller ports in one cycle, kept for the directed tests
+  typedef struct {
+    longint cycle;
+    bit     rd_accept;
+    bit     rd_last;
+    addr_t  rd_addr;
+    bit     wb_valid;
+    bit     wb_ready;
+    bit     wb_last;
+    addr_t  wb_addr;
+    bit     snp_valid;
+    addr_t  snp_addr;
+  } port_sample_t;
+
   int unsigned error_count = 0;
 
   // --------------------------------------------------------------------------
