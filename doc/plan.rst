@@ -198,7 +198,9 @@ A write-back is committed when its first half is accepted. Only ``wb_valid``
 and ``wb_ready`` high in the same cycle make a transfer. The first half's
 ``wb_valid`` may fall, and its payload change, before it is accepted. From the
 commit on, the second half is presented until it is accepted and is never
-withdrawn. The entry is freed when the second half is accepted.
+withdrawn. The entry is freed when the second half is accepted. With the
+queue otherwise idle, a line's first write-back half is first offered nine
+cycles after its second read half is accepted.
 
 4.4 Snoop
 ---------
