@@ -101,12 +101,12 @@ fill.
      - 19
      - n/a
 
-The records of the runs that decided something are in this folder:
-``r01_r03_trial_placement.rst`` covers the first placements of both levels,
-the patrol ready path and the queue depth, and
-``scrb_subch_first_pass_signoff.rst`` and ``scrb_top_first_pass_signoff.rst``
-cover run r04, the first routed layouts and their sign-off runs. From r04 on,
-the slacks are the sign-off command's, on extracted parasitics with propagated
-clocks, and overflow is global routing's count before detailed routing, which
-closed with no router violation at both levels. DRC counts markers that stock
-blocks do not have.
+The records of the runs that decided something are in this folder. Runs r01
+to r03: Trial Placement covers the first placements of both levels, the
+patrol ready path and the queue depth. Partition: First Routed Sign-Off Runs
+and Top: First Routed Sign-Off Run cover run r04, the first routed layouts
+and their sign-off runs, and Run r04: Own Checks the project's own checks on
+them. From r04 on, the slacks are the sign-off command's, on extracted
+parasitics with propagated clocks, and overflow is global routing's count
+before detailed routing, which closed with no router violation at both
+levels. DRC counts markers that stock blocks do not have.

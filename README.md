@@ -14,7 +14,8 @@ host-write snoop, and counts errors per rank, device, bank and row.
 ## Targets and results
 
 The table gives each target against the latest measured figure and the run
-that gave it. Runs r03 and r04 are in `runs/runs.rst`. Figures marked r04
+that gave it. Runs r03 and r04 are in the run table (Friarbird-SCRB Runs,
+section 1). Figures marked r04
 come from the sign-off command's runs on the routed partition (its run 4)
 and the routed top (its run 1), built from commit d7fe408, on extracted
 parasitics with propagated clocks. The own checks ran on the same databases.
@@ -47,8 +48,9 @@ view only, so every figure that rests on them is an estimate.
 
 ## Status
 
-The partition `scrb_subch` is signed off: its recorded sign-off run (run 5 in
-`runs/scrb_subch_first_pass_signoff.rst`) ends with SIGNOFF PASS. The top is
+The partition `scrb_subch` is signed off: its recorded sign-off run (run 5 in the
+record Partition: First Routed Sign-Off Runs, section 7) ends with SIGNOFF
+PASS. The top is
 not signed off. Its first run failed on the items listed in
 `signoff/pending`: port buffers and parasitics of the 6,402 controller ports
 that abut their partition pins, 19 DRC markers on the top grid's V7 vias, the
