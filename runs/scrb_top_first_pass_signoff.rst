@@ -119,3 +119,28 @@ partitions' north edge, where every overflowed edge still has free tracks,
 and detailed routing closed with no violations. The skew of 214 ps spans
 every register of the top, those behind clock gates and on the divided clock
 included. The registers on port paths passed the check of their own.
+
+Recorded run (run 2)
+====================
+
+Run 2 is ``signoff run signoff/scrb_top.toml -j 8 --record``, made after the
+partition's recorded run had passed on the same partition GDS, from commit
+ed10a47 with the pending list of that commit. It wrote the top's rows of
+``runs/signoff.csv`` and ended::
+
+    FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 9.0231 % (at most 1), 63.2 mV at u_subch0
+          fail drop/VSS: 8.4513 % (at most 1), 59.2 mV at u_subch4
+    FAIL  levels       nothing fails under the pending row scrb_top:levels
+    FAIL  record       nothing fails under the pending row scrb_top:record
+    SIGNOFF FAIL scrb_top (not signed off): 24 passed; failed: ir, levels,
+    record; open: drc, parasitics, electrical
+
+The levels and record checks passed, and only their stale pending rows
+failed, so the rows were removed. Static IR drop failed where run 1 had
+passed. In run 1 no partition run existed yet, so the top counted no power
+in the partitions. In run 2 each partition draws its own run's 22.3 mW, and
+the drop reaches 9% at the partitions' centres. The partition's M6 straps are
+one track wide, to keep clear of the reserved M6 tracks, and the top feeds the
+partitions through them. The partition grid and its joins to the top's M7 to
+M9 straps need rework, and the item is pending with its figure.

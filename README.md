@@ -36,7 +36,7 @@ parasitics with propagated clocks. The own checks ran on the same databases.
 | Channels between partitions | <= 12 um | 11.664 um | r03 |
 | Outline | about 5:1 | 675.2 x 135.5 um (4.98:1) | r03 |
 | SLVT share of cells | <= 28% | 1.1% over all levels | r04, `make checks-slvt` |
-| Static IR drop, share of a level | <= 1.0% per rail | partition 0.75%, top 0.83% | r04 |
+| Static IR drop, share of a level | <= 1.0% per rail | partition 0.75%; top 9.02% (VDD) with the partitions' power counted | r04 |
 | Manufacturability rules report | clean | partition clean; top has 5 clock segments off M6 and M7 | r04, `make checks-rules` |
 | DRC | no class beyond a stock block's | partition clean; top 19 V7 enclosure markers | r04 |
 | LVS | clean | clean at both levels | r04 |
@@ -51,10 +51,10 @@ view only, so every figure that rests on them is an estimate.
 The partition `scrb_subch` is signed off: its recorded sign-off run (run 5 in the
 record Partition: First Routed Sign-Off Runs, section 7) ends with SIGNOFF
 PASS. The top is
-not signed off. Its first run failed on the items listed in
+not signed off. Its recorded run failed on the items listed in
 `signoff/pending`: port buffers and parasitics of the 6,402 controller ports
-that abut their partition pins, 19 DRC markers on the top grid's V7 vias, the
-levels check and the run record. The project's own checks (flat timing, skew,
+that abut their partition pins, 19 DRC markers on the top grid's V7 vias, and
+static IR drop of 9.02% once the partitions' own power is counted. The project's own checks (flat timing, skew,
 SLVT share, four-state simulation, scan shift, rules report) pass but for the
 top's clock segments and the skew shares noted there.
 
@@ -68,7 +68,7 @@ The RTL is frozen (the specification, section 11). The controller pin order
 is fixed in `flow/pins/south_order.txt`, and the outline, 675.216 by 135.540
 um (91,518.8 um2), is a goal of the top's sign-off configuration.
 
-Open: the pending items and a recorded sign-off run of the top.
+Open: the pending items.
 
 ## Building and testing
 
