@@ -674,6 +674,15 @@ the middle of its north edge.
 About 1,070 controller signals leave each partition's south edge. On M3 and M5
 at every second track (0.072 um and 0.096 um) they take about 44 um of edge.
 
+The partition's power straps end on M6, one track wide and centred between
+reserved tracks, 5.12 um apart for each supply, and each M5 strap below meets
+them with a via. The top joins them from single-track M7 straps, 2.56 um apart
+for each supply, which are fed from M8 straps 1.6 um wide and 10 um apart for
+each supply and M9 straps 1.6 um wide and 20 um apart. The partition's supply
+pins are cut into one piece for each of its M5 vias, because the top's drop
+analysis loads a partition at the centre of each pin shape. A strap given as
+one pin would put a partition's whole current at its middle.
+
 ``clk`` enters at the north edge of the top. Its trunk runs on M6 and M7 to
 the six partition clock pins, and the top's own registers take their tree from
 the trunk node above the nearest partition, so that only the partition tree is

@@ -109,10 +109,15 @@ proc crossing_vias {net_name via_name lower upper} {
   return $count
 }
 
-# Supply pins on every strap of a layer
-proc strap_pins {layer_name} {
+# Supply pins on every strap of a layer, one piece for each via from the
+# layer below. The top's drop analysis loads a block at the centre of each
+# pin shape, so pieces centred on the vias place the partition's current
+# where it enters the strap, and a whole strap as one pin would put it all
+# at the middle of the partition.
+proc strap_pins {layer_name via_name} {
   global block tech
   set layer [$tech findLayer $layer_name]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set bterm [$block findBTerm $net_name]
@@ -121,10 +126,41 @@ proc strap_pins {layer_name} {
       $bterm setIoType INOUT
       $bterm setSigType [$net getSigType]
     }
+    set vias {}
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] && [$box getTechVia] ne "NULL" && [[$box getTechVia] getName] eq $via_name} {
+          lassign [$box getViaXY] x y
+          lappend vias [expr {$horizontal ? $x : $y}] [expr {$horizontal ? $y : $x}]
+        }
+      }
+    }
     foreach box [strap_boxes $net_name $layer_name] {
-      set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $layer {*}$box
-      $pin setPlacementStatus FIRM
+      lassign $box x1 y1 x2 y2
+      set low  [expr {$horizontal ? $x1 : $y1}]
+      set high [expr {$horizontal ? $x2 : $y2}]
+      set across [expr {$horizontal ? ($y1 + $y2) / 2 : ($x1 + $x2) / 2}]
+      set along {}
+      foreach {position line} $vias {
+        if {$line == $across && $position > $low && $position < $high} {
+          lappend along $position
+        }
+      }
+      set cuts [list $low]
+      set along [lsort -integer -unique $along]
+      foreach first [lrange $along 0 end-1] second [lrange $along 1 end] {
+        lappend cuts [expr {($first + $second) / 2}]
+      }
+      lappend cuts $high
+      foreach start [lrange $cuts 0 end-1] end [lrange $cuts 1 end] {
+        set pin [odb::dbBPin_create $bterm]
+        if {$horizontal} {
+          odb::dbBox_create $pin $layer $start $y1 $end $y2
+        } else {
+          odb::dbBox_create $pin $layer $x1 $start $x2 $end
+        }
+        $pin setPlacementStatus FIRM
+      }
     }
   }
 }
@@ -197,7 +233,7 @@ if {![info exists partition_master]} {
   foreach net_name {VDD VSS} {
     crossing_vias $net_name VIA56 [strap_boxes $net_name M5] [strap_boxes $net_name M6]
   }
-  strap_pins $supply_pins
+  strap_pins $supply_pins VIA56
 
 } else {
 

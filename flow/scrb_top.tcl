@@ -65,9 +65,9 @@ set north_east {ref_clk rst_n axi_rst_n ref_rst_n axi_clk_out irq test_mode scan
 
 set rail_width       0.018
 set m7_width         0.032
-set m7_pitch         5.12
+set m7_pitch         2.56
 set m8_width         1.6
-set m8_pitch         20.0
+set m8_pitch         10.0
 set m9_width         1.6
 set m9_pitch         20.0
 
