@@ -658,8 +658,10 @@ wrapper modules.
 ========================
 
 The outline is a rectangle of about 5:1. The six partitions stand in a row
-along the south edge, each flush with the south boundary, so that every top
-controller pin lies directly below its partition pin. The channels between
+along the south edge, 5.4 um (20 rows) above it. The band below them holds a
+buffer for every controller port, because each port that switches needs a cell
+of the top at its pin, and every top controller pin lies directly below the
+partition pin that it meets through that buffer. The channels between
 partitions are at most 12 um wide, and the top's own logic fills the strip
 above them.
 
@@ -724,6 +726,8 @@ The controller's pin order is fixed in ``flow/pins/south_order.txt``, one
 port bit a line, west to east, in the order that the controller's integration
 uses. The partition's south pins follow it, and each top pin ``mcN_`` lies
 directly below its partition pin. The file is not changed after the freeze.
+The port band of section 9 was added after the freeze. It moved the partitions
+north within the same outline and changed no pin order.
 
 The outline at the freeze is given below. Its area is a goal of the top's
 sign-off configuration.
@@ -736,5 +740,6 @@ Die area                91,518.8 um2
 Partition               102.816 um x 103.140 um
 Partition pitch         114.480 um
 Channels                11.664 um
-Top strip               32.400 um
+Port band               5.400 um
+Top strip               27.000 um
 ======================  ======================

@@ -72,7 +72,10 @@ if {![info exists partition_master]} {
   set slot        [expr {floor(($part_width + $channel_max) / $width_step + 1e-9) * $width_step}]
   set die_width   [expr {($partitions - 1) * $slot + $part_width}]
   set die_height  [snap_up [expr {$die_width / $outline_ratio}] $height_step]
-  set core_box    [list 0 0 $die_width $die_height]
+
+  # The rows stop one row short of the south and north edges. Supply vias on
+  # rails at the die edge came within spacing of the port pins there.
+  set core_box    [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 
 }
 

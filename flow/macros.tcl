@@ -73,8 +73,9 @@ if {![info exists partition_master]} {
   # Top partitions
   # ==========================================================================
 
-  # West to east by instance name, flush with the south edge, with the
-  # channel that the floorplan left between neighbours.
+  # West to east by instance name, with the channel that the floorplan left
+  # between neighbours. The band below them holds a buffer for every
+  # controller port.
   set partitions_found [instances_of $block $partition_master]
   set part_width [expr {double([[[lindex $partitions_found 0] getMaster] getWidth]) / $micron}]
   set die_width  [expr {double([$die dx]) / $micron}]
@@ -82,7 +83,7 @@ if {![info exists partition_master]} {
 
   set index 0
   foreach inst $partitions_found {
-    place_macro -macro_name [$inst getName] -location [list [expr {$index * $slot}] 0] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list [expr {$index * $slot}] $port_band] -orientation R0
     $inst setPlacementStatus FIRM
     incr index
   }

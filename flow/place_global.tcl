@@ -15,17 +15,8 @@ global_placement -timing_driven -density $place_density
 # Ports and electrical repair
 # ============================================================================
 
-# Every switching port gets a buffer of its own at the pin, but for ports
-# that run straight to a partition pin, which is buffered inside.
+# Every switching port gets a buffer of its own at the pin
 estimate_parasitics -placement
-set block [ord::get_db_block]
-foreach pattern $straight_ports {
-  foreach bterm [$block getBTerms] {
-    if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
-    }
-  }
-}
 buffer_ports -buffer_cell $port_buffer
 repair_design
 

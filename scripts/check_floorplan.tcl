@@ -17,7 +17,7 @@ set targets {
     pad_min_pins 5  pad_sites 1  scan_chains 8  slvt_share 0.28
   }
   scrb_top {
-    outline_ratio 5.0  outline_tolerance 0.5  channel_max 12.0  partitions 6
+    outline_ratio 5.0  outline_tolerance 0.5  channel_max 12.0  partitions 6  port_band 5.4
     signal_top M7  clock_trunk {M6 M7}  reserved_layer M7  reserved_every 4
     pad_min_pins 5  pad_sites 1  scan_chains 4  slvt_share 0.28
   }
@@ -220,7 +220,7 @@ foreach inst $macros {
   }
 }
 
-# Channels between partitions and their place on the south edge
+# Channels between partitions and the port band below them
 if {[info exists partition_master]} {
   set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
   if {[llength $sorted] != [dict get $target partitions]} {
@@ -228,8 +228,11 @@ if {[info exists partition_master]} {
   }
   set previous ""
   foreach inst $sorted {
-    if {[[$inst getBBox] yMin] != [$die yMin]} {
-      miss "partition [$inst getName]: not flush with the south edge"
+    set band [um [expr {[[$inst getBBox] yMin] - [$die yMin]}]]
+    if {abs($band - [dict get $target port_band]) > 1e-6} {
+      miss [format "partition %s: %.3f um above the south edge, not on the port band" [$inst getName] $band]
+    } else {
+      pass [format "partition %s: on the port band, %.3f um above the south edge" [$inst getName] $band]
     }
     if {$previous ne ""} {
       set channel [um [expr {[[$inst getBBox] xMin] - [[$previous getBBox] xMax]}]]

@@ -98,5 +98,4 @@ set port_buffer        BUFx2_ASAP7_75t_L
 # Placement
 # ============================================================================
 
-set straight_ports   {}
 set place_density    0.62
