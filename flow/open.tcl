@@ -190,20 +190,27 @@ proc clock_network_nets {} {
 }
 
 # Clock nets above the last buffer level: those that reach no register or
-# macro clock pin directly
+# SRAM clock pin directly. A partition's clock pin leads on to the
+# partition's own tree, so a net that feeds one is a trunk net.
 proc clock_trunk_nets {} {
+  global partition_master
   set trunk {}
   foreach net [clock_network_nets] {
     set leaf 0
+    set feeds_partition 0
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ([[$inst getMaster] isBlock]
-          || [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]])} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[info exists partition_master] && [$master getName] eq $partition_master} {
+        set feeds_partition 1
+      } elseif {[$master isBlock]
+                || [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
         set leaf 1
-        break
       }
     }
-    if {!$leaf} {
+    if {$feeds_partition || !$leaf} {
       lappend trunk $net
     }
   }
