@@ -189,29 +189,30 @@ proc clock_network_nets {} {
   return [dict values $found]
 }
 
-# Clock nets above the last buffer level: those that reach no register or
-# SRAM clock pin directly. A partition's clock pin leads on to the
-# partition's own tree, so a net that feeds one is a trunk net.
+# Clock nets above the last buffer level: those with a load that carries
+# the clock on, such as a buffer, a clock gate or a partition's clock pin.
+# Leaf nets feed only registers and SRAMs.
 proc clock_trunk_nets {} {
   global partition_master
   set trunk {}
   foreach net [clock_network_nets] {
-    set leaf 0
-    set feeds_partition 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set master [[$iterm getInst] getMaster]
-      if {[info exists partition_master] && [$master getName] eq $partition_master} {
-        set feeds_partition 1
-      } elseif {[$master isBlock]
-                || [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
-        set leaf 1
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        set carries [expr {[info exists partition_master] && [$master getName] eq $partition_master}]
+      } elseif {[string match ICG* [$master getName]]} {
+        set carries [expr {[[$iterm getMTerm] getName] eq "CLK"}]
+      } else {
+        set carries [expr {[$inst findITerm CLK] eq "NULL"}]
       }
-    }
-    if {$feeds_partition || !$leaf} {
-      lappend trunk $net
+      if {$carries} {
+        lappend trunk $net
+        break
+      }
     }
   }
   return $trunk
