@@ -81,7 +81,7 @@ synth: $(BUILD)/scrb_subch/synth.v $(BUILD)/scrb_top/synth.v
 # ============================================================================
 
 STAGES := 2_floorplan 3_rules 4_macros 5_pins 6_taps 7_pdn 8_scan 9_place 10_stitch 11_detail \
-          12_cts 13_groute 14_droute 15_fill
+          12_cts 13_groute 14_droute 15_eco 16_fill
 
 script_2_floorplan := flow/floorplan.tcl
 script_3_rules     := flow/rules.tcl
@@ -96,7 +96,8 @@ script_11_detail   := flow/place_detail.tcl
 script_12_cts      := flow/clock_tree.tcl
 script_13_groute   := flow/route_global.tcl
 script_14_droute   := flow/route_detail.tcl
-script_15_fill     := flow/fill.tcl
+script_15_eco      := flow/eco.tcl
+script_16_fill     := flow/fill.tcl
 
 extra_5_pins       := flow/pins/south_order.txt
 extra_9_place      := flow/rules.tcl
@@ -104,7 +105,8 @@ extra_11_detail    := flow/rules.tcl
 extra_12_cts       := flow/rules.tcl $(LAYOUT_HOOKS)
 extra_13_groute    := flow/rules.tcl $(LAYOUT_HOOKS)
 extra_14_droute    := flow/rules.tcl $(LAYOUT_HOOKS)
-extra_15_fill      := $(LAYOUT_HOOKS)
+extra_15_eco        = flow/rules.tcl $(LAYOUT_HOOKS) constraints/$(1)_shift.sdc
+extra_16_fill      := $(LAYOUT_HOOKS)
 
 # $(call stage_rules,LEVEL,STAGE,INPUT)
 define stage_rules
@@ -133,7 +135,8 @@ $(call stage_rules,$(1),11_detail,$(BUILD)/$(1)/10_stitch.odb)
 $(call stage_rules,$(1),12_cts,$(BUILD)/$(1)/11_detail.odb)
 $(call stage_rules,$(1),13_groute,$(BUILD)/$(1)/12_cts.odb)
 $(call stage_rules,$(1),14_droute,$(BUILD)/$(1)/13_groute.odb)
-$(call stage_rules,$(1),15_fill,$(BUILD)/$(1)/14_droute.odb)
+$(call stage_rules,$(1),15_eco,$(BUILD)/$(1)/14_droute.odb)
+$(call stage_rules,$(1),16_fill,$(BUILD)/$(1)/15_eco.odb)
 endef
 
 PARTITION_VIEWS := $(BUILD)/scrb_subch/views/scrb_subch.lef \
@@ -145,7 +148,7 @@ $(eval $(call level_rules,scrb_top,$(PARTITION_VIEWS)))
 # Abstract and timing views of the partition for the top, one corner a session.
 # They come from the routed partition once it exists, else from its placement,
 # which lets the top's placement start early.
-PARTITION_DB := $(if $(wildcard $(BUILD)/scrb_subch/final.odb),$(BUILD)/scrb_subch/15_fill.odb,$(BUILD)/scrb_subch/11_detail.odb)
+PARTITION_DB := $(if $(wildcard $(BUILD)/scrb_subch/final.odb),$(BUILD)/scrb_subch/16_fill.odb,$(BUILD)/scrb_subch/11_detail.odb)
 
 $(PARTITION_VIEWS) &: $(PARTITION_DB) $(call stamp,flow/views.tcl flow/scrb_subch.tcl $(SDC_scrb_subch))
 	@mkdir -p $(BUILD)/scrb_subch/views
@@ -176,14 +179,14 @@ define stream
 	@echo "gds        $(1)"
 	@klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$(1)/final.def -rd out=$(BUILD)/$(1)/final.gds \
 	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(KIT_LEFS) $(abspath $(2))' -rd cell_gds='$(KIT_GDS)' \
-	  -rd blocks='$(3)' -rd empty_allowed='fakeram7_*' > $(BUILD)/$(1)/logs/16_gds.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/logs/16_gds.log; false; }
+	  -rd blocks='$(3)' -rd empty_allowed='fakeram7_*' > $(BUILD)/$(1)/logs/17_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/17_gds.log; false; }
 endef
 
-$(BUILD)/scrb_subch/final.gds: $(BUILD)/scrb_subch/15_fill.odb $(call stamp,flow/gds.py)
+$(BUILD)/scrb_subch/final.gds: $(BUILD)/scrb_subch/16_fill.odb $(call stamp,flow/gds.py)
 	$(call stream,scrb_subch,$(MACRO_LEFS),)
 
-$(BUILD)/scrb_top/final.gds: $(BUILD)/scrb_top/15_fill.odb $(BUILD)/scrb_subch/final.gds $(call stamp,flow/gds.py)
+$(BUILD)/scrb_top/final.gds: $(BUILD)/scrb_top/16_fill.odb $(BUILD)/scrb_subch/final.gds $(call stamp,flow/gds.py)
 	$(call stream,scrb_top,$(BUILD)/scrb_subch/views/scrb_subch.lef,scrb_subch=$(BUILD)/scrb_subch/final.gds)
 
 # The top is made in a second call, so that its views come from the routed
@@ -299,7 +302,7 @@ pictures: $(BUILD)/scrb_subch/11_detail.odb $(BUILD)/scrb_top/11_detail.odb
 	$(call picture,$(BUILD)/scrb_top/11_detail.def,$(BUILD)/scrb_subch/views/scrb_subch.lef,$(BUILD)/pictures/scrb_top_placed.png,0.6)
 
 .PHONY: pictures-routed
-pictures-routed: $(BUILD)/scrb_subch/15_fill.odb $(BUILD)/scrb_top/15_fill.odb
+pictures-routed: $(BUILD)/scrb_subch/16_fill.odb $(BUILD)/scrb_top/16_fill.odb
 	$(call picture,$(BUILD)/scrb_subch/final.def,$(MACRO_LEFS),$(BUILD)/pictures/scrb_subch_routed.png,0.2)
 	$(call picture,$(BUILD)/scrb_top/final.def,$(BUILD)/scrb_subch/views/scrb_subch.lef,$(BUILD)/pictures/scrb_top_routed.png,0.6)
 

@@ -45,7 +45,7 @@ source $platform/setRC.tcl
 # A routed partition is timed on its own parasitics with its tree
 # propagated, so the views carry its clock latency.
 set spef $level_dir/final.spef
-if {[file tail $::env(STAGE_IN)] eq "15_fill.odb" && [file exists $spef]} {
+if {[file tail $::env(STAGE_IN)] eq "16_fill.odb" && [file exists $spef]} {
   read_spef $spef
   set ::clock_tree_built 1
 } else {
