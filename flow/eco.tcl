@@ -158,6 +158,9 @@ if {!$changed} {
   note "nothing to repair: the routed database goes on unchanged"
   close $log
   file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
+  # The copy keeps the input's date, which would leave the stage older than
+  # its scripts and make it run again at every call.
+  file mtime $::env(STAGE_OUT) [clock seconds]
 } else {
   write_db $::env(STAGE_OUT)
   after_repairs
