@@ -15,16 +15,16 @@ scrb_subch,timed_endpoints,23290
 scrb_subch,wire_length_um,154785
 scrb_top,bench_cycles,9683
 scrb_top,bench_read_gbps,32
-scrb_top,cell_area_um2,2335.6
-scrb_top,core_area_um2,91518.8
+scrb_top,cell_area_um2,3017.84
+scrb_top,core_area_um2,91154.2
 scrb_top,die_area_um2,91518.8
 scrb_top,excepted_endpoints,16
 scrb_top,exceptions,10
-scrb_top,hold_slack_ns,0.006361
+scrb_top,hold_slack_ns,0.009175
 scrb_top,max_delays_ns,1
 scrb_top,period_ns,1
-scrb_top,power_mw,135.219
-scrb_top,setup_slack_ns,0.084241
+scrb_top,power_mw,137.377
+scrb_top,setup_slack_ns,0.043381
 scrb_top,synth_cells,10379
 scrb_top,timed_endpoints,27939
-scrb_top,wire_length_um,221649
+scrb_top,wire_length_um,268561
