@@ -85,8 +85,11 @@ below names its failing case, its severity, the fix, and the testbench run
        112 ps against 100.
      - The top's registers take their tree from the trunk node above the
        nearest partition. Split 40, 20 and 20 ps, the rest for the derate.
+       Not built: two trials of such a trunk read 184.5 and 104.2 ps at SS
+       against the stock tree's 91.1 ps (run r05 record, section 8), so the
+       stock tree stands and the split is pending.
      - Skew check across the hierarchy (``checks-skew``) after the first
-       clock tree
+       clock tree; open
    * - R9
      - medium
      - The first floorplan was undersized. With scan flops, padding and SRAMs
@@ -164,6 +167,26 @@ below names its failing case, its severity, the fix, and the testbench run
      - First routed top. The 6,402 controller ports abut their partition pins,
        so they have neither a buffer nor a wire at the top, and the sign-off
        command's port-buffer and parasitics checks fail on them.
-     - Open. A buffer band between the south edge and the partitions needs a
-       floorplan change against the plan's flush placement.
-     - Top sign-off run 1, listed as pending
+     - The partitions stand 5.4 um above the south edge, over a band that
+       holds a buffer for every controller port, each top pin still directly
+       below its partition pin (the specification, section 9).
+     - Top sign-off run 3 (run r05 record), floorplan check of the band
+   * - W6
+     - high
+     - Top sign-off run 2. Once the top counts each partition's own power,
+       static IR drop reads 9.02% on VDD at the partitions' centres, against
+       1.0%. The drop analysis loads a partition at the centre of each supply
+       pin shape, and each M6 strap was one shape.
+     - The partition's supply pins are cut into one piece for each M5 via, and
+       the top's M7 and M8 straps are twice as dense (the specification,
+       section 9).
+     - Top sign-off run 3 (run r05 record): 0.53% and 0.23%
+   * - W7
+     - medium
+     - Top slack and electrical run on the band. The routed repair times
+       functional mode with ``scan_en`` held, so 39 scan enable pins kept a
+       slew of 0.353 ns against 0.32 ns, and a shift-mode hold path missed by
+       4.7 ps.
+     - An ECO stage on the routed database measures both on extracted wires
+       and repairs only what misses.
+     - Top sign-off run 3 (run r05 record), the stage's report

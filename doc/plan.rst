@@ -691,6 +691,10 @@ the trunk node above the nearest partition, so that only the partition tree is
 unshared. The skew budget of 100 ps is split as 40 ps inside a partition, 20 ps
 between the six partition clock pins, 20 ps between the top's registers and
 the partitions' mean arrival, and the rest for the derate between levels.
+The tree as built is the tree builder's own, which balances the top's
+registers against the latency that the partitions' views give. Trials of the
+designed trunk read more skew than that tree and were not kept (design
+review, R8), so the shares above are not yet met.
 
 10 Physical Rules
 =================

@@ -100,13 +100,36 @@ fill.
      - 575 tracks
      - 19
      - n/a
+   * - r05
+     - scrb_subch
+     - eacab9c
+     - GDS, sign-off run 6
+     - +24.1
+     - 0
+     - +6.3 (FF)
+     - 1 track
+     - 0
+     - n/a
+   * - r05
+     - scrb_top
+     - eacab9c
+     - GDS, sign-off run 3
+     - +43.4
+     - 0
+     - +9.2 (FF)
+     - 259 tracks
+     - 0
+     - n/a
 
-The records of the runs that decided something are in this folder. Runs r01
-to r03: Trial Placement covers the first placements of both levels, the
-patrol ready path and the queue depth. Partition: First Routed Sign-Off Runs
-and Top: First Routed Sign-Off Run cover run r04, the first routed layouts
-and their sign-off runs, and Run r04: Own Checks the project's own checks on
-them. From r04 on, the slacks are the sign-off command's, on extracted
-parasitics with propagated clocks, and overflow is global routing's count
-before detailed routing, which closed with no router violation at both
-levels. DRC counts markers that stock blocks do not have.
+The records of the runs that decided something are in this folder. Runs r01 to
+r03: Trial Placement covers the first placements of both levels, the patrol
+ready path and the queue depth. Partition: First Routed Sign-Off Runs and Top:
+First Routed Sign-Off Run cover run r04, the first routed layouts and their
+sign-off runs, and Run r04: Own Checks the project's own checks on them. Run
+r05: Second Routed Pass and Sign-Off covers run r05, the top's power grid,
+port band, trunk layers and ECO stage, both levels' recorded sign-off runs,
+the own checks and the trials of a designed clock trunk. From r04 on, the
+slacks are the sign-off command's, on extracted parasitics with propagated
+clocks, and overflow is global routing's count before detailed routing, which
+closed with no router violation at both levels. DRC counts markers that stock
+blocks do not have.

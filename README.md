@@ -9,54 +9,61 @@ the clocking. Each partition decodes eight RS(10,8) codewords a line, returns
 corrected halves at one a cycle, writes corrected lines back behind a
 host-write snoop, and counts errors per rank, device, bank and row.
 
-![Top level after routing (run r04)](runs/scrb_top_routed.png)
+![Top level after routing (run r05)](runs/scrb_top_routed.png)
 
 ## Targets and results
 
 The table gives each target against the latest measured figure and the run
-that gave it. Runs r03 and r04 are in the run table (Friarbird-SCRB Runs,
-section 1). Figures marked r04
-come from the sign-off command's runs on the routed partition (its run 4)
-and the routed top (its run 1), built from commit d7fe408, on extracted
-parasitics with propagated clocks. The own checks ran on the same databases.
+that gave it. Runs r03 to r05 are in the run table (Friarbird-SCRB Runs,
+section 1). Figures marked r05 come from the sign-off command's recorded runs
+on the routed partition (its run 6) and the routed top (its run 3), whose
+layouts commit eacab9c builds, on extracted parasitics with propagated
+clocks. The own checks ran on the same databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, partition | >= 0 | +24.1 ps | r04 |
-| Setup at SS, top (partitions by their views) | >= 0 | +84.2 ps | r04 |
-| Hold at SS and FF, partition and top | >= 0 | +6.3 ps and +6.4 ps (FF) | r04 |
-| Flat setup and hold across the hierarchy | >= 0 at SS, TT, FF | setup +16.2 ps (SS), hold +6.7 ps (FF) | r04, `make checks-flat` |
-| Core-clock skew across the hierarchy | <= 100 ps | 93.7 ps (SS), 68.1 (TT), 54.5 (FF) | r04, `make checks-skew` |
+| Setup at SS, partition | >= 0 | +24.1 ps | r05 |
+| Setup at SS, top (partitions by their views) | >= 0 | +43.4 ps | r05 |
+| Hold at SS and FF, partition and top | >= 0 | +6.3 ps and +9.2 ps (FF) | r05 |
+| Flat setup and hold across the hierarchy | >= 0 at SS, TT, FF | setup +16.2 ps (SS), hold +6.7 ps (FF) | r05, `make checks-flat` |
+| Core-clock skew across the hierarchy | <= 100 ps | 91.1 ps (SS), 68.5 (TT), 57.6 (FF) | r05, `make checks-skew` |
 | Throughput (`FIGURE read_gbps`) | >= 32.0 | 32.00 | testbench `workload` |
 | Half-line latency, input to output port | <= 7 cycles | 5 cycles | testbench assertion |
 | Snoop resolution | cycle after the port register | checked by the protocol models and the `snoop` run | `make model`, testbench |
 | Partition cells | about 22,000 (ceiling 44,000) | 18,441 at synthesis, 24,605 placed | r04 |
-| Top's own cells | about 13,000 (ceiling 26,000) | 10,379 at synthesis, 15,200 placed | r04 |
+| Top's own cells | about 13,000 (ceiling 26,000) | 10,379 at synthesis | r05 |
 | Partition starting utilization | 52% | 51.8% | r03 |
 | Channels between partitions | <= 12 um | 11.664 um | r03 |
 | Outline | about 5:1 | 675.2 x 135.5 um (4.98:1) | r03 |
-| SLVT share of cells | <= 28% | 1.1% over all levels | r04, `make checks-slvt` |
-| Static IR drop, share of a level | <= 1.0% per rail | partition 0.75%; top 9.02% (VDD) with the partitions' power counted | r04 |
-| Manufacturability rules report | clean | partition clean; top has 5 clock segments off M6 and M7 | r04, `make checks-rules` |
-| DRC | no class beyond a stock block's | partition clean; top 19 V7 enclosure markers | r04 |
-| LVS | clean | clean at both levels | r04 |
+| SLVT share of cells | <= 28% | 1.1% over all levels | r05, `make checks-slvt` |
+| Static IR drop, share of a level | <= 1.0% per rail | partition 0.75% (VSS); top 0.53% (VDD), partitions' power counted | r05 |
+| Manufacturability rules report | clean | clean at both levels | r05, `make checks-rules` |
+| DRC | no class beyond a stock block's | clean at both levels | r05 |
+| LVS | clean | clean at both levels | r05 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 at each level | testbench |
 
 Power on the workload is 22.3 mW for a partition (15.5 mW of it the SRAMs'
-stated power) and 1.5 mW for the top's own logic. The SRAMs have a typical
-view only, so every figure that rests on them is an estimate.
+stated power) and 137.4 mW for the top with its six partitions, about 3.6 mW
+of it the top's own logic (run r05). The SRAMs have a typical view only, so
+every figure that rests on them is an estimate.
 
 ## Status
 
-The partition `scrb_subch` is signed off: its recorded sign-off run (run 5 in the
-record Partition: First Routed Sign-Off Runs, section 7) ends with SIGNOFF
-PASS. The top is
-not signed off. Its recorded run failed on the items listed in
-`signoff/pending`: port buffers and parasitics of the 6,402 controller ports
-that abut their partition pins, 19 DRC markers on the top grid's V7 vias, and
-static IR drop of 9.02% once the partitions' own power is counted. The project's own checks (flat timing, skew,
-SLVT share, four-state simulation, scan shift, rules report) pass but for the
-top's clock segments and the skew shares noted there.
+The partition `scrb_subch` is signed off: its recorded run 6 (Run r05:
+Second Routed Pass and Sign-Off, section 6) ends with SIGNOFF PASS. The top's
+recorded run 3 passed every check on its layout and failed only on three
+pending rows (parasitics, IR drop, a DRC rule) under which nothing failed any
+more; those rows were removed after it. No whole top run on the trimmed
+pending list has been made yet; `make signoff` makes one.
+
+The project's own checks (flat timing, skew, SLVT share, four-state
+simulation, scan shift, rules report) pass at both levels. The skew of 91.1
+ps at SS meets its 100 ps limit, but its split misses two of the plan's
+shares (49.3 ps inside a partition against 40, 27.7 ps from the top's
+registers to the partitions' mean against 20), and the designed clock trunk
+of design review R8 is not built: trials of it gave more skew than the tree
+builder's own tree (run r05 record, section 8). Both stand in
+`signoff/pending`.
 
 Closed: the specification and interface (`doc/`), the protocol models of the
 write-back queue (`make model`), the whole RTL at full size with
@@ -68,7 +75,7 @@ The RTL is frozen (the specification, section 11). The controller pin order
 is fixed in `flow/pins/south_order.txt`, and the outline, 675.216 by 135.540
 um (91,518.8 um2), is a goal of the top's sign-off configuration.
 
-Open: the pending items.
+Open: the pending items, and the designed clock trunk of design review R8.
 
 ## Building and testing
 
