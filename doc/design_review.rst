@@ -86,8 +86,9 @@ below names its failing case, its severity, the fix, and the testbench run
      - The top's registers take their tree from the trunk node above the
        nearest partition. Split 40, 20 and 20 ps, the rest for the derate.
        Not built: two trials of such a trunk read 184.5 and 104.2 ps at SS
-       against the stock tree's 91.1 ps (run r05 record, section 8), so the
-       stock tree stands and the split is pending.
+       against the stock tree's 91.1 ps (Run r05: Second Routed Pass and
+       Sign-Off, section 9), so the stock tree stands and the split is
+       pending.
      - Skew check across the hierarchy (``checks-skew``) after the first
        clock tree; open
    * - R9
@@ -170,7 +171,8 @@ below names its failing case, its severity, the fix, and the testbench run
      - The partitions stand 5.4 um above the south edge, over a band that
        holds a buffer for every controller port, each top pin still directly
        below its partition pin (the specification, section 9).
-     - Top sign-off run 3 (run r05 record), floorplan check of the band
+     - Top sign-off run 3 (Run r05: Second Routed Pass and Sign-Off),
+       floorplan check of the band
    * - W6
      - high
      - Top sign-off run 2. Once the top counts each partition's own power,
@@ -180,7 +182,8 @@ below names its failing case, its severity, the fix, and the testbench run
      - The partition's supply pins are cut into one piece for each M5 via, and
        the top's M7 and M8 straps are twice as dense (the specification,
        section 9).
-     - Top sign-off run 3 (run r05 record): 0.53% and 0.23%
+     - Top sign-off run 3 (Run r05: Second Routed Pass and Sign-Off):
+       0.53% and 0.23%
    * - W7
      - medium
      - Top slack and electrical run on the band. The routed repair times
@@ -189,4 +192,5 @@ below names its failing case, its severity, the fix, and the testbench run
        4.7 ps.
      - An ECO stage on the routed database measures both on extracted wires
        and repairs only what misses.
-     - Top sign-off run 3 (run r05 record), the stage's report
+     - Top sign-off run 3 (Run r05: Second Routed Pass and Sign-Off),
+       the stage's report

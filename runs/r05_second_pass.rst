@@ -189,7 +189,18 @@ of the plan's shares, 49.3 ps inside a partition against 40 ps and 27.7 ps
 between the top's registers and the partitions' mean against 20 ps, and
 stays on the pending list.
 
-8 Designed trunk trials
+8 Global route overflow
+=======================
+
+Global routing left, in its last pass before detailed routing, 259 tracks
+over the adjusted capacity (25% of each layer held back) on 230 gcell edges
+of the top strip, most between x = 320 and 400 um where the top's logic is
+densest, and 1 track on 1 edge in the partition. The router reported that
+every such edge still had free tracks, and detailed routing closed with no
+violation at both levels. Detailed routing is to start with no overflow, so
+the figure is on the pending list.
+
+9 Designed trunk trials
 =======================
 
 Design review R8 asks for a designed trunk at the top: from the ``clk`` pin
@@ -205,16 +216,16 @@ logic lies mostly above the third and fourth partitions: of the 328 loads of
 the clock port (registers, 75 clock gates, the divider and the clock
 multiplexers), 303 fell to those two clusters.
 
-==========================================  =========  =========  =========
-Figure at SS (ps)                           Stock      Trial A    Trial B
-==========================================  =========  =========  =========
-Whole hierarchy (limit 100)                 91.1       184.5      104.2
-Inside a partition (plan 40)                49.3       50.4       50.4
-Between partition clock pins (plan 20)      16.4       27.3       19.4
-Top registers to partitions' mean (plan 20) 27.7       86.0       36.0
-Partition clock pin arrival                 154-170    139-166    197-216
-Router's final setup slack                  +35.2      +32.9      +48.1
-==========================================  =========  =========  =========
+==============================================  =========  =========  =========
+Figure at SS (ps)                               Stock      Trial A    Trial B
+==============================================  =========  =========  =========
+Whole hierarchy (limit 100)                     91.1       184.5      104.2
+Inside a partition (plan 40)                    49.3       50.4       50.4
+Between partition clock pins (plan 20)          16.4       27.3       19.4
+Top registers to partitions' mean (plan 20)     27.7       86.0       36.0
+Partition clock pin arrival                     154-170    139-166    197-216
+Router's final setup slack                      +35.2      +32.9      +48.1
+==============================================  =========  =========  =========
 
 In trial A the tree builder built trees on the cluster nets and on each net
 behind a clock gate, each on its own, and delay buffers before each cluster
@@ -250,3 +261,22 @@ the partition's 175 ps of latency and from routing, not from the balance.
 
 The stock tree therefore stands. R8's split stays open, with its figures on
 the pending list.
+
+10 Sign-off from a clean checkout
+=================================
+
+``make signoff SIGNOFF_JOBS=8`` was run on a fresh clone of commit 95f0590,
+with an empty build folder and the pending list of that commit, which no
+longer holds the three stale top rows. It synthesized and laid out both
+levels to GDS (the final DEFs equal those of run r05 byte for byte), ran the
+sign-off command on the partition and then the top, and then ``make -k
+checks``, in 36.5 minutes. Both sign-off runs compared their figures with
+``runs/signoff.csv`` and ended::
+
+    SIGNOFF PASS scrb_subch: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    SIGNOFF PASS scrb_top: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
+
+The top's run passed ``levels`` (the partition's run on the same GDS) and
+``record``. The own checks printed the same lines as in section 7.

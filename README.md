@@ -49,12 +49,12 @@ every figure that rests on them is an estimate.
 
 ## Status
 
-The partition `scrb_subch` is signed off: its recorded run 6 (Run r05:
-Second Routed Pass and Sign-Off, section 6) ends with SIGNOFF PASS. The top's
-recorded run 3 passed every check on its layout and failed only on three
-pending rows (parasitics, IR drop, a DRC rule) under which nothing failed any
-more; those rows were removed after it. No whole top run on the trimmed
-pending list has been made yet; `make signoff` makes one.
+Both levels are signed off. `make signoff`, run on a clean checkout of commit
+95f0590, rebuilt both levels to GDS and ended with SIGNOFF PASS for
+`scrb_subch` (29 checks passed) and for `scrb_top` (30 passed), the top's
+`levels` and `record` checks included (Run r05: Second Routed Pass and
+Sign-Off, section 10). The recorded runs behind `runs/signoff.csv` are the
+partition's run 6 and the top's run 3 on the same layouts.
 
 The project's own checks (flat timing, skew, SLVT share, four-state
 simulation, scan shift, rules report) pass at both levels. The skew of 91.1
@@ -62,8 +62,10 @@ ps at SS meets its 100 ps limit, but its split misses two of the plan's
 shares (49.3 ps inside a partition against 40, 27.7 ps from the top's
 registers to the partitions' mean against 20), and the designed clock trunk
 of design review R8 is not built: trials of it gave more skew than the tree
-builder's own tree (run r05 record, section 8). Both stand in
-`signoff/pending`.
+builder's own tree (Run r05: Second Routed Pass and Sign-Off, section 9).
+Both stand in `signoff/pending`, with the global route overflow of section 8
+of that record: 259 tracks over the adjusted capacity at the top, on edges
+that all have free tracks.
 
 Closed: the specification and interface (`doc/`), the protocol models of the
 write-back queue (`make model`), the whole RTL at full size with
