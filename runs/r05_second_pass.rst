@@ -197,8 +197,11 @@ over the adjusted capacity (25% of each layer held back) on 230 gcell edges
 of the top strip, most between x = 320 and 400 um where the top's logic is
 densest, and 1 track on 1 edge in the partition. The router reported that
 every such edge still had free tracks, and detailed routing closed with no
-violation at both levels. Detailed routing is to start with no overflow, so
-the figure is on the pending list.
+violation at both levels. Two placements of the top were tried on copies:
+routability-driven placement changed nothing (its estimate put the worst 1%
+of the routes at 0.965 of its target, so it swelled no cell), and a target
+density of 0.40 in place of 0.55 left 260 tracks on 243 edges. Detailed
+routing is to start with no overflow, so the figure is on the pending list.
 
 9 Designed trunk trials
 =======================
