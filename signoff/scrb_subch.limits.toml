@@ -33,3 +33,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_read_gbps"
 min    = 32.0
+
+# Outline at RTL freeze, from the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 10605.0

@@ -101,3 +101,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_read_gbps"
 min    = 32.0
+
+# Outline at RTL freeze, 675.216 um by 135.540 um
+[[goal]]
+figure = "die_area_um2"
+max    = 91519.0

@@ -106,12 +106,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# ============================================================================
-# Goals
-# ============================================================================
-
-# Outline at the RTL freeze, 675.216 um by 135.540 um
-[[goal]]
-figure = "die_area_um2"
-max    = 91519.0
