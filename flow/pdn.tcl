@@ -259,6 +259,93 @@ if {![info exists partition_master]} {
 
   pdngen
 
+  # Every stack from a rail up to M7 blocks tracks of M3 to M6 at the rail.
+  # Stacks at every strap took a third of the horizontal tracks on M4 and M6
+  # in the strip above the partitions, where all the top's buses run. Each
+  # rail therefore keeps the stacks of every n-th strap of its net, offset
+  # from rail to rail, so that a column of straps blocks only 1/n of them. A
+  # short rail in a channel keeps at least its middle stack. The rails of the
+  # port band, which feed the controller port buffers, keep all of theirs.
+  set band_top [expr {[$core yMin] + round($port_band * $micron)}]
+  set rows_by_y [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows_by_y [$box yMin] [list [$box xMin] [$box xMax]]
+    dict lappend rows_by_y [$box yMax] [list [$box xMin] [$box xMax]]
+  }
+  foreach net_name {VDD VSS} {
+    set stacks [dict create]
+    set pieces [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          set low [[$via getBottomLayer] getName]
+          if {$low ni {M2 M3 M4 M5 M6}} {
+            continue
+          }
+          set center [$box getViaXY]
+          if {$low eq "M2"} {
+            dict set stacks $center 1
+          }
+        } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+          set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        } else {
+          continue
+        }
+        dict lappend pieces $center $box
+      }
+    }
+
+    # Stacks by rail segment, west to east
+    set columns [lsort -integer -unique [lmap center [dict keys $stacks] {lindex $center 0}]]
+    set rails   [lsort -integer -unique [lmap center [dict keys $stacks] {lindex $center 1}]]
+    set segments [dict create]
+    foreach center [lsort -integer -index 0 [dict keys $stacks]] {
+      lassign $center x y
+      set segment ""
+      foreach extent [dict get $rows_by_y $y] {
+        if {$x >= [lindex $extent 0] && $x <= [lindex $extent 1]} {
+          set segment [list $y {*}$extent]
+          break
+        }
+      }
+      dict lappend segments $segment $center
+    }
+
+    set removed 0
+    dict for {segment centers} $segments {
+      if {[lindex $segment 0] < $band_top} {
+        continue
+      }
+      set kept {}
+      foreach center $centers {
+        lassign $center x y
+        set column [lsearch -integer -sorted $columns $x]
+        set rail   [lsearch -integer -sorted $rails $y]
+        if {($column + $rail) % $rail_stagger == 0} {
+          lappend kept $center
+        }
+      }
+      if {$kept eq {}} {
+        set kept [list [lindex $centers [expr {[llength $centers] / 2}]]]
+      }
+      foreach center $centers {
+        if {$center in $kept} {
+          continue
+        }
+        foreach box [dict get $pieces $center] {
+          odb::dbSBox_destroy $box
+        }
+        incr removed
+      }
+    }
+    puts "pdn: $net_name keeps [expr {[dict size $stacks] - $removed}] of [dict size $stacks] rail stacks"
+  }
+
   # Partition pins are single-track M6 straps, which pdngen cannot join to
   # single-track M7 straps, so each crossing gets a via here.
   foreach inst [$block getInsts] {

@@ -21,8 +21,17 @@ puts "clock trunk: [llength $trunk_nets] nets on [join $clock_trunk { and }]"
 # Global route
 # ============================================================================
 
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+# The router writes a congestion report only where routes overflow. An
+# empty report stands for none, so that no old one is read.
+set congestion_reports [list $level_dir/reports/congestion.rpt $level_dir/reports/congestion_repair.rpt]
+file delete {*}$congestion_reports
+foreach {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $level_dir/reports/congestion.rpt -verbose
+if {![file exists $level_dir/reports/congestion.rpt]} {
+  close [open $level_dir/reports/congestion.rpt w]
+}
 
 # ============================================================================
 # Timing on global routes
@@ -32,9 +41,12 @@ estimate_parasitics -global_routing
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $groute_hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_repair.rpt
+  if {![file exists $level_dir/reports/congestion_repair.rpt]} {
+    close [open $level_dir/reports/congestion_repair.rpt w]
+  }
   estimate_parasitics -global_routing
 }
 

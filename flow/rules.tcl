@@ -39,6 +39,21 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set_placement_padding -masters $padded_masters -left $pad_sites -right $pad_sites
 
+# Clock gates get room of their own where a level asks for it. Left
+# together, the top's gates and the root buffers of their trees packed the
+# middle of the strip, whose M4 and M6 then overflowed.
+if {$gate_pad_sites > 0} {
+  set gate_masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[string match ICG* [$master getName]]} {
+        lappend gate_masters $master
+      }
+    }
+  }
+  set_placement_padding -masters $gate_masters -left $gate_pad_sites -right $gate_pad_sites
+}
+
 # ============================================================================
 # Routing layers
 # ============================================================================

@@ -37,6 +37,7 @@ set clock_layers     M4-M6
 set clock_trunk      {M5 M6}
 set pad_min_pins     5
 set pad_sites        1
+set gate_pad_sites   0
 set reserved_layer   M6
 set reserved_every   4
 
@@ -122,7 +123,19 @@ set forwarded_clock        ""
 # Routing
 # ============================================================================
 
-set routing_adjustment     0.25
+# Share of each layer's tracks that global routing holds back
+#   M2, M3  the cells' pin access and most vias
+#   M4      the SRAM pins escape on it
+#   M5      vias only
+#   M6      the reserved tracks and supply pins are blockages already
+set routing_adjustment {
+  M2 0.25
+  M3 0.20
+  M4 0.15
+  M5 0.10
+  M6 0.00
+}
+set groute_hold_margin     0.0
 set routed_setup_margin    5
 set routed_hold_margin     3
 

@@ -34,6 +34,7 @@ set clock_layers     M4-M7
 set clock_trunk      {M6 M7}
 set pad_min_pins     5
 set pad_sites        1
+set gate_pad_sites   20
 set reserved_layer   M7
 set reserved_every   4
 
@@ -67,6 +68,7 @@ set north_east {ref_clk rst_n axi_rst_n ref_rst_n axi_clk_out irq test_mode scan
 set rail_width       0.018
 set m7_width         0.032
 set m7_pitch         2.56
+set rail_stagger     4
 set m8_width         1.6
 set m8_pitch         10.0
 set m9_width         1.6
@@ -114,7 +116,27 @@ set shift_sdc              constraints/scrb_top_shift.sdc
 # Routing
 # ============================================================================
 
-set routing_adjustment     0.25
+# Share of each layer's tracks that global routing holds back
+#   M2, M3  the cells' pin access and most vias
+#   M4, M5  vias only; the top has no SRAM pins on M4
+#   M6      power stacks are blockages already, the partitions' abstracts
+#           close it over them, and the clock trunk's wider spacing is
+#           counted through its routing rule
+#   M7      the reserved tracks are blockages already
+set routing_adjustment {
+  M2 0.25
+  M3 0.20
+  M4 0.10
+  M5 0.10
+  M6 0.00
+  M7 0.00
+}
+
+# A hold repair at global route with no margin also pads every end that
+# meets hold narrowly, which took 2,781 buffers for one end 0.75 ps short and
+# overfilled the port band. Hold is closed on extracted wires after detailed
+# routing, so the estimate here may miss by 1 ps.
+set groute_hold_margin     -1.0
 set routed_setup_margin    5
 set routed_hold_margin     3
 
