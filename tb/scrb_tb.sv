@@ -1558,6 +1558,71 @@ module scrb_tb;
     drain_writebacks(s, 2000);
   endtask
 
+  // Snoops to every line queued behind a waiting head leave its offer in place
+  task automatic queue_snoop_round(input int s, input string name);
+    logic [31:0]  status;
+    addr_t        lines [$];
+    int           depth;
+    longint       snoop_from;
+    longint       offer;
+    longint       commit;
+    bit           held;
+    port_sample_t p;
+    case_start(s);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 40; i++) begin
+      lines.push_back(fresh_addr(s));
+      u_mc.push_read(s, corrected_item(lines[i], i % 10));
+    end
+    wait_idle(s, 400);
+    cycles(40);
+    reg_read(part_reg(s, P_STATUS), status);
+    depth = status[13:8];
+    tb_check(depth >= WBQ_DEPTH_MIN && depth <= WBQ_DEPTH_MAX,
+             $sformatf("sc%0d %s: STATUS 0x%08h with a full queue", s, name, status));
+
+    // One host write a cycle, to each queued line but the head
+    snoop_from = u_mc.cycle + 2;
+    /* verilator unroll_disable */
+    for (int i = 1; i < depth; i++)
+      u_mc.schedule_snoop(s, snoop_from + i - 1, lines[i]);
+    cycles(depth + 6);
+    u_mc.wb_force[s] = 1;
+    cycles(4);
+
+    // Offered from before the snoops to the first cycle of wb_ready
+    offer  = first_offer(s, lines[0]);
+    commit = -1;
+    /* verilator unroll_disable */
+    for (int i = 0; i < u_mc.lanes[s].sample_count() && commit < 0; i++) begin
+      p = u_mc.lanes[s].sample_at(i);
+      if (p.wb_ready)
+        commit = p.cycle;
+    end
+    held = offer >= 0 && offer < snoop_from && commit > snoop_from + depth;
+    /* verilator unroll_disable */
+    for (longint c = offer; held && c <= commit; c++) begin
+      p = sample_in(s, c);
+      if (!(p.wb_valid && !p.wb_last && p.wb_addr == lines[0]))
+        held = 0;
+    end
+    tb_check(held, $sformatf("sc%0d %s: head 0x%09h not offered from cycle %0d to its commit at %0d under %0d snoops",
+                             s, name, lines[0], offer, commit, depth - 1));
+    case_end(s, name, 1, depth - 1);
+  endtask
+
+  // A full round moves the ring by its whole depth, so one line in between
+  // gives the second round another head entry.
+  task automatic queued_snoops(input int s);
+    queue_snoop_round(s, "queued snoops");
+    u_mc.wb_force[s] = 1;
+    u_mc.push_read(s, corrected_item(fresh_addr(s), 2));
+    wait_idle(s, 100);
+    drain_writebacks(s, 300, 12);
+    queue_snoop_round(s, "queued snoops, ring moved by one");
+    u_mc.wb_force[s] = -1;
+  endtask
+
   // A presented first half withdrawn by a snoop is no transfer
   task automatic withdraw_trial(input int s);
     addr_t       a;
@@ -1594,6 +1659,7 @@ module scrb_tb;
     on_every_subchannel("same_address");
     on_every_subchannel("withdraw_trial");
     on_every_subchannel("full_queue");
+    on_every_subchannel("queued_snoops");
 
     // Random host writes against a slow write-back port
     u_mc.err_device_pm = 400;
@@ -3045,6 +3111,7 @@ module scrb_tb;
       "withdraw_trial": withdraw_trial(s);
       "directed_snoop": directed_snoop(s);
       "full_queue":     full_queue(s);
+      "queued_snoops":  queued_snoops(s);
       "counters_exact": counters_exact(s);
       "merge_burst":    merge_burst(s);
       default:          tb_error({"no subchannel task ", name});
