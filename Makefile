@@ -14,6 +14,8 @@ export FLOW_HOME
 include tools/tools.mk
 -include murphi/model.mk
 include scripts/checks.mk
+-include flow/handoff.mk
+-include flow/pictures.mk
 
 help:
 	@echo "make synth        synthesis of both levels"
@@ -310,8 +312,19 @@ pictures-routed: $(BUILD)/scrb_subch/16_fill.odb $(BUILD)/scrb_top/16_fill.odb
 # Continuous integration
 # ============================================================================
 
-.PHONY: ci
-ci: signoff-bench signoff-mutants subch equiv check-subch check-bad top check-top signoff-early
+# The sign-off command's bench and mutant runs go side by side with the
+# layout, equivalence and floorplan checks, each at four threads.
+.PHONY: ci ci-verify ci-layout
+ci:
+	@mkdir -p $(BUILD)/signoff
+	@$(MAKE) --no-print-directory ci-verify > $(BUILD)/ci_verify.log 2>&1 & verify=$$!; \
+	$(MAKE) --no-print-directory ci-layout; status=$$?; \
+	wait $$verify || status=1; \
+	cat $(BUILD)/ci_verify.log; exit $$status
+
+ci-verify: signoff-bench signoff-mutants
+
+ci-layout: subch equiv check-subch check-bad top check-top signoff-early
 
 .PHONY: clean
 clean:
