@@ -128,7 +128,7 @@ set misses [limit_misses]
 note "scan enable free: $misses slew and capacitance misses"
 set changed 0
 if {$misses > 0} {
-  repair_on_routes $routed_setup_margin $routed_hold_margin $rules $drc_report
+  repair_on_routes $routed_setup_margin $eco_hold_margin $rules $drc_report
   set changed 1
 }
 
@@ -141,9 +141,9 @@ if {$changed} {
 }
 read_sdc $shift_sdc
 set hold [worst_hold]
-note [format "shift mode: worst hold slack %.1f ps against a margin of %.1f ps" $hold $routed_hold_margin]
-if {$hold < $routed_hold_margin} {
-  repair_on_routes $routed_setup_margin $routed_hold_margin $rules $drc_report
+note [format "shift mode: worst hold slack %.1f ps against a margin of %.1f ps" $hold $eco_hold_margin]
+if {$hold < $eco_hold_margin} {
+  repair_on_routes $routed_setup_margin $eco_hold_margin $rules $drc_report
   set changed 1
 }
 

@@ -138,7 +138,11 @@ set routing_adjustment {
 # routing, so the estimate here may miss by 1 ps.
 set groute_hold_margin     -1.0
 set routed_setup_margin    5
-set routed_hold_margin     3
+# Functional hold is repaired on extracted wires to a margin over the 3 ps
+# that the ECO stage keeps in shift mode, because sign-off read hold about
+# 2 ps worse than the router did.
+set routed_hold_margin     12
+set eco_hold_margin        3
 
 # ============================================================================
 # Fill
