@@ -137,10 +137,10 @@ set routing_adjustment {
 }
 set groute_hold_margin     0.0
 set routed_setup_margin    5
-# Functional hold is repaired on extracted wires to a margin over the 3 ps
-# that the ECO stage keeps in shift mode, because sign-off read hold about
-# 2 ps worse than the router did.
-set routed_hold_margin     10
+# A higher functional hold margin here changes the partition's views, and
+# with them the balance of the top's tree: at 10 ps the top's registers came
+# 34 ps from the partitions' mean, against 19 ps at 3 ps.
+set routed_hold_margin     3
 set eco_hold_margin        3
 
 # ============================================================================

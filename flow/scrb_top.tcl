@@ -139,8 +139,8 @@ set routing_adjustment {
 set groute_hold_margin     -1.0
 set routed_setup_margin    5
 # Functional hold is repaired on extracted wires to a margin over the 3 ps
-# that the ECO stage keeps in shift mode, because sign-off read hold about
-# 2 ps worse than the router did.
+# that the ECO stage keeps in shift mode, because sign-off read the top's
+# hold about 2 ps worse than the router did.
 set routed_hold_margin     12
 set eco_hold_margin        3
 
