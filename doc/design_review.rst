@@ -85,12 +85,11 @@ below names its failing case, its severity, the fix, and the testbench run
        112 ps against 100.
      - The top's registers take their tree from the trunk node above the
        nearest partition. Split 40, 20 and 20 ps, the rest for the derate.
-       Not built: two trials of such a trunk read 184.5 and 104.2 ps at SS
-       against the stock tree's 91.1 ps (Run r05: Second Routed Pass and
-       Sign-Off, section 9), so the stock tree stands and the split is
-       pending.
-     - Skew check across the hierarchy (``checks-skew``) after the first
-       clock tree; open
+       Not built: trials of such a trunk read 184.5 and 104.2 ps at SS
+       against the stock tree's 91.1 ps (Run r05, section 9), and partition
+       trees of larger buffers or a looser slew limit were no shorter (Run
+       r06, section 4). Closed by R10.
+     - Skew check across the hierarchy (``checks-skew``)
    * - R9
      - medium
      - The first floorplan was undersized. With scan flops, padding and SRAMs
@@ -98,6 +97,25 @@ below names its failing case, its severity, the fix, and the testbench run
      - Utilization counts cells, taps and SRAMs of the scan-mapped netlist.
        The partition is sized from the first scan-mapped synthesis.
      - Floorplan check in CI, first placement run record
+   * - R10
+     - high
+     - The split of R8 was re-derived from the measured insertion delays and
+       reviewed twice on the requirements and the plan alone. The first
+       review rejected it: the shares did not add up for any one pair, the
+       derate share between the levels could not hold, and the claim for
+       every corner had no figures. The second review, of the window
+       derivation now in the specification, section 9, accepted it with
+       changes.
+     - The limit is shown by the window of derated arrivals (95.9, 69.8 and
+       56.9 ps without credit), and three classes are budgeted 50, 15 and
+       20 ps. The second review's changes were made: the classes' pairs and
+       arrivals are defined, the derate rule reworded, and the SRAM pins,
+       the divided clock and the shift mode placed outside the budget with
+       their reasons. Left open from it: 0.9 ps of margin inside a
+       partition at SS, coupling from chip nets on reserved tracks beside
+       the trunks, the forwarded clock's delay buffers, and a designed
+       trunk in place of the tree builder's balancing.
+     - ``checks-skew`` at SS, TT and FF (Run r06)
    * - S1
      - high
      - An asynchronous AXI reset assertion reaches the D inputs of live

@@ -685,16 +685,121 @@ pins are cut into one piece for each of its M5 vias, because the top's drop
 analysis loads a partition at the centre of each pin shape. A strap given as
 one pin would put a partition's whole current at its middle.
 
-``clk`` enters at the north edge of the top. Its trunk runs on M6 and M7 to
-the six partition clock pins, and the top's own registers take their tree from
-the trunk node above the nearest partition, so that only the partition tree is
-unshared. The skew budget of 100 ps is split as 40 ps inside a partition, 20 ps
-between the six partition clock pins, 20 ps between the top's registers and
-the partitions' mean arrival, and the rest for the derate between levels.
-The tree as built is the tree builder's own, which balances the top's
-registers against the latency that the partitions' views give. Trials of the
-designed trunk read more skew than that tree and were not kept (design
-review, R8), so the shares above are not yet met.
+The top's rails reach the M7 straps through via stacks, and every stack
+blocks M3 to M6 tracks beside its rail. With a stack at every strap, a third
+of the horizontal M4 and M6 tracks of the strip were lost to them. Above the
+port band each rail therefore keeps the stack of every fourth strap of its
+net, offset by one strap from rail to rail, so that a column of straps blocks
+a quarter of the rails' tracks. A short rail in a channel keeps at least one
+stack, and the port band's rails keep all of theirs.
+
+``clk`` enters at the north edge of the top. The clock tree script builds the
+structure below and leaves the placing and balancing of the buffers to the
+tree builder.
+
+* Each SRAM clock pin is taken off the clock net before the tree is built and
+  is fed afterwards by a buffer of its own from the net that feeds the
+  nearest register leaf, so that the SRAMs are clocked at the registers'
+  level and not on a macro tree of their own.
+* The top's tree balances the top's registers against the latency that the
+  partitions' views give, so the partitions' own trees count in it.
+* Every net of the tree above the last buffer level is found by query and
+  routed on the trunk layers of section 10 (M5 and M6 in a partition, M6 and
+  M7 at the top), clear of the reserved tracks.
+* The top's clock gates keep 20 free sites (1.08 um) on each side, so that
+  the gates and the roots of their trees do not crowd one spot of the strip.
+* The forwarded ``axi_clk_out`` gets delay buffers in front of its port
+  buffer until its shift-mode hold is met at both corners.
+
+The insertion delays measured on the routed design are given below. They are
+taken from flat timing with both levels' parasitics (run r06). A pin's value
+is the middle of its early and late arrival, and a register range runs from
+the earliest early to the latest late arrival, derate included.
+
+=======================================  ============  ============  ============
+Insertion delay (ps)                     SS            TT            FF
+=======================================  ============  ============  ============
+Clock port to partition clock pins       191 to 201    148 to 153    123 to 127
+Partition registers, mean of the middle  374           280           228
+Partition registers, early to late       328 to 422    246 to 315    200 to 257
+Top registers, early to late             342 to 424    256 to 316    207 to 255
+=======================================  ============  ============  ============
+
+Skew is counted late against early with the 5% derate, so a register pair
+sees 5% of the sum of its two unshared tree paths. With no credit for a
+shared path at all, the skew of any pair is at most the
+latest late arrival less the earliest early arrival of all core registers. At
+374 ps of insertion the derate alone takes about 37 ps of that window at SS,
+which leaves about 60 ps for the spread of the nominal arrivals. The window
+measured 95.9 ps at SS, 69.8 ps at TT and 56.9 ps at FF, so the 100 ps limit
+holds at every corner even without the credit. With the credit, as sign-off
+times it, the worst pair reads 89.2 ps at SS.
+
+Three classes are budgeted so that the part of the design at fault can be
+told. They are checked one by one and are not added together. A pair is any
+two core registers of the class, whether or not a path joins them, and is
+credited with the delay of its shared tree path as at sign-off. The spread
+of the pins and the offset of the top's registers are taken on the middle of
+each early and late arrival, and the offset is that of the top register
+farthest from the partitions' mean.
+
+=====================================  ==========  ======  ======  ======
+Class                                  Budget      SS      TT      FF
+=====================================  ==========  ======  ======  ======
+Two registers in one partition         50 ps       49.1    36.1    31.7
+Spread of the partition clock pins     15 ps       9.8     5.9     3.7
+Top registers to partitions' mean      20 ps       18.8    13.4    10.0
+Any two core registers                 100 ps      89.2    65.2    53.4
+=====================================  ==========  ======  ======  ======
+
+Inside a partition the tree builder reports about 20 ps of skew before
+routing and allows up to 25 ps more for routing, and the derate on the
+partition's 176 ps from its clock pin adds up to 18 ps for two registers that
+share only the pin. 50 ps is given to it, which the routed partition meets
+with 0.9 ps to spare at SS. The spread of the six partition clock pins is
+measured at 10 ps, and 15 ps is given to it. The top's registers are
+balanced to the partitions' mean within 20 ps. That balance rests on the
+partitions' views and moves with them: a partition laid out with more hold
+margin put the top's registers 34 ps from the partitions' mean (run r06).
+
+The budget covers the registers on ``clk`` in the functional mode. The 18
+SRAM clock pins are left out, because their views are typical only, and their
+setup and hold are timed at sign-off with the SRAMs' 10% derate. The paths
+between ``clk`` and the divided ``axi_clk`` are timed at sign-off as paths of
+a generated clock, so their skew is covered by setup and hold there. The
+project's skew check does not measure the shift mode, in which the AXI and
+reference domains' flops join ``clk`` through the clock multiplexer. The
+shift mode rests on sign-off's setup and hold at 200 MHz.
+
+An earlier split gave 40 ps inside a partition, 20 ps between the pins, 20 ps
+to the partitions' mean and the rest to the derate between the levels, on the
+premise of a designed trunk from which the top's registers would take their
+tree above the nearest partition. Trials of that trunk read more skew than
+the tree builder's tree, and partition trees of larger buffers or a looser
+slew limit were no shorter (design review, R8 and R10).
+
+9.1 Size
+--------
+
+The levels are built with ``WBQ_DEPTH`` of 32, the largest allowed. Their
+cell counts are given below (run r06). Placement counts the cells after
+global placement, port buffers and repair, taps left out. The clock trees and
+hold repair add more later.
+
+=====================================  ==========  ==========  ==========
+Cells                                  Partition   Top         Block
+=====================================  ==========  ==========  ==========
+Estimate                               22,000      13,000      145,000
+Synthesis                              18,444      10,385      121,049
+After placement                        20,997      19,425      145,407
+=====================================  ==========  ==========  ==========
+
+The estimates were made for the planned depth of 16, and the build at 32
+still comes out under them at synthesis, by 16% in the partition and 20% in
+the top. The top's placed count holds the 6,402 port buffers of the band.
+Without them it places 13,023 cells against its 13,000. The whole block
+places 145,407 cells against the estimate of about 145,000, with the
+partitions under and the top over by about the port buffers.
 
 10 Physical Rules
 =================
@@ -733,8 +838,9 @@ directly below its partition pin. The file is not changed after the freeze.
 The port band of section 9 was added after the freeze. It moved the partitions
 north within the same outline and changed no pin order.
 
-The outline at the freeze is given below. Its area is a goal of the top's
-sign-off configuration.
+The outline at the freeze is given below. The areas of both levels are goals
+of the locked limits (10,605.0 um2 for the partition and 91,519.0 um2 for the
+top).
 
 ======================  ======================
 Item                    Value

@@ -6,8 +6,8 @@ source scripts/flat_design.tcl
 
 # Limits of the specification in ps: the whole, then its split
 set skew_limit      100.0
-set inside_limit     40.0
-set pins_limit       20.0
+set inside_limit     50.0
+set pins_limit       15.0
 set top_mean_limit   20.0
 
 if {!$clock_tree} {
@@ -363,6 +363,21 @@ puts $report ""
 puts $report "Partition clock pin arrivals (ps): [join [lmap value $pin_arrivals {format %.1f $value}] { }]"
 puts $report [format "Partition register mean arrival: %.1f ps" $partition_mean]
 puts $report [format "Inside a partition, worst pair: %s" [pair_text $inside]]
+foreach level {top partition} {
+  set lates {}
+  set earlies {}
+  dict for {name owner} $by_level {
+    if {$owner eq $level} {
+      lappend lates [dict get $late $name]
+      lappend earlies [dict get $early $name]
+    }
+  }
+  puts $report [format "Register arrivals of the %s, earliest early to latest late: %.1f to %.1f ps" $level \
+    [tcl::mathfunc::min {*}$earlies] [tcl::mathfunc::max {*}$lates]]
+}
+set all_early [tcl::mathfunc::min {*}[lmap name [dict keys $by_level] {dict get $early $name}]]
+set all_late  [tcl::mathfunc::max {*}[lmap name [dict keys $by_level] {dict get $late $name}]]
+puts $report [format "Latest late less earliest early, no common path credit: %.1f ps" [expr {$all_late - $all_early}]]
 close $report
 report_clock_skew -clock clk >> $::env(SKEW_REPORT)
 
@@ -376,7 +391,18 @@ if {$tree_faults} {
 }
 set line [format "skew %s: %.1f ps (limit %.0f), top to partition %.1f ps, split %.1f / %.1f / %.1f ps" \
   $corner [lindex $whole 0] $skew_limit [lindex $cross 0] [lindex $inside 0] $pins_spread $top_offset]
-if {[lindex $whole 0] > $skew_limit} {
+set over {}
+foreach {name value limit} [list "inside a partition" [lindex $inside 0] $inside_limit \
+                                 "partition clock pins" $pins_spread $pins_limit \
+                                 "top registers" $top_offset $top_mean_limit] {
+  if {$value > $limit} {
+    lappend over $name
+  }
+}
+if {[lindex $whole 0] > $skew_limit || $over ne {}} {
+  if {$over ne {}} {
+    append line ", over: [join $over {, }]"
+  }
   puts "MISS  $line"
   exit 1
 }
