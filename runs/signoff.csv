@@ -1,30 +1,30 @@
 name,figure,value
 scrb_subch,bench_cycles,9683
 scrb_subch,bench_read_gbps,32
-scrb_subch,cell_area_um2,3781.1
+scrb_subch,cell_area_um2,3780.29
 scrb_subch,core_area_um2,10164.2
 scrb_subch,die_area_um2,10604.4
 scrb_subch,excepted_endpoints,0
 scrb_subch,exceptions,2
-scrb_subch,hold_slack_ns,0.00631
+scrb_subch,hold_slack_ns,0.006209
 scrb_subch,period_ns,1
-scrb_subch,power_mw,22.2942
-scrb_subch,setup_slack_ns,0.024117
+scrb_subch,power_mw,22.2958
+scrb_subch,setup_slack_ns,0.025357
 scrb_subch,synth_cells,18441
 scrb_subch,timed_endpoints,23290
-scrb_subch,wire_length_um,154785
+scrb_subch,wire_length_um,154760
 scrb_top,bench_cycles,9683
 scrb_top,bench_read_gbps,32
-scrb_top,cell_area_um2,3017.84
+scrb_top,cell_area_um2,3051.08
 scrb_top,core_area_um2,91154.2
 scrb_top,die_area_um2,91518.8
 scrb_top,excepted_endpoints,16
 scrb_top,exceptions,10
-scrb_top,hold_slack_ns,0.009175
+scrb_top,hold_slack_ns,0.012431
 scrb_top,max_delays_ns,1
 scrb_top,period_ns,1
-scrb_top,power_mw,137.377
-scrb_top,setup_slack_ns,0.043381
+scrb_top,power_mw,137.267
+scrb_top,setup_slack_ns,0.064062
 scrb_top,synth_cells,10379
 scrb_top,timed_endpoints,27939
-scrb_top,wire_length_um,268561
+scrb_top,wire_length_um,262831
