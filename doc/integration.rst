@@ -11,7 +11,10 @@ Friarbird-SCRB Integration Notes
 
 Friarbird-SCRB is delivered as one hard block, ``scrb_top``, which contains
 six placements of one hardened partition. Each partition serves one DDR5
-subchannel of the memory controller, and the top holds the shared logic.
+subchannel of the memory controller, and the top holds the common logic. The
+block is built in ASAP7 and runs at 1.0 GHz. Unless a figure names another
+source, it was measured on the layouts of run r06, from which the hand-off
+views of section 14 were written.
 
 The levels and instances are listed below.
 
@@ -24,16 +27,54 @@ Partition instances    ``u_subch0`` to ``u_subch5``, subchannel 0 to 5, west to
                        east along the south edge
 SRAM macros            ``fakeram7_64x256``, ``fakeram7_64x21`` and
                        ``fakeram7_256x32``, one of each in every partition
-Outline                Rectangle of about 5:1, the top's logic in the strip
-                       north of the partitions
+Supplies               ``VDD`` and ``VSS``, one domain
 =====================  ========================================================
 
-2 Ports and Edges
-=================
+2 Outline and Pins
+==================
 
-The controller ports are on the south edge and every other port is on the
-north edge. Outside budgets are the share of the clock period that the block
-leaves outside, measured from the mean clock arrival at the block's registers.
+2.1 Outline
+-----------
+
+The block is a rectangle of about 5:1. The six partitions stand in a row
+5.400 um above the south edge, and the band below them holds a buffer for
+every controller port. The top's own logic fills the strip above the
+partitions and the channels between them.
+
+The sizes are given below.
+
+======================  ======================================================
+Item                    Value
+======================  ======================================================
+Die                     675.216 um x 135.540 um (91,518.8 um2)
+Partition               102.816 um x 103.140 um
+Partition pitch         114.480 um
+Channels                11.664 um
+Port band               5.400 um, south of the partitions
+Top strip               27.000 um, north of the partitions
+======================  ======================================================
+
+Every partition is placed in orientation N. Its origin and its extent in the
+block's coordinates are given below.
+
+==========  ====================  ======================  ====================
+Instance    Origin (um)           x (um)                  y (um)
+==========  ====================  ======================  ====================
+u_subch0    0.000, 5.400          0.000 to 102.816        5.400 to 108.540
+u_subch1    114.480, 5.400        114.480 to 217.296      5.400 to 108.540
+u_subch2    228.960, 5.400        228.960 to 331.776      5.400 to 108.540
+u_subch3    343.440, 5.400        343.440 to 446.256      5.400 to 108.540
+u_subch4    457.920, 5.400        457.920 to 560.736      5.400 to 108.540
+u_subch5    572.400, 5.400        572.400 to 675.216      5.400 to 108.540
+==========  ====================  ======================  ====================
+
+2.2 Ports and edges
+-------------------
+
+The controller ports are on the south edge and every other signal port is on
+the north edge. The west and east edges carry no signal pin. Outside budgets
+are the share of the clock period that the block leaves outside, measured
+from the mean clock arrival at the block's registers (section 4).
 
 =============================  =====  =========  ===========  ================
 Group                          Edge   Clock      Bits         Outside budget
@@ -51,6 +92,53 @@ In the shift mode every functional port and every scan port is budgeted
 2.0 ns of the 5.0 ns period. The outputs that are constant and the inputs
 that are not read are listed in the interface specification, section 1.
 
+2.3 Pin places and layers
+-------------------------
+
+Every signal pin lies on the die edge, on M3 or on M5. An M3 pin is
+0.018 um wide and 0.038 um deep, and an M5 pin is 0.024 um wide and 0.084 um
+deep. The south edge holds 6,402 pins and the north edge 233.
+
+The controller pins of subchannel N lie below partition N, on M3 and M5 in
+turn (534 on M3 and 533 on M5). Their centres run from 23.481 um to
+79.137 um for N = 0 and are shifted by the partition pitch of 114.480 um for
+each further N, so the 1,067 pins of a subchannel take 55.656 um of the edge.
+
+The north pins are grouped as follows, west to east.
+
+=======================================  ====================  =============
+Pins                                     x (um)                Layers
+=======================================  ====================  =============
+``scan_in[7:0]``, ``scan_out[7:0]``      44.124 to 45.660      M5
+``scan_in[15:8]``, ``scan_out[15:8]``    158.604 to 160.044    M5
+``scan_in[23:16]``, ``scan_out[23:16]``  273.084 to 274.620    M5
+AXI write address, data and response     329.913 to 336.465    M3, M5
+Clocks, resets, ``irq``, test controls   337.596 to 339.516    M3, M5
+``scan_in[51:48]``, ``scan_out[51:48]``  339.525 to 340.284    M3, M5
+AXI read address and data                340.317 to 346.293    M3, M5
+``scan_in[31:24]``, ``scan_out[31:24]``  387.564 to 389.100    M5
+``scan_in[39:32]``, ``scan_out[39:32]``  502.044 to 503.580    M5
+``scan_in[47:40]``, ``scan_out[47:40]``  616.524 to 618.060    M5
+=======================================  ====================  =============
+
+The single-bit ports in the middle of the north edge are placed as below.
+
+===============  ==========  =======
+Port             x (um)      Layer
+===============  ==========  =======
+``clk``          337.596     M5
+``ref_clk``      338.625     M3
+``rst_n``        338.652     M5
+``axi_rst_n``    338.769     M3
+``ref_rst_n``    338.844     M5
+``axi_clk_out``  338.913     M3
+``irq``          339.036     M5
+``test_mode``    339.057     M3
+``scan_en``      339.516     M5
+===============  ==========  =======
+
+The supply pins are described in section 8.
+
 3 South Pin Order
 =================
 
@@ -59,13 +147,17 @@ a partition, one a line, west to east. The groups follow the interface
 specification, section 2.1, and every bus starts with bit 0. The partition
 places them in that order on M3 and M5 in turn, centred on its south edge,
 and every ``mcN_`` pin of the top lies straight below the partition pin that
-it feeds, on the same layer.
+it feeds, on the same layer. The hand-off carries a copy of the file with
+each level's views.
 
 The order is the controller's pin order. It was fixed at the RTL freeze
 (the specification, section 11) and is not changed afterwards.
 
 4 Clocks
 ========
+
+4.1 Clock ports
+---------------
 
 The clocks are as follows.
 
@@ -75,62 +167,269 @@ Clock            Period    Source
 ``clk``          1.0 ns    Port, 5.0 ns in the shift mode
 ``axi_clk``      2.0 ns    ``clk`` divided by two in one register, defined at
                            ``u_axi_clk_div.u_axi_clk_buf/Y``
-``axi_clk_out``  2.0 ns    Port, the divided clock forwarded
+``axi_clk_out``  2.0 ns    Port, the divided clock forwarded (section 5)
 ``ref_clk``      10 ns     Port, asynchronous to ``clk``
 ===============  ========  ===================================================
 
-The bus master must be clocked from ``axi_clk_out``, because the AXI ports are
-timed against ``axi_clk``. The constraints define ``axi_clk_out`` as a
-generated clock at the port, so its latency is seen at the pin. An AXI reset
-never stops the divider. In the first cycle of a core reset the divider is
-held low, so one low phase of ``axi_clk_out`` can last two ``clk`` cycles. It
-never gives a runt pulse.
-
 ``ref_clk`` clocks only the tick's toggle register and its own reset
 synchronizer, and a faster reference clock needs a larger ``TICK_DIV``
-(specification, section 6.4). In ``test_mode`` every flop is clocked from
+(the specification, section 6.4). In ``test_mode`` every flop is clocked from
 ``clk`` through a clock multiplexer.
 
-5 Resets
+4.2 Insertion delay
+-------------------
+
+``clk`` enters at the middle of the north edge and feeds the six partition
+clock pins and the top's registers through the block's own tree. The delays
+from the ``clk`` port are given below (run r06). They come from flat timing
+of both levels with their extracted parasitics and the 5% derate. A pin's
+value and the mean are taken on the middle of each early and late arrival,
+and a range runs from the earliest early to the latest late arrival.
+
+=========================================  ==============  ==============  ==============
+Insertion delay (ps)                       SS              TT              FF
+=========================================  ==============  ==============  ==============
+Clock port to partition clock pins         190.9 to 200.7  147.6 to 153.4  123.2 to 126.9
+Partition registers, mean arrival          374.1           279.9           227.6
+Partition registers, early to late         328.2 to 421.7  245.9 to 315.4  200.2 to 257.1
+Top registers, early to late               342.3 to 424.0  255.5 to 315.7  206.8 to 255.1
+Worst skew between any two core registers  89.2            65.2            53.4
+=========================================  ==============  ==============  ==============
+
+The core clock reaches 34,764 registers, 31,440 of them in the partitions and
+3,324 in the top. The SRAM clock pins and the divider register are left out
+of these figures.
+
+4.3 Balancing the chip's clock
+------------------------------
+
+Every port budget counts from the mean clock arrival at the block's
+registers, so the chip's registers that meet the block must see their edge at
+that time. The chip's tree builder must therefore treat the ``clk`` pin as a
+sink with an insertion delay equal to the partition registers' mean arrival,
+which is 374.1 ps at SS, 279.9 ps at TT and 227.6 ps at FF (run r06). The top's
+registers are balanced to the same mean by the block's own tree.
+
+The block's timing models carry this delay in their arcs, so the chip's
+timing of the ports needs no extra latency on the ``clk`` pin.
+
+5 Forwarded AXI Clock
+=====================
+
+The top divides ``clk`` by two in one register, and the divided clock leaves
+on ``axi_clk_out``. The bus master must be clocked from ``axi_clk_out``,
+because the AXI ports are timed against ``axi_clk``. The constraints define
+``axi_clk_out`` as a clock generated from ``axi_clk`` at the port, so its
+latency is seen at the pin. Delay buffers stand in front of its port buffer,
+added until the pin's shift-mode hold was met at SS and FF.
+
+The budgets of the bus master are given below. They count from the mean
+arrival of ``axi_clk`` at the block's AXI registers, in the 2.0 ns period.
+
+=================================  ==========  ==========  =====================
+Ports                              Maximum     Minimum     Left to the master
+=================================  ==========  ==========  =====================
+``s_axi_*`` inputs                 1,000 ps    0 ps        Clock to output and
+                                                           wire, within 1,000 ps
+``s_axi_*`` outputs, ``irq``       1,000 ps    0 ps        Wire and setup, within
+                                                           1,000 ps
+=================================  ==========  ==========  =====================
+
+An input must reach its pin at most 1,000 ps after the edge at the AXI
+registers and must not change before that edge. An output is valid at its
+pin at least 1,000 ps before the next edge, and it can change as early as the
+edge itself, so the master's hold must be met by its own clock and wire.
+
+The edge at the master is the ``axi_clk_out`` edge plus the chip's wire and
+tree, whereas the budgets count from the block's AXI registers. The chip
+must time the difference between the two from flat timing of the hand-off
+netlists and parasitics, because the top's model has no arc on
+``axi_clk_out`` (section 14.4).
+
+An AXI reset never stops the divider. In the first cycle of a core reset the
+divider is held low, so one low phase of ``axi_clk_out`` can last two ``clk``
+cycles. It never gives a runt pulse. In the shift mode the divider toggles on
+``clk`` and ``axi_clk_out`` is timed as a data output with the shift mode's
+2.0 ns budget.
+
+6 Resets
 ========
 
 ``rst_n``, ``axi_rst_n`` and ``ref_rst_n`` are active low and asynchronous at
 the ports. Each passes a two-stage synchronizer of its own domain for its
-assertion and its release, so each needs its own clock running: ``clk`` for
-``rst_n``, ``axi_clk`` for ``axi_rst_n`` and ``ref_clk`` for ``ref_rst_n``.
-They must be held low for at least 16 ``clk`` cycles, 4 ``axi_clk`` cycles and
-4 ``ref_clk`` cycles respectively (specification, section 7.3).
+assertion and its release, so each needs its own clock running. The
+constraints bound the wire from each reset port to its synchronizer's first
+stage at 1,000 ps and cut its hold.
+
+Each reset must be held low at its port for at least the time below
+(the specification, section 7.3).
+
+=============  ==================  ==================================
+Reset          Minimum low         Clock that must run
+=============  ==================  ==================================
+``rst_n``      16 ``clk`` cycles   ``clk``
+``axi_rst_n``  4 ``axi_clk``       ``clk``, from which ``axi_clk`` is
+               cycles              divided
+``ref_rst_n``  4 ``ref_clk``       ``ref_clk``
+               cycles
+=============  ==================  ==================================
 
 At power-up ``clk`` and ``ref_clk`` must run while the resets are held low,
 and the release order is free. After a core reset the core-backed registers
 answer SLVERR until ``STATUS[0]`` reads 0, and every partition clears its
 counter SRAMs in the 256 cycles after the release. Any reset may also be
-asserted alone (specification, section 7.4). The memory controller shares
-``rst_n``, because a core reset discards a partial write-back at both ends. A
-four-state simulation needs ``rst_n`` high for three ``clk`` cycles before its
-first assertion (specification, section 7.5).
+asserted alone (the specification, section 7.4). The memory controller
+shares ``rst_n``, because a core reset discards a partial write-back at both
+ends. A four-state simulation needs ``rst_n`` high for three ``clk`` cycles
+before its first assertion (the specification, section 7.5).
 
-6 Scan
-======
+7 Power
+=======
+
+The power below was measured by the sign-off run r06 on the routed layouts
+with the testbench's ``workload`` run, in the functional mode at TT, with
+``clk`` at 1.0 ns and ``ref_clk`` at 10 ns. The activity comes from a run
+without cell delays, so glitch power is left out. The block counts each
+partition at the 22.3 mW of the partition's own run.
+
+=====================================  ==========  ===========================
+Level                                  Power       Of which
+=====================================  ==========  ===========================
+Partition                              22.3 mW     15.5 mW the SRAMs
+Block, the top with six partitions     137.3 mW    133.8 mW the partitions,
+                                                   about 3.5 mW the top's own
+                                                   logic
+=====================================  ==========  ===========================
+
+The static IR drop is limited to 2% of the supply on each rail, and each
+level's share of it is 1.0%. Each level was analysed at the power above with
+ideal supplies on its own pins, the partition on its M6 supply pins and the
+top on its M9 straps with each partition's current drawn at its pins. The
+drop from the M9 pins to a partition's cells is therefore at most the sum of
+the two levels' drops. The figures are given below (run r06), in percent of
+the 0.7 V supply.
+
+=====================================  ==================  ==================
+Drop                                   VDD                 VSS
+=====================================  ==================  ==================
+Partition, from its M6 pins            0.697% (4.88 mV)    0.746% (5.22 mV)
+Top, from its M9 pins                  0.586% (4.10 mV)    0.473% (3.31 mV)
+Block, both levels together            1.283% (8.98 mV)    1.219% (8.53 mV)
+Left of the 2% for the chip's grid     0.717% (5.02 mV)    0.781% (5.47 mV)
+=====================================  ==================  ==================
+
+The top's worst points are clock buffers in the strip (``clkbuf_0_clk`` for
+VDD and ``clkbuf_leaf_10_clk`` for VSS). The partition's worst VDD point is
+its bank counter SRAM and its worst VSS point a port buffer at the south
+edge. Between its supplies and every M9 strap, the chip's own grid may
+therefore drop at most the remainder above. Both power and drop rest on the
+SRAMs' stated power, so they are estimates (section 10).
+
+8 Supply Straps
+===============
+
+The block's supplies arrive on two layers of straps that cover the whole
+outline. M8 runs east to west and M9 north to south, and each layer carries
+``VSS`` and ``VDD`` in turn at half its pitch, ``VSS`` first. Their figures
+are given below (run r06).
+
+=====================  ==========================  ==========================
+Item                   M8                          M9
+=====================  ==========================  ==========================
+Direction              horizontal                  vertical
+Width                  1.6 um                      1.6 um
+Pitch for each net     10.0 um                     20.0 um
+Offset                 a quarter pitch (2.5 um)    a quarter pitch (5.0 um)
+                       above the core's lower      from the west edge
+                       edge at y = 0.270 um
+First ``VSS`` centre   y = 2.770 um                x = 5.000 um
+First ``VDD`` centre   y = 7.770 um                x = 15.000 um
+Straps                 13 ``VDD``, 14 ``VSS``      33 ``VDD``, 34 ``VSS``
+Extent                 x = 0 to 675.216 um         y = 0.261 to 135.279 um
+=====================  ==========================  ==========================
+
+The supply pins are the 67 M9 straps, each a pin shape of its full length.
+The abstract also shows the ends of the M8 straps at the west and east edges
+as pin shapes. The M8 straps feed single-track M7 straps (0.032 um wide,
+2.56 um apart for each net), which carry the supply to the top's rails and
+to the partitions' M6 supply pins.
+
+The chip must connect to every M9 strap. The block's drop analysis took the
+supply as ideal on each of the 67 M9 pin shapes, so a strap left unfed, or
+fed at one end only, makes the block's share of section 7 optimistic.
+
+9 Tracks for Chip Nets
+======================
+
+Tracks are kept free inside the outline for nets of the chip that cross the
+block. They are given below (run r06).
+
+=======  ===========  ================================  ======================
+Layer    Direction    Tracks (um)                       Where
+=======  ===========  ================================  ======================
+M7       vertical     x = 0.016 + 0.256 k, k = 0 to     Whole die, full height
+                      2637, 2,638 tracks
+M6       horizontal   y = 5.416 + 0.256 k, k = 0 to     Over each partition,
+                      402, 403 tracks a partition       across its 102.816 um
+=======  ===========  ================================  ======================
+
+On M7 one track in four is reserved across the whole die. The block's
+rules check found no wire, cell or pin shape on any of them, and the M7
+supply straps stand midway between them. On M6 each partition reserves one
+track in four, and the top puts no M6 wire over a partition, so these tracks
+are free along the width of each partition. In the channels and in the strip
+the top routes on M6, so a chip net cannot pass on M6 from one partition to
+the next.
+
+The top's abstract closes every layer from M1 to M9 over the whole outline
+but M7, which it closes only between the reserved tracks, a spacing clear of
+a wire on each, so that the chip's router can use them. M6 stays closed in
+the top's abstract, because the top routes on M6 in the strip and the
+channels. The DEF holds the reserved tracks as routing blockages one track
+wide, which a chip that reads the DEF in place of the abstract must remove.
+
+10 SRAM Views and Estimates
+===========================
+
+The three SRAMs have a typical Liberty view only, which serves every corner.
+They carry a 10% derate at sign-off, and their clock pins are left out of
+the skew figures of section 4.2. Their power is what their Liberty view and
+the sign-off configuration state (4.0 mW for a ``fakeram7_64x256``, 2.0 mW
+for a ``fakeram7_256x32`` and 1.0 mW for a ``fakeram7_64x21``).
+
+The following figures rest on these views and are estimates.
+
+* The setup and hold of every path to or from an SRAM at SS and FF, in the
+  partition's and the top's timing models.
+* The power on the workload (section 7), the SRAMs' part of it above all.
+* The static IR drop (section 7), which is computed at that power.
+
+11 Scan
+=======
 
 The design has 52 scan chains, all clocked from ``clk`` in the shift mode
-with ``test_mode`` and ``scan_en`` high. ``test_mode`` is static. The chains
-are assigned as follows.
+with ``test_mode`` and ``scan_en`` high. ``test_mode`` is static. Shift runs
+at 200 MHz (5.0 ns), and the scan ports are budgeted 2.0 ns of that period,
+in and out, from the mean clock arrival of section 4. In the functional mode
+the scan ports keep 400 ps.
 
-==============================================  ======================
-Ports                                           Chains in
-==============================================  ======================
-``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``     ``u_subchN``
-``scan_in[51:48]``, ``scan_out[51:48]``         top
-==============================================  ======================
+The chains are assigned as follows (lengths from run r06).
+
+==============================================  ======================  ===============
+Ports                                           Chains in               Flops a chain
+==============================================  ======================  ===============
+``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``     ``u_subchN``            655
+``scan_in[51:48]``, ``scan_out[51:48]``         top                     858, 857, 858
+                                                                        and 857
+==============================================  ======================  ===============
 
 Scan flops are swapped in after the floorplan and stitched by location after
 global placement. The RTL therefore ties every ``scan_out`` low, and the
 chain lengths are known only from the stitched netlist. No chain ends on a
 synchronizer's first stage, and no chain leaves its partition.
 
-7 Controller Contract
-=====================
+12 Controller Contract
+======================
 
 The memory controller must keep the following rules on each subchannel.
 
@@ -155,49 +454,146 @@ The memory controller must keep the following rules on each subchannel.
 The outcomes where snoops, reads and write-backs meet on one line are listed
 in the interface specification, section 4.2.
 
-8 Hand-off Views
-================
-
-The Makefile builds the hand-off views of both levels. The views and their
-state are as follows.
-
-================================  ===========  ===============================
-View                              Levels       State
-================================  ===========  ===============================
-RTL and SRAM simulation models    both         Now, ``rtl/`` and ``macros/``
-SDC, functional and shift modes   both         Now, ``constraints/``
-Synthesized netlist               both         Now, ``make synth``
-Placed database, scan-stitched    partition    Now, ``make subch``, through
-netlist                                        detailed placement
-Placed database                   top          Later, needs the partition's
-                                               LEF and Liberty
-LEF abstract, Liberty per corner  partition    Later, from the routed
-                                               partition
-Routed netlist, SPEF              both         Later, with the clock tree and
-                                               routing stages
-GDS                               both         Later, with routing and the
-                                               GDS merge
-================================  ===========  ===============================
-
-The Makefile already holds the rule for the partition's LEF and Liberty. The
-routed databases, the GDS and the rules script of section 9 are handed over
-together.
-
-9 Manufacturability Rules
-=========================
+13 Manufacturability Rules
+==========================
 
 The product's manufacturability rules are applied to the stock kit by one
-script, ``flow/rules.tcl``, at both levels. It runs as its own stage after the
-floorplan and writes the reserved tracks into the database as routing
-blockages. The placement stages source it again, because the padding is a
-setting of the session. It reads its values from the level's settings file in
-``flow/`` and records them in ``reports/rule_settings.rpt`` in the level's
-build folder.
+script at both levels, which the hand-off carries as ``rules.tcl``. It runs
+as its own stage after the floorplan and writes the reserved tracks into the
+database as routing blockages. The placement stages source it again, because
+the padding is a setting of the session.
 
 The script applies the following rules.
 
 * One free site on each side of every cell with five or more signal pins.
-* Signal and clock routing restricted to the level's layers.
-* One track in four blocked on the reserved layer across the whole die.
+* Signal and clock routing restricted to the level's layers (M1 to M6 in a
+  partition, M1 to M7 at the top).
+* One track in four blocked on the reserved layer across the whole die (M6
+  in a partition, M7 at the top).
 
-The values of each level are in the specification, section 10.
+The values of each level are in the specification, section 10. The rules
+report of each level, written again by the hand-off, found every rule met
+(run r06).
+
+14 Hand-off Views
+=================
+
+14.1 Building the views
+-----------------------
+
+The views are rebuilt with the following commands.
+
+=======================  =====================================================
+Command                  Result
+=======================  =====================================================
+``make gds``             Both levels to GDS, with the partition's LEF and
+                         Liberty, in each level's build folder
+``make handoff``         The views of both levels in ``build/handoff/``, the
+                         rules reports, the listings and the read-back
+``make handoff-check``   The read-back alone, on the views already in
+                         ``build/handoff/``
+=======================  =====================================================
+
+``make handoff`` starts no layout run. It stops when an input is missing,
+when an input changed less than 60 s before, when a level's DEF, netlist or
+GDS is older than its database, or when the top was built on older partition
+views. It writes each corner's parasitics and model from the final database,
+runs the rules report, lists every file with its size and MD5 in
+``MANIFEST.txt`` and ends with the read-back. It fails if its inputs changed
+while it ran. The logs and step times are kept in ``build/handoff/logs/`` and
+the read-back's logs in ``build/handoff/check/``.
+
+14.2 Views
+----------
+
+Each level's views are written to ``build/handoff/scrb_top/`` and
+``build/handoff/scrb_subch/``, with the names below for the top.
+
+========================================  ======================================
+File                                      Contents
+========================================  ======================================
+``scrb_top.lef``                          Abstract, the same at every corner
+``scrb_top_SS.lib``, ``_TT``, ``_FF``     Timing model of each corner
+``scrb_top_SS.spef``, ``_TT``, ``_FF``    Parasitics of the top level, the
+                                          partitions as blocks
+``scrb_top.v``                            Routed netlist, scan-stitched, with
+                                          fill and tap cells
+``scrb_top.def``, ``scrb_top.odb``        Final layout, filled
+``scrb_top.gds``                          GDS, the partitions merged in, the
+                                          SRAMs as empty cells
+``scrb_top_func.sdc``,                    Constraints of both modes
+``scrb_top_shift.sdc``
+``rules.tcl``, ``scrb_top_rules.rpt``     Manufacturability rules and their
+                                          report
+``south_order.txt``                       Controller pin order (section 3)
+``MANIFEST.txt``                          Source database, checkout, and the
+                                          size and MD5 of every file
+========================================  ======================================
+
+Flat timing of the whole block needs both levels' netlists and parasitics,
+the partition's parasitics read once for each instance. The RTL and the SRAM
+simulation models stay in ``rtl/`` and ``macros/``.
+
+14.3 Read-back
+--------------
+
+The read-back reads the top's abstract and each corner's model as the chip
+reads them. It checks them against the DEF and against flat timing of both
+netlists on the hand-off's own parasitics. The run r06 views passed at SS, TT
+and FF with the following results.
+
+* The abstract has 233 pins on the north edge and 6,402 on the south edge,
+  as the DEF has.
+* Every signal pin has the layer, shape and direction of the DEF.
+* The DEF and the abstract have 6,637 ports (6,635 signal), and the model
+  has the 6,635 signal ports.
+
+The model's port timing is compared with flat timing on 2,464 inputs, the
+2,412 controller inputs and the 52 scan inputs. Both take the clock edge at
+the ``clk`` port, so the hold slacks are negative by about the insertion
+delay that the chip's balanced clock covers (section 4.3). The worst slacks
+and the spread of the model against flat timing, port by port, are given
+below (run r06).
+
+======  ===================  ==================  ==================  ==================
+Corner  Setup, model / flat  Model off flat      Hold, model / flat  Model off flat
+======  ===================  ==================  ==================  ==================
+SS      478.0 / 476.5 ps     +0.9 to +1.7 ps     -295.7 / -293.6 ps  -2.1 to -1.1 ps
+TT      537.2 / 535.6 ps     +1.0 to +1.8 ps     -231.3 / -229.0 ps  -2.3 to -1.3 ps
+FF      569.3 / 567.9 ps     +0.9 to +1.6 ps     -194.4 / -192.3 ps  -2.1 to -1.2 ps
+======  ===================  ==================  ==================  ==================
+
+At every corner the worst setup path starts at the snoop address input
+``mc2_snp_addr[22]``, and the worst hold path at ``scan_in[40]``, a chain
+input of ``u_subch5``. The model may read setup up to 2 ps kinder than flat
+timing, because it lumps the clock port's wire into the pin's capacitance,
+and its hold may never be kinder.
+
+14.4 Known limits of the views
+------------------------------
+
+The views have the following limits.
+
+* The top's model has no arc on ``axi_clk_out``, so no path passes that pin
+  in the chip's timing (section 5).
+* The model relates the AXI ports to ``clk``, although they are captured on
+  the divided clock. The AXI ports and ``irq`` were therefore left out of
+  the comparison of section 14.3, with the reset inputs. The bus interface
+  must be timed against the budgets of section 5 or on the flat netlist.
+* Only inputs were compared. The model's output arcs were not held against
+  flat timing.
+* The model leaves out path exceptions given with ``-through`` or ``-to``,
+  which here are the 1,000 ps bound and the cut hold on the crossing from
+  ``ref_clk`` to ``clk``. That crossing lies inside the block, and the model
+  may be too tight where it leaves them out.
+* Both SDC files source ``/opt/signoff/sdc.tcl``, which gives the procedure
+  that measures the mean clock arrival for the port budgets. Integration
+  needs that file too to read the constraints.
+* The hand-off SPEF files of SS and TT differ from that of FF only in how a
+  few nets are split into segments. Every net's total capacitance is the
+  same in all three, because the kit's extraction rules hold one process
+  model.
+* The abstract closes every layer over the whole outline, the free tracks
+  of section 9 included.
+* The kit has no layout of the SRAMs, so they stand in both levels' GDS as
+  empty cells.

@@ -79,9 +79,75 @@ read_sdc $model_sdc
 write_timing_model -library_name ${level}_${corner} -cell_name $level $out_dir/${level}_${corner}.lib
 
 # The abstract is the same at every corner. Every layer in use is closed over
-# the whole block, so a parent routes over it only on free layers.
+# the whole block but for the reserved tracks, so a parent routes over it on
+# free layers and on those tracks.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
+
+  # The reserved tracks are kept free for the parent's nets, so the reserved
+  # layer is closed only between them, a spacing clear of a wire on each.
+  set block    [ord::get_db_block]
+  set micron   [$block getDbUnitsPerMicron]
+  set die      [$block getDieArea]
+  set layer    [[ord::get_db_tech] findLayer $reserved_layer]
+  set spacing  [$layer getSpacing]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  set die_box  [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set axis     [expr {$vertical ? 0 : 1}]
+  set tracks {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer} {
+      set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend tracks [list [lindex $edges $axis] [lindex $edges [expr {$axis + 2}]]]
+    }
+  }
+  if {[llength $tracks] == 0} {
+    error "handoff: no reserved tracks on $reserved_layer in the database"
+  }
+
+  # One closed strip between two tracks, across the whole die
+  proc strip {low high vertical die_box micron} {
+    lassign $die_box x0 y0 x1 y1
+    if {$vertical} {
+      set corners [list $low $y0 $high $y1]
+    } else {
+      set corners [list $x0 $low $x1 $high]
+    }
+    return [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $corners {expr {double($value) / $micron}}]]
+  }
+
+  set tracks [lsort -integer -index 0 $tracks]
+  set strips {}
+  set from [lindex $die_box $axis]
+  set end  [lindex $die_box [expr {$axis + 2}]]
+  foreach track $tracks {
+    lassign $track low high
+    if {$low - $spacing > $from} {
+      lappend strips [strip $from [expr {$low - $spacing}] $vertical $die_box $micron]
+    }
+    set from [expr {$high + $spacing}]
+  }
+  if {$from < $end} {
+    lappend strips [strip $from $end $vertical $die_box $micron]
+  }
+  if {[llength $strips] < [llength $tracks]} {
+    error "handoff: [llength $strips] strips around [llength $tracks] reserved tracks on $reserved_layer"
+  }
+
+  set source [open $out_dir/$level.lef]
+  set text [read $source]
+  close $source
+  set whole [format "    LAYER %s ;\n     RECT  0 0 %s %s ;\n" $reserved_layer \
+    [format %g [expr {double([$die xMax]) / $micron}]] [format %g [expr {double([$die yMax]) / $micron}]]]
+  if {[string first $whole $text] < 0} {
+    error "handoff: the abstract has no whole-die obstruction on $reserved_layer"
+  }
+  set text [string map [list $whole "    LAYER $reserved_layer ;\n[join $strips \n]\n"] $text]
+  set sink [open $out_dir/$level.lef w]
+  puts -nonewline $sink $text
+  close $sink
+  puts "handoff: $reserved_layer closed in [llength $strips] strips around [llength $tracks] reserved tracks"
 }
 
 puts "handoff: $level $corner written"
