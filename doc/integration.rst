@@ -85,12 +85,20 @@ Group                          Edge   Clock      Bits         Outside budget
 ``axi_clk_out``                north  axi_clk    1
 ``clk``, ``ref_clk``, resets   north             5
 ``scan_in``, ``scan_out``      north  clk        104          400 ps
-``scan_en``, ``test_mode``     north             2
+``scan_en``                    north  clk        1            2.0 ns in shift
+``test_mode``                  north  static     1
 =============================  =====  =========  ===========  ================
 
 In the shift mode every functional port and every scan port is budgeted
-2.0 ns of the 5.0 ns period. The outputs that are constant and the inputs
-that are not read are listed in the interface specification, section 1.
+2.0 ns of the 5.0 ns period. ``scan_en`` and ``test_mode`` must be held at 0
+in the functional mode, where the constraints set them by case analysis, and
+``test_mode`` is held at 1 for shift and capture. The outputs that are
+constant and the inputs that are not read are listed in the interface
+specification, section 1. The RTL ties ``scan_out`` low and leaves
+``scan_in`` unread there, but in the hand-off netlist every ``scan_in`` and
+``scan_out`` bit, ``[51:48]`` included, carries a chain (section 11) and must
+be connected. The partition ports of the interface specification, section
+2.2, connect inside the block and need nothing from the chip.
 
 2.3 Pin places and layers
 -------------------------
@@ -424,20 +432,22 @@ Ports                                           Chains in               Flops a 
 ==============================================  ======================  ===============
 
 Scan flops are swapped in after the floorplan and stitched by location after
-global placement. The RTL therefore ties every ``scan_out`` low, and the
+global placement. In RTL simulation every ``scan_out`` therefore reads 0, and the
 chain lengths are known only from the stitched netlist. No chain ends on a
 synchronizer's first stage, and no chain leaves its partition.
 
 12 Controller Contract
 ======================
 
-The memory controller must keep the following rules on each subchannel.
+The block holds ``rd_ready`` low only while the partition is in reset, and
+``rsp_*`` has no ready, because every half returns five cycles after it was
+accepted. The memory controller must keep the following rules on each
+subchannel.
 
-* ``rd_ready`` is low only while the partition is in reset. The two halves of
-  a line are consecutive accepted transfers, first ``rd_last`` = 0 and then
-  ``rd_last`` = 1 with the same ``rd_addr``, with any gap between them.
-* ``rsp_*`` has no ready, and every half returns five cycles after it was
-  accepted.
+* The two halves of a line are consecutive accepted transfers, first
+  ``rd_last`` = 0 and then ``rd_last`` = 1 with the same ``rd_addr``, with
+  any gap between them.
+* ``rsp_*`` must be taken in the cycle in which it is valid.
 * A write-back is committed when its first half is accepted. The first half's
   ``wb_valid`` may fall and its payload change before that, so nothing may be
   reserved on a first half that was not accepted. The second half is held
@@ -593,7 +603,24 @@ The views have the following limits.
   few nets are split into segments. Every net's total capacitance is the
   same in all three, because the kit's extraction rules hold one process
   model.
-* The abstract closes every layer over the whole outline, the free tracks
-  of section 9 included.
+* The top's abstract closes every layer over the whole outline but the
+  reserved M7 tracks of section 9, and M6 over the partitions stays closed.
 * The kit has no layout of the SRAMs, so they stand in both levels' GDS as
   empty cells.
+
+15 Open Items
+=============
+
+The notes do not yet give the following, which a reading against the
+interface specification found missing.
+
+* The arrival of ``axi_clk`` at the AXI registers and at ``axi_clk_out`` at
+  each corner, and how the chip's timing should treat the model's AXI arcs,
+  which are related to ``clk``.
+* Load and transition limits for ``axi_clk_out``.
+* The timing of the capture mode (``test_mode`` = 1, ``scan_en`` = 0), which
+  no constraint set of the block covers.
+* The cycles from each reset at its port to the outputs that it clears, and
+  the values of the controller outputs during a core reset other than
+  ``rd_ready``.
+* The model's output arcs against flat timing (section 14).

@@ -120,6 +120,26 @@ fill.
      - 259 tracks
      - 0
      - n/a
+   * - r06
+     - scrb_subch
+     - 53c58ca
+     - GDS, recorded sign-off run
+     - +25.4
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - n/a
+   * - r06
+     - scrb_top
+     - 53c58ca
+     - GDS, recorded sign-off run
+     - +64.1
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - n/a
 
 The records of the runs that decided something are in this folder. Runs r01 to
 r03: Trial Placement covers the first placements of both levels, the patrol
@@ -128,7 +148,10 @@ First Routed Sign-Off Run cover run r04, the first routed layouts and their
 sign-off runs, and Run r04: Own Checks the project's own checks on them. Run
 r05: Second Routed Pass and Sign-Off covers run r05, the top's power grid,
 port band, trunk layers and ECO stage, both levels' recorded sign-off runs,
-the own checks and the trials of a designed clock trunk. From r04 on, the
+the own checks and the trials of a designed clock trunk. Run r06: Route
+Overflow, Hold Margins and the Clock Budget covers the top's rail stacks, the
+per-layer route capacity, the hold margins and the re-derived clock budget,
+and Run r07: Release 1.0 the release sign-off. From r04 on, the
 slacks are the sign-off command's, on extracted parasitics with propagated
 clocks, and overflow is global routing's count before detailed routing, which
 closed with no router violation at both levels. DRC counts markers that stock
