@@ -29,6 +29,14 @@ modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.030]
 
+# Core clock, stuck-at capture, where the partition is timed in that mode
+[[timing.clock]]
+name           = "clk"
+modes          = ["capture"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.030]
+optional       = true
+
 # Sustained read-return throughput
 [[goal]]
 figure = "bench_read_gbps"

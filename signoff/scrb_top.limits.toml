@@ -41,10 +41,17 @@ modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.030]
 
-# Any other clock in either mode
+# Core clock, stuck-at capture in test mode at the tester's rate
+[[timing.clock]]
+name           = "clk"
+modes          = ["capture"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+# Any other clock in any mode
 [[timing.clock]]
 name           = "*"
-modes          = ["func", "shift"]
+modes          = ["func", "shift", "capture"]
 uncertainty_ns = [0.008, 0.030]
 
 # Host-write snoop
@@ -64,27 +71,29 @@ output_ns = [0.0, 0.350]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5
 
-# AXI4-Lite register bus
+# AXI4-Lite register bus, counted from axi_clk_out at its pin
 [[timing.port]]
 name      = "s_axi_*"
 modes     = ["func"]
 input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+against   = "pin"
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5
 
-# Interrupt, on the bus clock
+# Interrupt, on the bus clock, counted from axi_clk_out at its pin
 [[timing.port]]
 name      = "irq"
 modes     = ["func"]
 output_ns = [0.0, 1.0]
+against   = "pin"
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5
 
-# Scan data at the 200 MHz shift clock
+# Scan data at the 200 MHz shift and capture clock
 [[timing.port]]
 name      = "scan_*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_L"
@@ -93,7 +102,7 @@ load_ff   = 5
 # Every port, clocks and resets included
 [[timing.port]]
 name    = "*"
-modes   = ["func", "shift"]
+modes   = ["func", "shift", "capture"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
