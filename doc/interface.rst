@@ -451,7 +451,93 @@ follows.
      - No response. Ready and valid outputs and ``irq`` are low during the
        reset.
 
-4.6 Error log and walkers
+4.6 Reset latencies
+-------------------
+
+The figures below give, for each reset port, the cycle from which each output
+shows its reset value after the port falls and its working value after the
+port rises. Counts are in cycles of the named clock. Cycle 1 begins at the
+first rising edge of that clock at which the port has its new level, and an
+output listed at cycle N changes at the N-th such edge, so it can still show
+its old value in cycle N-1. The figures were measured by the testbench run
+``+test=reset_timing`` on the RTL, in Verilator and in the four-state
+simulator with the same result, and the run checks every one of them against
+its own table of expected cycles.
+
+The run asserts each reset alone while all six subchannels carry back-to-back
+read halves, corrected lines wait on ``wb_*``, patrol requests wait on
+``pat_*`` and an enabled interrupt is pending, so that every valid, every
+ready and ``irq`` is at its working value when the reset arrives. During the
+core reset a first half is presented on ``rd_*`` throughout, so that
+``rsp_valid`` must be cleared and can't simply drain.
+
+The core reset (``rst_n``) gives the following figures in ``clk`` cycles, for
+every subchannel N. An output with a value is held at it in every cycle from
+the listed cycle until cycle 4 after the release, and the partition leaves
+reset in cycle 5, when ``rd_ready`` rises. A blank release entry means that
+the output keeps its reset value until traffic, the walker or a register
+write sets it.
+
+===================  ===============  ========================  ============
+Output               From assertion   Value during reset        From release
+===================  ===============  ========================  ============
+mcN_rd_ready         5                0                         5 (high)
+mcN_rsp_valid        6                0
+mcN_rsp_last         6                0
+mcN_rsp_patrol       6                0
+mcN_rsp_status       6                0
+mcN_rsp_device       6                0
+mcN_rsp_id           6                0
+mcN_rsp_data         not held         any, ``rsp_valid`` is 0
+mcN_wb_valid         6                0
+mcN_wb_last          6                0
+mcN_wb_addr          not held         any, ``wb_valid`` is 0
+mcN_wb_data          not held         any, ``wb_valid`` is 0
+mcN_pat_valid        6                0
+mcN_pat_addr         6                0
+irq                  6                0
+s_axi ready, valid   not cleared      working
+===================  ===============  ========================  ============
+
+``rd_ready`` falls one cycle before the other controller outputs. ``irq``
+stays low after the release because the core reset clears ``IRQ_ENABLE``. The
+bus keeps answering during a core reset as section 3.1 describes, and a read
+of ``ID`` in the reset was answered with OKAY.
+
+The AXI reset (``axi_rst_n``) gives the following figures. It clears only the
+bus outputs and ``irq``. Every controller valid and ready kept its working
+value in every cycle of the reset and of the release.
+
+===================  ================  ===========  ================  ===========
+Output               From assertion,   From         From release,     From
+                     ``axi_clk``       assertion,   ``axi_clk``       release,
+                                       ``clk``                        ``clk``
+===================  ================  ===========  ================  ===========
+s_axi_awready        3                 6
+s_axi_wready         3                 6
+s_axi_bvalid         3                 6
+s_axi_arready        3                 6
+s_axi_rvalid         3                 6
+irq                  3                 6            3 (pending)       6
+===================  ================  ===========  ================  ===========
+
+Every output in the table is 0 during the reset. ``irq`` returns to the level
+of its pending, enabled sources, which the AXI reset leaves alone. The ready
+and valid outputs have no release figure, because they rise only in answer to
+a request. The bus reset was applied at ten offsets from the start of a write
+and of a read of ``ID``, with a master that is slow to take the response, so
+that each output was seen active in the cycle before its figure in at least
+one of them. The port fell 0.4 ``clk`` periods after a rising edge of
+``axi_clk`` in every case. The ``axi_clk`` figures do not depend on that
+phase, and the ``clk`` figures were measured for it alone.
+
+The reference reset (``ref_rst_n``) clears no output. Every controller valid
+and ready and ``irq`` kept its working value in every cycle of a reset of 8
+``ref_clk`` cycles and of the 4 ``clk`` cycles after it, and a read of ``ID``
+during it was answered with OKAY. The reset stops the ticks (specification,
+section 6.4).
+
+4.7 Error log and walkers
 -------------------------
 
 The outcomes where log events, pops and walker writes meet are as follows.

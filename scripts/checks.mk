@@ -173,8 +173,8 @@ checks-fourstate: $(CHECK_MODELS)
 $(foreach level,$(CHECK_LEVELS),$(if $(SCAN_NETLIST_$(level)),,$(eval SCAN_NETLIST_$(level) := $(call check_netlist,$(level)))))
 
 # The top's chains run through the partition's netlist.
-# $(call scan_run,LEVEL,NETLISTS,DIR): traces the chains, writes the
-# testbench and shifts a pattern through every chain
+# $(call scan_run,LEVEL,NETLISTS,DIR[,PLUSARGS]): traces the chains, writes
+# the testbench and shifts a pattern through every chain
 scan_run = mkdir -p $(3); \
   python3 scripts/scan_bench.py --top $(1) --bench $(3)/scrb_scan_tb.sv --report $(3)/chains.rpt \
     --label "$(1) ($(notdir $(firstword $(2))))" $(2) > $(3)/trace.log 2>&1; code=$$?; \
@@ -182,7 +182,7 @@ scan_run = mkdir -p $(3); \
     grep -q '^MISS ' $(3)/trace.log || echo "MISS  scan $(1): chains not traced, see $(3)/trace.log"; \
   else \
     $(call file_list,$(2) $(MACRO_MODELS) $(CHECK_MODELS) $(3)/scrb_scan_tb.sv,$(3)/files.f); \
-    $(call check_sim,$(3)/files.f,scrb_scan_tb,$(3)/sim.log,); code=$$?; \
+    $(call check_sim,$(3)/files.f,scrb_scan_tb,$(3)/sim.log,$(4)); code=$$?; \
     grep -E '^MISS  chain' $(3)/sim.log | head -8; \
     $(call verdict,$(3)/sim.log,scan $(1)); \
   fi
@@ -214,7 +214,7 @@ LONG_BRANCH_ENV = FLAT_TOP_NETLIST=tests/cases/long_branch_top.v FLAT_TOP_SPEF=t
   FLAT_PARTITION_NETLIST=tests/cases/long_branch_subch.v FLAT_PARTITION_SPEF=tests/cases/long_branch_subch.spef \
   FLAT_SDC=tests/cases/long_branch.sdc FLAT_CORNER=SS
 
-checks-bad: $(CHECK_MODELS)
+checks-bad: $(CHECK_MODELS) reset-timing-bad
 	@mkdir -p $(BAD); bad=0; \
 	$(LONG_BRANCH_ENV) FLAT_REPORT=$(BAD)/flat.rpt $(LAYOUT_CHECK) scripts/flat_timing.tcl > $(BAD)/flat.log 2>&1; code=$$?; \
 	$(call expect_miss,flat,$(BAD)/flat.log,^MISS  flat SS: .*hold WNS -); \
@@ -238,5 +238,27 @@ checks-bad: $(CHECK_MODELS)
 	  || { cat $(BAD)/scan_make.log; exit 1; }; \
 	{ $(call scan_run,scrb_subch,$(BAD)/scan_stuck_enable.v,$(BAD)/scan); } > $(BAD)/scan.log 2>&1; \
 	$(call expect_miss,scan,$(BAD)/scan.log,^MISS  chain [0-9]+: .* bits wrong); \
+	{ $(call scan_run,scrb_subch,$(SCAN_NETLIST_scrb_subch),$(BAD)/scan_late,+late_enable); } > $(BAD)/scan_late.log 2>&1; \
+	$(call expect_miss,scan enable order,$(BAD)/scan_late.log,^MISS  scan [0-9]+ strobes of scan_out less than one clk period); \
 	if [ $$bad -ne 0 ]; then echo "checks-bad: FAIL"; exit 1; fi; \
 	echo "checks-bad: PASS, every check failed on its bad input"
+
+# The testbench's reset latency run, against its table shifted by one cycle,
+# must end in BENCH FAIL with a miss against the table. The simulator's exit
+# code does not tell a failed run, so the log decides.
+BENCH_FILES := model/scrb_ref_pkg.sv tb/scrb_tb_pkg.sv tb/scrb_tb.sv tb/scrb_tb_axi.sv tb/scrb_tb_mc.sv
+
+.PHONY: reset-timing-bad
+reset-timing-bad:
+	@mkdir -p $(BAD)
+	@$(call file_list,$(FOURSTATE_RTL) $(MACRO_MODELS) $(KIT_MODELS) $(BENCH_FILES),$(BAD)/reset_timing.f)
+	@echo "bench      +test=reset_timing +reset_timing_skew=1 (must fail)"
+	@$(call check_sim,$(BAD)/reset_timing.f,scrb_tb,$(BAD)/reset_timing.log,+test=reset_timing +reset_timing_skew=1); \
+	code=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(BAD)/reset_timing.log | tail -1); \
+	miss=$$(grep -Em1 '^ERROR .*reset_timing: .*, table [0-9]+$$' $(BAD)/reset_timing.log); \
+	if [ "$$verdict" != "BENCH FAIL" ]; then \
+	  echo "reset-timing-bad: FAIL, the run ended with '$${verdict:-no verdict}' (exit $$code), see $(BAD)/reset_timing.log"; exit 1; \
+	elif [ -z "$$miss" ]; then \
+	  echo "reset-timing-bad: FAIL, BENCH FAIL without a miss against the table, see $(BAD)/reset_timing.log"; exit 1; \
+	fi; \
+	echo "reset-timing-bad: PASS, the run failed as it must: $$miss"

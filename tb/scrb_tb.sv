@@ -2726,6 +2726,427 @@ module scrb_tb;
   endtask
 
   // ==========================================================================
+  // Run: reset_timing
+  // ==========================================================================
+
+  typedef enum int {
+    OUT_RD_READY, OUT_RSP_VALID, OUT_WB_VALID, OUT_PAT_VALID,
+    OUT_RSP_LAST, OUT_RSP_PATROL, OUT_RSP_STATUS, OUT_RSP_DEVICE, OUT_RSP_ID, OUT_RSP_DATA,
+    OUT_WB_LAST, OUT_WB_ADDR, OUT_WB_DATA, OUT_PAT_ADDR,
+    OUT_IRQ, OUT_AWREADY, OUT_WREADY, OUT_BVALID, OUT_ARREADY, OUT_RVALID
+  } reset_output_t;
+
+  typedef enum int { PORT_CORE, PORT_AXI, PORT_REF } reset_port_t;
+
+  localparam int OUTPUT_COUNT       = 20;
+  localparam int CONTROLLER_OUTPUTS = 14;
+
+  localparam int NONE = -1;
+  localparam int LOW  = 0;
+  localparam int FREE = 1;
+
+  localparam int COL_CORE_ASSERT     = 0;
+  localparam int COL_CORE_VALUE      = 1;
+  localparam int COL_CORE_RELEASE    = 2;
+  localparam int COL_AXI_ASSERT      = 3;
+  localparam int COL_AXI_RELEASE     = 4;
+  localparam int COL_AXI_ASSERT_BUS  = 5;
+  localparam int COL_AXI_RELEASE_BUS = 6;
+  localparam int COL_REF_ASSERT      = 7;
+
+  // Cycle 1 of an edge at a reset port begins at the first edge of the
+  // counting clock that samples the new level, and the table gives the cycle
+  // from which the output shows its reset value (assertion) or its working
+  // value again (release). Columns count clk cycles except the axi_clk pair.
+  // NONE: the reset leaves the output alone, or nothing brings it back.
+  // FREE: a payload that the core reset does not hold.
+  localparam int RESET_TIMING [OUTPUT_COUNT][8] = '{
+    //  rst_n                 axi_rst_n, clk     axi_rst_n, axi_clk  ref_rst_n
+    //  assert  value  back   assert  back       assert  back        assert
+    '{  5,      LOW,   5,     NONE,   NONE,      NONE,   NONE,       NONE },  // rd_ready
+    '{  6,      LOW,   NONE,  NONE,   NONE,      NONE,   NONE,       NONE },  // rsp_valid
+    '{  6,      LOW,   NONE,  NONE,   NONE,      NONE,   NONE,       NONE },  // wb_valid
+    '{  6,      LOW,   NONE,  NONE,   NONE,      NONE,   NONE,       NONE },  // pat_valid
+    '{  6,      LOW,   NONE,  NONE,   NONE,      NONE,   NONE,       NONE },  // rsp_last
+    '{  6,      LOW,   NONE,  NONE,   NONE,      NONE,   NONE,       NONE },  // rsp_patrol
+    '{  6,      LOW,   NONE,  NONE,   NONE,      NONE,   NONE,       NONE },  // rsp_status
+    '{  6,      LOW,   NONE,  NONE,   NONE,      NONE,   NONE,       NONE },  // rsp_device
+    '{  6,      LOW,   NONE,  NONE,   NONE,      NONE,   NONE,       NONE },  // rsp_id
+    '{  NONE,   FREE,  NONE,  NONE,   NONE,      NONE,   NONE,       NONE },  // rsp_data
+    '{  6,      LOW,   NONE,  NONE,   NONE,      NONE,   NONE,       NONE },  // wb_last
+    '{  NONE,   FREE,  NONE,  NONE,   NONE,      NONE,   NONE,       NONE },  // wb_addr
+    '{  NONE,   FREE,  NONE,  NONE,   NONE,      NONE,   NONE,       NONE },  // wb_data
+    '{  6,      LOW,   NONE,  NONE,   NONE,      NONE,   NONE,       NONE },  // pat_addr
+    '{  6,      LOW,   NONE,  6,      6,         3,      3,          NONE },  // irq
+    '{  NONE,   NONE,  NONE,  6,      NONE,      3,      NONE,       NONE },  // s_axi_awready
+    '{  NONE,   NONE,  NONE,  6,      NONE,      3,      NONE,       NONE },  // s_axi_wready
+    '{  NONE,   NONE,  NONE,  6,      NONE,      3,      NONE,       NONE },  // s_axi_bvalid
+    '{  NONE,   NONE,  NONE,  6,      NONE,      3,      NONE,       NONE },  // s_axi_arready
+    '{  NONE,   NONE,  NONE,  6,      NONE,      3,      NONE,       NONE }   // s_axi_rvalid
+  };
+
+  localparam int WINDOW_CLK = 12;
+  localparam int WINDOW_AXI = 6;
+
+  int timing_skew = 0;
+  bit output_steady [OUTPUT_COUNT];
+  int last_away     [2][OUTPUT_COUNT];
+  int first_back    [2][OUTPUT_COUNT];
+
+  // Subchannel -1 names the port of every subchannel
+  function automatic string output_name(int o, int s);
+    string lane;
+    lane = (s < 0) ? "N" : $sformatf("%0d", s);
+    case (o)
+      OUT_RD_READY:   return {"mc", lane, "_rd_ready"};
+      OUT_RSP_VALID:  return {"mc", lane, "_rsp_valid"};
+      OUT_WB_VALID:   return {"mc", lane, "_wb_valid"};
+      OUT_PAT_VALID:  return {"mc", lane, "_pat_valid"};
+      OUT_RSP_LAST:   return {"mc", lane, "_rsp_last"};
+      OUT_RSP_PATROL: return {"mc", lane, "_rsp_patrol"};
+      OUT_RSP_STATUS: return {"mc", lane, "_rsp_status"};
+      OUT_RSP_DEVICE: return {"mc", lane, "_rsp_device"};
+      OUT_RSP_ID:     return {"mc", lane, "_rsp_id"};
+      OUT_RSP_DATA:   return {"mc", lane, "_rsp_data"};
+      OUT_WB_LAST:    return {"mc", lane, "_wb_last"};
+      OUT_WB_ADDR:    return {"mc", lane, "_wb_addr"};
+      OUT_WB_DATA:    return {"mc", lane, "_wb_data"};
+      OUT_PAT_ADDR:   return {"mc", lane, "_pat_addr"};
+      OUT_IRQ:        return "irq";
+      OUT_AWREADY:    return "s_axi_awready";
+      OUT_WREADY:     return "s_axi_wready";
+      OUT_BVALID:     return "s_axi_bvalid";
+      OUT_ARREADY:    return "s_axi_arready";
+      default:       return "s_axi_rvalid";
+    endcase
+  endfunction
+
+  function automatic string reset_name(int kind);
+    case (kind)
+      PORT_CORE: return "rst_n";
+      PORT_AXI:  return "axi_rst_n";
+      default:   return "ref_rst_n";
+    endcase
+  endfunction
+
+  function automatic logic reset_level(int kind);
+    case (kind)
+      PORT_CORE: return rst_n;
+      PORT_AXI:  return axi_rst_n;
+      default:   return ref_rst_n;
+    endcase
+  endfunction
+
+  // Output away from its reset value, which is 0 for every output listed
+  function automatic bit output_away(int o, int s);
+    case (o)
+      OUT_RD_READY:   return rd_ready[s] !== 1'b0;
+      OUT_RSP_VALID:  return rsp_valid[s] !== 1'b0;
+      OUT_WB_VALID:   return wb_valid[s] !== 1'b0;
+      OUT_PAT_VALID:  return pat_valid[s] !== 1'b0;
+      OUT_RSP_LAST:   return rsp_last[s] !== 1'b0;
+      OUT_RSP_PATROL: return rsp_patrol[s] !== 1'b0;
+      OUT_RSP_STATUS: return rsp_status[s] !== '0;
+      OUT_RSP_DEVICE: return rsp_device[s] !== '0;
+      OUT_RSP_ID:     return rsp_id[s] !== '0;
+      OUT_RSP_DATA:   return rsp_data[s] !== '0;
+      OUT_WB_LAST:    return wb_last[s] !== 1'b0;
+      OUT_WB_ADDR:    return wb_addr[s] !== '0;
+      OUT_WB_DATA:    return wb_data[s] !== '0;
+      OUT_PAT_ADDR:   return pat_addr[s] !== '0;
+      OUT_IRQ:        return irq !== 1'b0;
+      OUT_AWREADY:    return s_axi_awready !== 1'b0;
+      OUT_WREADY:     return s_axi_wready !== 1'b0;
+      OUT_BVALID:     return s_axi_bvalid !== 1'b0;
+      OUT_ARREADY:    return s_axi_arready !== 1'b0;
+      default:       return s_axi_rvalid !== 1'b0;
+    endcase
+  endfunction
+
+  function automatic int output_lanes(int o);
+    return (o < CONTROLLER_OUTPUTS) ? NS : 1;
+  endfunction
+
+  function automatic int timing_expected(int o, int column);
+    if (column < 0 || RESET_TIMING[o][column] == NONE)
+      return NONE;
+    return RESET_TIMING[o][column] + timing_skew;
+  endfunction
+
+  function automatic int assert_column(int kind, bit bus_clock);
+    case (kind)
+      PORT_CORE: return COL_CORE_ASSERT;
+      PORT_AXI:  return bus_clock ? COL_AXI_ASSERT_BUS : COL_AXI_ASSERT;
+      default:   return COL_REF_ASSERT;
+    endcase
+  endfunction
+
+  function automatic int release_column(int kind, bit bus_clock);
+    case (kind)
+      PORT_CORE: return COL_CORE_RELEASE;
+      PORT_AXI:  return bus_clock ? COL_AXI_RELEASE_BUS : COL_AXI_RELEASE;
+      default:   return -1;
+    endcase
+  endfunction
+
+  function automatic bit outputs_active();
+    /* verilator unroll_disable */
+    for (int o = 0; o < OUTPUT_COUNT; o++) begin
+      /* verilator unroll_disable */
+      for (int s = 0; s < output_lanes(o); s++)
+        if (output_steady[o] && output_away(o, s) !== 1'b1)
+          return 0;
+    end
+    return 1;
+  endfunction
+
+  // One cycle of a reset window, counted by the cycles of the port at each level
+  function automatic void timing_judge(int kind, bit bus_clock, int low_cycles, int high_cycles);
+    int    clear_at;
+    int    back_at;
+    int    hold_until;
+    int    value;
+    bit    away;
+    string clock_name;
+    string port_name;
+    clock_name = bus_clock ? "axi_clk" : "clk";
+    port_name  = reset_name(kind);
+    hold_until = (kind == PORT_CORE) ? timing_expected(OUT_RD_READY, COL_CORE_RELEASE) : 1 << 30;
+    /* verilator unroll_disable */
+    for (int o = bus_clock ? CONTROLLER_OUTPUTS : 0; o < OUTPUT_COUNT; o++) begin
+      clear_at = timing_expected(o, assert_column(kind, bus_clock));
+      back_at  = timing_expected(o, release_column(kind, bus_clock));
+      value    = (kind == PORT_CORE) ? RESET_TIMING[o][COL_CORE_VALUE] : LOW;
+      /* verilator unroll_disable */
+      for (int s = 0; s < output_lanes(o); s++) begin
+        away = output_away(o, s);
+        if (clear_at == NONE) begin
+          timing_kept: assert (!output_steady[o] || away)
+            else tb_error($sformatf("reset_timing: %s left its working value in %s cycle %0d after %s %s",
+                                    output_name(o, s), clock_name, (high_cycles == 0) ? low_cycles : high_cycles,
+                                    port_name, (high_cycles == 0) ? "fell" : "rose"));
+        end else if (high_cycles == 0) begin
+          if (away && low_cycles > last_away[bus_clock][o])
+            last_away[bus_clock][o] = low_cycles;
+          timing_cleared: assert (low_cycles < clear_at || value != LOW || !away)
+            else tb_error($sformatf("reset_timing: %s not at its reset value in %s cycle %0d after %s fell, table %0d",
+                                    output_name(o, s), clock_name, low_cycles, port_name, clear_at));
+        end else if (back_at != NONE) begin
+          if (away && first_back[bus_clock][o] < 0)
+            first_back[bus_clock][o] = high_cycles;
+          timing_early: assert (high_cycles >= back_at || !away)
+            else tb_error($sformatf("reset_timing: %s at its working value in %s cycle %0d after %s rose, table %0d",
+                                    output_name(o, s), clock_name, high_cycles, port_name, back_at));
+          timing_back: assert (high_cycles != back_at || away)
+            else tb_error($sformatf("reset_timing: %s not at its working value in %s cycle %0d after %s rose, table %0d",
+                                    output_name(o, s), clock_name, high_cycles, port_name, back_at));
+        end else if (value == LOW && high_cycles < hold_until) begin
+          timing_held: assert (!away)
+            else tb_error($sformatf("reset_timing: %s left its reset value in %s cycle %0d after %s rose",
+                                    output_name(o, s), clock_name, high_cycles, port_name));
+        end
+      end
+    end
+  endfunction
+
+  task automatic timing_watch(input int kind, input bit bus_clock, input int window);
+    int low_cycles;
+    int high_cycles;
+    case (kind)
+      PORT_CORE: @(negedge rst_n);
+      PORT_AXI:  @(negedge axi_rst_n);
+      default:   @(negedge ref_rst_n);
+    endcase
+    low_cycles  = 0;
+    high_cycles = 0;
+    while (high_cycles < window) begin
+      if (bus_clock)
+        @(posedge axi_clk_out);
+      else
+        @(posedge clk);
+      if (reset_level(kind))
+        high_cycles++;
+      else
+        low_cycles++;
+      if (bus_clock)
+        @(negedge axi_clk_out);
+      else
+        @(negedge clk);
+      timing_judge(kind, bus_clock, low_cycles, high_cycles);
+    end
+  endtask
+
+  function automatic void timing_clear();
+    /* verilator unroll_disable */
+    for (int o = 0; o < OUTPUT_COUNT; o++) begin
+      last_away[0][o]  = 0;
+      last_away[1][o]  = 0;
+      first_back[0][o] = -1;
+      first_back[1][o] = -1;
+    end
+  endfunction
+
+  // Measured figures against the table, once every trial of a reset has run
+  function automatic void timing_report(int kind, bit bus_clock);
+    int    clear_at;
+    int    back_at;
+    int    measured;
+    string clock_name;
+    clock_name = bus_clock ? "axi_clk" : "clk";
+    /* verilator unroll_disable */
+    for (int o = bus_clock ? CONTROLLER_OUTPUTS : 0; o < OUTPUT_COUNT; o++) begin
+      clear_at = timing_expected(o, assert_column(kind, bus_clock));
+      back_at  = timing_expected(o, release_column(kind, bus_clock));
+      if (clear_at != NONE) begin
+        measured = last_away[bus_clock][o] + 1;
+        tb_note($sformatf("reset_timing: %s falls, %s at its reset value from %s cycle %0d", reset_name(kind),
+                          output_name(o, -1), clock_name, measured));
+        timing_measured: assert (measured == clear_at)
+          else tb_error($sformatf("reset_timing: %s at its reset value from %s cycle %0d after %s fell, table %0d",
+                                  output_name(o, -1), clock_name, measured, reset_name(kind), clear_at));
+      end
+      if (back_at != NONE)
+        tb_note($sformatf("reset_timing: %s rises, %s at its working value from %s cycle %0d", reset_name(kind),
+                          output_name(o, -1), clock_name, first_back[bus_clock][o]));
+    end
+  endfunction
+
+  // Every valid and ready held at its working value before a reset:
+  // back-to-back halves, corrected lines waiting on wb_*, patrol requests
+  // waiting on pat_*, and an enabled interrupt with an entry in the log.
+  // Odd subchannels run a cycle behind, so that rsp_last is 1 on some of them
+  // in any cycle.
+  task automatic timing_prepare();
+    rd_item_t item;
+    int       waited;
+    u_mc.err_device_pm  = 1000;
+    u_mc.err_check_pm   = 0;
+    u_mc.err_two_pm     = 0;
+    u_mc.err_split_pm   = 0;
+    u_mc.err_garbage_pm = 0;
+    u_mc.gap_pm         = 0;
+    u_mc.after_pm       = 0;
+    u_mc.snoop_pm       = 0;
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      item      = corrected_item(fresh_addr(s), $urandom_range(7, 1));
+      item.lead = s % 2;
+      u_mc.push_read(s, item);
+      u_mc.wb_force[s]  = 0;
+      u_mc.pat_force[s] = 0;
+      u_mc.gen_on[s]    = 1;
+    end
+    restart_walkers();
+    u_mc.push_read(0, uncorrectable_item(fresh_addr(0)));
+    reg_write(TOP_IRQ_ENABLE, 1);
+    /* verilator unroll_disable */
+    for (int o = 0; o < OUTPUT_COUNT; o++)
+      output_steady[o] = (o <= OUT_PAT_VALID || o == OUT_IRQ);
+    waited = 0;
+    while (!outputs_active() && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    tb_check(outputs_active(), "reset_timing: valids, readys and irq not all active before the resets");
+  endtask
+
+  // Bus reset at every offset of a write and a read to ID, with the
+  // response held by a slow master, so that each bus output is active in
+  // the last cycle before it clears in some trial
+  task automatic timing_bus_trials();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    timing_clear();
+    u_axi.ready_delay_max = 20;
+    /* verilator unroll_disable */
+    for (int write = 0; write < 2; write++) begin
+      /* verilator unroll_disable */
+      for (int k = 0; k < 10; k++) begin
+        @(posedge axi_clk_out);
+        fork
+          begin
+            if (write)
+              u_axi.write(TOP_ID, 32'h0, 4'hF, resp, done);
+            else
+              u_axi.read(TOP_ID, data, resp, done);
+          end
+          begin
+            repeat (k) @(posedge axi_clk_out);
+            axi_reset(4);
+          end
+          timing_watch(PORT_AXI, 0, WINDOW_CLK);
+          timing_watch(PORT_AXI, 1, WINDOW_AXI);
+        join
+      end
+    end
+    u_axi.ready_delay_max = 0;
+    timing_report(PORT_AXI, 0);
+    timing_report(PORT_AXI, 1);
+  endtask
+
+  task automatic test_reset_timing();
+    rd_item_t item;
+    if (!$value$plusargs("reset_timing_skew=%d", timing_skew))
+      timing_skew = 0;
+    prime_lines();
+    timing_prepare();
+    timing_bus_trials();
+
+    // Reference reset, which no output follows
+    timing_clear();
+    fork
+      ref_reset(8);
+      timing_watch(PORT_REF, 0, 4);
+      begin
+        cycles(20);
+        reg_expect(TOP_ID, ID_VALUE, "reset_timing: ID during ref_rst_n");
+      end
+    join
+
+    // Core reset with a first half presented throughout, so that rsp_valid
+    // must be cleared and not only drained. Patrol reads and second
+    // write-back halves in the cycles before it set the payload bits that
+    // traffic leaves at 0.
+    timing_clear();
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 8; i++) begin
+        item        = corrected_item(fresh_addr(s), $urandom_range(7, 1));
+        item.patrol = 1;
+        u_mc.push_read(s, item);
+      end
+      u_mc.drive_in_reset[s] = 1;
+    end
+    /* verilator unroll_disable */
+    for (int s = NS / 2; s < NS; s++)
+      u_mc.wb_force[s] = 1;
+    @(negedge clk);
+    /* verilator unroll_disable */
+    for (int s = NS / 2; s < NS; s++)
+      u_mc.wb_force[s] = 0;
+    cycles(4);
+    fork
+      core_reset(24);
+      timing_watch(PORT_CORE, 0, WINDOW_CLK);
+      begin
+        cycles(8);
+        reg_expect(TOP_ID, ID_VALUE, "reset_timing: ID during rst_n");
+      end
+    join
+    timing_report(PORT_CORE, 0);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NS; s++) begin
+      u_mc.drive_in_reset[s] = 0;
+      u_mc.pat_force[s]      = -1;
+    end
+    wait_sweep();
+    stop_traffic();
+    check_all_stats();
+  endtask
+
+  // ==========================================================================
   // Run: axi
   // ==========================================================================
 
@@ -3170,120 +3591,181 @@ module scrb_tb;
   end
 
   // Each run has its own process, so that the simulator compiles the runs
-  // as separate routines instead of one very large one.
-  bit run_go   = 0;
-  bit run_done = 0;
+  // as separate routines instead of one very large one. A comma-separated
+  // list in +test runs its runs in turn, after one start-up.
+  typedef enum int {
+    RUN_NONE, RUN_WORKLOAD, RUN_ERRORS, RUN_GAPS, RUN_SNOOP, RUN_COUNTERS, RUN_DECAY, RUN_ERRLOG,
+    RUN_RESETS, RUN_RESETS_BUS, RUN_RESET_TIMING, RUN_AXI, RUN_MIXED
+  } run_t;
+
+  string run_list [$];
+  run_t  run_now  = RUN_NONE;
+  bit    run_done = 0;
+
+  function automatic run_t run_code(string name);
+    case (name)
+      "workload":     return RUN_WORKLOAD;
+      "errors":       return RUN_ERRORS;
+      "gaps":         return RUN_GAPS;
+      "snoop":        return RUN_SNOOP;
+      "counters":     return RUN_COUNTERS;
+      "decay":        return RUN_DECAY;
+      "errlog":       return RUN_ERRLOG;
+      "resets":       return RUN_RESETS;
+      "resets_bus":   return RUN_RESETS_BUS;
+      "reset_timing": return RUN_RESET_TIMING;
+      "axi":          return RUN_AXI;
+      "mixed":        return RUN_MIXED;
+      default:        return RUN_NONE;
+    endcase
+  endfunction
+
+  function automatic bit run_listed(run_t code);
+    foreach (run_list[i])
+      if (run_code(run_list[i]) == code)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void split_runs(string text);
+    int start;
+    start = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        run_list.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    split_runs(test_name);
     tb_check(self_check() == 0, "reference model self check");
-    if (test_name == "counters")
+    if (run_list[0] == "counters")
       power_on();
     else
       startup();
-    run_go = 1;
-    wait (run_done);
+    /* verilator unroll_disable */
+    foreach (run_list[i]) begin
+      run_done = 0;
+      run_now  = run_code(run_list[i]);
+      if (run_now == RUN_NONE) begin
+        tb_error($sformatf("unknown run %s", run_list[i]));
+        break;
+      end
+      wait (run_done);
+    end
     end_run();
   end
 
   initial begin
-    wait (run_go);
-    case (test_name)
-      "workload", "errors", "gaps", "snoop", "counters", "decay", "errlog", "resets", "resets_bus", "axi",
-      "mixed": ;
-      default: begin
-        tb_error($sformatf("unknown run %s", test_name));
-        run_done = 1;
-      end
-    endcase
-  end
-
-  initial begin
-    wait (run_go);
-    if (test_name == "workload") begin
+    wait (run_now != RUN_NONE);
+    if (run_listed(RUN_WORKLOAD)) begin
+      wait (run_now == RUN_WORKLOAD);
       test_workload();
       run_done = 1;
     end
   end
 
   initial begin
-    wait (run_go);
-    if (test_name == "errors") begin
+    wait (run_now != RUN_NONE);
+    if (run_listed(RUN_ERRORS)) begin
+      wait (run_now == RUN_ERRORS);
       test_errors();
       run_done = 1;
     end
   end
 
   initial begin
-    wait (run_go);
-    if (test_name == "gaps") begin
+    wait (run_now != RUN_NONE);
+    if (run_listed(RUN_GAPS)) begin
+      wait (run_now == RUN_GAPS);
       test_gaps();
       run_done = 1;
     end
   end
 
   initial begin
-    wait (run_go);
-    if (test_name == "snoop") begin
+    wait (run_now != RUN_NONE);
+    if (run_listed(RUN_SNOOP)) begin
+      wait (run_now == RUN_SNOOP);
       test_snoop();
       run_done = 1;
     end
   end
 
   initial begin
-    wait (run_go);
-    if (test_name == "counters") begin
+    wait (run_now != RUN_NONE);
+    if (run_listed(RUN_COUNTERS)) begin
+      wait (run_now == RUN_COUNTERS);
       test_counters();
       run_done = 1;
     end
   end
 
   initial begin
-    wait (run_go);
-    if (test_name == "decay") begin
+    wait (run_now != RUN_NONE);
+    if (run_listed(RUN_DECAY)) begin
+      wait (run_now == RUN_DECAY);
       test_decay();
       run_done = 1;
     end
   end
 
   initial begin
-    wait (run_go);
-    if (test_name == "errlog") begin
+    wait (run_now != RUN_NONE);
+    if (run_listed(RUN_ERRLOG)) begin
+      wait (run_now == RUN_ERRLOG);
       test_errlog();
       run_done = 1;
     end
   end
 
   initial begin
-    wait (run_go);
-    if (test_name == "resets") begin
+    wait (run_now != RUN_NONE);
+    if (run_listed(RUN_RESETS)) begin
+      wait (run_now == RUN_RESETS);
       test_resets();
       run_done = 1;
     end
   end
 
   initial begin
-    wait (run_go);
-    if (test_name == "resets_bus") begin
+    wait (run_now != RUN_NONE);
+    if (run_listed(RUN_RESETS_BUS)) begin
+      wait (run_now == RUN_RESETS_BUS);
       test_resets_bus();
       run_done = 1;
     end
   end
 
   initial begin
-    wait (run_go);
-    if (test_name == "axi") begin
+    wait (run_now != RUN_NONE);
+    if (run_listed(RUN_RESET_TIMING)) begin
+      wait (run_now == RUN_RESET_TIMING);
+      test_reset_timing();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_now != RUN_NONE);
+    if (run_listed(RUN_AXI)) begin
+      wait (run_now == RUN_AXI);
       test_axi();
       run_done = 1;
     end
   end
 
   initial begin
-    wait (run_go);
-    if (test_name == "mixed") begin
+    wait (run_now != RUN_NONE);
+    if (run_listed(RUN_MIXED)) begin
+      wait (run_now == RUN_MIXED);
       test_mixed();
       run_done = 1;
     end
