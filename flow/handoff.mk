@@ -10,10 +10,10 @@ HANDOFF_TIMES    = $(HANDOFF_LOGS)/times.txt
 HANDOFF_LEVELS  := scrb_subch scrb_top
 HANDOFF_CORNERS := SS TT FF
 
-# The controller and scan inputs, whose budgets count from clk at both levels.
-# AXI inputs are left out, because the top's model relates them to clk while
-# they are captured on the divided clock.
-HANDOFF_PORTS   := mc* scan_in*
+# Each level has a functional model and a test model per corner. The test
+# model is written from the capture constraints and serves shift as well, so
+# the read-back holds it against flat timing in both test modes.
+HANDOFF_MODES   := func capture shift
 
 .PHONY: handoff handoff-check handoff-bad
 
@@ -52,18 +52,20 @@ define handoff_level
 	cp $(BUILD)/$(1)/final.def   $(HANDOFF)/$(1)/$(1).def && \
 	cp $(BUILD)/$(1)/final.gds   $(HANDOFF)/$(1)/$(1).gds && \
 	cp $(BUILD)/$(1)/final.v     $(HANDOFF)/$(1)/$(1).v && \
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc flow/rules.tcl flow/pins/south_order.txt \
-	  $(HANDOFF)/$(1)/ || exit 1; \
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1)_capture.sdc \
+	  flow/rules.tcl flow/pins/south_order.txt $(HANDOFF)/$(1)/ || exit 1; \
 	if ! grep -q 'SDFH' $(HANDOFF)/$(1)/$(1).v || ! grep -Eq 'input \[[0-9]+:0\] scan_in;' $(HANDOFF)/$(1)/$(1).v; then \
 	  echo "handoff: $(HANDOFF)/$(1)/$(1).v has no scan flops or scan ports"; exit 1; fi; \
 	$(call handoff_time,$(1) copies)
 	@for corner in $(HANDOFF_CORNERS); do \
-	  start=$$(date +%s%N); \
-	  LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) STAGE_IN=$(HANDOFF)/$(1)/$(1).odb VIEW_CORNER=$$corner \
-	  HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF_LOGS)/$(1) \
-	  $(LAYOUT_CHECK) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_LOGS)/$(1)/views_$$corner.log; exit 1; }; \
-	  $(call handoff_time,$(1) views $$corner); \
+	  for mode in func test; do \
+	    start=$$(date +%s%N); \
+	    LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) STAGE_IN=$(HANDOFF)/$(1)/$(1).odb VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	    HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF_LOGS)/$(1) \
+	    $(LAYOUT_CHECK) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)/views_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(HANDOFF_LOGS)/$(1)/views_$${mode}_$$corner.log; exit 1; }; \
+	    $(call handoff_time,$(1) views $$mode $$corner); \
+	  done; \
 	done
 	@start=$$(date +%s%N); \
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) STAGE_IN=$(HANDOFF)/$(1)/$(1).odb SDC=constraints/$(1)_func.sdc \
@@ -98,30 +100,33 @@ endef
 
 # The top's abstract and each corner's model are read as the chip reads them
 # and held against the DEF and against flat timing of both netlists on the
-# hand-off's own parasitics. Corners that fail are left in failed.
-# $(call handoff_readback,LIB_DIR,CORNERS,WORK_DIR)
-handoff_readback = mkdir -p $(3); \
-  for corner in $(2); do \
-    start=$$(date +%s%N); \
-    FLAT_CORNER=$$corner \
-    FLAT_TOP_NETLIST=$(HANDOFF)/scrb_top/scrb_top.v FLAT_TOP_SPEF=$(HANDOFF)/scrb_top/scrb_top_$$corner.spef \
-    FLAT_PARTITION_NETLIST=$(HANDOFF)/scrb_subch/scrb_subch.v FLAT_PARTITION_SPEF=$(HANDOFF)/scrb_subch/scrb_subch_$$corner.spef \
-    HANDOFF_SDC=constraints/scrb_top_func.sdc HANDOFF_PORTS='$(HANDOFF_PORTS)' HANDOFF_WORK=$(3) \
-    HANDOFF_FIGURES=$(3)/flat_$$corner.txt \
-      $(LAYOUT_CHECK) scripts/handoff_flat.tcl > $(3)/flat_$$corner.log 2>&1; code=$$?; \
-    if [ $$code -eq 0 ]; then \
-      HANDOFF_CORNER=$$corner HANDOFF_LEF=$(HANDOFF)/scrb_top/scrb_top.lef \
-      HANDOFF_LIB=$(1)/scrb_top_$$corner.lib HANDOFF_DEF=$(HANDOFF)/scrb_top/scrb_top.def \
-      HANDOFF_SDC=constraints/scrb_top_func.sdc HANDOFF_PORTS='$(HANDOFF_PORTS)' HANDOFF_WORK=$(3) \
-      HANDOFF_FIGURES=$(3)/flat_$$corner.txt \
-        $(LAYOUT_CHECK) scripts/handoff_check.tcl > $(3)/check_$$corner.log 2>&1; code=$$?; \
-      grep -E '^(ok|MISS) ' $(3)/check_$$corner.log | sed '$$d'; \
-      $(call verdict,$(3)/check_$$corner.log,handoff $$corner); \
-    else \
-      $(call verdict,$(3)/flat_$$corner.log,handoff $$corner flat timing); \
-    fi; \
-    [ $$code -eq 0 ] || failed="$$failed $$corner"; \
-    $(call handoff_time,read-back $$corner); \
+# hand-off's own parasitics, in each mode with its constraints. The capture
+# and shift modes read the test model. Modes and corners that fail are left
+# in failed.
+# $(call handoff_readback,LIB_DIR,MODES,CORNERS,WORK_DIR)
+handoff_readback = mkdir -p $(4); \
+  for mode in $(2); do \
+    model=scrb_top_test; [ $$mode = func ] && model=scrb_top; \
+    for corner in $(3); do \
+      start=$$(date +%s%N); \
+      FLAT_CORNER=$$corner HANDOFF_MODE=$$mode \
+      FLAT_TOP_NETLIST=$(HANDOFF)/scrb_top/scrb_top.v FLAT_TOP_SPEF=$(HANDOFF)/scrb_top/scrb_top_$$corner.spef \
+      FLAT_PARTITION_NETLIST=$(HANDOFF)/scrb_subch/scrb_subch.v FLAT_PARTITION_SPEF=$(HANDOFF)/scrb_subch/scrb_subch_$$corner.spef \
+      HANDOFF_SDC=constraints/scrb_top_$$mode.sdc HANDOFF_WORK=$(4) HANDOFF_FIGURES=$(4)/flat_$${mode}_$$corner.txt \
+        $(LAYOUT_CHECK) scripts/handoff_flat.tcl > $(4)/flat_$${mode}_$$corner.log 2>&1; code=$$?; \
+      if [ $$code -eq 0 ]; then \
+        HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_LEF=$(HANDOFF)/scrb_top/scrb_top.lef \
+        HANDOFF_LIB=$(1)/$${model}_$$corner.lib HANDOFF_DEF=$(HANDOFF)/scrb_top/scrb_top.def \
+        HANDOFF_SDC=constraints/scrb_top_$$mode.sdc HANDOFF_WORK=$(4) HANDOFF_FIGURES=$(4)/flat_$${mode}_$$corner.txt \
+          $(LAYOUT_CHECK) scripts/handoff_check.tcl > $(4)/check_$${mode}_$$corner.log 2>&1; code=$$?; \
+        grep -E '^(ok|MISS) ' $(4)/check_$${mode}_$$corner.log | sed '$$d'; \
+        $(call verdict,$(4)/check_$${mode}_$$corner.log,handoff $$corner $$mode); \
+      else \
+        $(call verdict,$(4)/flat_$${mode}_$$corner.log,handoff $$corner $$mode flat timing); \
+      fi; \
+      [ $$code -eq 0 ] || failed="$$failed $$mode/$$corner"; \
+      $(call handoff_time,read-back $$mode $$corner); \
+    done; \
   done
 
 # ============================================================================
@@ -152,9 +157,9 @@ handoff:
 	$(call handoff_level,scrb_top)
 	$(call handoff_manifest,scrb_subch)
 	$(call handoff_manifest,scrb_top)
-	@failed=""; $(call handoff_readback,$(HANDOFF)/scrb_top,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)); \
+	@failed=""; $(call handoff_readback,$(HANDOFF)/scrb_top,$(HANDOFF_MODES),$(HANDOFF_CORNERS),$(HANDOFF_CHECK)); \
 	if [ -n "$$failed" ]; then echo "handoff-check: FAIL at$$failed"; exit 1; fi; \
-	echo "handoff-check: PASS at $(HANDOFF_CORNERS)"
+	echo "handoff-check: PASS in $(HANDOFF_MODES) at $(HANDOFF_CORNERS)"
 	@$(input_stamps) | cmp -s - $(HANDOFF_LOGS)/inputs.txt \
 	  || { echo "handoff: the inputs in $(BUILD) changed during the hand-off, run it again"; exit 1; }; \
 	start=$$(awk '{print $$2}' $(HANDOFF_LOGS)/started); \
@@ -166,28 +171,39 @@ handoff-check:
 	  [ -s $$file ] || { echo "handoff-check: $$file is missing, make handoff builds it"; exit 1; }; \
 	done; \
 	mkdir -p $(HANDOFF_CHECK); rm -f $(HANDOFF_TIMES); \
-	failed=""; $(call handoff_readback,$(HANDOFF)/scrb_top,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)); \
+	failed=""; $(call handoff_readback,$(HANDOFF)/scrb_top,$(HANDOFF_MODES),$(HANDOFF_CORNERS),$(HANDOFF_CHECK)); \
 	if [ -n "$$failed" ]; then echo "handoff-check: FAIL at$$failed"; exit 1; fi; \
-	echo "handoff-check: PASS at $(HANDOFF_CORNERS)"
+	echo "handoff-check: PASS in $(HANDOFF_MODES) at $(HANDOFF_CORNERS)"
 
 # ============================================================================
 # Bad input
 # ============================================================================
 
-# The read-back must fail on a copy of the top's fast-corner model whose hold
-# at one controller input is 3 ps kinder than the layout gives.
-HANDOFF_BAD_PIN := mc2_snp_addr[7]
+# The read-back must fail on a copy of the top's fast-corner functional model
+# in which the hold of one snoop input and the late delay to one controller
+# output are each eased by 6 ps. The guard band leaves the model up to about
+# 4 ps harsher than flat timing at these ports, so a smaller step would not
+# show. Neither port is its group's worst.
+HANDOFF_BAD_HOLD_PIN   := mc2_snp_addr[7]
+HANDOFF_BAD_OUTPUT_PIN := mc3_wb_data[17]
+HANDOFF_BAD_EASE       := 6
+
+# $(call handoff_pattern,PORT): the port's name as a regular expression
+handoff_pattern = $(subst [,\[,$(subst ],\],$(1)))
 
 handoff-bad: HANDOFF_TIMES = $(HANDOFF_BAD)/times.txt
 handoff-bad:
 	@[ -s $(HANDOFF)/scrb_top/MANIFEST.txt ] || { echo "handoff-bad: $(HANDOFF)/scrb_top is missing, make handoff builds it"; exit 1; }; \
 	rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)/work; \
-	echo "handoff-bad: top's FF model with the hold of $(HANDOFF_BAD_PIN) eased (must fail)"; \
-	python3 tests/cases/handoff_kind_hold.py $(HANDOFF)/scrb_top/scrb_top_FF.lib $(HANDOFF_BAD)/scrb_top_FF.lib \
-	  '$(HANDOFF_BAD_PIN)' 3 || exit 1; \
+	echo "handoff-bad: top's FF model with the hold of $(HANDOFF_BAD_HOLD_PIN) and the delay to $(HANDOFF_BAD_OUTPUT_PIN) eased (must fail)"; \
+	python3 tests/cases/handoff_kind_hold.py $(HANDOFF)/scrb_top/scrb_top_FF.lib $(HANDOFF_BAD)/work/hold_FF.lib \
+	  '$(HANDOFF_BAD_HOLD_PIN)' $(HANDOFF_BAD_EASE) || exit 1; \
+	python3 tests/cases/handoff_kind_output.py $(HANDOFF_BAD)/work/hold_FF.lib $(HANDOFF_BAD)/scrb_top_FF.lib \
+	  '$(HANDOFF_BAD_OUTPUT_PIN)' $(HANDOFF_BAD_EASE) || exit 1; \
 	failed=""; \
-	{ $(call handoff_readback,$(HANDOFF_BAD),FF,$(HANDOFF_BAD)/work); } > $(HANDOFF_BAD)/check.log 2>&1; \
+	{ $(call handoff_readback,$(HANDOFF_BAD),func,FF,$(HANDOFF_BAD)/work); } > $(HANDOFF_BAD)/check.log 2>&1; \
 	cat $(HANDOFF_BAD)/check.log; bad=0; code=$$([ -n "$$failed" ] && echo 1 || echo 0); \
-	$(call expect_miss,handoff,$(HANDOFF_BAD)/check.log,^MISS  handoff FF hold: .* kinder by over 0.0 ps at 1 of [0-9]+ ports \($(subst [,\[,$(subst ],\],$(HANDOFF_BAD_PIN)))\)); \
+	$(call expect_miss,handoff hold,$(HANDOFF_BAD)/check.log,^MISS  handoff FF func snoop hold: .* kinder by over 0.0 ps at 1 of [0-9]+ ports \($(call handoff_pattern,$(HANDOFF_BAD_HOLD_PIN))\)); \
+	$(call expect_miss,handoff output,$(HANDOFF_BAD)/check.log,^MISS  handoff FF func controller setup: .* kinder by over 0.0 ps at 1 of [0-9]+ ports \($(call handoff_pattern,$(HANDOFF_BAD_OUTPUT_PIN))\)); \
 	if [ $$bad -ne 0 ]; then echo "handoff-bad: FAIL"; exit 1; fi; \
 	echo "handoff-bad: PASS, the read-back failed on its bad input"

@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# handoff.tcl  Hand-off parasitics and views of one level, one corner
+# handoff.tcl  Hand-off parasitics and views, one level, mode and corner
 # ----------------------------------------------------------------------------
 
 set level     $::env(LEVEL)
 set corner    $::env(VIEW_CORNER)
+set mode      $::env(VIEW_MODE)
 set out_dir   $::env(HANDOFF_DIR)
 set work_dir  $::env(HANDOFF_WORK)
 set platform  $::env(FLOW_HOME)/platforms/asap7
@@ -46,10 +47,13 @@ source $platform/setRC.tcl
 
 # The kit's rules hold one process model, so the corners' files differ only
 # in how a few nets are split, which changes with the Liberty loaded. Each
-# corner's model is timed on its own file.
+# corner's models are timed on its own file, which the functional session
+# writes and the test session reads.
 set spef $out_dir/${level}_${corner}.spef
-extract_for_timing $platform/rcx_patterns.rules
-write_spef $spef
+if {$mode eq "func"} {
+  extract_for_timing $platform/rcx_patterns.rules
+  write_spef $spef
+}
 read_spef $spef
 set ::clock_tree_built 1
 
@@ -57,31 +61,128 @@ set ::clock_tree_built 1
 # Constraints
 # ============================================================================
 
-# The SDC is read without its driving cells, as for the partition's views,
-# so that the model cannot count them into its arcs. The scan enable's case
-# analysis goes as well, because scan_out would otherwise have no arc.
-set source [open constraints/${level}_func.sdc]
+# The functional model is written from the functional constraints and the
+# test model from the capture constraints, where scan_en is free, so that the
+# test model serves shift as well. The SDC is read without its driving cells,
+# as for the partition's views, so that the model cannot count them into its
+# arcs. A case analysis on the scan enable goes as well, because scan_out
+# would otherwise have no arc.
+set sdc_mode [dict get {func func test capture} $mode]
+set source [open constraints/${level}_${sdc_mode}.sdc]
 set kept [lsearch -all -inline -not -regexp [split [read $source] "\n"] \
   {^\s*(set_driving_cell\s|set_case_analysis\s.*scan_en)}]
 close $source
 
-set model_sdc $work_dir/${level}_${corner}_model.sdc
+set model_sdc $work_dir/${level}_${mode}_${corner}_model.sdc
 set sink [open $model_sdc w]
 puts $sink [join $kept "\n"]
 close $sink
 
 read_sdc $model_sdc
 
+# The divided clock is moved past its branch to axi_clk_out, onto the
+# multiplexer output, and the forwarded clock is left undefined, because the
+# model writer gives an output that carries a generated clock no arc. The
+# port is then the divider register's data output, and the model gets an arc
+# from clk through which a clock that the chip defines on that pin takes its
+# latency. The AXI registers see the same edges and latency as before.
+if {[llength [get_clocks -quiet axi_clk_out]]} {
+  delete_generated_clock [get_clocks axi_clk_out]
+  delete_generated_clock [get_clocks axi_clk]
+  create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 \
+    [get_pins u_axi_clk_mux.u_mux/Y]
+  set_propagated_clock [all_clocks]
+}
+
 # ============================================================================
 # Views
 # ============================================================================
 
-write_timing_model -library_name ${level}_${corner} -cell_name $level $out_dir/${level}_${corner}.lib
+set model_name [dict get [list func ${level}_${corner} test ${level}_test_${corner}] $mode]
+write_timing_model -library_name $model_name -cell_name $level $out_dir/$model_name.lib
+
+# ============================================================================
+# Guard band
+# ============================================================================
+
+# Every setup and hold check of the written model is raised by 2 ps and
+# every early delay (the arcs with an sdf_cond) is lowered by 5 ps. The model
+# lumps each port's wire into the pin's capacitance, so a driver outside sees
+# all of it at once and is slower than on the extracted wire. That delays the
+# clock at clk and the data at every input, and without the guard band the
+# read-back found setup at the inputs up to 1.1 ps and hold up to 4.0 ps
+# kinder than flat timing.
+set check_margin 2.0
+set early_margin 5.0
+
+# Every number list in quotes within a table, moved by an offset
+proc shift_values {table offset} {
+  set shifted ""
+  set from 0
+  while {[regexp -start $from -indices {"([-0-9.e,]+)"} $table -> inner]} {
+    lassign $inner start end
+    set numbers [lmap value [split [string range $table $start $end] ,] {
+      format %.3f [expr {$value + $offset}]
+    }]
+    append shifted [string range $table $from [expr {$start - 1}]] [join $numbers ,]
+    set from [expr {$end + 1}]
+  }
+  append shifted [string range $table $from end]
+}
+
+# The tables of the named kinds within one timing group, moved by an offset
+proc shift_tables {group kinds offset} {
+  set pattern "\n        (?:[join $kinds |])\\(\[^)\]*\\) \\{\[^\}\]*\\}"
+  set shifted ""
+  set from 0
+  while {[regexp -start $from -indices $pattern $group span]} {
+    lassign $span start end
+    append shifted [string range $group $from [expr {$start - 1}]] \
+      [shift_values [string range $group $start $end] $offset]
+    set from [expr {$end + 1}]
+  }
+  append shifted [string range $group $from end]
+}
+
+set model_file $out_dir/$model_name.lib
+set channel [open $model_file]
+set text [read $channel]
+close $channel
+
+set banded ""
+set from 0
+set counts [dict create checks 0 early 0]
+while {[regexp -start $from -indices {\n      timing\(\) \{\n.*?\n      \}} $text span]} {
+  lassign $span start end
+  set group [string range $text $start $end]
+  if {[regexp {timing_type : (setup|hold)_} $group]} {
+    set group [shift_tables $group {rise_constraint fall_constraint} $check_margin]
+    dict incr counts checks
+  } elseif {[string match "*sdf_cond :*" $group]} {
+    set group [shift_tables $group {cell_rise cell_fall} [expr {-$early_margin}]]
+    dict incr counts early
+  }
+  append banded [string range $text $from [expr {$start - 1}]] $group
+  set from [expr {$end + 1}]
+}
+append banded [string range $text $from end]
+
+if {[dict get $counts checks] == 0 || [dict get $counts early] == 0} {
+  error "handoff: $model_name has [dict get $counts checks] checks and [dict get $counts early] early arcs for the guard band"
+}
+set channel [open $model_file w]
+puts -nonewline $channel $banded
+close $channel
+puts "handoff: guard band on [dict get $counts checks] checks and [dict get $counts early] early arcs of $model_name"
+
+# ============================================================================
+# Abstract
+# ============================================================================
 
 # The abstract is the same at every corner. Every layer in use is closed over
 # the whole block but for the reserved tracks, so a parent routes over it on
 # free layers and on those tracks.
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
 
   # The reserved tracks are kept free for the parent's nets, so the reserved
@@ -150,4 +251,4 @@ if {$corner eq "SS"} {
   puts "handoff: $reserved_layer closed in [llength $strips] strips around [llength $tracks] reserved tracks"
 }
 
-puts "handoff: $level $corner written"
+puts "handoff: $level $mode $corner written"

@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------------------
-# handoff_check.tcl  Read-back of a level's abstract and model, one corner
+# handoff_check.tcl  Abstract and model read-back, one mode and corner
 # ----------------------------------------------------------------------------
 
 source scripts/handoff_sdc.tcl
 
 set corner   $::env(HANDOFF_CORNER)
+set mode     $::env(HANDOFF_MODE)
 set work_dir $::env(HANDOFF_WORK)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count 4
@@ -17,7 +18,7 @@ set inputs [dict create \
   figures $::env(HANDOFF_FIGURES)]
 dict for {name path} $inputs {
   if {![file readable $path]} {
-    puts "MISS  handoff $corner: $name $path is missing"
+    puts "MISS  handoff $corner $mode: $name $path is missing"
     exit 2
   }
 }
@@ -50,7 +51,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 if {[llength $masters] != 1} {
-  puts "MISS  handoff $corner: [llength $masters] blocks in [dict get $inputs lef], 1 expected"
+  puts "MISS  handoff $corner $mode: [llength $masters] blocks in [dict get $inputs lef], 1 expected"
   exit 2
 }
 set master [lindex $masters 0]
@@ -87,7 +88,7 @@ while {[gets $channel line] >= 0} {
       set rect [list $layer $rx0 $ry0 $rx1 $ry1]
     } elseif {!$special && [regexp {(PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status x y orient]} {
       if {$orient ne "N"} {
-        puts "MISS  handoff $corner: DEF pin $name in orientation $orient"
+        puts "MISS  handoff $corner $mode: DEF pin $name in orientation $orient"
         exit 2
       }
       lassign $rect layer rx0 ry0 rx1 ry1
@@ -99,7 +100,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 if {$def_count < 0 || ![info exists die]} {
-  puts "MISS  handoff $corner: no die area or pin list in [dict get $inputs def]"
+  puts "MISS  handoff $corner $mode: no die area or pin list in [dict get $inputs def]"
   exit 2
 }
 
@@ -166,14 +167,14 @@ foreach mterm $lef_signal {
 
 set side_text [join [lmap name [lsort [dict keys $by_side]] {format "%s %d" $name [dict get $by_side $name]}] ", "]
 if {[llength $side_misses]} {
-  result 0 "handoff $corner sides: [llength $side_misses] pins on another side than in the DEF ([join [lrange $side_misses 0 4] { }])"
+  result 0 "handoff $corner $mode sides: [llength $side_misses] pins on another side than in the DEF ([join [lrange $side_misses 0 4] { }])"
 } else {
-  result 1 "handoff $corner sides: $side_text, as in the DEF"
+  result 1 "handoff $corner $mode sides: $side_text, as in the DEF"
 }
 if {[llength $shape_misses] || [llength $direction_misses]} {
-  result 0 "handoff $corner shapes: [llength $shape_misses] pin shapes and [llength $direction_misses] directions differ from the DEF ([join [lrange [concat $shape_misses $direction_misses] 0 4] { }])"
+  result 0 "handoff $corner $mode shapes: [llength $shape_misses] pin shapes and [llength $direction_misses] directions differ from the DEF ([join [lrange [concat $shape_misses $direction_misses] 0 4] { }])"
 } else {
-  result 1 "handoff $corner shapes: every signal pin's layer, shape and direction as in the DEF"
+  result 1 "handoff $corner $mode shapes: every signal pin's layer, shape and direction as in the DEF"
 }
 
 # ============================================================================
@@ -217,10 +218,10 @@ link_design handoff_parent
 set lib_count [llength [get_pins -quiet u_block/*]]
 set count_text "DEF $def_count ($def_signal signal), LEF $lef_count ([llength $lef_signal] signal), Liberty $lib_count signal"
 result [expr {$def_count == $lef_count && $def_signal == [llength $lef_signal] && $lib_count == $def_signal
-              && $lef_supply == $def_special}] "handoff $corner ports: $count_text"
+              && $lef_supply == $def_special}] "handoff $corner $mode ports: $count_text"
 
-set model_sdc $work_dir/model_$corner.sdc
-port_sdc [dict get $inputs sdc] $model_sdc 1
+set model_sdc $work_dir/model_${mode}_$corner.sdc
+port_sdc [dict get $inputs sdc] $model_sdc 1 $mode
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
@@ -232,55 +233,108 @@ set channel [open [dict get $inputs figures]]
 set flat [read $channel]
 close $channel
 
-set ports [get_ports -quiet $::env(HANDOFF_PORTS) -filter "direction == input"]
-set block_pins [get_pins u_block/*]
-if {[llength $ports] != [dict get $flat ports]} {
-  result 0 "handoff $corner timing: [llength $ports] ports compared against [dict get $flat ports] in flat timing"
+if {[dict get $flat mode] ne $mode} {
+  result 0 "handoff $corner $mode timing: flat timing ran in mode [dict get $flat mode]"
 }
 if {[dict get $flat clocks] ne "propagated"} {
-  result 0 "handoff $corner timing: flat timing ran with ideal clocks, so the layout has no clock tree"
+  result 0 "handoff $corner $mode timing: flat timing ran with ideal clocks, so the layout has no clock tree"
 }
 
-# The model may be harsher than flat timing, and its hold never kinder. The
-# model lumps the clock port's wire into the pin's capacitance, which delays
-# its clock by up to about 1 ps against the extracted wire. Setup may
-# therefore read up to 2 ps kinder. Worst paths are named, and every port is
-# compared on its own slack.
-set flat_ports [dict get $flat by_port]
-foreach {check delay property index tolerance} {setup max slack_max 0 2.0 hold min slack_min 1 0.0} {
-  set path [lindex [find_timing_paths -from $ports -to $block_pins -path_delay $delay \
-    -group_path_count 1 -sort_by_slack] 0]
-  if {$path eq ""} {
-    result 0 "handoff $corner $check: no path from the ports into the model"
+# Every port is compared on its own slack. The model may be harsher than flat
+# timing, never kinder, and a port that flat timing times while the model
+# does not counts as kinder. Gaps are taken to 0.01 ps.
+set tolerance 0.0
+set model_figures [dict create]
+
+proc figure {slack port} {
+  expr {$slack eq "INF" ? "untimed" : [format "%.1f ps (%s)" $slack $port]}
+}
+
+foreach group [port_groups $mode] {
+  lassign $group name patterns excluded
+  set names [group_ports $patterns $excluded]
+  if {![dict exists $flat groups $name]} {
+    result 0 "handoff $corner $mode $name: no figures of flat timing"
     continue
   }
-  set model_slack [format %.1f [get_property $path slack]]
-  set flat_slack  [dict get $flat $check slack]
+  set flat_ports [dict get $flat groups $name]
+  if {[lsort -dictionary [dict keys $flat_ports]] ne $names} {
+    result 0 "handoff $corner $mode $name: [llength $names] ports in the model against [dict size $flat_ports] in flat timing"
+    continue
+  }
 
-  set kinder {}
-  set most_kind -1e9
-  set most_harsh 1e9
-  foreach port $ports {
-    set name [get_full_name $port]
-    if {![dict exists $flat_ports $name]} {
-      lappend kinder $name
+  set model_ports [dict create]
+  set port_count [dict create input 0 output 0]
+  foreach port $names {
+    dict set model_ports $port [port_slacks $port]
+    dict incr port_count [get_property [get_ports $port] direction]
+  }
+  set count_text [format "%d in and %d out" [dict get $port_count input] [dict get $port_count output]]
+  dict set model_figures $name $model_ports
+
+  foreach check {setup hold} index {0 1} {
+    lassign [worst_slack $model_ports $index] model_worst model_port
+    lassign [worst_slack $flat_ports $index] flat_worst flat_port
+    if {$flat_worst eq "INF"} {
+      result 0 "handoff $corner $mode $name $check: no port of the group is timed in flat timing"
       continue
     }
-    set gap [expr {[get_property $port $property] - [lindex [dict get $flat_ports $name] $index]}]
-    set most_kind  [expr {max($most_kind, $gap)}]
-    set most_harsh [expr {min($most_harsh, $gap)}]
-    if {$gap > $tolerance} {
-      lappend kinder $name
+
+    set kinder {}
+    set gaps {}
+    foreach port $names {
+      set model_slack [lindex [dict get $model_ports $port] $index]
+      set flat_slack  [lindex [dict get $flat_ports $port] $index]
+      if {$flat_slack eq "INF"} {
+        continue
+      }
+      if {$model_slack eq "INF"} {
+        lappend kinder $port
+        continue
+      }
+      set gap [expr {round(($model_slack - $flat_slack) * 100) / 100.0}]
+      lappend gaps $gap
+      if {$gap > $tolerance} {
+        lappend kinder $port
+      }
+    }
+
+    set text [format "handoff %s %s %s %s: model %s, flat %s; %s" $corner $mode $name $check \
+      [figure $model_worst $model_port] [figure $flat_worst $flat_port] $count_text]
+    if {[llength $gaps]} {
+      append text [format ", port by port the model is %+.1f to %+.1f ps off flat" \
+        [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
+    }
+    if {[llength $kinder]} {
+      append text ", kinder by over $tolerance ps at [llength $kinder] of [llength $names] ports ([join [lrange $kinder 0 2] { }])"
+    }
+    result [expr {[llength $kinder] == 0}] $text
+  }
+}
+
+set channel [open $work_dir/model_${mode}_$corner.txt w]
+puts $channel $model_figures
+close $channel
+
+# The forwarded clock takes its latency from the model's arc from clk. Its
+# late latency delays the launch of every AXI input, and its early latency
+# the capture of every AXI output, so the model's late latency must be no
+# shorter than flat timing's and its early latency no longer.
+if {[dict exists $flat forwarded]} {
+  set forwarded [dict get $flat forwarded]
+  set latency [rise_latency axi_clk_out [get_ports axi_clk_out]]
+  if {[llength $latency] != 2} {
+    result 0 "handoff $corner $mode axi_clk_out: no latency at the pin, so the model has no arc from clk to axi_clk_out"
+  } else {
+    lassign $latency early late
+    foreach check {setup hold} side {late early} model [list $late $early] sign {-1 1} {
+      set flat_latency [dict get $forwarded $side]
+      set gap [expr {round($sign * ($model - $flat_latency) * 100) / 100.0}]
+      result [expr {$gap <= $tolerance}] [format \
+        "handoff %s %s axi_clk_out %s: model %.1f ps, flat %.1f ps, %s latency at %s fF; the model is %+.1f ps off flat" \
+        $corner $mode $check $model $flat_latency $side [dict get $forwarded load] $gap]
     }
   }
-
-  set text [format "handoff %s %s: model %s ps (%s), flat %s ps (%s); port by port the model is %+.1f to %+.1f ps off flat" \
-    $corner $check $model_slack [get_full_name [get_property $path startpoint]] \
-    $flat_slack [dict get $flat $check start] $most_harsh $most_kind]
-  if {[llength $kinder]} {
-    append text ", kinder by over $tolerance ps at [llength $kinder] of [llength $ports] ports ([join [lrange $kinder 0 2] { }])"
-  }
-  result [expr {[llength $kinder] == 0 && $model_slack - $flat_slack <= $tolerance}] $text
 }
 
 # ============================================================================
@@ -288,8 +342,8 @@ foreach {check delay property index tolerance} {setup max slack_max 0 2.0 hold m
 # ============================================================================
 
 if {$misses} {
-  puts "MISS  handoff $corner: $misses items missed ($cell, [file tail [dict get $inputs lib]])"
+  puts "MISS  handoff $corner $mode: $misses items missed ($cell, [file tail [dict get $inputs lib]])"
   exit 1
 }
-puts "ok    handoff $corner: $cell read back, ports, sides and port timing agree with the design"
+puts "ok    handoff $corner $mode: $cell read back, ports, sides and port timing agree with the design"
 exit 0
