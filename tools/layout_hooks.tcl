@@ -11,6 +11,11 @@ proc build_clock_tree {buffers root skew slew} {
   clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $skew -max_slew $slew
 }
 
+# Evens out the built tree by skew alone, without the data paths.
+proc even_clock_tree {skew} {
+  repair_clock_tree -no_timing -judge_by skew -max_skew $skew
+}
+
 # ============================================================================
 # Layers of single nets
 # ============================================================================
