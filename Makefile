@@ -104,10 +104,10 @@ script_16_fill     := flow/fill.tcl
 extra_5_pins       := flow/pins/south_order.txt
 extra_9_place      := flow/rules.tcl
 extra_11_detail    := flow/rules.tcl
-extra_12_cts       := flow/rules.tcl $(LAYOUT_HOOKS)
+extra_12_cts        = flow/rules.tcl $(LAYOUT_HOOKS) constraints/$(1)_shift.sdc constraints/$(1)_capture.sdc
 extra_13_groute    := flow/rules.tcl $(LAYOUT_HOOKS)
 extra_14_droute    := flow/rules.tcl $(LAYOUT_HOOKS)
-extra_15_eco        = flow/rules.tcl $(LAYOUT_HOOKS) constraints/$(1)_shift.sdc
+extra_15_eco        = flow/rules.tcl $(LAYOUT_HOOKS) constraints/$(1)_shift.sdc constraints/$(1)_capture.sdc
 extra_16_fill      := $(LAYOUT_HOOKS)
 
 # $(call stage_rules,LEVEL,STAGE,INPUT)
@@ -118,7 +118,7 @@ $(BUILD)/$(1)/$(2).odb: export SDC       := $(SDC_$(1))
 $(BUILD)/$(1)/$(2).odb: export NETLIST   := $(BUILD)/$(1)/synth.v
 $(BUILD)/$(1)/$(2).odb: export STAGE_IN  := $(filter %.odb,$(3))
 $(BUILD)/$(1)/$(2).odb: export STAGE_OUT := $(BUILD)/$(1)/$(2).odb
-$(BUILD)/$(1)/$(2).odb: $(3) $(call stamp,$(script_$(2)) $(extra_$(2)) flow/open.tcl flow/$(1).tcl $(SDC_$(1)))
+$(BUILD)/$(1)/$(2).odb: $(3) $(call stamp,$(script_$(2)) $(call extra_$(2),$(1)) flow/open.tcl flow/$(1).tcl $(SDC_$(1)))
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	$$(call layout,$(script_$(2)),$(BUILD)/$(1)/logs/$(2).log)
 endef
@@ -142,7 +142,8 @@ $(call stage_rules,$(1),16_fill,$(BUILD)/$(1)/15_eco.odb)
 endef
 
 PARTITION_VIEWS := $(BUILD)/scrb_subch/views/scrb_subch.lef \
-                   $(patsubst %,$(BUILD)/scrb_subch/views/scrb_subch_%.lib,SS TT FF)
+                   $(patsubst %,$(BUILD)/scrb_subch/views/scrb_subch_%.lib,SS TT FF) \
+                   $(patsubst %,$(BUILD)/scrb_subch/views/scrb_subch_%.mean,SS TT FF)
 
 $(eval $(call level_rules,scrb_subch,))
 $(eval $(call level_rules,scrb_top,$(PARTITION_VIEWS)))

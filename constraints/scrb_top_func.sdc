@@ -60,9 +60,14 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The forwarded clock is signed off at the largest chip load that the
+# integration notes allow on it, because its load delays the reference edge
+# of every AXI and interrupt check.
+set_load 20 [get_ports axi_clk_out]
+set_max_transition 50 [get_ports axi_clk_out]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
-set axi_outside  [at_mean_arrival axi_clk]
 
 # ============================================================================
 # Controller interfaces, south edge
@@ -90,19 +95,22 @@ set_input_delay  {*}$core_outside -min 0   [get_ports mc*_snp_*]
 # AXI4-Lite slave and interrupt, north edge
 # ============================================================================
 
+# The bus master is clocked from axi_clk_out, so these budgets count from the
+# forwarded clock's edge at its pin, whose latency the generated clock on the
+# port carries.
 set axi_inputs [get_ports {
   s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb*
   s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready
 }]
-set_input_delay  {*}$axi_outside -max 1000 $axi_inputs
-set_input_delay  {*}$axi_outside -min 0    $axi_inputs
+set_input_delay  -clock axi_clk_out -max 1000 $axi_inputs
+set_input_delay  -clock axi_clk_out -min 0    $axi_inputs
 
 set axi_outputs [get_ports {
   s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready
   s_axi_rvalid s_axi_rdata* s_axi_rresp* irq
 }]
-set_output_delay {*}$axi_outside -max 1000 $axi_outputs
-set_output_delay {*}$axi_outside -min 0    $axi_outputs
+set_output_delay -clock axi_clk_out -max 1000 $axi_outputs
+set_output_delay -clock axi_clk_out -min 0    $axi_outputs
 
 # ============================================================================
 # Scan ports, north edge

@@ -172,42 +172,164 @@ report_clock_skew -hold >> $level_dir/reports/cts_skew.rpt
 report_clock_latency >> $level_dir/reports/cts_skew.rpt
 
 # ============================================================================
-# Shift mode
+# Partition clock pins
 # ============================================================================
 
-# Shift mode times the forwarded clock as data, held against the core clock's
-# registers, while the tree clocks the divider ahead of them. Hold repair
-# leaves clock nets alone, so buffers go in front of the port buffer here
-# until that hold check is met with margin at both corners.
+# The tree builder balances the top's registers against the latest register
+# that each partition's view gives, while the specification, section 9,
+# holds them to the partitions' mean. The top's tree is first evened out by
+# skew alone. Every partition pin then gets whole delay stages alike, and the
+# last stage of each is sized, until each partition's mean, the pin's
+# arrival plus the mean inside the partition from its views, is nearest the
+# middle of the top's core registers at SS. The estimates here read the top's
+# leaves later against the partition pins than extraction after routing
+# does, by the bias that the level's settings give. Arrivals are taken
+# midway between early and late, as the budget takes them.
+proc top_register_middle {} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "direction == input"] {
+    if {[get_property $pin name] ne "CLK" || [string match *_clk_div.* [get_full_name $pin]]
+        || [lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk"} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $late]} {
+      lappend arrivals [expr {$late / 1.05}]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
+}
+
+proc partition_gaps {inside} {
+  global partitions partition_name partition_estimate_bias
+  estimate_parasitics -placement
+  set middle [expr {[top_register_middle] - $partition_estimate_bias}]
+  set gaps {}
+  for {set index 0} {$index < $partitions} {incr index} {
+    set pin [get_pins [format $partition_name $index]/clk]
+    lappend gaps [expr {$middle - [get_property $pin arrival_max_rise] / 1.05 - $inside}]
+  }
+  return $gaps
+}
+
+# Buffer that drives a partition's clock pin
+proc clock_pin_driver {partition} {
+  set net [[[[ord::get_db_block] findInst $partition] findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "$partition/clk has no driver"
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+if {[info exists partition_mean_file]} {
+  even_clock_tree $clock_skew
+  set channel [open $partition_mean_file]
+  set inside [string trim [read $channel]]
+  close $channel
+  set gaps [partition_gaps $inside]
+  puts "partition clock pins: partitions' means [join [lmap gap $gaps {format %.1f $gap}] { }] ps before the top's middle"
+
+  # Whole stages on every pin alike, by the mean gap, keep the spread of
+  # the pins that the builder made.
+  set step 16.0
+  set stages 0
+  while {[mean $gaps] > $step / 2.0 && $stages < 4} {
+    for {set index 0} {$index < $partitions} {incr index} {
+      set partition [format $partition_name $index]
+      insert_buffer -buffer_cell $partition_delay_buffer -load_pins [get_pins $partition/clk] \
+        -buffer_name ${partition}_clock_delay_$stages -net_name ${partition}_clock_delay_net_$stages
+    }
+    incr stages
+    set before $gaps
+    set gaps [partition_gaps $inside]
+    set step [expr {max(4.0, [mean $before] - [mean $gaps])}]
+  }
+
+  # The last stage of each pin then takes the size that brings its mean
+  # nearest the top's middle.
+  set best {}
+  if {$stages > 0} {
+    set best [lrepeat $partitions {}]
+    foreach size $partition_delay_sizes {
+      set master [[ord::get_db] findMaster $size]
+      for {set index 0} {$index < $partitions} {incr index} {
+        [clock_pin_driver [format $partition_name $index]] swapMaster $master
+      }
+      set trial [partition_gaps $inside]
+      for {set index 0} {$index < $partitions} {incr index} {
+        set gap [lindex $trial $index]
+        if {[lindex $best $index] eq {} || abs($gap) < abs([lindex $best $index 1])} {
+          lset best $index [list $size $gap]
+        }
+      }
+    }
+    for {set index 0} {$index < $partitions} {incr index} {
+      [clock_pin_driver [format $partition_name $index]] swapMaster [[ord::get_db] findMaster [lindex $best $index 0]]
+    }
+    set gaps [partition_gaps $inside]
+  }
+  puts "partition clock pins: $stages delay stages, last stage [join [lmap choice $best {lindex $choice 0}] { }],\
+ means [join [lmap gap $gaps {format %.1f $gap}] { }] ps before the top's middle"
+}
+
+# ============================================================================
+# Forwarded clock
+# ============================================================================
+
+# Shift and capture modes time the forwarded clock as data, held against the
+# core clock's registers, while the tree clocks the divider ahead of them.
+# Hold repair leaves clock nets alone, so buffers go in front of the port
+# driver here until that hold check is met with margin at both corners. The
+# driver itself is sized up first, so that the chip's load moves the pin
+# edge, the reference of every AXI check, as little as possible.
 proc forwarded_hold {port} {
   estimate_parasitics -placement
   set paths [find_timing_paths -to [get_ports $port] -path_delay min]
   return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
 }
 
+proc port_driver {port} {
+  set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "$port has no driver"
+}
+
 if {$forwarded_clock ne ""} {
-  read_sdc $shift_sdc
+  [port_driver $forwarded_clock] swapMaster [[ord::get_db] findMaster $forwarded_driver]
+  read_mode_sdc $shift_sdc
   set delays 0
   while {[forwarded_hold $forwarded_clock] < $forwarded_hold_margin && $delays < 16} {
-    set port_net [[$block findBTerm $forwarded_clock] getNet]
-    foreach iterm [$port_net getITerms] {
-      set port_driver [$iterm getInst]
-    }
-    insert_buffer -buffer_cell $port_buffer -load_pins [get_pins [$port_driver getName]/A] \
+    insert_buffer -buffer_cell $port_buffer -load_pins [get_pins [[port_driver $forwarded_clock] getName]/A] \
       -buffer_name forward_delay_$delays -net_name forward_delay_net_$delays
     incr delays
   }
   puts "forwarded clock: $delays delay buffers, shift hold [forwarded_hold $forwarded_clock]"
-
-  # Paths that only shift mode times, such as the reference toggle into its
-  # synchronizer once both run on clk, get their hold repair here.
-  repair_timing -hold -hold_margin $hold_margin
-
-  # The functional constraints make the port a clock and set no delay on it,
-  # so the shift mode's delay is taken off before they are read again.
-  unset_output_delay -clock clk [get_ports $forwarded_clock]
-  read_sdc $::env(SDC)
 }
+
+# ============================================================================
+# Test modes
+# ============================================================================
+
+# Paths that only a test mode times, such as the reference toggle into its
+# synchronizer once both run on clk, the reset ports in capture and the scan
+# enable, get their hold repair here. Hold buffers only add delay, so a later
+# mode's repair keeps an earlier one's.
+foreach test_sdc $cts_test_sdcs {
+  read_mode_sdc $test_sdc
+  repair_timing -hold -hold_margin $hold_margin
+}
+read_mode_sdc $::env(SDC)
 
 # ============================================================================
 # Timing repair
@@ -231,8 +353,16 @@ if {$port_hold_margin > 0} {
   set_input_delay {*}$outside -min [expr {-$port_hold_margin}] \
     [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
 }
+
+# Outputs timed against the forwarded clock share its path up to the divided
+# clock's buffer. Flat timing credits that shared path (about 41 ps at SS),
+# the top's timing model can't, so they keep that much more hold slack.
+if {$forwarded_clock ne ""} {
+  set_output_delay -clock $forwarded_clock -min [expr {-$forwarded_output_hold_margin}] \
+    [get_ports $forwarded_outputs]
+}
 repair_timing -hold -hold_margin $hold_margin
-if {$port_hold_margin > 0} {
+if {$port_hold_margin > 0 || $forwarded_clock ne ""} {
   read_sdc $::env(SDC)
 }
 

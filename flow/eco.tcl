@@ -6,7 +6,8 @@
 # only, with scan_en held low by case analysis. Two kinds of miss are then
 # left to this stage:
 #   - slew and capacitance on the scan enable tree, which the held net hides;
-#   - hold in shift mode, on scan paths that functional mode does not time.
+#   - hold in the test modes, on scan paths, scan enable branches and reset
+#     ports that functional mode does not time.
 # Each is measured on extracted wires first. A level with neither is written
 # out unchanged.
 
@@ -19,7 +20,6 @@ set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules
 set drc_report $level_dir/reports/eco_drc.rpt
 set log [open $level_dir/reports/eco.rpt w]
-set shift_sdc constraints/${level}_shift.sdc
 file delete -force $drc_report
 
 # ============================================================================
@@ -56,9 +56,20 @@ proc scan_enable_loads {} {
 # Functional constraints with the scan enable free. Paths through its loads
 # are left out, so that only its slew and load are judged and repaired.
 proc free_scan_enable {} {
-  read_functional_sdc
+  switch_mode $::env(SDC)
   unset_case_analysis [get_ports scan_en]
   set_false_path -through [get_pins [scan_enable_loads]]
+  set ::scan_enable_freed 1
+}
+
+# A mode's constraints, without the cut through the scan enable's loads,
+# which capture mode times.
+proc switch_mode {sdc} {
+  if {[info exists ::scan_enable_freed]} {
+    unset_path_exceptions -through [get_pins [scan_enable_loads]]
+    unset ::scan_enable_freed
+  }
+  read_mode_sdc $sdc
 }
 
 proc limit_misses {} {
@@ -68,17 +79,6 @@ proc limit_misses {} {
 proc worst_hold {} {
   set paths [find_timing_paths -path_delay min]
   return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
-}
-
-# The functional constraints after shift mode's. Shift mode gives the
-# forwarded clock's port an output delay on clk, which the functional
-# constraints, where that port is a clock, do not replace.
-proc read_functional_sdc {} {
-  global forwarded_clock
-  if {[info exists forwarded_clock] && $forwarded_clock ne ""} {
-    unset_output_delay -clock clk [get_ports $forwarded_clock]
-  }
-  read_sdc $::env(SDC)
 }
 
 proc note {text} {
@@ -91,7 +91,7 @@ proc note {text} {
 # ============================================================================
 
 proc after_repairs {} {
-  global level_dir rules drc_report log shift_sdc
+  global level_dir rules drc_report log test_sdcs
 
   set markers 0
   if {[file exists $drc_report]} {
@@ -105,9 +105,11 @@ proc after_repairs {} {
   extract_for_timing $rules
   free_scan_enable
   note "scan enable free, after the repairs: [limit_misses] slew and capacitance misses"
-  read_sdc $shift_sdc
-  note [format "shift mode, after the repairs: worst hold slack %.1f ps" [worst_hold]]
-  read_functional_sdc
+  foreach test_sdc $test_sdcs {
+    switch_mode $test_sdc
+    note [format "%s, after the repairs: worst hold slack %.1f ps" [file tail $test_sdc] [worst_hold]]
+  }
+  switch_mode $::env(SDC)
   note "functional mode, after the repairs: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
  hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
   close $log
@@ -119,6 +121,66 @@ proc after_repairs {} {
 }
 
 # ============================================================================
+# Clock leaves
+# ============================================================================
+
+# Placement and global-route estimates do not show which of the top's clock
+# leaves come out early once the tree is routed. On the extracted tree, a
+# delay buffer goes in front of each leaf buffer whose earliest register on
+# clk lies more than the window below the latest, one buffer a round, and
+# the new nets are routed on the trunk layers like the rest of the tree.
+# Arrivals are taken midway between early and late at SS.
+proc clock_leaves {} {
+  set leaves [dict create]
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "direction == input"] {
+    set name [get_full_name $pin]
+    if {[get_property $pin name] ne "CLK" || [string match *_clk_div.* $name]
+        || [lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk"} {
+      continue
+    }
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [expr {[get_property $pin arrival_max_rise] / 1.05}]
+  }
+  return $leaves
+}
+
+set changed 0
+if {[info exists clock_leaf_window]} {
+  for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
+    extract_for_timing $rules
+    set leaves [clock_leaves]
+    set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+    set floor [expr {$latest - $clock_leaf_window}]
+    set raised 0
+    dict for {net arrivals} $leaves {
+      if {[tcl::mathfunc::min {*}$arrivals] >= $floor} {
+        continue
+      }
+      set driver ""
+      foreach iterm [[$block findNet $net] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
+      insert_buffer -buffer_cell $clock_leaf_delay -load_pins [get_pins [$driver getName]/A] \
+        -buffer_name clock_leaf_delay_${round}_$raised -net_name clock_leaf_delay_net_${round}_$raised
+      incr raised
+    }
+    note [format "clock leaves, round %d: latest register %.1f ps, %d leaves under %.1f ps raised" \
+      $round $latest $raised $floor]
+    if {$raised == 0} {
+      break
+    }
+    detailed_placement
+    route_nets_on [clock_trunk_nets] {*}$clock_trunk
+    repair_on_routes $routed_setup_margin $eco_hold_margin $rules $drc_report
+    set changed 1
+  }
+}
+
+# ============================================================================
 # Scan enable limits
 # ============================================================================
 
@@ -126,25 +188,37 @@ extract_for_timing $rules
 free_scan_enable
 set misses [limit_misses]
 note "scan enable free: $misses slew and capacitance misses"
-set changed 0
 if {$misses > 0} {
   repair_on_routes $routed_setup_margin $eco_hold_margin $rules $drc_report
   set changed 1
 }
 
 # ============================================================================
-# Shift mode hold
+# Test mode hold
 # ============================================================================
 
-if {$changed} {
-  extract_for_timing $rules
-}
-read_sdc $shift_sdc
-set hold [worst_hold]
-note [format "shift mode: worst hold slack %.1f ps against a margin of %.1f ps" $hold $eco_hold_margin]
-if {$hold < $eco_hold_margin} {
-  repair_on_routes $routed_setup_margin $eco_hold_margin $rules $drc_report
-  set changed 1
+# Each test mode is repaired in turn, and the turn is taken again while any
+# mode has fallen under its margin, so that no mode's repair undoes
+# another's. Hold buffers only add delay, so a second turn is rare.
+for {set turn 1} {$turn <= 2} {incr turn} {
+  set repaired 0
+  foreach test_sdc $test_sdcs {
+    if {$changed} {
+      extract_for_timing $rules
+    }
+    switch_mode $test_sdc
+    set hold [worst_hold]
+    note [format "%s, turn %d: worst hold slack %.1f ps against a margin of %.1f ps" \
+      [file tail $test_sdc] $turn $hold $eco_hold_margin]
+    if {$hold < $eco_hold_margin} {
+      repair_on_routes $routed_setup_margin $eco_hold_margin $rules $drc_report
+      set changed 1
+      set repaired 1
+    }
+  }
+  if {!$repaired} {
+    break
+  }
 }
 
 # ============================================================================
@@ -153,7 +227,7 @@ if {$hold < $eco_hold_margin} {
 
 # An unchanged level is passed on byte for byte. A changed one is written
 # before the figures below are extracted.
-read_functional_sdc
+switch_mode $::env(SDC)
 if {!$changed} {
   note "nothing to repair: the routed database goes on unchanged"
   close $log

@@ -217,3 +217,40 @@ proc clock_trunk_nets {} {
   }
   return $trunk
 }
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+# One mode's constraints in place of another's. read_sdc adds to what is set,
+# so case analysis, port delays and exceptions that one mode sets and another
+# does not are taken off first. The modes share their clock names, and each
+# mode's SDC defines its clocks again.
+proc read_mode_sdc {sdc} {
+  set ports {}
+  foreach name {test_mode scan_en} {
+    if {[[ord::get_db_block] findBTerm $name] ne "NULL"} {
+      lappend ports [get_ports $name]
+    }
+  }
+  if {$ports ne {}} {
+    unset_case_analysis $ports
+  }
+  set resets [get_ports -quiet {rst_n axi_rst_n ref_rst_n}]
+  if {$resets ne {}} {
+    unset_path_exceptions -from $resets
+    unset_input_delay -clock clk $resets
+  }
+  if {[get_ports -quiet scan_en] ne {}} {
+    unset_path_exceptions -from [get_ports scan_en]
+    unset_input_delay -clock clk [get_ports scan_en]
+  }
+  if {[get_clocks -quiet ref_clk] ne {}} {
+    unset_path_exceptions -from [get_clocks ref_clk]
+  }
+  global forwarded_clock
+  if {[info exists forwarded_clock] && $forwarded_clock ne ""} {
+    unset_output_delay -clock clk [get_ports $forwarded_clock]
+  }
+  read_sdc $sdc
+}

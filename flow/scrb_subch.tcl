@@ -118,6 +118,11 @@ set setup_margin           10
 set hold_margin            5
 set port_hold_margin       20
 set forwarded_clock        ""
+set test_sdcs              {constraints/scrb_subch_shift.sdc constraints/scrb_subch_capture.sdc}
+# Test-mode hold is left to the ECO stage on the routed database, where its
+# buffers sit on scan paths and scan enable branches only and leave the tree,
+# and with it the views that balance the top, as they are.
+set cts_test_sdcs          {}
 
 # ============================================================================
 # Routing

@@ -108,9 +108,23 @@ set detached_macros        {}
 set setup_margin           10
 set hold_margin            5
 set port_hold_margin       0
+set partition_mean_file    $::env(LEVEL_DIR)/../scrb_subch/views/scrb_subch_SS.mean
+# Placement estimates read the top's leaves 16 ps later against the
+# partition pins than extraction after routing (run r08). The ECO stage then
+# raises the early leaves by about 13 ps on the middle, so 3 ps is kept.
+set partition_estimate_bias 3.0
+set partition_delay_buffer BUFx4_ASAP7_75t_L
+set partition_delay_sizes  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                            BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set forwarded_clock        axi_clk_out
+set forwarded_driver       BUFx8_ASAP7_75t_L
 set forwarded_hold_margin  15
+set forwarded_outputs      {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready
+                            s_axi_rvalid s_axi_rdata* s_axi_rresp* irq}
+set forwarded_output_hold_margin 50
 set shift_sdc              constraints/scrb_top_shift.sdc
+set test_sdcs              {constraints/scrb_top_shift.sdc constraints/scrb_top_capture.sdc}
+set cts_test_sdcs          $test_sdcs
 
 # ============================================================================
 # Routing
@@ -143,6 +157,12 @@ set routed_setup_margin    5
 # hold about 2 ps worse than the router did.
 set routed_hold_margin     12
 set eco_hold_margin        3
+
+# Clock leaves raised on the routed tree, as far as the window below the
+# latest register
+set clock_leaf_window      32
+set clock_leaf_rounds      3
+set clock_leaf_delay       BUFx2_ASAP7_75t_L
 
 # ============================================================================
 # Fill

@@ -77,6 +77,12 @@ close $sink
 
 read_sdc $view_sdc
 
+# Mean arrival of the registers from the clock pin, to which the top's tree
+# balances its own registers
+set sink [open $view_dir/${level}_${corner}.mean w]
+puts $sink [format %.2f [mean_clock_arrival clk]]
+close $sink
+
 # ============================================================================
 # Views
 # ============================================================================

@@ -22,6 +22,10 @@ sdc  = ["constraints/scrb_subch_func.sdc"]
 name = "shift"
 sdc  = ["constraints/scrb_subch_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/scrb_subch_capture.sdc"]
+
 # ============================================================================
 # Port budgets
 # ============================================================================
@@ -45,10 +49,16 @@ modes     = ["func"]
 input_ns  = [0.0, 0.600]
 output_ns = [0.0, 0.600]
 
-# Scan shift: the tester's 2.0 ns and the top's wire
+# Scan enable in capture: the tester's 2.0 ns and the top's buffer tree
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["capture"]
+input_ns  = [0.1, 3.5]
+
+# Scan shift and capture: the tester's 2.0 ns and the top's wire
 [[timing.port]]
 name      = ["*"]
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 

@@ -28,6 +28,10 @@ sdc  = ["constraints/scrb_top_func.sdc"]
 name = "shift"
 sdc  = ["constraints/scrb_top_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/scrb_top_capture.sdc"]
+
 # ============================================================================
 # Port budgets
 # ============================================================================
@@ -39,10 +43,16 @@ modes     = ["func"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
-# Functional ports in shift mode take the scan ports' budget
+# Functional ports and resets in the test modes take the scan ports' budget
 [[timing.port]]
 name      = ["mc*", "s_axi_*", "irq", "axi_clk_out"]
-modes     = ["shift"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["rst_n", "axi_rst_n", "ref_rst_n"]
+modes     = ["capture"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
