@@ -262,3 +262,28 @@ reset-timing-bad:
 	  echo "reset-timing-bad: FAIL, BENCH FAIL without a miss against the table, see $(BAD)/reset_timing.log"; exit 1; \
 	fi; \
 	echo "reset-timing-bad: PASS, the run failed as it must: $$miss"
+
+# ============================================================================
+# Worst paths
+# ============================================================================
+
+# The five worst setup paths at SS and hold paths at FF of each level and
+# mode, on the final databases, one line each. A report, not a check.
+WORST := $(CHECKS)/worst_paths
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(WORST); rm -f $(WORST)/worst_paths.txt; status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  for mode in func shift capture; do \
+	    for pair in setup:SS hold:FF; do \
+	      check=$${pair%%:*}; corner=$${pair##*:}; name=$${level}_$${mode}_$${check}_$$corner; \
+	      LEVEL=$$level LEVEL_DIR=$(BUILD)/$$level STAGE_IN=$(BUILD)/$$level/final.odb SDC=constraints/$${level}_func.sdc \
+	      PATH_SDC=constraints/$${level}_$$mode.sdc PATH_CHECK=$$check PATH_CORNER=$$corner PATH_REPORT=$(WORST)/$$name.txt \
+	        $(LAYOUT_CHECK) scripts/worst_paths.tcl > $(WORST)/$$name.log 2>&1 \
+	        || { tail -5 $(WORST)/$$name.log; echo "worst-paths: $$name failed"; status=1; continue; }; \
+	      cat $(WORST)/$$name.txt >> $(WORST)/worst_paths.txt; \
+	    done; \
+	  done; \
+	done; \
+	cat $(WORST)/worst_paths.txt; exit $$status
