@@ -239,7 +239,7 @@ checks-bad: $(CHECK_MODELS) reset-timing-bad
 	{ $(call scan_run,scrb_subch,$(BAD)/scan_stuck_enable.v,$(BAD)/scan); } > $(BAD)/scan.log 2>&1; \
 	$(call expect_miss,scan,$(BAD)/scan.log,^MISS  chain [0-9]+: .* bits wrong); \
 	{ $(call scan_run,scrb_subch,$(SCAN_NETLIST_scrb_subch),$(BAD)/scan_late,+late_enable); } > $(BAD)/scan_late.log 2>&1; \
-	$(call expect_miss,scan enable order,$(BAD)/scan_late.log,^MISS  scan [0-9]+ strobes of scan_out less than one clk period); \
+	$(call expect_miss,scan enable order,$(BAD)/scan_late/sim.log,^MISS  scan [0-9]+ strobes of scan_out less than one clk period); \
 	if [ $$bad -ne 0 ]; then echo "checks-bad: FAIL"; exit 1; fi; \
 	echo "checks-bad: PASS, every check failed on its bad input"
 
