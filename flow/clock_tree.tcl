@@ -192,10 +192,7 @@ proc top_register_middle {} {
         || [lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk"} {
       continue
     }
-    set late [get_property $pin arrival_max_rise]
-    if {[string is double -strict $late]} {
-      lappend arrivals [expr {$late / 1.05}]
-    }
+    lappend arrivals [clock_middle $pin SS]
   }
   set arrivals [lsort -real $arrivals]
   return [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
@@ -208,20 +205,9 @@ proc partition_gaps {inside} {
   set gaps {}
   for {set index 0} {$index < $partitions} {incr index} {
     set pin [get_pins [format $partition_name $index]/clk]
-    lappend gaps [expr {$middle - [get_property $pin arrival_max_rise] / 1.05 - $inside}]
+    lappend gaps [expr {$middle - [clock_middle $pin SS] - $inside}]
   }
   return $gaps
-}
-
-# Buffer that drives a partition's clock pin
-proc clock_pin_driver {partition} {
-  set net [[[[ord::get_db_block] findInst $partition] findITerm clk] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "$partition/clk has no driver"
 }
 
 proc mean {values} {

@@ -121,6 +121,44 @@ proc after_repairs {} {
 }
 
 # ============================================================================
+# Port buffers of the test controls
+# ============================================================================
+
+# A port that switches needs a buffer of its own at the pin. The placement
+# stage's port buffering passes over inputs held by case analysis in the
+# functional constraints, but capture mode switches scan_en, so a port whose
+# net still meets anything but one buffer gets one here, at its pin.
+set changed 0
+foreach port_name $switched_test_ports {
+  set bterm [$block findBTerm $port_name]
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -load_pins [get_pins [lmap iterm $loads {$iterm getName /}]] \
+    -buffer_name ${port_name}_port_buffer -net_name ${port_name}_port_net
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  note "port buffer: $port_name had [llength $loads] loads and gets [[$buffer getMaster] getName] at its pin"
+  set changed 1
+}
+if {$changed} {
+  detailed_placement
+  repair_on_routes $routed_setup_margin $eco_hold_margin $rules $drc_report
+}
+
+# ============================================================================
 # Clock leaves
 # ============================================================================
 
@@ -129,7 +167,8 @@ proc after_repairs {} {
 # delay buffer goes in front of each leaf buffer whose earliest register on
 # clk lies more than the window below the latest, one buffer a round, and
 # the new nets are routed on the trunk layers like the rest of the tree.
-# Arrivals are taken midway between early and late at SS.
+# Arrivals are taken midway between early and late at SS, as the budget of
+# the specification, section 9, takes them.
 proc clock_leaves {} {
   set leaves [dict create]
   foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "direction == input"] {
@@ -138,12 +177,11 @@ proc clock_leaves {} {
         || [lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk"} {
       continue
     }
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [expr {[get_property $pin arrival_max_rise] / 1.05}]
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [clock_middle $pin SS]
   }
   return $leaves
 }
 
-set changed 0
 if {[info exists clock_leaf_window]} {
   for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
     extract_for_timing $rules
@@ -178,6 +216,77 @@ if {[info exists clock_leaf_window]} {
     repair_on_routes $routed_setup_margin $eco_hold_margin $rules $drc_report
     set changed 1
   }
+}
+
+# ============================================================================
+# Partition clock pins
+# ============================================================================
+
+# The clock tree stage sized the delay in front of each partition clock pin
+# on estimates. On the extracted tree the last stage of each pin takes again
+# the size that brings the partition's mean, the pin's arrival plus the mean
+# inside the partition, nearest the middle of the top's registers on clk. A
+# pin that stays early by more than half its last stage gets one more stage.
+proc partition_gaps {inside} {
+  global partitions partition_name
+  set arrivals [concat {*}[dict values [clock_leaves]]]
+  set middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+  set gaps {}
+  for {set index 0} {$index < $partitions} {incr index} {
+    set pin [get_pins [format $partition_name $index]/clk]
+    lappend gaps [expr {$middle - [clock_middle $pin SS] - $inside}]
+  }
+  return $gaps
+}
+
+proc size_partition_delays {inside} {
+  global partitions partition_name partition_delay_sizes
+  set best [lrepeat $partitions {}]
+  foreach size $partition_delay_sizes {
+    set master [[ord::get_db] findMaster $size]
+    for {set index 0} {$index < $partitions} {incr index} {
+      [clock_pin_driver [format $partition_name $index]] swapMaster $master
+    }
+    set trial [partition_gaps $inside]
+    for {set index 0} {$index < $partitions} {incr index} {
+      set gap [lindex $trial $index]
+      if {[lindex $best $index] eq {} || abs($gap) < abs([lindex $best $index 1])} {
+        lset best $index [list $size $gap]
+      }
+    }
+  }
+  for {set index 0} {$index < $partitions} {incr index} {
+    [clock_pin_driver [format $partition_name $index]] swapMaster [[ord::get_db] findMaster [lindex $best $index 0]]
+  }
+  return $best
+}
+
+if {[info exists partition_mean_file]} {
+  set channel [open $partition_mean_file]
+  set inside [string trim [read $channel]]
+  close $channel
+  extract_for_timing $rules
+  set before [partition_gaps $inside]
+  set best [size_partition_delays $inside]
+  set added 0
+  for {set index 0} {$index < $partitions} {incr index} {
+    if {[lindex $best $index 1] > $partition_stage_step / 2.0} {
+      set partition [format $partition_name $index]
+      insert_buffer -buffer_cell $partition_delay_buffer -load_pins [get_pins $partition/clk] \
+        -buffer_name ${partition}_clock_delay_eco -net_name ${partition}_clock_delay_net_eco
+      incr added
+    }
+  }
+  if {$added} {
+    set best [size_partition_delays $inside]
+  }
+  note "partition clock pins: means [join [lmap gap $before {format %.1f $gap}] { }] ps before the top's middle,\
+ $added stages added, last stages [join [lmap choice $best {lindex $choice 0}] { }],\
+ means [join [lmap choice $best {format %.1f [lindex $choice 1]}] { }] ps"
+  detailed_placement
+  route_nets_on [clock_trunk_nets] {*}$clock_trunk
+  repair_on_routes $routed_setup_margin $eco_hold_margin $rules $drc_report
+  set changed 1
 }
 
 # ============================================================================

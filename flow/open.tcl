@@ -254,3 +254,24 @@ proc read_mode_sdc {sdc} {
   }
   read_sdc $sdc
 }
+
+# Buffer that drives a partition's clock pin
+proc clock_pin_driver {partition} {
+  set net [[[[ord::get_db_block] findInst $partition] findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "$partition/clk has no driver"
+}
+
+# Arrival of clk's rising edge at a pin at one corner, midway between its
+# early and late arrival, in ps, as the skew budget takes it
+proc clock_middle {pin corner} {
+  with_output_to_variable report [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $report -> early late]} {
+    error "no arrival of clk at [get_full_name $pin] at $corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}

@@ -147,6 +147,7 @@ set routed_setup_margin    5
 # 34 ps from the partitions' mean, against 19 ps at 3 ps.
 set routed_hold_margin     3
 set eco_hold_margin        3
+set switched_test_ports    {scan_en}
 
 # ============================================================================
 # Fill

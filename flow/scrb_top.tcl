@@ -157,10 +157,12 @@ set routed_setup_margin    5
 # hold about 2 ps worse than the router did.
 set routed_hold_margin     12
 set eco_hold_margin        3
+set switched_test_ports    {scan_en}
 
 # Clock leaves raised on the routed tree, as far as the window below the
 # latest register
-set clock_leaf_window      32
+set clock_leaf_window      28
+set partition_stage_step   16.0
 set clock_leaf_rounds      3
 set clock_leaf_delay       BUFx2_ASAP7_75t_L
 
