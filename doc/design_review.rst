@@ -116,6 +116,58 @@ below names its failing case, its severity, the fix, and the testbench run
        the trunks, the forwarded clock's delay buffers, and a designed
        trunk in place of the tree builder's balancing.
      - ``checks-skew`` at SS, TT and FF (Run r06)
+   * - R11
+     - high
+     - Output hold at the forwarded clock's pin. The delay cells in front of
+       the ``axi_clk_out`` port buffer, added for its test-mode hold as a
+       data output, put the pin edge after the AXI registers' edge, so AXI
+       outputs with a short clock-to-pin path change before the forwarded
+       edge (-8.1 ps at FF on ``s_axi_rdata[8]``).
+     - The AXI outputs and ``irq`` get hold delay against the pin edge, with
+       50 ps to spare in the clock tree stage, and their setup is timed at
+       the pin as well. The test-mode hold of ``axi_clk_out`` is kept, and
+       the port stays timed as data in shift and capture.
+     - Top sign-off slack, ``output_hold/func`` at SS, TT and FF (Run r08)
+   * - R12
+     - high
+     - Budgets that hold at one load. Each fF of chip load on
+       ``axi_clk_out`` delays the reference edge of 121 AXI and ``irq``
+       checks.
+     - The port buffer is a BUFx8, which moves the pin edge by 0.4 to 0.9 ps
+       per fF. The constraints put 20 fF on the pin with a transition limit
+       of 50 ps, and the integration notes publish both as the limits at
+       which the block is signed off.
+     - Top sign-off at 20 fF, integration notes, section 5 (Run r08)
+   * - R13
+     - high
+     - The chip can't place the master's edge. The top's model has no arc
+       from ``clk`` to ``axi_clk_out``, so a chip run that starts the
+       master's clock at the block's ``clk`` pin is 236 to 382 ps early.
+     - The functional model has a ``clk`` to ``axi_clk_out`` arc, through
+       which a clock generated on the pin takes its latency. The AXI and
+       ``irq`` arcs stay related to ``clk``, and the integration notes give
+       the chip's constraints that time them against the forwarded clock.
+     - Hand-off read-back at SS, TT and FF in all three modes (Run r08)
+   * - R14
+     - medium
+     - Reset exceptions untrue in capture. The tester drives the resets in
+       step with ``clk``, so the shift mode's cut hold and 1 ns bound on
+       the reset ports don't hold.
+     - The capture constraints time the reset ports against ``clk`` at the
+       scan budget with hold, and the flow repairs their hold in that mode.
+       The protocol is stated in the specification, section 8.1.
+     - Top capture-mode sign-off (Run r08)
+   * - R15
+     - medium
+     - ``scan_en`` timed in no mode, so its paths to about 35,000 scan
+       enable and clock-gate test enable pins are never checked.
+     - Capture holds only ``test_mode`` by case analysis and times
+       ``scan_en`` as an input on ``clk``. The partition has a capture mode
+       of its own, and its views keep the ``scan_en`` arcs for the top. The
+       path from ``scan_en`` through each scan output's gate has two
+       periods, which the scan shift testbench asserts.
+     - Capture-mode sign-off at both levels, ``checks-scan`` and its bad
+       input (Run r08)
    * - S1
      - high
      - An asynchronous AXI reset assertion reaches the D inputs of live

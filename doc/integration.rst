@@ -13,7 +13,7 @@ Friarbird-SCRB is delivered as one hard block, ``scrb_top``, which contains
 six placements of one hardened partition. Each partition serves one DDR5
 subchannel of the memory controller, and the top holds the common logic. The
 block is built in ASAP7 and runs at 1.0 GHz. Unless a figure names another
-source, it was measured on the layouts of run r06, from which the hand-off
+source, it was measured on the layouts of run r08, from which the hand-off
 views of section 14 were written.
 
 The levels and instances are listed below.
@@ -172,10 +172,11 @@ The clocks are as follows.
 ===============  ========  ===================================================
 Clock            Period    Source
 ===============  ========  ===================================================
-``clk``          1.0 ns    Port, 5.0 ns in the shift mode
+``clk``          1.0 ns    Port, 5.0 ns in the shift and capture modes
 ``axi_clk``      2.0 ns    ``clk`` divided by two in one register, defined at
                            ``u_axi_clk_div.u_axi_clk_buf/Y``
-``axi_clk_out``  2.0 ns    Port, the divided clock forwarded (section 5)
+``axi_clk_out``  2.0 ns    Port, the divided clock forwarded, the reference
+                           of the AXI and ``irq`` budgets (section 5)
 ``ref_clk``      10 ns     Port, asynchronous to ``clk``
 ===============  ========  ===================================================
 
@@ -189,7 +190,7 @@ synchronizer, and a faster reference clock needs a larger ``TICK_DIV``
 
 ``clk`` enters at the middle of the north edge and feeds the six partition
 clock pins and the top's registers through the block's own tree. The delays
-from the ``clk`` port are given below (run r06). They come from flat timing
+from the ``clk`` port are given below (run r08). They come from flat timing
 of both levels with their extracted parasitics and the 5% derate. A pin's
 value and the mean are taken on the middle of each early and late arrival,
 and a range runs from the earliest early to the latest late arrival.
@@ -197,11 +198,11 @@ and a range runs from the earliest early to the latest late arrival.
 =========================================  ==============  ==============  ==============
 Insertion delay (ps)                       SS              TT              FF
 =========================================  ==============  ==============  ==============
-Clock port to partition clock pins         190.9 to 200.7  147.6 to 153.4  123.2 to 126.9
-Partition registers, mean arrival          374.1           279.9           227.6
-Partition registers, early to late         328.2 to 421.7  245.9 to 315.4  200.2 to 257.1
-Top registers, early to late               342.3 to 424.0  255.5 to 315.7  206.8 to 255.1
-Worst skew between any two core registers  89.2            65.2            53.4
+Clock port to partition clock pins         182.3 to 187.2  139.8 to 145.0  116.0 to 121.0
+Partition registers, mean arrival          363.6           272.6           222.0
+Partition registers, early to late         323.0 to 408.0  240.4 to 307.0  194.0 to 251.7
+Top registers, early to late               318.1 to 399.5  241.7 to 296.9  197.4 to 241.4
+Worst skew between any two core registers  83.9            62.5            54.6
 =========================================  ==============  ==============  ==============
 
 The core clock reaches 34,764 registers, 31,440 of them in the partitions and
@@ -215,7 +216,7 @@ Every port budget counts from the mean clock arrival at the block's
 registers, so the chip's registers that meet the block must see their edge at
 that time. The chip's tree builder must therefore treat the ``clk`` pin as a
 sink with an insertion delay equal to the partition registers' mean arrival,
-which is 374.1 ps at SS, 279.9 ps at TT and 227.6 ps at FF (run r06). The top's
+which is 363.6 ps at SS, 272.6 ps at TT and 222.0 ps at FF (run r08). The top's
 registers are balanced to the same mean by the block's own tree.
 
 The block's timing models carry this delay in their arcs, so the chip's
@@ -225,14 +226,20 @@ timing of the ports needs no extra latency on the ``clk`` pin.
 =====================
 
 The top divides ``clk`` by two in one register, and the divided clock leaves
-on ``axi_clk_out``. The bus master must be clocked from ``axi_clk_out``,
-because the AXI ports are timed against ``axi_clk``. The constraints define
-``axi_clk_out`` as a clock generated from ``axi_clk`` at the port, so its
-latency is seen at the pin. Delay buffers stand in front of its port buffer,
-added until the pin's shift-mode hold was met at SS and FF.
+on ``axi_clk_out``. The bus master must be clocked from ``axi_clk_out``. The
+AXI and ``irq`` budgets count from the ``axi_clk_out`` edge at the block's
+pin, which the constraints define as a clock generated on the port, so the
+master's own budget is its clock-to-output or setup plus the chip's wire and
+tree between that pin and the master.
 
-The budgets of the bus master are given below. They count from the mean
-arrival of ``axi_clk`` at the block's AXI registers, in the 2.0 ns period.
+The path from the divider to the pin is built as follows. A BUFx8 drives the
+pin, so that the chip's load moves the edge little. Delay buffers stand in
+front of it, added until the pin's hold as a data output of the test modes
+was met at SS and FF. The pin's edge therefore falls after the edge of the
+block's AXI registers, and the AXI outputs and ``irq`` carry hold delay
+against it.
+
+The budgets of the bus master are given below, in the 2.0 ns period.
 
 =================================  ==========  ==========  =====================
 Ports                              Maximum     Minimum     Left to the master
@@ -243,31 +250,63 @@ Ports                              Maximum     Minimum     Left to the master
                                                            1,000 ps
 =================================  ==========  ==========  =====================
 
-An input must reach its pin at most 1,000 ps after the edge at the AXI
-registers and must not change before that edge. An output is valid at its
-pin at least 1,000 ps before the next edge, and it can change as early as the
+An input must reach its pin at most 1,000 ps after the ``axi_clk_out`` edge at
+the pin and must not change before that edge. An output is valid at its pin
+at least 1,000 ps before the next edge, and it can change as early as the
 edge itself, so the master's hold must be met by its own clock and wire.
 
-The edge at the master is the ``axi_clk_out`` edge plus the chip's wire and
-tree, whereas the budgets count from the block's AXI registers. The chip
-must time the difference between the two from flat timing of the hand-off
-netlists and parasitics, because the top's model has no arc on
-``axi_clk_out`` (section 14.4).
+The block was signed off with the load and transition below on
+``axi_clk_out``, and a larger load is outside its sign-off.
+
+=====================================  ======================================
+Item                                   Limit
+=====================================  ======================================
+Load on ``axi_clk_out``                at most 20 fF, pins and wire
+Transition at the ``axi_clk_out`` pin  at most 50 ps at 20 fF
+=====================================  ======================================
+
+The latencies of the forwarded clock and of the divided clock inside the
+block are given below (run r08). They come from flat timing of both levels
+with their hand-off parasitics and the 5% derate, with 20 fF on the pin. The
+pin's latency runs from its early to its late arrival, and the mean arrival
+of ``axi_clk`` is taken over the 100 AXI registers, midway between each
+register's early and late arrival.
+
+=====================================================  ==============  ==============  ==============
+Figure (ps)                                            SS              TT              FF
+=====================================================  ==============  ==============  ==============
+``axi_clk_out`` latency at the pin, early to late      478.9 to 548.8  348.9 to 398.7  273.4 to 311.7
+``axi_clk_out`` transition at the pin                  40.9            28.4            21.8
+Change of the late pin latency per fF of load          0.85            0.58            0.44
+``axi_clk`` mean arrival at the AXI registers          385.0           280.5           221.7
+=====================================================  ==============  ==============  ==============
+
+A smaller load than 20 fF moves the pin edge earlier by the figure per fF,
+which leaves input hold and output setup at least as good and takes the
+same amount off the outputs' hold slack and the inputs' setup slack, both of
+which are larger than the move. The top's timing model holds a
+``clk`` to ``axi_clk_out`` arc, so a clock that the chip generates on that pin
+takes the pin's latency from the model (section 14.3).
 
 An AXI reset never stops the divider. In the first cycle of a core reset the
 divider is held low, so one low phase of ``axi_clk_out`` can last two ``clk``
-cycles. It never gives a runt pulse. In the shift mode the divider toggles on
-``clk`` and ``axi_clk_out`` is timed as a data output with the shift mode's
-2.0 ns budget.
+cycles. It never gives a runt pulse. In the shift and capture modes the
+divider toggles on ``clk`` and ``axi_clk_out`` is timed as a data output with
+the test modes' 2.0 ns budget.
 
 6 Resets
 ========
 
 ``rst_n``, ``axi_rst_n`` and ``ref_rst_n`` are active low and asynchronous at
 the ports. Each passes a two-stage synchronizer of its own domain for its
-assertion and its release, so each needs its own clock running. The
-constraints bound the wire from each reset port to its synchronizer's first
-stage at 1,000 ps and cut its hold.
+assertion and its release, so each needs its own clock running. In the
+functional and shift modes the constraints bound the wire from each reset
+port to its synchronizer's first stage at 1,000 ps and cut its hold. In the
+capture mode the tester drives the resets in step with ``clk``, and they are
+timed against it with the scan ports' budget and with hold (section 11).
+The cycles from each reset at its port to the outputs that it clears, and
+the value of every controller output during a core reset, are given in the
+interface specification, section 4.6.
 
 Each reset must be held low at its port for at least the time below
 (the specification, section 7.3).
@@ -294,7 +333,7 @@ before its first assertion (the specification, section 7.5).
 7 Power
 =======
 
-The power below was measured by the sign-off run r06 on the routed layouts
+The power below was measured by the sign-off run r08 on the routed layouts
 with the testbench's ``workload`` run, in the functional mode at TT, with
 ``clk`` at 1.0 ns and ``ref_clk`` at 10 ns. The activity comes from a run
 without cell delays, so glitch power is left out. The block counts each
@@ -314,22 +353,22 @@ level's share of it is 1.0%. Each level was analysed at the power above with
 ideal supplies on its own pins, the partition on its M6 supply pins and the
 top on its M9 straps with each partition's current drawn at its pins. The
 drop from the M9 pins to a partition's cells is therefore at most the sum of
-the two levels' drops. The figures are given below (run r06), in percent of
+the two levels' drops. The figures are given below (run r08), in percent of
 the 0.7 V supply.
 
 =====================================  ==================  ==================
 Drop                                   VDD                 VSS
 =====================================  ==================  ==================
-Partition, from its M6 pins            0.697% (4.88 mV)    0.746% (5.22 mV)
-Top, from its M9 pins                  0.586% (4.10 mV)    0.473% (3.31 mV)
-Block, both levels together            1.283% (8.98 mV)    1.219% (8.53 mV)
-Left of the 2% for the chip's grid     0.717% (5.02 mV)    0.781% (5.47 mV)
+Partition, from its M6 pins            0.697% (4.88 mV)    0.792% (5.55 mV)
+Top, from its M9 pins                  0.527% (3.69 mV)    0.461% (3.23 mV)
+Block, both levels together            1.224% (8.57 mV)    1.253% (8.78 mV)
+Left of the 2% for the chip's grid     0.776% (5.43 mV)    0.747% (5.22 mV)
 =====================================  ==================  ==================
 
-The top's worst points are clock buffers in the strip (``clkbuf_0_clk`` for
-VDD and ``clkbuf_leaf_10_clk`` for VSS). The partition's worst VDD point is
-its bank counter SRAM and its worst VSS point a port buffer at the south
-edge. Between its supplies and every M9 strap, the chip's own grid may
+The top's worst VDD point is a port buffer of the band
+(``output6642``) and its worst VSS point a clock buffer in the strip
+(``clkbuf_leaf_13_clk``). The partition's worst VDD point is its bank
+counter SRAM and its worst VSS point a hold buffer at the south edge. Between its supplies and every M9 strap, the chip's own grid may
 therefore drop at most the remainder above. Both power and drop rest on the
 SRAMs' stated power, so they are estimates (section 10).
 
@@ -421,7 +460,28 @@ at 200 MHz (5.0 ns), and the scan ports are budgeted 2.0 ns of that period,
 in and out, from the mean clock arrival of section 4. In the functional mode
 the scan ports keep 400 ps.
 
-The chains are assigned as follows (lengths from run r06).
+Stuck-at capture is timed as a mode of its own, with ``test_mode`` high and
+``clk`` at 5.0 ns. Every clock multiplexer then passes ``clk``, so the AXI
+and reference domains capture on it. The tester must keep to the protocol
+below, on which the capture constraints rest (the specification, section
+8.1).
+
+* ``test_mode`` is high and static through the whole test.
+* Every port, ``scan_en`` and the resets included, is driven and strobed on
+  ``clk`` with 2.0 ns of the period in and out, counted from the mean clock
+  arrival of section 4.
+* ``scan_en`` rises at least one ``clk`` period before the first strobe of
+  ``scan_out`` after a capture, because each scan output is its chain's last
+  flop ANDed with ``scan_en`` and that path is given two periods.
+* ``axi_clk_out`` is a data output of the divider and is strobed, if at all,
+  as data.
+
+The capture constraints are ``scrb_top_capture.sdc``. The paths that capture
+adds to the functional mode and how each is constrained are listed in the
+specification, section 8.2. The functional model serves the functional mode
+and the test model the capture and shift modes (section 14.3).
+
+The chains are assigned as follows (lengths from run r08).
 
 ==============================================  ======================  ===============
 Ports                                           Chains in               Flops a chain
@@ -483,7 +543,7 @@ The script applies the following rules.
 
 The values of each level are in the specification, section 10. The rules
 report of each level, written again by the hand-off, found every rule met
-(run r06).
+(run r08).
 
 14 Hand-off Views
 =================
@@ -502,16 +562,22 @@ Command                  Result
                          rules reports, the listings and the read-back
 ``make handoff-check``   The read-back alone, on the views already in
                          ``build/handoff/``
+``make handoff-bad``     The read-back on a copy of the top's FF functional
+                         model with two arcs eased, which must fail
 =======================  =====================================================
 
 ``make handoff`` starts no layout run. It stops when an input is missing,
 when an input changed less than 60 s before, when a level's DEF, netlist or
 GDS is older than its database, or when the top was built on older partition
-views. It writes each corner's parasitics and model from the final database,
-runs the rules report, lists every file with its size and MD5 in
-``MANIFEST.txt`` and ends with the read-back. It fails if its inputs changed
-while it ran. The logs and step times are kept in ``build/handoff/logs/`` and
-the read-back's logs in ``build/handoff/check/``.
+views. It writes each corner's parasitics and both timing models from the
+final database, runs the rules report, lists every file with its size and
+MD5 in ``MANIFEST.txt`` and ends with the read-back. It fails if its inputs
+changed while it ran. The logs and step times are kept in
+``build/handoff/logs/`` and the read-back's logs in ``build/handoff/check/``.
+
+``make handoff-bad`` eases the hold of ``mc2_snp_addr[7]`` and the late delay
+to ``mc3_wb_data[17]`` by 6 ps each, and passes only when the read-back
+reports exactly these two ports as kinder than flat timing.
 
 14.2 Views
 ----------
@@ -519,84 +585,222 @@ the read-back's logs in ``build/handoff/check/``.
 Each level's views are written to ``build/handoff/scrb_top/`` and
 ``build/handoff/scrb_subch/``, with the names below for the top.
 
-========================================  ======================================
-File                                      Contents
-========================================  ======================================
-``scrb_top.lef``                          Abstract, the same at every corner
-``scrb_top_SS.lib``, ``_TT``, ``_FF``     Timing model of each corner
-``scrb_top_SS.spef``, ``_TT``, ``_FF``    Parasitics of the top level, the
-                                          partitions as blocks
-``scrb_top.v``                            Routed netlist, scan-stitched, with
-                                          fill and tap cells
-``scrb_top.def``, ``scrb_top.odb``        Final layout, filled
-``scrb_top.gds``                          GDS, the partitions merged in, the
-                                          SRAMs as empty cells
-``scrb_top_func.sdc``,                    Constraints of both modes
+==========================================  ====================================
+File                                        Contents
+==========================================  ====================================
+``scrb_top.lef``                            Abstract, the same at every corner
+``scrb_top_SS.lib``, ``_TT``, ``_FF``       Functional timing model of each
+                                            corner (section 14.3)
+``scrb_top_test_SS.lib``, ``_TT``, ``_FF``  Test timing model of each corner,
+                                            for capture and shift
+``scrb_top_SS.spef``, ``_TT``, ``_FF``      Parasitics of the top level, the
+                                            partitions as blocks
+``scrb_top.v``                              Routed netlist, scan-stitched, with
+                                            fill and tap cells
+``scrb_top.def``, ``scrb_top.odb``          Final layout, filled
+``scrb_top.gds``                            GDS, the partitions merged in, the
+                                            SRAMs as empty cells
+``scrb_top_func.sdc``,                      Constraints of the functional,
+``scrb_top_capture.sdc``,                   capture and shift modes
 ``scrb_top_shift.sdc``
-``rules.tcl``, ``scrb_top_rules.rpt``     Manufacturability rules and their
-                                          report
-``south_order.txt``                       Controller pin order (section 3)
-``MANIFEST.txt``                          Source database, checkout, and the
-                                          size and MD5 of every file
-========================================  ======================================
+``rules.tcl``, ``scrb_top_rules.rpt``       Manufacturability rules and their
+                                            report
+``south_order.txt``                         Controller pin order (section 3)
+``MANIFEST.txt``                            Source database, checkout, and the
+                                            size and MD5 of every file
+==========================================  ====================================
 
 Flat timing of the whole block needs both levels' netlists and parasitics,
 the partition's parasitics read once for each instance. The RTL and the SRAM
 simulation models stay in ``rtl/`` and ``macros/``.
 
-14.3 Read-back
+14.3 Timing models
+------------------
+
+Each corner has a functional model and a test model of the top, written by
+the router from the final database on that corner's hand-off parasitics.
+Both models hold one cell named ``scrb_top`` with the same pins, so the chip
+changes the mode by reading the other library. The constraints are read
+without their driving cells, so every arc counts from the pin. The models
+and the modes that they serve are given below.
+
+==========================================  ==================  ==============
+Model                                       Written from        Serves
+==========================================  ==================  ==============
+``scrb_top_SS.lib``, ``_TT``, ``_FF``       Functional          Functional
+                                            constraints,        mode
+                                            ``scan_en`` free
+``scrb_top_test_SS.lib``, ``_TT``, ``_FF``  Capture             Capture and
+                                            constraints,        shift
+                                            ``scan_en`` free
+==========================================  ==================  ==============
+
+In the capture mode the chip reads the test model with the capture
+constraints. In the shift mode it reads the same model with the shift
+constraints, which hold ``scan_en`` at 1. A timing model cannot follow a
+case analysis into the block, so the test model keeps the arcs of both
+``scan_en`` values in shift. The read-back found it harsher than flat timing
+of shift at every port (section 14.4).
+
+Every arc of the functional model is related to ``clk``, those of the AXI
+ports and ``irq`` too, although their registers run on the divided clock.
+The model has a clock-to-output arc from ``clk`` to ``axi_clk_out`` through
+the divider register, so a clock that the chip generates on that pin takes
+the pin's latency from the model. The router gives no arc to an output that
+carries a generated clock, so the model is written with the divided clock
+defined at the clock multiplexer, past its branch to ``axi_clk_out``, and
+with no clock on the port. The read-back defines the forwarded clock and
+times the AXI and interrupt ports against it with the constraints below, on
+a parent that takes every pin of the block out to a port of its own. A chip
+gives the same on the block's pins::
+
+   create_generated_clock -name axi_clk_out -source [get_ports clk] -divide_by 2 \
+     [get_ports axi_clk_out]
+   set_multicycle_path -setup -end   2 -from [get_clocks axi_clk_out] -to [get_clocks clk]
+   set_multicycle_path -hold  -end   1 -from [get_clocks axi_clk_out] -to [get_clocks clk]
+   set_multicycle_path -setup -start 2 -from [get_clocks clk] -to [get_clocks axi_clk_out]
+   set_multicycle_path -hold  -start 1 -from [get_clocks clk] -to [get_clocks axi_clk_out]
+
+The multicycle paths are needed because the model relates the AXI and
+interrupt ports to ``clk``. They give setup the two ``clk`` periods of the
+divided clock and keep hold at the launching edge. In a chip with other
+paths between ``clk`` and the forwarded clock, they must be limited to the
+block's AXI and ``irq`` pins. The models carry no transition limit on
+``axi_clk_out``, so the chip must apply the limit of the functional
+constraints to the pin itself.
+
+Every setup and hold check of both models is 2 ps harsher, and every early
+delay 5 ps shorter, than the router wrote them. The models lump each port's
+wire into the pin's capacitance, so a driver outside sees all of it at once
+and is slower than on the extracted wire. Without this guard band the
+read-back found setup at the inputs up to 1.1 ps and hold up to 4.0 ps
+kinder than flat timing.
+
+14.4 Read-back
 --------------
 
-The read-back reads the top's abstract and each corner's model as the chip
-reads them. It checks them against the DEF and against flat timing of both
-netlists on the hand-off's own parasitics. The run r06 views passed at SS, TT
-and FF with the following results.
+The read-back reads the top's abstract and each model as the chip reads
+them. It checks the abstract against the DEF, and each model against flat
+timing of both netlists on the hand-off's own parasitics, at SS, TT and FF.
+The functional model is compared in the functional mode, and the test model
+in the capture and in the shift mode, each with its own constraints. The
+views of run r08 passed in all nine with the following results.
 
 * The abstract has 233 pins on the north edge and 6,402 on the south edge,
   as the DEF has.
 * Every signal pin has the layer, shape and direction of the DEF.
-* The DEF and the abstract have 6,637 ports (6,635 signal), and the model
-  has the 6,635 signal ports.
+* The DEF and the abstract have 6,637 ports (6,635 signal), and both models
+  have the 6,635 signal ports.
 
-The model's port timing is compared with flat timing on 2,464 inputs, the
-2,412 controller inputs and the 52 scan inputs. Both take the clock edge at
-the ``clk`` port, so the hold slacks are negative by about the insertion
-delay that the chip's balanced clock covers (section 4.3). The worst slacks
-and the spread of the model against flat timing, port by port, are given
-below (run r06).
+Both sessions count the port budgets from the clock edge at the ``clk``
+port, because the model has no registers whose mean arrival could serve, so
+the hold slacks are negative by about the insertion delay that the chip's
+balanced clock covers (section 4.3). In the functional mode both read the
+constraints with ``scan_en`` free, as the model was written, so that
+``scan_out`` is compared too. Every port is compared on its own setup and
+hold slack, and a group passes only where no port of the model is kinder
+than flat timing. A port that flat timing times and the model does not
+counts as kinder. The port groups are given below.
 
-======  ===================  ==================  ==================  ==================
-Corner  Setup, model / flat  Model off flat      Hold, model / flat  Model off flat
-======  ===================  ==================  ==================  ==================
-SS      478.0 / 476.5 ps     +0.9 to +1.7 ps     -295.7 / -293.6 ps  -2.1 to -1.1 ps
-TT      537.2 / 535.6 ps     +1.0 to +1.8 ps     -231.3 / -229.0 ps  -2.3 to -1.3 ps
-FF      569.3 / 567.9 ps     +0.9 to +1.6 ps     -194.4 / -192.3 ps  -2.1 to -1.2 ps
-======  ===================  ==================  ==================  ==================
+=================  =========================  =============  ==================
+Group              Ports                      Bits           Modes compared
+=================  =========================  =============  ==================
+Controller         ``mcN_rd/rsp/wb/pat_*``    2,202 in,      All
+                                              3,990 out
+Snoop              ``mcN_snp_*``              210 in         All
+AXI                ``s_axi_*``                79 in, 41 out  All
+``irq``            ``irq``                    1 out          All
+Scan               ``scan_in``, ``scan_out``  52 in, 52 out  All
+                   ``scan_en``                1 in           Capture
+``axi_clk_out``    ``axi_clk_out``            1 out          All, by its
+                                                             latency in the
+                                                             functional mode
+Resets             ``rst_n``, ``axi_rst_n``,  3 in           Capture
+                   ``ref_rst_n``
+=================  =========================  =============  ==================
 
-At every corner the worst setup path starts at the snoop address input
-``mc2_snp_addr[22]``, and the worst hold path at ``scan_in[40]``, a chain
-input of ``u_subch5``. The model may read setup up to 2 ps kinder than flat
-timing, because it lumps the clock port's wire into the pin's capacitance,
-and its hold may never be kinder.
+The worst slacks of the functional model and of flat timing, and the spread
+of the model against flat timing port by port, are given below in ps. A
+negative spread means that the model is harsher. At every corner both
+sessions found the worst slack of each group at the same port.
 
-14.4 Known limits of the views
+==========  ======  ===================  ==============  ==================  ==============
+Group       Corner  Setup, model / flat  Model off flat  Hold, model / flat  Model off flat
+==========  ======  ===================  ==============  ==================  ==============
+Controller  SS      -122.0 / -119.2      -3.1 to -0.4    -258.3 / -254.5     -4.3 to -3.2
+            TT      92.8 / 95.4          -2.7 to -0.6    -207.8 / -204.2     -4.2 to -3.2
+            FF      212.6 / 214.5        -2.5 to -0.6    -183.8 / -180.3     -4.1 to -3.3
+Snoop       SS      465.3 / 465.9        -0.7 to -0.4    -247.4 / -243.5     -4.0 to -3.6
+            TT      526.9 / 527.5        -1.0 to -0.6    -204.5 / -200.9     -3.7 to -3.3
+            FF      560.1 / 560.8        -1.0 to -0.6    -180.6 / -177.1     -3.8 to -3.3
+AXI         SS      468.4 / 510.2        -45.4 to -41.8  113.6 / 158.6       -46.6 to -44.8
+            TT      627.1 / 658.0        -34.2 to -30.9  68.7 / 102.4        -35.6 to -33.6
+            FF      716.2 / 740.9        -27.8 to -24.6  43.4 / 71.0         -29.4 to -27.6
+``irq``     SS      594.9 / 640.3        -45.4           133.4 / 178.3       -44.9
+            TT      726.9 / 761.0        -34.2           81.6 / 115.2        -33.7
+            FF      796.8 / 824.6        -27.8           53.4 / 81.0         -27.6
+Scan        SS      -89.8 / -87.2        -3.0 to -0.4    -264.6 / -262.0     -4.1 to -2.6
+            TT      90.5 / 92.8          -2.6 to -0.6    -211.1 / -208.6     -4.3 to -2.5
+            FF      190.3 / 192.4        -2.5 to -0.6    -180.0 / -177.5     -4.5 to -2.5
+==========  ======  ===================  ==============  ==================  ==============
+
+The worst controller setup is at an output at every corner, because an
+output budget counted from the clock edge at the port loses the insertion
+delay that the chip's balanced clock gives back (section 4.3). The AXI and
+interrupt arcs are harsher chiefly by the clock reconvergence credit of the
+path from ``clk`` through the divider, which the launch and capture clocks
+of these ports share in flat timing and
+which the model cannot give.
+
+The latency of ``axi_clk_out`` at its pin, at the functional constraints'
+load of 20 fF, is given below in ps. The model's late latency must be no
+shorter than flat timing's, because it delays the launch of every AXI input,
+and its early latency no longer, because it sets the capture of every AXI
+output.
+
+======  ==================  ==============  ===================  ==============
+Corner  Late, model / flat  Model off flat  Early, model / flat  Model off flat
+======  ==================  ==============  ===================  ==============
+SS      549.8 / 548.8       -0.9            474.6 / 478.9        -4.4
+TT      399.6 / 398.7       -0.9            344.4 / 348.9        -4.5
+FF      312.4 / 311.7       -0.8            268.9 / 273.4        -4.4
+======  ==================  ==============  ===================  ==============
+
+The spread of the test model against flat timing over the three corners is
+given below in ps.
+
+===============  =============  ============  ============  ============
+Group            Capture setup  Capture hold  Shift setup   Shift hold
+===============  =============  ============  ============  ============
+Controller       -3.1 to -0.4   -4.3 to -3.2  -3.1 to -0.4  -4.3 to -3.2
+Snoop            -1.0 to -0.4   -4.0 to -3.3  -1.0 to -0.4  -4.0 to -3.3
+AXI              -1.6 to -0.8   -5.0 to -2.5  -1.6 to -0.8  -5.0 to -2.5
+``irq``          -1.6 to -1.0   -4.5 to -4.3  -1.6 to -1.0  -4.5 to -4.3
+Scan             -3.0 to -0.4   -5.1 to -2.5  -4.2 to -0.4  -4.5 to -2.5
+``axi_clk_out``  -1.1 to -0.8   -4.3 to -4.2  -1.1 to -0.8  -4.3 to -4.2
+Resets           -1.6 to -1.4   -2.7 to -2.5  Not compared  Not compared
+===============  =============  ============  ============  ============
+
+14.5 Known limits of the views
 ------------------------------
 
 The views have the following limits.
 
-* The top's model has no arc on ``axi_clk_out``, so no path passes that pin
-  in the chip's timing (section 5).
-* The model relates the AXI ports to ``clk``, although they are captured on
-  the divided clock. The AXI ports and ``irq`` were therefore left out of
-  the comparison of section 14.3, with the reset inputs. The bus interface
-  must be timed against the budgets of section 5 or on the flat netlist.
-* Only inputs were compared. The model's output arcs were not held against
-  flat timing.
-* The model leaves out path exceptions given with ``-through`` or ``-to``,
+* The AXI and interrupt arcs of the functional model are 24 to 46 ps
+  harsher than flat timing (section 14.4). The AXI outputs were repaired
+  with 50 ps of hold margin against the forwarded clock for this reason, so
+  hold at them reads +43.4 ps at FF with the model, against +71.0 ps flat.
+* The functional model keeps the ``scan_out`` arcs from ``clk`` and the
+  arcs from ``scan_en``, because it is written with ``scan_en`` free. A case
+  analysis on the ``scan_en`` pin turns off only the arcs from that pin.
+* The models leave out path exceptions given with ``-through`` or ``-to``,
   which here are the 1,000 ps bound and the cut hold on the crossing from
   ``ref_clk`` to ``clk``. That crossing lies inside the block, and the model
   may be too tight where it leaves them out.
-* Both SDC files source ``/opt/signoff/sdc.tcl``, which gives the procedure
+* The reset ports are compared only in the capture mode. In the functional
+  and shift modes they carry only a bound that ignores clock latency and a
+  cut hold, and the read-back does not compare them there.
+* Every SDC file sources ``/opt/signoff/sdc.tcl``, which gives the procedure
   that measures the mean clock arrival for the port budgets. Integration
   needs that file too to read the constraints.
 * The hand-off SPEF files of SS and TT differ from that of FF only in how a
@@ -611,16 +815,14 @@ The views have the following limits.
 15 Open Items
 =============
 
-The notes do not yet give the following, which a reading against the
-interface specification found missing.
+The notes leave the following open.
 
-* The arrival of ``axi_clk`` at the AXI registers and at ``axi_clk_out`` at
-  each corner, and how the chip's timing should treat the model's AXI arcs,
-  which are related to ``clk``.
-* Load and transition limits for ``axi_clk_out``.
-* The timing of the capture mode (``test_mode`` = 1, ``scan_en`` = 0), which
-  no constraint set of the block covers.
-* The cycles from each reset at its port to the outputs that it clears, and
-  the values of the controller outputs during a core reset other than
-  ``rd_ready``.
-* The model's output arcs against flat timing (section 14).
+* The top's models relate the AXI and ``irq`` arcs to ``clk``, because the
+  router writes no arcs against a clock generated on an output. The chip
+  times them against the forwarded clock with the constraints of section
+  14.3, and the models cannot give the credit for the clock path that the AXI
+  registers share with the pin, so they read those ports 24 to 46 ps harsher
+  than flat timing (section 14.4). The AXI outputs keep enough hold slack
+  that the models pass hold as well.
+* The skew figures of section 4.2 hold for the functional mode. The test
+  modes rest on sign-off's setup and hold at 200 MHz.

@@ -557,8 +557,9 @@ that keeps the product at 10 ns or more.
 
 ``clk`` enters at the north edge. The top divides it by two in one register,
 and ``axi_clk`` is defined at a clock buffer after that register. The divided
-clock also leaves on ``axi_clk_out``, so the bus master receives its phase.
-Paths between ``clk`` and ``axi_clk`` are synchronous and timed. ``ref_clk``
+clock also leaves on ``axi_clk_out``, so the bus master receives its phase,
+and the AXI and ``irq`` budgets count from the ``axi_clk_out`` edge at its
+pin. Paths between ``clk`` and ``axi_clk`` are synchronous and timed. ``ref_clk``
 is asynchronous to both and clocks only the tick's toggle register and the
 reference reset synchronizer.
 
@@ -652,7 +653,72 @@ swapped in after the floorplan and stitched by location after the first global
 placement. Each partition has eight chains that stay inside it, and the top has
 four of its own, so the top has 52 scan inputs and outputs. No chain ends on a
 synchronizer's first stage. Clock gates, SRAMs and synchronizers sit behind
-wrapper modules.
+wrapper modules. Each scan output is its chain's last flop ANDed with
+``scan_en``, so it reads 0 outside shift.
+
+8.1 Test modes
+--------------
+
+The block is timed in three modes. The test modes run ``clk`` at the
+tester's 5.0 ns, and the tester drives and strobes every port on ``clk`` with
+2.0 ns of that period in and out, counted from the mean clock arrival at the
+registers.
+
+==========  ==============  ===========  ==========================================
+Mode        ``test_mode``   ``scan_en``  Use
+==========  ==============  ===========  ==========================================
+func        0, held         0, held      Functional operation at 1.0 GHz
+shift       1, held         1, held      Loading and unloading the chains
+capture     1, held         timed        Stuck-at capture, and the edges of
+                                         ``scan_en`` between shift and capture
+==========  ==============  ===========  ==========================================
+
+The tester follows the protocol below, on which the capture constraints rest.
+
+* ``test_mode`` is high and static through the whole test.
+* ``scan_en`` changes on ``clk`` within the input budget, and rises at least
+  one ``clk`` period before the first strobe of ``scan_out`` after a capture.
+* The resets are driven in step with ``clk``, within the input budget.
+* ``axi_clk_out`` is the divider's output and is strobed, if at all, as a
+  data output.
+
+8.2 Capture timing
+------------------
+
+Capture is the functional logic with every clock multiplexer passing
+``clk``, so it adds the paths below to those of the functional mode. Each is
+timed for setup and hold at 5.0 ns, at SS, TT and FF.
+
+==============================  ===================================  ============================================
+Paths                           Functional mode                      Capture mode
+==============================  ===================================  ============================================
+AXI domain to and from the      ``clk`` and the divided              One clock, ``clk``, through the multiplexer
+core domain                     ``axi_clk``, timed as a generated
+                                clock
+Reference toggle into the       Bound of 1.0 ns, hold cut            Ordinary path on ``clk``
+tick synchronizer
+Reset ports into their          Bound of 1.0 ns, hold cut            Inputs on ``clk`` at the scan budget,
+synchronizers' first stages                                          with hold
+``scan_en`` to scan enable and  Held at 0                            Input on ``clk`` at the scan budget,
+clock-gate test enable pins                                          with hold, so both values are timed
+``scan_en`` to ``scan_out``     Held at 0                            Two periods, because the tester raises
+                                                                     ``scan_en`` one period before it strobes
+Functional ports                Their own budgets                    The scan ports' budget on ``clk``
+==============================  ===================================  ============================================
+
+The capture constraints make two exceptions. ``test_mode`` is held high by
+case analysis, because it selects the clocks that define the mode. The
+combinational path from ``scan_en`` through each scan output's AND gate to its
+port has two periods for setup and none extra for hold, because the tester
+raises ``scan_en`` a whole period before it strobes ``scan_out``. The scan
+shift testbench asserts that order at every strobe.
+
+The partition's ``test_mode`` pin selects no clock, so its capture timing is
+its functional timing at 5.0 ns, with its ``scan_en`` paths added. Those paths
+are held constant in its functional mode, so the partition has a capture mode
+of its own with the same two exceptions but for ``test_mode``. Its timing
+views are written with ``scan_en`` free, so that the top times the
+partition's ``scan_en`` pin in capture as well.
 
 9 Floorplan and Clocking
 ========================
@@ -702,38 +768,55 @@ tree builder.
   nearest register leaf, so that the SRAMs are clocked at the registers'
   level and not on a macro tree of their own.
 * The top's tree balances the top's registers against the latency that the
-  partitions' views give, so the partitions' own trees count in it.
+  partitions' views give, so the partitions' own trees count in it. The
+  views give the latest register of the partition, so the builder leaves the
+  partitions early against their mean. The tree is then evened out by skew
+  alone, and delay buffers go in front of the six partition clock pins, in
+  whole stages alike and a last stage sized for each pin, until each
+  partition's mean arrival, the pin's arrival plus the mean inside the
+  partition that its views stage measures, is nearest the middle of the
+  top's core registers at SS. Placement estimates do not show which leaves
+  come out early once routed, so the ECO stage, on the extracted tree, puts a
+  delay buffer in front of each leaf buffer of the top whose registers lie
+  more than 28 ps under the latest, and sizes the last stage in front of each
+  partition pin again, with arrivals taken as the skew budget below takes
+  them.
 * Every net of the tree above the last buffer level is found by query and
   routed on the trunk layers of section 10 (M5 and M6 in a partition, M6 and
   M7 at the top), clear of the reserved tracks.
 * The top's clock gates keep 20 free sites (1.08 um) on each side, so that
   the gates and the roots of their trees do not crowd one spot of the strip.
-* The forwarded ``axi_clk_out`` gets delay buffers in front of its port
-  buffer until its shift-mode hold is met at both corners.
+* The forwarded ``axi_clk_out`` is driven by a BUFx8 port buffer, so that
+  the chip's load moves its edge little, and gets delay buffers in front of
+  that buffer until its hold as a data output of the test modes is met at both
+  corners. Its edge then falls after the edge of the AXI registers, so the AXI
+  outputs and ``irq`` are repaired for hold against it with 50 ps to spare,
+  which covers the clock path credit that flat timing gives and the top's
+  timing model can't.
 
 The insertion delays measured on the routed design are given below. They are
-taken from flat timing with both levels' parasitics (run r06). A pin's value
+taken from flat timing with both levels' parasitics (run r08). A pin's value
 is the middle of its early and late arrival, and a register range runs from
 the earliest early to the latest late arrival, derate included.
 
 =======================================  ============  ============  ============
 Insertion delay (ps)                     SS            TT            FF
 =======================================  ============  ============  ============
-Clock port to partition clock pins       191 to 201    148 to 153    123 to 127
-Partition registers, mean of the middle  374           280           228
-Partition registers, early to late       328 to 422    246 to 315    200 to 257
-Top registers, early to late             342 to 424    256 to 316    207 to 255
+Clock port to partition clock pins       182 to 187    140 to 145    116 to 121
+Partition registers, mean of the middle  364           273           222
+Partition registers, early to late       323 to 408    240 to 307    194 to 252
+Top registers, early to late             318 to 400    242 to 297    197 to 241
 =======================================  ============  ============  ============
 
 Skew is counted late against early with the 5% derate, so a register pair
 sees 5% of the sum of its two unshared tree paths. With no credit for a
 shared path at all, the skew of any pair is at most the
 latest late arrival less the earliest early arrival of all core registers. At
-374 ps of insertion the derate alone takes about 37 ps of that window at SS,
+364 ps of insertion the derate alone takes about 36 ps of that window at SS,
 which leaves about 60 ps for the spread of the nominal arrivals. The window
-measured 95.9 ps at SS, 69.8 ps at TT and 56.9 ps at FF, so the 100 ps limit
-holds at every corner even without the credit. With the credit, as sign-off
-times it, the worst pair reads 89.2 ps at SS.
+measured 89.9 ps at SS, 66.6 ps at TT and 57.7 ps at FF (run r08), so the
+100 ps limit holds at every corner even without the credit. With the credit,
+as sign-off times it, the worst pair reads 83.9 ps at SS.
 
 Three classes are budgeted so that the part of the design at fault can be
 told. They are checked one by one and are not added together. A pair is any
@@ -746,30 +829,37 @@ farthest from the partitions' mean.
 =====================================  ==========  ======  ======  ======
 Class                                  Budget      SS      TT      FF
 =====================================  ==========  ======  ======  ======
-Two registers in one partition         50 ps       49.1    36.1    31.7
-Spread of the partition clock pins     15 ps       9.8     5.9     3.7
-Top registers to partitions' mean      20 ps       18.8    13.4    10.0
-Any two core registers                 100 ps      89.2    65.2    53.4
+Two registers in one partition         50 ps       49.8    37.8    33.5
+Spread of the partition clock pins     15 ps       4.9     5.2     5.0
+Top registers to partitions' mean      20 ps       18.5    11.8    9.3
+Any two core registers                 100 ps      83.9    62.5    54.6
 =====================================  ==========  ======  ======  ======
 
 Inside a partition the tree builder reports about 20 ps of skew before
 routing and allows up to 25 ps more for routing, and the derate on the
 partition's 176 ps from its clock pin adds up to 18 ps for two registers that
 share only the pin. 50 ps is given to it, which the routed partition meets
-with 0.9 ps to spare at SS. The spread of the six partition clock pins is
-measured at 10 ps, and 15 ps is given to it. The top's registers are
-balanced to the partitions' mean within 20 ps. That balance rests on the
-partitions' views and moves with them: a partition laid out with more hold
-margin put the top's registers 34 ps from the partitions' mean (run r06).
+with 0.2 ps to spare at SS. The spread of the six partition clock pins is
+measured at 5 ps, and 15 ps is given to it. The top's registers are
+balanced to the partitions' mean within 20 ps. That balance does not come
+from the tree builder alone, which balances the top's registers against the
+latest register of each partition's view and whose routed tree spread the
+top's leaves over 58 ps at SS: on the layouts of the new top netlist it put
+them 38 ps from the partitions' mean. The clock tree stage therefore delays
+the partition pins toward the middle of the top's registers, and the ECO
+stage raises the top's leaves that come out more than 28 ps under the
+latest register once routed and sizes the partition pins' delay again (run
+r08).
+
 
 The budget covers the registers on ``clk`` in the functional mode. The 18
 SRAM clock pins are left out, because their views are typical only, and their
 setup and hold are timed at sign-off with the SRAMs' 10% derate. The paths
 between ``clk`` and the divided ``axi_clk`` are timed at sign-off as paths of
 a generated clock, so their skew is covered by setup and hold there. The
-project's skew check does not measure the shift mode, in which the AXI and
-reference domains' flops join ``clk`` through the clock multiplexer. The
-shift mode rests on sign-off's setup and hold at 200 MHz.
+project's skew check does not measure the shift and capture modes, in which
+the AXI and reference domains' flops join ``clk`` through the clock
+multiplexer. Those modes rest on sign-off's setup and hold at 200 MHz.
 
 An earlier split gave 40 ps inside a partition, 20 ps between the pins, 20 ps
 to the partitions' mean and the rest to the derate between the levels, on the
@@ -782,7 +872,7 @@ slew limit were no shorter (design review, R8 and R10).
 --------
 
 The levels are built with ``WBQ_DEPTH`` of 32, the largest allowed. Their
-cell counts are given below (run r06). Placement counts the cells after
+cell counts are given below (run r08). Placement counts the cells after
 global placement, port buffers and repair, taps left out. The clock trees and
 hold repair add more later.
 
@@ -791,14 +881,14 @@ Cells                                  Partition   Top         Block
 =====================================  ==========  ==========  ==========
 Estimate                               22,000      13,000      145,000
 Synthesis                              18,444      10,385      121,049
-After placement                        20,997      19,425      145,407
+After placement                        20,981      19,398      145,284
 =====================================  ==========  ==========  ==========
 
 The estimates were made for the planned depth of 16, and the build at 32
 still comes out under them at synthesis, by 16% in the partition and 20% in
 the top. The top's placed count holds the 6,402 port buffers of the band.
-Without them it places 13,023 cells against its 13,000. The whole block
-places 145,407 cells against the estimate of about 145,000, with the
+Without them it places 12,996 cells against its 13,000. The whole block
+places 145,284 cells against the estimate of about 145,000, with the
 partitions under and the top over by about the port buffers.
 
 10 Physical Rules
