@@ -140,6 +140,26 @@ fill.
      - 0
      - 0
      - n/a
+   * - r08
+     - scrb_subch
+     - release 1.1
+     - GDS, recorded sign-off run
+     - +24.5
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - n/a
+   * - r08
+     - scrb_top
+     - release 1.1
+     - GDS, recorded sign-off run
+     - +46.1
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - n/a
 
 The records of the runs that decided something are in this folder. Runs r01 to
 r03: Trial Placement covers the first placements of both levels, the patrol
@@ -151,7 +171,10 @@ port band, trunk layers and ECO stage, both levels' recorded sign-off runs,
 the own checks and the trials of a designed clock trunk. Run r06: Route
 Overflow, Hold Margins and the Clock Budget covers the top's rail stacks, the
 per-layer route capacity, the hold margins and the re-derived clock budget,
-and Run r07: Release 1.0 the release sign-off. From r04 on, the
+and Run r07: Release 1.0 the release sign-off. Run r08: Release 1.1,
+Forwarded Clock, Capture Mode and Models covers the AXI budgets at the
+forwarded clock's pin, the capture mode, the top's clock balance on the
+routed tree, the timing models and the release sign-off. From r04 on, the
 slacks are the sign-off command's, on extracted parasitics with propagated
 clocks, and overflow is global routing's count before detailed routing, which
 closed with no router violation at both levels. DRC counts markers that stock

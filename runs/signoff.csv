@@ -1,30 +1,32 @@
 name,figure,value
 scrb_subch,bench_cycles,9683
 scrb_subch,bench_read_gbps,32
-scrb_subch,cell_area_um2,3780.29
+scrb_subch,cell_area_um2,3797.03
 scrb_subch,core_area_um2,10164.2
 scrb_subch,die_area_um2,10604.4
-scrb_subch,excepted_endpoints,0
-scrb_subch,exceptions,2
-scrb_subch,hold_slack_ns,0.006209
+scrb_subch,excepted_endpoints,16
+scrb_subch,exceptions,4
+scrb_subch,hold_slack_ns,0.00607
+scrb_subch,multicycles,3
 scrb_subch,period_ns,1
-scrb_subch,power_mw,22.2958
-scrb_subch,setup_slack_ns,0.025357
+scrb_subch,power_mw,22.2988
+scrb_subch,setup_slack_ns,0.024536
 scrb_subch,synth_cells,18441
-scrb_subch,timed_endpoints,23290
-scrb_subch,wire_length_um,154760
+scrb_subch,timed_endpoints,40271
+scrb_subch,wire_length_um,155430
 scrb_top,bench_cycles,9683
 scrb_top,bench_read_gbps,32
-scrb_top,cell_area_um2,3051.08
+scrb_top,cell_area_um2,3031.75
 scrb_top,core_area_um2,91154.2
 scrb_top,die_area_um2,91518.8
-scrb_top,excepted_endpoints,16
-scrb_top,exceptions,10
-scrb_top,hold_slack_ns,0.012431
+scrb_top,excepted_endpoints,120
+scrb_top,exceptions,13
+scrb_top,hold_slack_ns,0.005529
 scrb_top,max_delays_ns,1
+scrb_top,multicycles,3
 scrb_top,period_ns,1
-scrb_top,power_mw,137.267
-scrb_top,setup_slack_ns,0.064062
+scrb_top,power_mw,137.323
+scrb_top,setup_slack_ns,0.046092
 scrb_top,synth_cells,10379
-scrb_top,timed_endpoints,27939
-scrb_top,wire_length_um,262831
+scrb_top,timed_endpoints,45422
+scrb_top,wire_length_um,262604
