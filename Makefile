@@ -315,15 +315,26 @@ pictures-routed: $(BUILD)/scrb_subch/16_fill.odb $(BUILD)/scrb_top/16_fill.odb
 
 # The sign-off command's bench and mutant runs go side by side with the
 # layout, equivalence and floorplan checks, each at four threads.
-.PHONY: ci ci-verify ci-layout
+.PHONY: ci ci-verify ci-verify-subch ci-verify-top ci-layout
 ci:
 	@mkdir -p $(BUILD)/signoff
-	@$(MAKE) --no-print-directory ci-verify > $(BUILD)/ci_verify.log 2>&1 & verify=$$!; \
+	@$(MAKE) --no-print-directory ci-verify-subch > $(BUILD)/ci_verify_subch.log 2>&1 & subch=$$!; \
+	$(MAKE) --no-print-directory ci-verify-top > $(BUILD)/ci_verify_top.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory ci-layout; status=$$?; \
-	wait $$verify || status=1; \
-	cat $(BUILD)/ci_verify.log; exit $$status
+	wait $$subch || status=1; wait $$top || status=1; \
+	cat $(BUILD)/ci_verify_subch.log $(BUILD)/ci_verify_top.log; exit $$status
 
-ci-verify: signoff-bench signoff-mutants
+ci-verify: ci-verify-subch ci-verify-top
+
+# Each level's bench and mutants in a chain of its own, so that the top's
+# mutants, the longest part, start with the layout.
+ci-verify-subch:
+	$(call signoff_only,scrb_subch,lock$(comma)design$(comma)bench$(comma)coverage,bench)
+	$(call signoff_only,scrb_subch,mutants,mutants)
+
+ci-verify-top:
+	$(call signoff_only,scrb_top,mutants,mutants)
+	$(call signoff_only,scrb_top,lock$(comma)design$(comma)bench$(comma)coverage,bench)
 
 ci-layout: subch equiv check-subch check-bad top check-top signoff-early
 
