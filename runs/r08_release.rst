@@ -35,7 +35,7 @@ hold as a data output of shift mode.
 =====================================  ==========  ==========  ==========
 ``s_axi_rdata[2]`` output hold (ps)    SS          TT          FF
 =====================================  ==========  ==========  ==========
-5 fF on ``axi_clk_out``                            see below   -8.2
+5 fF on ``axi_clk_out``                not timed   not timed   -8.2
 20 fF on ``axi_clk_out``               -40.9       -32.4       -26.9
 =====================================  ==========  ==========  ==========
 
@@ -323,8 +323,79 @@ The own checks printed only ``ok`` lines::
     ok    scan scrb_top (final.v): 52 chains shift 96 bits each, lengths as traced
 
 
-9 Not checked
-=============
+9 Release runs
+==============
+
+Release 1.1 is commit a63ba58. A fresh clone of it, with an empty build
+folder and an empty home folder, ran ``make signoff SIGNOFF_JOBS=8``, which
+synthesized and laid out both levels to GDS, ran the sign-off command on the
+partition and then on the top, and then ``make -k checks``. It took 46.3
+minutes, and its final DEFs equal those of the working build byte for byte
+(partition f9ed827c, top 5d35a281). Both runs compared their figures with
+``runs/signoff.csv`` and ended::
+
+    SIGNOFF PASS scrb_subch: 28 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults
+    SIGNOFF PASS scrb_top: 29 passed; not applicable: lock, frozen, antenna,
+    rebuilt, faults
+
+The lock check does not apply in a clone that stands alone. The own checks
+printed only ``ok`` lines, with the figures of section 8. In the same clone
+``signoff run NAME.toml --release -j 8`` took 15.0 minutes for the partition
+and 32.1 for the top, and ended with the same two verdicts. ``make handoff``
+then wrote the views of both levels in 108 s and read the top's back::
+
+    handoff-check: PASS in func capture shift at SS TT FF
+
+It printed 158 ``ok`` lines and no miss. ``make handoff-bad`` eased the
+hold of ``mc2_snp_addr[7]`` and the delay to ``mc3_wb_data[17]`` in the FF
+model, and the read-back failed on exactly those two ports, as it must. The
+hand-off of the top holds the files below (``MANIFEST.txt``, sizes in
+bytes).
+
+==============================  ============
+File                            Bytes
+==============================  ============
+``scrb_top.def``                  93,963,804
+``scrb_top.gds``                 127,237,746
+``scrb_top.lef``                   1,187,283
+``scrb_top.odb``                 223,440,566
+``scrb_top.v``                    29,826,080
+``scrb_top_SS.lib``               18,123,544
+``scrb_top_TT.lib``               17,749,794
+``scrb_top_FF.lib``               17,892,402
+``scrb_top_test_SS.lib``          18,122,953
+``scrb_top_test_TT.lib``          17,752,976
+``scrb_top_test_FF.lib``          17,894,356
+``scrb_top_SS.spef``              20,803,904
+``scrb_top_TT.spef``              20,803,946
+``scrb_top_FF.spef``              20,803,945
+``scrb_top_func.sdc``                  6,323
+``scrb_top_capture.sdc``               4,327
+``scrb_top_shift.sdc``                 3,671
+``scrb_top_rules.rpt``                18,437
+``rules.tcl``                          4,095
+``south_order.txt``                   13,805
+==============================  ============
+
+10 Continuous integration time
+==============================
+
+``.ci/run`` ran on a fresh clone with an empty home folder, on an otherwise
+idle machine, and passed. On commit f045df0 it took 25.6 minutes (1,538 s),
+over the 20 minutes aimed at. The layout half (both flows to detailed
+placement, equivalence, the floorplan checks and the early constraint
+checks) ended after about 19 minutes, while the sign-off command's bench and
+mutant runs went one after the other: partition bench 240 s, top bench
+259 s, partition mutants 278 s and top mutants 752 s.
+
+Commit bbb58f9 runs each level's bench and mutants in a chain of its own
+beside the layout, the top's mutants first, at four threads each, which
+drops no check. On a fresh clone with an empty home folder on the idle
+machine it passed in 16.6 minutes (995 s), within the aim.
+
+11 Not checked
+==============
 
 The following were not run or not checked in this run.
 

@@ -43,8 +43,9 @@ databases (Run r08: Release 1.1, Forwarded Clock, Capture Mode and Models).
 | LVS | clean | clean at both levels | r08 |
 | Mutants caught | 85%, 70% in control | 30 of 30 and 18 of 20 (partition), 29 of 30 and 18 of 20 (top) | r08 |
 
-Power on the workload is 22.3 mW for a partition and 137.3 mW for the top with its six partitions (run r08, TT). The SRAMs have a typical view
-only, so every figure that rests on them is an estimate.
+Power on the workload is 22.3 mW for a partition and 137.3 mW for the top
+with its six partitions (run r08, TT). The SRAMs have a typical view only,
+so every figure that rests on them is an estimate.
 
 ## Status
 
@@ -77,7 +78,7 @@ is fixed in `flow/pins/south_order.txt`.
 
 ## Release 1.1
 
-Release 1.1 is commit the commit that adds this section. Against release 1.0 it changes the
+Release 1.1 is commit a63ba58. Against release 1.0 it changes the
 following.
 
 * The AXI4-Lite ports and `irq` are timed against `axi_clk_out` at its pin,
@@ -97,7 +98,11 @@ following.
 * The integration notes give the forwarded clock's latencies, load and
   transition limits, the capture mode and its test protocol.
 
-The release runs are recorded in Run r08. Release 1.0 is rebuilt from its own
+The release runs are recorded in Run r08: `make signoff` on a clean clone of
+a63ba58 gave SIGNOFF PASS at both levels with only `ok` lines from the own
+checks, `signoff run NAME.toml --release` passed at both levels, and
+`make handoff` read the top's views back in all three modes. The commits after
+it change documents and records only. Release 1.0 is rebuilt from its own
 commit, 286a80d, with the same commands. The pending list is empty at the release.
 
 ## Building and testing
@@ -105,6 +110,9 @@ commit, 286a80d, with the same commands. The pending list is empty at the releas
 The test command is
 
     make ci
+
+On a fresh clone with an empty home folder it took 16.6 minutes on an idle
+machine (Run r08, section 10).
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels side by side with the partition and top flows to
