@@ -189,15 +189,18 @@ Top registers sit at the byte addresses below.
 ===============  ======================  ========  ============================
 Address          Name                    Access    Bits
 ===============  ======================  ========  ============================
-0x0000           ID                      RO        32'h5C2B_0001
+0x0000           ID                      RO        [31:16] block code
+                                                   16'h5C2B, [15:0] revision
+                                                   2 (1 before release 1.2)
 0x0004           STATUS                  RO        [0] core in reset
 0x0008           CTRL                    RW        [0] TICK_EN, reset 0
 0x000C           TICK_DIV                RW        [15:0] reference periods a
                                                    tick, 0 stops ticks
 0x0010           IRQ_STATUS              RO, W1C   [0] LOG_NONEMPTY (level,
                                                    RO), [1] LOG_OVERFLOW
-                                                   (sticky, W1C)
-0x0014           IRQ_ENABLE              RW        [1:0], reset 0
+                                                   (sticky, W1C), [2]
+                                                   PAT_DONE (level, RO)
+0x0014           IRQ_ENABLE              RW        [2:0], reset 0
 0x0018           LOG_COUNT               RO        [4:0] entries held
 0x001C           LOG_OVERFLOW_COUNT      RO, WC    [15:0] events lost to a
                                                    full log, saturating
@@ -209,6 +212,8 @@ Address          Name                    Access    Bits
                                                    [33:32]
 0x0028           LOG_POP                 WO        Any write pops the head,
                                                    none when empty
+0x002C           PAT_DONE                RO, W1C   [5:0] pass ended, bit N
+                                                   for walker N, reset 0
 0x0100 + 0x20N   PAT_CTRL_N              RW        [0] enable, reset 0
 0x0104 + 0x20N   PAT_INTERVAL_N          RW        [15:0] cycles between an
                                                    accepted offer and the
@@ -225,7 +230,9 @@ Address          Name                    Access    Bits
 ===============  ======================  ========  ============================
 
 WC means that any write clears the register. The walker's use of its
-registers is given in the specification, section 6.1. ``LOG_DATA0`` and
+registers is given in the specification, section 6.1. ``PAT_DONE``,
+``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]`` and revision 2 of ``ID`` are new in
+release 1.2 (section 4.8). ``LOG_DATA0`` and
 ``LOG_DATA1`` read as zero when the log is empty.
 
 3.3 Event kinds
@@ -567,3 +574,65 @@ The outcomes where log events, pops and walker writes meet are as follows.
      - The offer counts and the address steps, no further offer
    * - ``PAT_CTRL`` write of 1 while enabled
      - No effect, the address is not reloaded
+
+4.8 Patrol pass completion
+--------------------------
+
+This section is new in release 1.2. A walker's pass ends when its offer at an
+address equal to or above its end address is taken, which is the step that
+returns it to the start address. Bit N of ``PAT_DONE`` sets two cycles after
+the cycle in which walker N's pass-ending offer is taken (``walk_valid`` and
+``walk_ready`` high), and stays set until a write of 1 to it or a core reset.
+``IRQ_STATUS[2]`` is high while any ``PAT_DONE`` bit is set, and raises
+``irq`` when ``IRQ_ENABLE[2]`` is 1.
+
+The bit sets when the last offer enters the partition's two-entry patrol
+buffer, before the controller has issued that read on ``pat_*``. Firmware
+that needs the read itself done must allow for the two reads that the buffer
+can hold.
+
+A range written while the walker runs is used from its next step (section
+6.1 of the specification), so a pass end after such a write can cover a range
+that was never read. A new range is therefore set by this sequence:
+
+1. Write 0 to ``PAT_CTRL_N``.
+2. Write ``PAT_START_*_N`` and ``PAT_END_*_N``.
+3. Write 1 to bit N of ``PAT_DONE``.
+4. Write 1 to ``PAT_CTRL_N``, which loads the start address.
+
+The bit then sets only when the new range has been offered from its start to
+its end. Without the sequence, the first taken offer whose address is equal to
+or above the new end address ends the pass. That can be the next offer, when
+the walker is already past the new end, and it can set the bit before or after
+a clear that firmware writes at about the same time, depending on the
+interval.
+
+The outcomes where pass ends, writes and resets meet are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - ``PAT_INTERVAL`` 0 or 1 with a range of one line (start equal to
+       end)
+     - Every taken offer ends a pass, and the bit sets in each case
+   * - End address below the start address
+     - The walker repeats the start address, and every taken offer ends a
+       pass
+   * - A write of 1 to a ``PAT_DONE`` bit in the cycle in which the bit sets
+     - The bit stays set, so no pass end is lost
+   * - A write of 0 to a ``PAT_DONE`` bit, or a write to ``IRQ_STATUS[2]``
+     - No effect
+   * - ``PAT_CTRL`` enable cleared with an offer pending
+     - The offer is withdrawn and ends no pass, and the bit keeps its value
+   * - ``PAT_CTRL`` enable cleared in the cycle in which the pass-ending
+       offer is taken
+     - The offer counts, and the bit sets
+   * - Core reset
+     - ``PAT_DONE`` and ``IRQ_ENABLE`` cleared. Accesses to them during the
+       reset answer SLVERR, as every core-backed register does.
+   * - AXI reset alone
+     - ``PAT_DONE`` keeps its bits, and a pass end in the reset still sets
+       its bit

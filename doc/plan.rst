@@ -489,6 +489,13 @@ withdraws an offer that has not been taken.
 The partition forwards each offer to the controller on ``pat_*`` through a
 two-entry buffer. The controller gives these reads the lowest priority.
 
+From release 1.2 each walker registers the end of a pass in one flop beside
+its address logic. The flop is set in the cycle after a taken offer whose
+address was equal to or above the end address, from the same compare that
+chooses the start address for the next step. The register file turns the
+six flops into the sticky bits of ``PAT_DONE`` one cycle later (interface,
+section 4.8).
+
 6.2 Register file and bus
 -------------------------
 
@@ -523,8 +530,10 @@ event every two cycles. An event granted while the log is full is taken and
 lost. It is counted in ``LOG_OVERFLOW_COUNT`` and sets
 ``IRQ_STATUS.LOG_OVERFLOW``.
 
-The interrupt is the OR of the enabled status bits. It is registered once in
-the ``clk`` domain and once in the ``axi_clk`` domain.
+The interrupt is the OR of the enabled status bits, ``LOG_NONEMPTY``,
+``LOG_OVERFLOW`` and, from release 1.2, ``PAT_DONE``, which is high while any
+walker's pass-end bit is set. It is registered once in the ``clk`` domain and
+once in the ``axi_clk`` domain.
 
 6.4 Tick
 --------
@@ -943,3 +952,56 @@ Channels                11.664 um
 Port band               5.400 um
 Top strip               27.000 um
 ======================  ======================
+
+12 Release 1.2 Change
+=====================
+
+Release 1.2 adds patrol pass completion (section 6.1, and the interface,
+section 4.8) to release 1.1, which has been handed to chip integration. The
+change is made as a functional ECO on release 1.1's routed top. The
+partitions don't change.
+
+12.1 Method
+-----------
+
+The RTL, testbench, reference model, constraints and flow scripts of release
+1.1 stay as they are, so that ``make`` rebuilds its databases. The RTL change
+and the testbench and model change are patches in ``eco/``, which ``make``
+applies to a copy in the build folder. The patched RTL is synthesized with the
+release's synthesis script, and the ECO stage takes from that netlist the
+registers whose next state differs from release 1.1's, and the new ones.
+Registers are matched by RTL name, without the cell-type suffix that synthesis
+appends, and the stage stops on any patched register left unmatched.
+
+A register whose next state changes (read data, ``irq_pending``, the ``ID``
+bits of the AXI read data) is patched at its D pin, so that its output net
+keeps its route. The new cone reuses every existing net that carries the same
+function, the walker's address compare among them, and only the rest is new
+logic. Gates that nothing reads any more are removed. New cells are placed in
+free sites next to the logic that they connect to, with every other cell
+fixed. New flops are scan flops spread over the top's chains, so that the
+longest chain grows least, and are clocked ungated from existing leaf
+buffers near the partitions' mean arrival. Only changed nets and the clock
+leaves that take new flops are routed again, on M1 to M6, and M7 to M9 stay
+as they were. Timing is repaired by sizing and buffers on the changed logic
+only.
+
+12.2 Size
+---------
+
+The estimate of the added cells is given below. The ECO's own sign-off goal
+allows twice that figure.
+
+=======================================  =========
+Logic                                    Cells
+=======================================  =========
+Pass-end flops and their AND, 6 walkers  12
+``PAT_DONE`` flops and next state        24
+``IRQ_ENABLE[2]`` flop and its load      4
+``irq_pending`` next state               4
+Read data of bits [5:0]                  25
+``ID`` revision bits                     3
+Buffers for timing and hold              20
+Total                                    about 92
+=======================================  =========
+
