@@ -341,3 +341,6 @@ ci-layout: subch equiv check-subch check-bad top check-top signoff-early
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/scrb_subch $(BUILD)/scrb_top $(BUILD)/md5
+
+# Release 1.2 ECO, after every rule that it builds on
+include eco/eco.mk
