@@ -2,6 +2,8 @@
 # eco.mk  Release 1.2 ECO on the routed top of release 1.1
 # ----------------------------------------------------------------------------
 
+include tools/eco_tools.mk
+
 ECO      := $(BUILD)/eco
 ECO_SRC  := $(ECO)/src
 ECO_TOP  := $(ECO)/scrb_top
@@ -40,3 +42,92 @@ $(ECO_TOP)/synth.v: $(ECO_SRC)/applied $(call stamp,$(SDC_scrb_top) $(SYNTH_SCRI
 
 .PHONY: eco-synth
 eco-synth: $(ECO_TOP)/synth.v
+
+# ============================================================================
+# Patch of the routed top
+# ============================================================================
+
+# The ECO starts from release 1.1's routed top, which make rebuilds with the
+# frozen scripts.
+ECO_START  := $(BUILD)/scrb_top/16_fill.odb
+ECO_LIBS   := $(filter-out %fakeram7_64x256.lib %fakeram7_64x21.lib %fakeram7_256x32.lib,$(SYNTH_CELL_LIBS))
+
+eco_env = LEVEL=scrb_top LEVEL_DIR=$(ECO_TOP) SDC=$(SDC_scrb_top) NETLIST=$(ECO_TOP)/synth.v
+
+# $(call eco_layout,SCRIPT,LOG,VARIABLES)
+define eco_layout
+	@echo "layout     $(1) -> $(2)"
+	@mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports
+	@ln -sfn ../scrb_subch $(ECO)/scrb_subch
+	@$(eco_env) $(3) $(LAYOUT_CHECK) $(1) > $(2) 2>&1 || { tail -20 $(2); false; }
+	@tools/log_check.sh $(2)
+endef
+
+$(ECO_TOP)/old.dump: $(ECO_START) $(call stamp,flow/eco_dump.tcl)
+	$(call eco_layout,flow/eco_dump.tcl,$(ECO_TOP)/logs/dump_old.log,STAGE_IN=$< DUMP_OUT=$@)
+
+$(ECO_TOP)/new.dump: $(ECO_TOP)/synth.v $(call stamp,flow/eco_dump.tcl)
+	$(call eco_layout,flow/eco_dump.tcl,$(ECO_TOP)/logs/dump_new.log,STAGE_IN= DUMP_OUT=$@)
+
+$(ECO_TOP)/patch.tcl: $(ECO_TOP)/old.dump $(ECO_TOP)/new.dump $(call stamp,scripts/eco_patch.py eco/registers.txt)
+	@echo "patch      $@"
+	@python3 scripts/eco_patch.py --old $(ECO_TOP)/old.dump --new $(ECO_TOP)/new.dump \
+	  --registers eco/registers.txt --libs $(ECO_LIBS) --tcl $@ --report $(ECO_TOP)/patch.json \
+	  > $(ECO_TOP)/logs/patch.log 2>&1 || { tail -20 $(ECO_TOP)/logs/patch.log; false; }
+	@tail -1 $(ECO_TOP)/logs/patch.log
+
+ECO_STAGE_DEPS := $(call stamp,flow/open.tcl flow/rules.tcl flow/scrb_top.tcl $(SDC_scrb_top) $(LAYOUT_HOOKS) $(ECO_HOOKS))
+ECO_ROUTE_DEPS := $(call stamp,flow/eco_route.tcl flow/eco_route_nets.tcl flow/eco_read.tcl scripts/def_splice.py)
+
+$(ECO_TOP)/1_patch.odb: $(ECO_TOP)/patch.tcl $(ECO_START) $(call stamp,flow/eco_patch.tcl) $(ECO_STAGE_DEPS)
+	$(call eco_layout,flow/eco_patch.tcl,$(ECO_TOP)/logs/1_patch.log,STAGE_IN=$(ECO_START) STAGE_OUT=$@ ECO_PATCH=$<)
+
+# $(call eco_route,IN_ODB,NETS,CELLS,NAME): the changed nets routed in a
+# session of their own and spliced back into the layout
+define eco_route
+	$(call eco_layout,flow/eco_route.tcl,$(ECO_TOP)/logs/$(4)_clear.log,STAGE_IN=$(1) NETS_IN=$(2) DEF_OUT=$(ECO_TOP)/$(4)_cleared.def)
+	$(call eco_layout,flow/eco_route_nets.tcl,$(ECO_TOP)/logs/$(4)_nets.log,DEF_IN=$(ECO_TOP)/$(4)_cleared.def CELLS_IN=$(3) NETS_OUT=$(ECO_TOP)/reports/$(4)_routed_nets.txt DEF_OUT=$(ECO_TOP)/$(4)_nets.def)
+	@python3 scripts/def_splice.py --base $(ECO_TOP)/$(4)_cleared.def --routed $(ECO_TOP)/$(4)_nets.def \
+	  --nets $(ECO_TOP)/reports/$(4)_routed_nets.txt --out $(ECO_TOP)/$(4).def > $(ECO_TOP)/logs/$(4)_splice.log
+	$(call eco_layout,flow/eco_read.tcl,$(ECO_TOP)/logs/$(4)_read.log,STAGE_IN= DEF_IN=$(ECO_TOP)/$(4).def STAGE_OUT=$(ECO_TOP)/$(4).odb)
+endef
+
+$(ECO_TOP)/2_route.odb: $(ECO_TOP)/1_patch.odb $(ECO_ROUTE_DEPS) $(ECO_STAGE_DEPS)
+	$(call eco_route,$<,$(ECO_TOP)/reports/eco_nets.txt,$(ECO_TOP)/reports/eco_cells.txt,2_route)
+
+$(ECO_TOP)/3_repair.odb: $(ECO_TOP)/2_route.odb $(call stamp,flow/eco_repair.tcl) $(ECO_STAGE_DEPS)
+	$(call eco_layout,flow/eco_repair.tcl,$(ECO_TOP)/logs/3_repair.log,STAGE_IN=$< STAGE_OUT=$@ \
+	  CELLS_IN=$(ECO_TOP)/reports/eco_cells.txt NETS_IN=$(ECO_TOP)/reports/eco_nets.txt \
+	  CELLS_OUT=$(ECO_TOP)/reports/repair_cells.txt NETS_OUT=$(ECO_TOP)/reports/repair_nets.txt)
+
+$(ECO_TOP)/4_route.odb: $(ECO_TOP)/3_repair.odb $(ECO_ROUTE_DEPS) $(ECO_STAGE_DEPS)
+	$(call eco_route,$<,$(ECO_TOP)/reports/repair_nets.txt,$(ECO_TOP)/reports/repair_cells.txt,4_route)
+
+# Fillers and the final views, with the release's own script
+$(ECO_TOP)/5_fill.odb: $(ECO_TOP)/4_route.odb $(call stamp,flow/fill.tcl) $(ECO_STAGE_DEPS)
+	$(call eco_layout,flow/fill.tcl,$(ECO_TOP)/logs/5_fill.log,STAGE_IN=$< STAGE_OUT=$@)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/5_fill.odb $(BUILD)/scrb_subch/final.gds $(call stamp,flow/gds.py)
+	@echo "gds        eco/scrb_top"
+	@klayout -zz -r flow/gds.py -rd def_file=$(ECO_TOP)/final.def -rd out=$@ \
+	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(KIT_LEFS) $(abspath $(BUILD)/scrb_subch/views/scrb_subch.lef)' \
+	  -rd cell_gds='$(KIT_GDS)' -rd blocks='scrb_subch=$(BUILD)/scrb_subch/final.gds' -rd empty_allowed='fakeram7_*' \
+	  > $(ECO_TOP)/logs/6_gds.log 2>&1 || { tail -20 $(ECO_TOP)/logs/6_gds.log; false; }
+
+.PHONY: eco eco-gds
+eco: $(ECO_TOP)/5_fill.odb
+eco-gds: $(ECO_TOP)/final.gds
+
+# ============================================================================
+# Own checks and sign-off of the ECO'd top
+# ============================================================================
+
+# The checks take the ECO folder as their build folder, where the partition
+# is the release's own by a link, and the patched RTL for the four-state run.
+ECO_FOURSTATE_RTL = $(filter %_pkg.sv,$(ECO_ALL_RTL)) $(filter-out %_pkg.sv,$(ECO_ALL_RTL))
+ECO_ALL_RTL = $(wildcard rtl/common/*.sv rtl/subch/*.sv) $(patsubst %,$(ECO_SRC)/%,$(wildcard rtl/top/*.sv))
+
+.PHONY: eco-checks
+eco-checks: $(ECO_SRC)/applied
+	@ln -sfn ../scrb_subch $(ECO)/scrb_subch
+	$(MAKE) --no-print-directory -k checks BUILD=$(ECO) FOURSTATE_RTL='$(ECO_FOURSTATE_RTL)'

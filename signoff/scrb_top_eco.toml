@@ -24,8 +24,8 @@ gds   = "build/eco/scrb_top/final.gds"
 start  = "build/scrb_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M7", "M8", "M9", "V7", "V8"]
-except = ["g_lane[*].u_walker.pass_end*", "u_regfile.pass_done*", "u_regfile.irq_enable_pass_done*"]
-reason = "the ECO adds the pass-end, pass-done and interrupt-enable flops on existing clock leaves, and removes the gates of the old read-data, interrupt and ID cones that nothing reads any more"
+except = ["g_lane[*].u_walker.pass_end*", "u_regfile.pass_done*", "u_regfile.irq_enable_pass_done*", "_17647_"]
+reason = "the ECO adds the pass-end, pass-done and interrupt-enable flops on existing ungated clock leaves, and removes _17647_, the release's gate for the next state of irq_pending, which nothing reads once that register takes its new D logic"
 
 # Added cells at most twice the specification's estimate of 92 (section 12.2)
 [[goal]]

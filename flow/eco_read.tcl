@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------------
+# eco_read.tcl  Spliced routing read back, checked and timed
+# ----------------------------------------------------------------------------
+
+set corners {SS FF}
+set clock_tree_built 1
+source flow/open.tcl
+source $::env(ECO_HOOKS)
+
+read_def $::env(DEF_IN)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+source flow/rules.tcl
+
+set block [ord::get_db_block]
+set rules $platform/rcx_patterns.rules
+
+# ============================================================================
+# Checks of the spliced routing
+# ============================================================================
+
+set faults [wiring_faults]
+set markers [route_markers [file rootname $::env(STAGE_OUT)]_drc.rpt]
+set antenna_nets [check_antennas -report_file $level_dir/reports/eco_antenna.rpt]
+puts "eco read: $faults wiring faults, $markers router markers, $antenna_nets antenna nets"
+if {$faults > 0 || $markers > 0 || $antenna_nets > 0} {
+  error "the spliced routing has $faults wiring faults, $markers router markers and $antenna_nets antenna nets"
+}
+
+write_db $::env(STAGE_OUT)
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+extract_for_timing $rules
+stage_report eco_route
+path_report eco_route 20
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  > $level_dir/reports/eco_route_checks.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  > $level_dir/reports/eco_route_hold.rpt
