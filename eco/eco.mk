@@ -103,9 +103,11 @@ $(ECO_TOP)/3_repair.odb: $(ECO_TOP)/2_route.odb $(call stamp,flow/eco_repair.tcl
 $(ECO_TOP)/4_route.odb: $(ECO_TOP)/3_repair.odb $(ECO_ROUTE_DEPS) $(ECO_STAGE_DEPS)
 	$(call eco_route,$<,$(ECO_TOP)/reports/repair_nets.txt,$(ECO_TOP)/reports/repair_cells.txt,4_route)
 
-# Fillers and the final views, with the release's own script
+# Fillers and the final views, with the release's own script. The checks
+# and the hand-off take a level's last stage by the release's name.
 $(ECO_TOP)/5_fill.odb: $(ECO_TOP)/4_route.odb $(call stamp,flow/fill.tcl) $(ECO_STAGE_DEPS)
 	$(call eco_layout,flow/fill.tcl,$(ECO_TOP)/logs/5_fill.log,STAGE_IN=$< STAGE_OUT=$@)
+	@ln -sfn 5_fill.odb $(ECO_TOP)/16_fill.odb
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/5_fill.odb $(BUILD)/scrb_subch/final.gds $(call stamp,flow/gds.py)
 	@echo "gds        eco/scrb_top"
@@ -131,3 +133,37 @@ ECO_ALL_RTL = $(wildcard rtl/common/*.sv rtl/subch/*.sv) $(patsubst %,$(ECO_SRC)
 eco-checks: $(ECO_SRC)/applied
 	@ln -sfn ../scrb_subch $(ECO)/scrb_subch
 	$(MAKE) --no-print-directory -k checks BUILD=$(ECO) FOURSTATE_RTL='$(ECO_FOURSTATE_RTL)'
+
+# ============================================================================
+# Bad input of the patch
+# ============================================================================
+
+# The patch must stop when a register of the patched netlist is matched by
+# no register of the layout and is not listed as added.
+.PHONY: eco-bad
+eco-bad: $(ECO_TOP)/old.dump $(ECO_TOP)/new.dump
+	@mkdir -p $(ECO)/bad
+	@grep -v 'pass_done\[5\]' eco/registers.txt > $(ECO)/bad/registers_unlisted.txt
+	@echo "patch      with u_regfile.pass_done[5] left out of the list (must stop)"
+	@if python3 scripts/eco_patch.py --old $(ECO_TOP)/old.dump --new $(ECO_TOP)/new.dump \
+	     --registers $(ECO)/bad/registers_unlisted.txt --libs $(ECO_LIBS) \
+	     --tcl $(ECO)/bad/patch.tcl --report $(ECO)/bad/patch.json > $(ECO)/bad/patch.log 2>&1; then \
+	  echo "eco-bad: the patch went on with an unmatched register"; exit 1; fi
+	@grep -q 'left unmatched: u_regfile.pass_done\[5\]' $(ECO)/bad/patch.log \
+	  || { cat $(ECO)/bad/patch.log; echo "eco-bad: the patch stopped for another reason"; exit 1; }
+	@echo "eco-bad: $$(tail -1 $(ECO)/bad/patch.log)"
+
+# ============================================================================
+# Walker paths before and after
+# ============================================================================
+
+.PHONY: eco-walker-paths
+eco-walker-paths:
+	@mkdir -p $(ECO)/reports
+	@for side in release eco; do \
+	  dir=$(BUILD)/scrb_top; [ $$side = eco ] && dir=$(ECO_TOP); \
+	  LEVEL=scrb_top LEVEL_DIR=$$dir STAGE_IN=$$dir/16_fill.odb SDC=$(SDC_scrb_top) \
+	    PATH_REPORT=$(ECO)/reports/walker_paths_$$side.txt $(LAYOUT_CHECK) scripts/walker_paths.tcl \
+	    > $(ECO)/reports/walker_paths_$$side.log 2>&1 || { tail -5 $(ECO)/reports/walker_paths_$$side.log; exit 1; }; \
+	  echo "== $$side"; cat $(ECO)/reports/walker_paths_$$side.txt; \
+	done

@@ -14,6 +14,10 @@ set log   [open $level_dir/reports/eco_repair.rpt w]
 # Hold margin on the patch's paths, as at the release's own ECO stage
 set eco_repair_hold_margin 5.0
 
+# Setup that the patch's own logic is repaired towards, where a new branch
+# loads a path of the release
+set eco_repair_setup_margin 35.0
+
 proc note {text} {
   puts $::log $text
   puts $text
@@ -68,8 +72,9 @@ foreach sdc [list $::env(SDC) constraints/${level}_shift.sdc constraints/${level
   if {$hold < $eco_repair_hold_margin} {
     repair_timing -hold -hold_margin $eco_repair_hold_margin
   }
-  if {$sdc eq $::env(SDC) && $setup < 0.0} {
-    repair_timing -setup
+  if {$sdc eq $::env(SDC) && $setup < $eco_repair_setup_margin} {
+    repair_timing -setup -setup_margin $eco_repair_setup_margin
+    note [format "%-28s after setup repair: setup %6.1f ps" [file tail $sdc] [expr {[sta::worst_slack_cmd max] * 1e12}]]
   }
 }
 read_mode_sdc $::env(SDC)
