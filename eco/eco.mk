@@ -167,3 +167,52 @@ eco-walker-paths:
 	    > $(ECO)/reports/walker_paths_$$side.log 2>&1 || { tail -5 $(ECO)/reports/walker_paths_$$side.log; exit 1; }; \
 	  echo "== $$side"; cat $(ECO)/reports/walker_paths_$$side.txt; \
 	done
+
+# ============================================================================
+# Abstract of the ECO'd top
+# ============================================================================
+
+# The ECO'd top's abstract must equal the release's pin for pin, and the
+# comparison must fail on a copy with one supply strap widened.
+.PHONY: eco-lef
+eco-lef:
+	@python3 scripts/lef_compare.py $(ECO)/handoff/scrb_top/scrb_top.lef $(BUILD)/handoff/scrb_top/scrb_top.lef
+	@mkdir -p $(ECO)/bad
+	@sed '0,/RECT  654.2 0.261 655.8 135.279/s//RECT  654.2 0.261 655.9 135.279/' \
+	  $(ECO)/handoff/scrb_top/scrb_top.lef > $(ECO)/bad/scrb_top_widened.lef
+	@if python3 scripts/lef_compare.py $(ECO)/bad/scrb_top_widened.lef $(BUILD)/handoff/scrb_top/scrb_top.lef \
+	     > $(ECO)/bad/lef.log; then echo "eco-lef: the comparison passed a changed abstract"; exit 1; fi
+	@echo "eco-lef: the widened copy fails: $$(cat $(ECO)/bad/lef.log)"
+
+# ============================================================================
+# Picture of the ECO'd top
+# ============================================================================
+
+.PHONY: eco-picture
+eco-picture:
+	$(call draw,flow/picture_eco.py,$(ECO)/pictures/scrb_top_eco.png,$(PICTURE_RUN), \
+	  -rd def_file=$(ECO_TOP)/final.def -rd lefs='$(PICTURE_SUBCH_LEF)' -rd width=$(PICTURE_WIDTH) \
+	  -rd cells='$(ECO_TOP)/reports/eco_cells.txt $(ECO_TOP)/reports/repair_cells.txt' \
+	  -rd removed=$(ECO_TOP)/reports/eco_removed.txt -rd start_def=$(BUILD)/scrb_top/final.def)
+
+# ============================================================================
+# Bad inputs of the pass-completion checks
+# ============================================================================
+
+# Each mode of +pass_done_bad makes the testbench expect something that the
+# specification rules out, and each run must end in BENCH FAIL.
+ECO_BAD         := $(ECO)/bad
+ECO_BENCH_FILES := $(patsubst %,$(ECO_SRC)/%,model/scrb_ref_pkg.sv tb/scrb_tb_pkg.sv tb/scrb_tb.sv tb/scrb_tb_axi.sv tb/scrb_tb_mc.sv)
+
+.PHONY: pass-done-bad
+pass-done-bad: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_BAD)
+	@$(call file_list,$(ECO_FOURSTATE_RTL) $(MACRO_MODELS) $(KIT_MODELS) $(ECO_BENCH_FILES),$(ECO_BAD)/pass_done.f)
+	@for mode in 1 2 3 4 5 6 7; do \
+	  test=pass_done; [ $$mode -eq 4 ] && test=pass_resets; \
+	  $(call check_sim,$(ECO_BAD)/pass_done.f,scrb_tb,$(ECO_BAD)/pass_done_$$mode.log,+test=$$test +pass_done_bad=$$mode); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(ECO_BAD)/pass_done_$$mode.log | tail -1); \
+	  if [ "$$verdict" != "BENCH FAIL" ]; then \
+	    echo "pass-done-bad: mode $$mode ended with '$${verdict:-no verdict}', see $(ECO_BAD)/pass_done_$$mode.log"; exit 1; fi; \
+	  echo "pass-done-bad: mode $$mode fails as it must: $$(grep -Em1 '^ERROR' $(ECO_BAD)/pass_done_$$mode.log | cut -c1-100)"; \
+	done
