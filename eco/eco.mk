@@ -216,3 +216,16 @@ pass-done-bad: $(ECO_SRC)/applied
 	    echo "pass-done-bad: mode $$mode ended with '$${verdict:-no verdict}', see $(ECO_BAD)/pass_done_$$mode.log"; exit 1; fi; \
 	  echo "pass-done-bad: mode $$mode fails as it must: $$(grep -Em1 '^ERROR' $(ECO_BAD)/pass_done_$$mode.log | cut -c1-100)"; \
 	done
+
+# ============================================================================
+# Hand-off of release 1.2
+# ============================================================================
+
+# Views of release 1.1 and of the ECO'd top, each with its read-back, the
+# abstracts compared, and the new chain order beside the ECO'd views.
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO)
+	@cp $(ECO_TOP)/reports/scan_chain_order.txt $(ECO)/handoff/scrb_top_scan_chains.txt
+	@$(MAKE) --no-print-directory eco-lef

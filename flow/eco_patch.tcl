@@ -417,6 +417,17 @@ dict for {chain members} $chains {
 }
 close $report
 
+# Order of every top chain from scan_in to scan_out, for the hand-off
+set report [open $level_dir/reports/scan_chain_order.txt w]
+puts $report "# chain position flop, from scan_in to scan_out; scan flops hold their state inverted on QN"
+dict for {chain members} $chains {
+  set position 0
+  foreach member $members {
+    puts $report [format "%-3d %4d %s" $chain [incr position] [string map {\\ {}} [$member getName]]]
+  }
+}
+close $report
+
 # ============================================================================
 # Legal places
 # ============================================================================

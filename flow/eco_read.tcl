@@ -16,6 +16,12 @@ source flow/rules.tcl
 set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules
 
+# A DEF carries no rules of global connection, so the grid's are given again
+# for the cells that later stages add.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 # ============================================================================
 # Checks of the spliced routing
 # ============================================================================
