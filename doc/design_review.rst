@@ -168,6 +168,55 @@ below names its failing case, its severity, the fix, and the testbench run
        periods, which the scan shift testbench asserts.
      - Capture-mode sign-off at both levels, ``checks-scan`` and its bad
        input (Run r08)
+   * - R16
+     - high
+     - A copied pass-end cone loads the walkers' worst paths. A second
+       34-bit compare beside the register file would branch each of the 68
+       address flop outputs by 10 to 20 fF, or +25 to +80 ps at SS on paths
+       with +46.1 ps of slack.
+     - The pass end is registered in one flop beside each walker, which
+       sets ``PAT_DONE`` a cycle later. The release's layout has no net with
+       the whole compare's function, so the top of the compare is copied
+       beside each walker and reads the compare's existing intermediate
+       nets. The ECO repairs the changed logic towards 35 ps of setup.
+     - Run r09: the worst walker path falls from +36.9 to +31.9 ps, ECO
+       sign-off setup at SS (Run r09, section 3)
+   * - R17
+     - high
+     - Frozen M6 contradicts the routing. Read-data nets routed again on M1
+       to M5 lose their M6 wire, and a ``layers`` check on M6 fails.
+     - ``layers`` keeps M7 to M9. Changed nets route on M2 to M6, in a
+       session of their own in which every other net is held, and are
+       spliced back. Read data is patched at the D pins, so its buses keep
+       their routes. No net with wire on M7 takes or loses a pin.
+     - ECO sign-off ``frozen`` (layers M7 to M9 and placement), the rules
+       report (Run r09)
+   * - R18
+     - medium
+     - A range changed while the walker runs sets ``PAT_DONE`` for a range
+       that was never read, before or after firmware's clear.
+     - The interface specification, section 4.8, gives the sequence for a
+       new range and the outcome without it.
+     - Testbench run ``pass_done``, with the sequence and without it,
+       against the reference model
+   * - R19
+     - medium
+     - Register names differ across netlists by the cell-type suffix, so the
+       ID revision renames ``s_axi_rdata[1]``, and an ECO that matches full
+       names finds no partner or adds a second flop.
+     - Registers are matched by RTL name without the suffix, and the patch
+       stops on any register of the patched netlist left unmatched.
+     - ``make eco-bad`` (the patch stops), ECO sign-off ``equiv`` and
+       ``rtl``, testbench read of ``ID`` and its bad input
+   * - R20
+     - medium
+     - Scan patterns of release 1.1 break. New flops stitched into one top
+       chain lengthen it, so every pattern unloads out of step.
+     - The 13 new flops are spread over the four top chains, shortest
+       first (860, 861, 861 and 861 flops), the hand-off carries the new
+       chain order, and the integration notes say that the chip's patterns
+       must be generated again from the ECO'd netlist.
+     - ``checks-scan`` on the ECO'd netlist, integration notes, section 11
    * - S1
      - high
      - An asynchronous AXI reset assertion reaches the D inputs of live

@@ -481,15 +481,39 @@ adds to the functional mode and how each is constrained are listed in the
 specification, section 8.2. The functional model serves the functional mode
 and the test model the capture and shift modes (section 14.3).
 
-The chains are assigned as follows (lengths from run r08).
+The chains of release 1.2 are assigned as follows (lengths from run r09).
+The partitions' chains are those of release 1.1. The top's chains grew by
+the 13 flops of the release 1.2 ECO, from 858, 857, 858 and 857 flops.
 
 ==============================================  ======================  ===============
 Ports                                           Chains in               Flops a chain
 ==============================================  ======================  ===============
 ``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``     ``u_subchN``            655
-``scan_in[51:48]``, ``scan_out[51:48]``         top                     858, 857, 858
-                                                                        and 857
+``scan_in[51:48]``, ``scan_out[51:48]``         top                     860, 861, 861
+                                                                        and 861
 ==============================================  ======================  ===============
+
+Every scan pattern generated from the release 1.1 netlist unloads the top's
+chains out of step, so the chip's patterns must be generated again from the
+ECO'd netlist (``scrb_top.v`` of the release 1.2 hand-off). The order of
+every top chain, from ``scan_in`` to ``scan_out``, comes with the views as
+``scrb_top_scan_chains.txt``. The new flops stand in the chains as follows.
+
+==============================================  =====  ==================================================
+Flop                                            Chain  Behind
+==============================================  =====  ==================================================
+``g_lane[2].u_walker.pass_end``                 48     ``g_lane[2].u_walker.walk_addr[16]``
+``u_regfile.irq_enable_pass_done``              48     ``g_lane[1].u_walker.access_rdata[15]``
+``g_lane[1].u_walker.pass_end``                 49     ``g_lane[2].u_walker.access_rdata[2]``
+``u_regfile.pass_done[0]``, ``[3]``             49     ``u_regfile.access_addr[6]``, then ``pass_done[0]``
+``g_lane[5].u_walker.pass_end``                 49     ``u_errlog.g_entry[10].stored[1]``
+``u_regfile.pass_done[1]``, ``[4]``             50     ``u_errlog.g_entry[12].stored[7]``, then
+                                                       ``pass_done[1]``
+``g_lane[3].u_walker.pass_end``                 50     ``g_lane[4].u_walker.access_rdata[23]``
+``g_lane[0].u_walker.pass_end``,                51     ``g_lane[4].u_walker.access_rdata[18]``, then
+``u_regfile.pass_done[2]``, ``[5]``                    each behind the one before
+``g_lane[4].u_walker.pass_end``                 51     ``g_lane[4].u_walker.walk_addr[16]``
+==============================================  =====  ==================================================
 
 Scan flops are swapped in after the floorplan and stitched by location after
 global placement. In RTL simulation every ``scan_out`` therefore reads 0, and the
@@ -812,7 +836,41 @@ The views have the following limits.
 * The kit has no layout of the SRAMs, so they stand in both levels' GDS as
   empty cells.
 
-15 Open Items
+15 Release 1.2
+==============
+
+Release 1.2 adds patrol pass completion (the interface specification,
+section 4.8) as a functional ECO on release 1.1's routed top. The outline,
+pins, pin order, abstract, power grid, clock tree and layers M7 to M9 are
+those of release 1.1, and the partitions are unchanged. The ECO'd top's
+abstract equals release 1.1's pin for pin (``make eco-lef``), so the chip's
+floorplan and top-level routing stand as they are.
+
+The following changes reach the chip.
+
+=====================================  ===================================================
+Item                                   Change
+=====================================  ===================================================
+``PAT_DONE`` (0x002C)                  New register, RO and W1C, bit N set when walker
+                                       N ends a pass
+``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]``   New interrupt source, a level while any
+                                       ``PAT_DONE`` bit is set, and its enable
+``ID``                                 Revision field [15:0] reads 2
+``irq``                                Also rises for ``PAT_DONE`` when enabled, within
+                                       the same two ``axi_clk`` cycles as the other
+                                       sources
+Scan chains                            13 flops more in the top's chains (section 11),
+                                       so patterns are generated again
+Timing models                          Written again from the ECO'd top (section 14)
+=====================================  ===================================================
+
+The views of release 1.2 are written by ``make eco-handoff`` into
+``build/eco/handoff/``, in the same form as those of section 14, after the
+views of release 1.1 in ``build/handoff/``, and are read back in the same
+way. Release 1.1 is rebuilt from the same checkout by ``make gds`` and
+``make handoff``.
+
+16 Open Items
 =============
 
 The notes leave the following open.
