@@ -229,3 +229,15 @@ eco-handoff:
 	$(MAKE) --no-print-directory handoff BUILD=$(ECO)
 	@cp $(ECO_TOP)/reports/scan_chain_order.txt $(ECO)/handoff/scrb_top_scan_chains.txt
 	@$(MAKE) --no-print-directory eco-lef
+
+# ============================================================================
+# Skew before detailed routing
+# ============================================================================
+
+# The skew check on the patched top before its changed nets are routed, on
+# the release's extracted wires, which placement estimates of the routed
+# tree would misjudge
+.PHONY: eco-skew-before-route
+eco-skew-before-route: $(ECO_TOP)/1_patch.odb
+	$(MAKE) --no-print-directory checks-skew BUILD=$(ECO) CHECKS=$(ECO)/checks_patch \
+	  CHECK_DB_scrb_top=$(ECO_TOP)/1_patch.odb FLAT_TOP_SPEF=$(ECO_TOP)/1_patch.spef

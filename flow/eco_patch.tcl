@@ -503,3 +503,8 @@ close $listing
 note "nets to route again: [llength [lsort -unique $changed_nets]]"
 close $log
 write_db $::env(STAGE_OUT)
+
+# Parasitics before the route, for the skew check: the release's wires as
+# extracted, and none yet on the new branches
+extract_for_timing $rules
+write_spef [file rootname $::env(STAGE_OUT)].spef
