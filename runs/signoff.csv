@@ -30,3 +30,19 @@ scrb_top,setup_slack_ns,0.046092
 scrb_top,synth_cells,10379
 scrb_top,timed_endpoints,45422
 scrb_top,wire_length_um,262604
+scrb_top_eco,bench_cycles,9683
+scrb_top_eco,bench_read_gbps,32
+scrb_top_eco,cell_area_um2,3049.65
+scrb_top_eco,core_area_um2,91154.2
+scrb_top_eco,die_area_um2,91518.8
+scrb_top_eco,excepted_endpoints,120
+scrb_top_eco,exceptions,13
+scrb_top_eco,hold_slack_ns,0.005314
+scrb_top_eco,max_delays_ns,1
+scrb_top_eco,multicycles,3
+scrb_top_eco,period_ns,1
+scrb_top_eco,power_mw,137.361
+scrb_top_eco,setup_slack_ns,0.041066
+scrb_top_eco,synth_cells,10419
+scrb_top_eco,timed_endpoints,45513
+scrb_top_eco,wire_length_um,266051
