@@ -160,6 +160,16 @@ fill.
      - 0
      - 0
      - n/a
+   * - r09
+     - scrb_top
+     - release 1.2, ECO on r08's routed top
+     - GDS, recorded sign-off run
+     - +41.1
+     - 0
+     - +5.3 (FF)
+     - none on the changed nets
+     - 0
+     - 3,049.7 (release 1.1: 3,031.8)
 
 The records of the runs that decided something are in this folder. Runs r01 to
 r03: Trial Placement covers the first placements of both levels, the patrol
@@ -174,7 +184,10 @@ per-layer route capacity, the hold margins and the re-derived clock budget,
 and Run r07: Release 1.0 the release sign-off. Run r08: Release 1.1,
 Forwarded Clock, Capture Mode and Models covers the AXI budgets at the
 forwarded clock's pin, the capture mode, the top's clock balance on the
-routed tree, the timing models and the release sign-off. From r04 on, the
+routed tree, the timing models and the release sign-off. Run r09: Release
+1.2, Pass Completion as a Functional ECO covers the patch computed from the
+patched netlist, the routing of the changed nets in a session of their own,
+the timing before and after and the release sign-off. From r04 on, the
 slacks are the sign-off command's, on extracted parasitics with propagated
 clocks, and overflow is global routing's count before detailed routing, which
 closed with no router violation at both levels. DRC counts markers that stock
