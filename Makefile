@@ -265,15 +265,12 @@ signoff_only = $(SIGNOFF) run signoff/$(1).toml --only $(2) -j $(SIGNOFF_JOBS) -
 # One whole run at a time: an ASAP7 run takes up to 36 GB.
 # Every level and every own check runs, whatever an earlier one found, and the
 # target fails at the end if any of them did.
-# Release 1.2 is release 1.1's partition with the ECO'd top. Release 1.1's
-# top is rebuilt as the ECO's start, and its own sign-off stays
-# signoff/scrb_top.toml.
-signoff: gds eco-gds
+signoff: gds
 	@status=0; \
 	$(SIGNOFF) run signoff/scrb_subch.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/scrb_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
-	$(MAKE) eco-bad || status=1; \
+	$(SIGNOFF) run signoff/scrb_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	$(MAKE) checks-bad || status=1; \
 	exit $$status
 
 signoff-bench:
@@ -319,17 +316,16 @@ pictures-routed: $(BUILD)/scrb_subch/16_fill.odb $(BUILD)/scrb_top/16_fill.odb
 
 # The sign-off command's bench and mutant runs go side by side with the
 # layout, equivalence and floorplan checks, each at four threads.
-.PHONY: ci ci-verify ci-verify-subch ci-verify-top ci-verify-eco ci-layout
+.PHONY: ci ci-verify ci-verify-subch ci-verify-top ci-layout
 ci:
 	@mkdir -p $(BUILD)/signoff
 	@$(MAKE) --no-print-directory ci-verify-subch > $(BUILD)/ci_verify_subch.log 2>&1 & subch=$$!; \
 	$(MAKE) --no-print-directory ci-verify-top > $(BUILD)/ci_verify_top.log 2>&1 & top=$$!; \
-	$(MAKE) --no-print-directory ci-verify-eco > $(BUILD)/ci_verify_eco.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory ci-layout; status=$$?; \
-	wait $$subch || status=1; wait $$top || status=1; wait $$eco || status=1; \
-	cat $(BUILD)/ci_verify_subch.log $(BUILD)/ci_verify_top.log $(BUILD)/ci_verify_eco.log; exit $$status
+	wait $$subch || status=1; wait $$top || status=1; \
+	cat $(BUILD)/ci_verify_subch.log $(BUILD)/ci_verify_top.log; exit $$status
 
-ci-verify: ci-verify-subch ci-verify-top ci-verify-eco
+ci-verify: ci-verify-subch ci-verify-top
 
 # Each level's bench and mutants in a chain of its own, so that the top's
 # mutants, the longest part, start with the layout.
@@ -341,15 +337,8 @@ ci-verify-top:
 	$(call signoff_only,scrb_top,mutants,mutants)
 	$(call signoff_only,scrb_top,lock$(comma)design$(comma)bench$(comma)coverage,bench)
 
-# The ECO'd top's lock, design and bench, on the patched RTL and testbench
-ci-verify-eco: eco-src
-	$(call signoff_only,scrb_top_eco,lock$(comma)design$(comma)bench,bench)
-
 ci-layout: subch equiv check-subch check-bad top check-top signoff-early
 
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/scrb_subch $(BUILD)/scrb_top $(BUILD)/md5
-
-# Release 1.2 ECO, after every rule that it builds on
-include eco/eco.mk

@@ -57,7 +57,7 @@
       "tb/scrb_tb_mc.sv"
     ],
     "inc": [],
-    "plusargs": ["+test=workload", "+test=errors", "+test=gaps", "+test=snoop", "+test=counters", "+test=decay", "+test=errlog", "+test=resets,reset_timing", "+test=resets_bus +verilator+rand+reset+2 +verilator+seed+7", "+test=axi", "+test=mixed +seed=1", "+test=mixed +seed=2"]
+    "plusargs": ["+test=workload", "+test=errors", "+test=gaps,pass_resets", "+test=snoop", "+test=counters", "+test=decay", "+test=errlog,pass_done", "+test=resets,reset_timing", "+test=resets_bus +verilator+rand+reset+2 +verilator+seed+7", "+test=axi", "+test=mixed +seed=1", "+test=mixed +seed=2"]
   },
   "spec": "doc/plan.rst",
   "model": "model/scrb_ref_pkg.sv",

@@ -6,6 +6,15 @@
 Friarbird-SCRB Release 1.2 Testbench Change
 ===========================================
 
+Since release 2.0 the two patches are folded into ``rtl/``, ``tb/`` and
+``model/``, and the patches, the list of patched registers and the ECO's make
+rules are no longer in the tree. Release 1.2 is rebuilt from its own commit,
+04dc4ed, where they stand. This file stays as the record of the testbench
+change that the folded testbench carries, and the ECO stage's layout scripts
+(``flow/eco_*.tcl``, ``scripts/eco_patch.py``, ``scripts/def_splice.py``) stay
+for a later functional ECO. The targets named below are those of commit
+04dc4ed.
+
 1 Design
 ========
 

@@ -539,6 +539,95 @@ package scrb_ref_pkg;
   endclass
 
   // ==========================================================================
+  // Identification, pass completion and interrupt
+  // ==========================================================================
+
+  localparam logic [15:0] BLOCK_CODE     = 16'h5C2B;
+  localparam int          BLOCK_REVISION = 2;
+
+  // Cycles from a taken pass-ending offer to its PAT_DONE bit
+  localparam int PASS_SET_DELAY = 2;
+
+  function automatic logic [31:0] id_value(int revision);
+    return {BLOCK_CODE, 16'(revision)};
+  endfunction
+
+  // A taken offer at or above the end address ends the pass and returns the
+  // walker to its start address
+  function automatic bit pass_ends(addr_t offered, addr_t last);
+    return offered >= last;
+  endfunction
+
+  function automatic addr_t walker_next(addr_t offered, addr_t start, addr_t last);
+    return pass_ends(offered, last) ? start : offered + 34'd1;
+  endfunction
+
+  // PAT_DONE, IRQ_STATUS, IRQ_ENABLE and the core's interrupt register, one
+  // core cycle a step. A write-one-to-clear in the cycle in which a bit sets
+  // leaves it set. The bench's bad-input runs change set_delay and
+  // clear_first.
+  class pass_model;
+    int                     set_delay;
+    bit                     clear_first;
+    logic [SUBCHANNELS-1:0] done;
+    logic [SUBCHANNELS-1:0] ending [4];
+    logic [2:0]             irq_enable;
+    bit                     pending;
+    bit                     log_nonempty;
+    bit                     log_overflow;
+    logic [SUBCHANNELS-1:0] clear_now;
+    bit                     enable_write;
+    logic [2:0]             enable_now;
+
+    function new();
+      set_delay   = PASS_SET_DELAY;
+      clear_first = 0;
+      core_reset();
+    endfunction
+
+    function void core_reset();
+      done         = '0;
+      irq_enable   = '0;
+      pending      = 0;
+      clear_now    = '0;
+      enable_write = 0;
+      log_nonempty = 0;
+      log_overflow = 0;
+      foreach (ending[i])
+        ending[i] = '0;
+    endfunction
+
+    function logic [2:0] irq_status();
+      return {|done, log_overflow, log_nonempty};
+    endfunction
+
+    function void write_pat_done(logic [31:0] data);
+      clear_now |= data[SUBCHANNELS-1:0];
+    endfunction
+
+    function void write_irq_enable(logic [31:0] data);
+      enable_write = 1;
+      enable_now   = data[2:0];
+    endfunction
+
+    // Pass-ending offers taken in this cycle, with the writes of this cycle
+    function void step(logic [SUBCHANNELS-1:0] taken_end);
+      for (int i = 3; i > 0; i--)
+        ending[i] = ending[i - 1];
+      ending[0] = taken_end;
+      pending   = |(irq_status() & irq_enable);
+      if (clear_first)
+        done = (ending[set_delay - 1] | done) & ~clear_now;
+      else
+        done = ending[set_delay - 1] | (done & ~clear_now);
+      if (enable_write)
+        irq_enable = enable_now;
+      clear_now    = '0;
+      enable_write = 0;
+    endfunction
+  endclass
+
+  // ==========================================================================
   // Self check of the arithmetic
   // ==========================================================================
 

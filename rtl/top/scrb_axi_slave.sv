@@ -41,7 +41,7 @@ module scrb_axi_slave (
   input  logic [31:0] core_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5C2B_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5C2B_0002;
   localparam logic [1:0]  OKAY     = 2'b00;
   localparam logic [1:0]  SLVERR   = 2'b10;
 

@@ -329,6 +329,7 @@ module scrb_top (
   logic [2:0]             walker_index;
   logic [31:0]            walker_wdata;
   logic [LANES-1:0][31:0] walker_rdata;
+  logic [LANES-1:0]       walker_pass_end;
   logic                   csr_start;
   logic [2:0]             csr_lane;
   logic                   csr_write;
@@ -369,6 +370,7 @@ module scrb_top (
     .walker_index             (walker_index),
     .walker_wdata             (walker_wdata),
     .walker_rdata             (walker_rdata),
+    .walker_pass_end          (walker_pass_end),
     .csr_start                (csr_start),
     .csr_lane                 (csr_lane),
     .csr_write                (csr_write),
@@ -484,7 +486,8 @@ module scrb_top (
       .access_rdata (walker_rdata[lane]),
       .walk_valid   (subch_walk_valid[lane]),
       .walk_ready   (subch_walk_ready[lane]),
-      .walk_addr    (subch_walk_addr[lane])
+      .walk_addr    (subch_walk_addr[lane]),
+      .pass_end     (walker_pass_end[lane])
     );
 
     scrb_partition_port u_port (

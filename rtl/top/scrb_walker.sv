@@ -17,7 +17,10 @@ module scrb_walker (
   // Patrol offers to the partition
   output logic        walk_valid,
   input  logic        walk_ready,
-  output logic [33:0] walk_addr
+  output logic [33:0] walk_addr,
+
+  // End of a pass
+  output logic        pass_end
 );
 
   localparam logic [2:0] PAT_CTRL     = 3'd0;
@@ -80,12 +83,14 @@ module scrb_walker (
   // ==========================================================================
 
   logic        accepted;
+  logic        at_end;
   logic [33:0] next_addr;
   logic        address_load;
   logic        address_clk;
 
   assign accepted  = walk_valid && walk_ready;
-  assign next_addr = (walk_addr >= end_addr) ? start_addr : walk_addr + 34'd1;
+  assign at_end    = (walk_addr >= end_addr);
+  assign next_addr = at_end ? start_addr : walk_addr + 34'd1;
 
   assign address_load = enable_rise || accepted || !rst_n;
 
@@ -103,6 +108,19 @@ module scrb_walker (
       walk_addr <= next_addr;
     end else begin
       walk_addr <= start_addr;
+    end
+  end
+
+  // ==========================================================================
+  // Pass end
+  // ==========================================================================
+
+  // Ungated, so that no clock gate is added to the tree
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_end <= 1'b0;
+    end else begin
+      pass_end <= accepted && at_end;
     end
   end
 
