@@ -8,7 +8,15 @@
 # Core clock
 # ============================================================================
 
-create_clock -name clk -period 1000 [get_ports clk]
+# The functional period is 909 ps for the 1.1 GHz grade. The same layout is
+# also timed as the 1.0 GHz part with CLK_PERIOD_PS set to 1000.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+} else {
+  set clk_period 909
+}
+
+create_clock -name clk -period $clk_period [get_ports clk]
 
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
@@ -82,13 +90,14 @@ set_input_delay  {*}$outside -min 0   [get_ports pat_ready]
 
 # Every north port is registered on both sides, so the boundary path is one
 # register's clock-to-output, the top's wire and one register's setup. The top
-# gets 600 ps of the period for its register and a wire that may cross the top
-# strip, and the partition keeps 400 ps for its port buffer and the short run
-# to the port register band.
+# gets 60% of the period (545 ps at 909 ps) for its register and a wire that
+# may cross the top strip, and the partition keeps the rest for its port buffer
+# and the short run to the port register band.
+set north_budget [expr {round(0.6 * $clk_period)}]
 set north_inputs [get_ports {rst_n tick csr_req_* evt_ready walk_valid walk_addr* scan_in*}]
-set_input_delay  {*}$outside -max 600 $north_inputs
+set_input_delay  {*}$outside -max $north_budget $north_inputs
 set_input_delay  {*}$outside -min 0   $north_inputs
 
 set north_outputs [get_ports {csr_rsp_* evt_valid evt_kind* evt_device* evt_addr* walk_ready scan_out*}]
-set_output_delay {*}$outside -max 600 $north_outputs
+set_output_delay {*}$outside -max $north_budget $north_outputs
 set_output_delay {*}$outside -min 0   $north_outputs

@@ -8,7 +8,15 @@
 # Core clock
 # ============================================================================
 
-create_clock -name clk -period 1000 [get_ports clk]
+# The functional period is 909 ps for the 1.1 GHz grade. The same layout is
+# also timed as the 1.0 GHz part with CLK_PERIOD_PS set to 1000.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+} else {
+  set clk_period 909
+}
+
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # ============================================================================
 # AXI clock
@@ -131,11 +139,17 @@ set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
 # may take it in any cycle. The bound keeps the port's wire to that stage
 # short, and hold is cut because the port has no timing relation to the clock.
 set async_resets [get_ports {rst_n axi_rst_n ref_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $async_resets
+set_max_delay $clk_period -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
 
 # The reference toggle reaches the core domain only through its two-stage
 # synchronizer. The bound keeps the toggle's wire to the first stage short,
 # and hold is cut because the clocks have no phase relation.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks clk]
+
+# The reference domain's three flops (the toggle and the reset synchronizer)
+# take nothing from the core domain but their scan inputs, which scan_en keeps
+# unused in this mode. At 909 ps a core edge falls 1 ps before every reference
+# edge, so those scan links are cut here and timed in shift mode.
+set_false_path -from [get_clocks clk] -to [get_clocks ref_clk]

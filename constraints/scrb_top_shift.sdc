@@ -73,6 +73,14 @@ set shift_outputs [get_ports {
 set_output_delay {*}$outside -max 2000 $shift_outputs
 set_output_delay {*}$outside -min 0    $shift_outputs
 
+# Synchronizer bounds follow the functional period: 909 ps for the 1.1 GHz
+# grade, 1000 ps where CLK_PERIOD_PS sets the 1.0 GHz part.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+} else {
+  set clk_period 909
+}
+
 # ============================================================================
 # Asynchronous inputs
 # ============================================================================
@@ -81,5 +89,5 @@ set_output_delay {*}$outside -min 0    $shift_outputs
 # may take it in any cycle. The bound keeps the port's wire to that stage
 # short, and hold is cut because the port has no timing relation to the clock.
 set async_resets [get_ports {rst_n axi_rst_n ref_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $async_resets
+set_max_delay $clk_period -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets

@@ -14,9 +14,11 @@ gds   = "build/scrb_subch/final.gds"
 # Modes
 # ============================================================================
 
+# The grade's layout timed as the 1.0 GHz part
 [[mode]]
 name = "func"
 sdc  = ["constraints/scrb_subch_func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"

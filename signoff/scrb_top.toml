@@ -20,13 +20,16 @@ gds   = "build/scrb_top/final.gds"
 # Modes
 # ============================================================================
 
+# The grade's layout timed as the 1.0 GHz part
 [[mode]]
 name = "func"
 sdc  = ["constraints/scrb_top_func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/scrb_top_shift.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "capture"
