@@ -59,6 +59,15 @@ if {![info exists partition_master]} {
   }
   set die_width  [snap_up [expr {$core_width + 2 * $core_margin}] $width_step]
   set die_height [snap_up [expr {$aspect_ratio * $core_width + 2 * $core_margin}] $height_step]
+
+  # A kept outline wins over the one that the utilization gives, so that the
+  # chip's floorplan takes the partition unchanged. The check of the starting
+  # utilization then tells whether the netlist still fits it.
+  if {[info exists kept_outline]} {
+    puts [format "outline from utilization %.3f x %.3f, kept %.3f x %.3f" \
+            $die_width $die_height {*}$kept_outline]
+    lassign $kept_outline die_width die_height
+  }
   set core_box   [list $core_margin $core_margin \
                     [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 

@@ -207,3 +207,31 @@ handoff-bad:
 	$(call expect_miss,handoff output,$(HANDOFF_BAD)/check.log,^MISS  handoff FF func controller setup: .* kinder by over 0.0 ps at 1 of [0-9]+ ports \($(call handoff_pattern,$(HANDOFF_BAD_OUTPUT_PIN))\)); \
 	if [ $$bad -ne 0 ]; then echo "handoff-bad: FAIL"; exit 1; fi; \
 	echo "handoff-bad: PASS, the read-back failed on its bad input"
+
+# ============================================================================
+# Abstracts against release 1.2
+# ============================================================================
+
+# The grade must drop into the chip's floorplan, so each level's abstract
+# equals release 1.2's pin for pin and in its outline. The pin tables in
+# views/release_1.2 were written by scripts/lef_pins.py from the abstracts
+# that release 1.2's hand-off gives (commit 04dc4ed).
+LEF_REFERENCE := views/release_1.2
+LEF_GRADE     := $(BUILD)/scrb_subch/views/scrb_subch.lef $(HANDOFF)/scrb_top/scrb_top.lef
+
+.PHONY: lef-check lef-check-bad
+lef-check:
+	@status=0; for lef in $(LEF_GRADE); do \
+	  [ -s $$lef ] || { echo "MISS  pins: $$lef is missing"; status=1; continue; }; \
+	  python3 scripts/lef_pins.py $$lef $(LEF_REFERENCE)/$$(basename $$lef .lef).pins || status=1; \
+	done; exit $$status
+
+# A copy of the partition's abstract with its clock pin moved by one track
+# must fail.
+lef-check-bad:
+	@mkdir -p $(HANDOFF_BAD); \
+	awk '/^  PIN clk$$/ {pin = 1} pin && /RECT/ && !moved {$$2 += 0.144; $$4 += 0.144; moved = 1} {print}' \
+	  $(BUILD)/scrb_subch/views/scrb_subch.lef > $(HANDOFF_BAD)/scrb_subch_clk_moved.lef; \
+	if python3 scripts/lef_pins.py $(HANDOFF_BAD)/scrb_subch_clk_moved.lef $(LEF_REFERENCE)/scrb_subch.pins; then \
+	  echo "lef-check-bad: a moved clock pin passed"; exit 1; fi; \
+	echo "lef-check-bad: the moved clock pin fails, as it must"

@@ -27,6 +27,8 @@ set width_step       0.432
 set height_step      0.54
 set tap_master       TAPCELL_ASAP7_75t_L
 set tap_distance     25
+# Release 1.2's outline in um, kept by the 1.1 GHz grade
+set kept_outline     {102.816 103.14}
 
 # ============================================================================
 # Manufacturability rules
