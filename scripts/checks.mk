@@ -287,3 +287,21 @@ worst-paths:
 	  done; \
 	done; \
 	cat $(WORST)/worst_paths.txt; exit $$status
+
+# ============================================================================
+# Path classes at placement
+# ============================================================================
+
+# Endpoints within 5% of the period at SS on each level's placed database,
+# grouped by start and end unit. A report for the run records, not a check.
+CLASSES := $(CHECKS)/path_classes
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(CLASSES); status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  LEVEL=$$level LEVEL_DIR=$(BUILD)/$$level STAGE_IN=$(BUILD)/$$level/11_detail.odb SDC=constraints/$${level}_func.sdc \
+	  CLASS_REPORT=$(CLASSES)/$$level.txt $(LAYOUT_CHECK) scripts/path_classes.tcl > $(CLASSES)/$$level.log 2>&1 \
+	    || { tail -5 $(CLASSES)/$$level.log; echo "path-classes: $$level failed"; status=1; continue; }; \
+	  cat $(CLASSES)/$$level.txt; \
+	done; exit $$status

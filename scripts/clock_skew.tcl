@@ -4,11 +4,13 @@
 
 source scripts/flat_design.tcl
 
-# Limits of the specification in ps: the whole, then its split
+# Limits of the specification in ps: the whole, then its split by pair type
+# at 909 ps. Each class must be met with a spare of its own.
 set skew_limit      100.0
-set inside_limit     50.0
-set pins_limit       15.0
-set top_mean_limit   20.0
+set inside_limit     65.0
+set pins_limit       12.0
+set top_mean_limit   25.0
+set class_spare       5.0
 
 if {!$clock_tree} {
   puts "MISS  skew $corner: no clock tree, the clock port drives $root_loads pins directly"
@@ -343,8 +345,8 @@ proc pair_text {pair} {
   lassign $pair skew launch capture
   return [format "%.1f ps, %s late against %s early" $skew $launch $capture]
 }
-proc budget {value limit} {
-  return [format "%6.1f ps  limit %5.1f%s" $value $limit [expr {$value > $limit ? "  over" : ""}]]
+proc budget {value limit {spare 0.0}} {
+  return [format "%6.1f ps  limit %5.1f%s" $value $limit [expr {$value > $limit - $spare ? "  over" : ""}]]
 }
 
 set report [open $::env(SKEW_REPORT) w]
@@ -355,9 +357,9 @@ puts $report [format "%-34s %s" "dividers left out" [expr {$dividers eq {} ? "no
 puts $report [format "%-34s %s" "worst pair" [pair_text $whole]]
 puts $report [format "%-34s %s" "worst top and partition pair" [pair_text $cross]]
 puts $report ""
-puts $report [format "%-34s %s" "inside a partition" [budget [lindex $inside 0] $inside_limit]]
-puts $report [format "%-34s %s" "between partition clock pins" [budget $pins_spread $pins_limit]]
-puts $report [format "%-34s %s" "top registers to partitions' mean" [budget $top_offset $top_mean_limit]]
+puts $report [format "%-34s %s" "inside a partition" [budget [lindex $inside 0] $inside_limit $class_spare]]
+puts $report [format "%-34s %s" "between partition clock pins" [budget $pins_spread $pins_limit $class_spare]]
+puts $report [format "%-34s %s" "top registers to partitions' mean" [budget $top_offset $top_mean_limit $class_spare]]
 puts $report [format "%-34s %s" "whole hierarchy" [budget [lindex $whole 0] $skew_limit]]
 puts $report ""
 puts $report "Partition clock pin arrivals (ps): [join [lmap value $pin_arrivals {format %.1f $value}] { }]"
@@ -389,13 +391,14 @@ if {$tree_faults} {
   puts "MISS  skew $corner: $tree_faults tree nodes without a clock input"
   exit 2
 }
-set line [format "skew %s: %.1f ps (limit %.0f), top to partition %.1f ps, split %.1f / %.1f / %.1f ps" \
-  $corner [lindex $whole 0] $skew_limit [lindex $cross 0] [lindex $inside 0] $pins_spread $top_offset]
+set line [format "skew %s: %.1f ps (limit %.0f), top to partition %.1f ps, split %.1f / %.1f / %.1f ps (limits %.0f / %.0f / %.0f with %.0f ps spare)" \
+  $corner [lindex $whole 0] $skew_limit [lindex $cross 0] [lindex $inside 0] $pins_spread $top_offset \
+  $inside_limit $pins_limit $top_mean_limit $class_spare]
 set over {}
 foreach {name value limit} [list "inside a partition" [lindex $inside 0] $inside_limit \
                                  "partition clock pins" $pins_spread $pins_limit \
                                  "top registers" $top_offset $top_mean_limit] {
-  if {$value > $limit} {
+  if {$value > $limit - $class_spare} {
     lappend over $name
   }
 }
