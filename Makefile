@@ -16,6 +16,7 @@ include tools/tools.mk
 include scripts/checks.mk
 -include flow/handoff.mk
 -include flow/pictures.mk
+include tests/lockstep/lockstep.mk
 
 help:
 	@echo "make synth        synthesis of both levels"
@@ -262,34 +263,41 @@ signoff_only = $(SIGNOFF) run signoff/$(1).toml --only $(2) -j $(SIGNOFF_JOBS) -
 
 .PHONY: signoff signoff-bench signoff-mutants signoff-early signoff-early-subch signoff-early-top
 
+# The grade's four configurations: each level at 909 ps, then the same
+# databases as the 1.0 GHz part. The partition's runs come first, because
+# each top run names the partition's run of its own clock.
+SIGNOFF_CONFIGS := scrb_subch_1100 scrb_top_1100 scrb_subch scrb_top
+
 # One whole run at a time: an ASAP7 run takes up to 36 GB.
-# Every level and every own check runs, whatever an earlier one found, and the
-# target fails at the end if any of them did.
+# Every configuration and every own check runs, whatever an earlier one
+# found, and the target fails at the end if any of them did.
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run signoff/scrb_subch.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/scrb_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) checks-bad || status=1; \
+	$(MAKE) lockstep || status=1; \
 	exit $$status
 
 signoff-bench:
-	$(call signoff_only,scrb_subch,lock$(comma)design$(comma)bench$(comma)coverage,bench)
-	$(call signoff_only,scrb_top,lock$(comma)design$(comma)bench$(comma)coverage,bench)
+	$(call signoff_only,scrb_subch_1100,lock$(comma)design$(comma)bench$(comma)coverage,bench)
+	$(call signoff_only,scrb_top_1100,lock$(comma)design$(comma)bench$(comma)coverage,bench)
 
 signoff-mutants:
-	$(call signoff_only,scrb_subch,mutants,mutants)
-	$(call signoff_only,scrb_top,mutants,mutants)
+	$(call signoff_only,scrb_subch_1100,mutants,mutants)
+	$(call signoff_only,scrb_top_1100,mutants,mutants)
 
 signoff-early: signoff-early-subch signoff-early-top
 
 signoff-early-subch: $(BUILD)/scrb_subch/11_detail.odb
-	$(SIGNOFF) run signoff/scrb_subch.toml --early $(BUILD)/scrb_subch/11_detail.def -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff/scrb_subch.early
+	$(SIGNOFF) run signoff/scrb_subch_1100.toml --early $(BUILD)/scrb_subch/11_detail.def -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/scrb_subch_1100.early
 
 signoff-early-top: $(BUILD)/scrb_top/11_detail.odb
-	$(SIGNOFF) run signoff/scrb_top.toml --early $(BUILD)/scrb_top/11_detail.def -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff/scrb_top.early
+	$(SIGNOFF) run signoff/scrb_top_1100.toml --early $(BUILD)/scrb_top/11_detail.def -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/scrb_top_1100.early
 
 # ============================================================================
 # Pictures
@@ -314,8 +322,9 @@ pictures-routed: $(BUILD)/scrb_subch/16_fill.odb $(BUILD)/scrb_top/16_fill.odb
 # Continuous integration
 # ============================================================================
 
-# The sign-off command's bench and mutant runs go side by side with the
-# layout, equivalence and floorplan checks, each at four threads.
+# The sign-off command's bench and mutant runs of the grade go side by side
+# with the partition's layout through placement, its early run, equivalence,
+# the retiming proofs and the lockstep comparison, each at four threads.
 .PHONY: ci ci-verify ci-verify-subch ci-verify-top ci-layout
 ci:
 	@mkdir -p $(BUILD)/signoff
@@ -330,14 +339,14 @@ ci-verify: ci-verify-subch ci-verify-top
 # Each level's bench and mutants in a chain of its own, so that the top's
 # mutants, the longest part, start with the layout.
 ci-verify-subch:
-	$(call signoff_only,scrb_subch,lock$(comma)design$(comma)bench$(comma)coverage,bench)
-	$(call signoff_only,scrb_subch,mutants,mutants)
+	$(call signoff_only,scrb_subch_1100,lock$(comma)design$(comma)bench$(comma)coverage,bench)
+	$(call signoff_only,scrb_subch_1100,mutants,mutants)
 
 ci-verify-top:
-	$(call signoff_only,scrb_top,mutants,mutants)
-	$(call signoff_only,scrb_top,lock$(comma)design$(comma)bench$(comma)coverage,bench)
+	$(call signoff_only,scrb_top_1100,mutants,mutants)
+	$(call signoff_only,scrb_top_1100,lock$(comma)design$(comma)bench$(comma)coverage,bench)
 
-ci-layout: subch equiv check-subch check-bad top check-top signoff-early
+ci-layout: subch equiv check-subch check-bad signoff-early-subch lockstep lockstep-bad
 
 .PHONY: clean
 clean:

@@ -151,6 +151,7 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks clk]
 # The reference domain's three flops (the toggle and the reset synchronizer)
 # take nothing from the core and bus domains but their scan inputs, which
 # scan_en keeps unused in this mode. At 909 ps a core edge falls 1 ps before
-# every reference edge, so those scan links are cut here and timed in shift
-# mode.
-set_false_path -from [get_clocks {clk axi_clk}] -to [get_clocks ref_clk]
+# every reference edge, so those scan links are bounded like a crossing
+# rather than timed against that edge, and timed in shift mode.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks {clk axi_clk}] -to [get_clocks ref_clk]
+set_false_path -hold -from [get_clocks {clk axi_clk}] -to [get_clocks ref_clk]

@@ -175,12 +175,14 @@ module scrb_dec
   end
 
   // ==========================================================================
-  // P3 half verdict and correction
+  // P3 half verdict
   // ==========================================================================
 
+  // The data is corrected between the P3 and P4 registers, where there is
+  // slack to spare. P3 therefore holds the raw data and S0 in place of the
+  // corrected data.
   rs_status_e                        p2_half_status;
   logic [RS_DEVICE_BITS-1:0]         p2_half_device;
-  logic [RS_DATA_BITS-1:0]           p2_corrected_data;
   logic                              p3_gated_clk;
   logic                              p3_valid;
   logic                              p3_kill;
@@ -190,16 +192,9 @@ module scrb_dec
   logic [33:0]                       p3_addr;
   rs_status_e                        p3_half_status;
   logic [RS_DEVICE_BITS-1:0]         p3_half_device;
-  logic [RS_DATA_BITS-1:0]           p3_data;
-
-  scrb_rs_correct u_correct (
-    .verdict        (p2_verdict),
-    .syndrome0      (p2_syndrome0),
-    .raw_data       (p2_raw_data),
-    .half_status    (p2_half_status),
-    .half_device    (p2_half_device),
-    .corrected_data (p2_corrected_data)
-  );
+  logic [RS_DATA_BITS-1:0]           p3_raw_data;
+  logic [RS_CODEWORDS-1:0][7:0]      p3_syndrome0;
+  logic [RS_DATA_BITS-1:0]           p3_corrected_data;
 
   scrb_clock_gate u_gate_p3 (
     .clk         (clk),
@@ -215,8 +210,20 @@ module scrb_dec
     p3_addr        <= p2_addr;
     p3_half_status <= p2_half_status;
     p3_half_device <= p2_half_device;
-    p3_data        <= p2_corrected_data;
+    p3_raw_data    <= p2_raw_data;
+    p3_syndrome0   <= p2_syndrome0;
   end
+
+  scrb_rs_correct u_correct (
+    .verdict        (p2_verdict),
+    .half_status    (p2_half_status),
+    .half_device    (p2_half_device),
+    .repair_status  (p3_half_status),
+    .repair_device  (p3_half_device),
+    .syndrome0      (p3_syndrome0),
+    .raw_data       (p3_raw_data),
+    .corrected_data (p3_corrected_data)
+  );
 
   // ==========================================================================
   // Valid and kill bits
@@ -335,7 +342,7 @@ module scrb_dec
   assign pass_addr      = p3_addr;
 
   // ==========================================================================
-  // P4 output port register
+  // P4 correction and output port register
   // ==========================================================================
 
   logic                          p4_gated_clk;
@@ -348,7 +355,7 @@ module scrb_dec
   );
 
   always_ff @(posedge p4_gated_clk) begin
-    rsp_data  <= p3_data;
+    rsp_data  <= p3_corrected_data;
     line_addr <= p3_addr;
   end
 
