@@ -40,10 +40,14 @@ module scrb_walker (
   logic [15:0] interval;
   logic [33:0] start_addr;
   logic [33:0] end_addr;
+  logic [33:0] end_next;
   logic        write;
   logic        config_clk;
 
   assign write = access && access_write;
+
+  assign end_next[31:0]  = (write && access_index == PAT_END_LO) ? access_wdata : end_addr[31:0];
+  assign end_next[33:32] = (write && access_index == PAT_END_HI) ? access_wdata[1:0] : end_addr[33:32];
 
   scrb_clock_gate u_config_gate (
     .clk         (clk),
@@ -64,11 +68,10 @@ module scrb_walker (
         PAT_INTERVAL: interval          <= access_wdata[15:0];
         PAT_START_LO: start_addr[31:0]  <= access_wdata;
         PAT_START_HI: start_addr[33:32] <= access_wdata[1:0];
-        PAT_END_LO:   end_addr[31:0]    <= access_wdata;
-        PAT_END_HI:   end_addr[33:32]   <= access_wdata[1:0];
         default: begin
         end
       endcase
+      end_addr <= end_next;
     end
   end
 
@@ -84,13 +87,18 @@ module scrb_walker (
 
   logic        accepted;
   logic        at_end;
+  logic        low_ones;
+  logic        middle_ones;
+  logic [33:0] step_addr;
   logic [33:0] next_addr;
   logic        address_load;
   logic        address_clk;
 
   assign accepted  = walk_valid && walk_ready;
-  assign at_end    = (walk_addr >= end_addr);
-  assign next_addr = at_end ? start_addr : walk_addr + 34'd1;
+  assign step_addr = {walk_addr[33:23] + 11'(low_ones && middle_ones),
+                      walk_addr[22:12] + 11'(low_ones),
+                      walk_addr[11:0] + 12'd1};
+  assign next_addr = at_end ? start_addr : step_addr;
 
   assign address_load = enable_rise || accepted || !rst_n;
 
@@ -108,6 +116,114 @@ module scrb_walker (
       walk_addr <= next_addr;
     end else begin
       walk_addr <= start_addr;
+    end
+  end
+
+  // ==========================================================================
+  // End flag
+  // ==========================================================================
+
+  // at_end holds walk_addr >= end_addr. It is registered and computed a cycle
+  // ahead for each address that the walker can load next, against END as this
+  // cycle's write leaves it, so that a write to END takes effect at the same
+  // offer as a compare of the registers would.
+  logic start_at_end;
+  logic walk_at_end;
+  logic step_at_end;
+  logic at_end_next;
+
+  // Balanced tree, because a ripple compare is too deep for the period
+  function automatic logic at_or_above(input logic [33:0] value, input logic [33:0] limit);
+    logic [33:0] greater;
+    logic [33:0] equal;
+    int          count;
+    greater = value & ~limit;
+    equal   = value ~^ limit;
+    count   = 34;
+    for (int level = 0; level < 6; level++) begin
+      for (int index = 0; index < 17; index++) begin
+        if (2 * index + 1 < count) begin
+          greater[index] = greater[2 * index + 1] | (equal[2 * index + 1] & greater[2 * index]);
+          equal[index]   = equal[2 * index + 1] & equal[2 * index];
+        end else if (2 * index < count) begin
+          greater[index] = greater[2 * index];
+          equal[index]   = equal[2 * index];
+        end
+      end
+      count = (count + 1) / 2;
+    end
+    return greater[0] | equal[0];
+  endfunction
+
+  // value + 1 == limit without a carry chain: bit i of value ^ limit must be
+  // the carry into bit i.
+  function automatic logic follows(input logic [33:0] value, input logic [33:0] limit);
+    logic [33:0] carry;
+    carry = value ^ limit;
+    return carry[0] && (carry[33:1] == (value[32:0] & carry[32:0]));
+  endfunction
+
+  assign start_at_end = at_or_above(start_addr, end_next);
+  assign walk_at_end  = at_or_above(walk_addr, end_next);
+
+  // walk_addr is below END whenever the walker steps, so walk_addr + 1 cannot
+  // wrap, and it reaches END exactly when walk_addr already has or is one short.
+  assign step_at_end  = walk_at_end || follows(walk_addr, end_next);
+
+  always_comb begin
+    if (accepted) begin
+      at_end_next = at_end ? start_at_end : step_at_end;
+    end else if (enable_rise) begin
+      at_end_next = start_at_end;
+    end else begin
+      at_end_next = walk_at_end;
+    end
+  end
+
+  // Ungated, so that it follows every write to END
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      at_end <= 1'b1;
+    end else begin
+      at_end <= at_end_next;
+    end
+  end
+
+  // ==========================================================================
+  // Step carry
+  // ==========================================================================
+
+  // low_ones and middle_ones hold &walk_addr[11:0] and &walk_addr[22:12], the
+  // carries of a step into the upper groups. They are computed a cycle ahead,
+  // so that a step adds three short groups side by side.
+  logic load_start;
+  logic low_ones_next;
+  logic middle_ones_next;
+
+  assign load_start = accepted ? at_end : enable_rise;
+
+  always_comb begin
+    if (accepted && !at_end) begin
+      low_ones_next    = walk_addr[11:0] == 12'hffe;
+      middle_ones_next = (&walk_addr[11:0]) ? walk_addr[22:12] == 11'h7fe : &walk_addr[22:12];
+    end else if (load_start) begin
+      low_ones_next    = &start_addr[11:0];
+      middle_ones_next = &start_addr[22:12];
+    end else begin
+      low_ones_next    = &walk_addr[11:0];
+      middle_ones_next = &walk_addr[22:12];
+    end
+  end
+
+  // Ungated like at_end. The hold branch keeps them equal to walk_addr's
+  // groups whatever state they start in.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_ones    <= 1'b0;
+      middle_ones <= 1'b0;
+    end else begin
+      low_ones    <= low_ones_next;
+      middle_ones <= middle_ones_next;
     end
   end
 
