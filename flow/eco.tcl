@@ -182,7 +182,10 @@ proc clock_leaves {} {
   return $leaves
 }
 
+# A leaf is raised once at most. Repeated raises of one small leaf read
+# early by this extraction came out 30 ps late in flat timing at 909 ps.
 if {[info exists clock_leaf_window]} {
+  set raised_leaves {}
   for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
     extract_for_timing $rules
     set leaves [clock_leaves]
@@ -190,9 +193,10 @@ if {[info exists clock_leaf_window]} {
     set floor [expr {$latest - $clock_leaf_window}]
     set raised 0
     dict for {net arrivals} $leaves {
-      if {[tcl::mathfunc::min {*}$arrivals] >= $floor} {
+      if {[tcl::mathfunc::min {*}$arrivals] >= $floor || $net in $raised_leaves} {
         continue
       }
+      lappend raised_leaves $net
       set driver ""
       foreach iterm [[$block findNet $net] getITerms] {
         if {[$iterm isOutputSignal]} {

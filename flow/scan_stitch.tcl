@@ -119,6 +119,38 @@ foreach first_stage $first_stages {
 }
 
 # ============================================================================
+# Chain heads
+# ============================================================================
+
+# A chain must not start on a flop of another functional clock, because its
+# scan input would then come from a port timed on clk. The first flop of the
+# core domain moves to the head, with its second stage if it is a
+# synchronizer's first stage.
+if {[info exists chain_head_avoid]} {
+  proc avoided_head {inst} {
+    foreach pattern $::chain_head_avoid {
+      if {[string match $pattern [$inst getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set chains [lmap members $chains {
+    set at 0
+    while {$at < [llength $members] && [avoided_head [lindex $members $at]]} {
+      incr at
+    }
+    if {$at > 0 && $at < [llength $members]} {
+      set count [expr {[lindex $members $at] in $first_stages ? 2 : 1}]
+      set head [lrange $members $at [expr {$at + $count - 1}]]
+      set members [concat $head [lreplace $members $at [expr {$at + $count - 1}]]]
+      puts "scan: chain head [[lindex $head 0] getName] ahead of $at flops of another clock"
+    }
+    set members
+  }]
+}
+
+# ============================================================================
 # Stitching
 # ============================================================================
 

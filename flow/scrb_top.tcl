@@ -87,6 +87,7 @@ set scan_flops {
   DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
 }
 set sync_first_stage *sync_stage1*
+set chain_head_avoid {u_reset.u_ref_rst_sync.* u_tick.ref_toggle*}
 set scan_out_gate    AND2x2_ASAP7_75t_L
 set port_buffer      BUFx2_ASAP7_75t_L
 
