@@ -11,7 +11,9 @@ module scrb_cnt_flop (
   // Corrected line, index = 10 * rank + device
   input  logic              increment,
   input  logic [4:0]        increment_index,
-  input  logic [7:0]        threshold,
+
+  // Threshold register as it will be in the next cycle
+  input  logic [7:0]        next_threshold,
 
   // Register writes
   input  logic              count_write,
@@ -27,10 +29,31 @@ module scrb_cnt_flop (
   logic [19:0]        bump;
   logic [19:0]        load;
   logic [19:0][7:0]   next_count;
+  logic [19:0]        primed_steady;
+  logic [19:0]        primed_decay;
+  logic [19:0]        primed;
   logic [19:0]        reach;
   logic [19:0]        raise;
   logic [19:0]        count_clk;
   logic               flags_clk;
+
+  // ==========================================================================
+  // Reach bounds of the next cycle
+  // ==========================================================================
+
+  // The threshold test is made a cycle ahead, on the next count. An increment
+  // reaches the threshold if the count before it is at least one below the
+  // threshold, or, when a tick decays the count in the same cycle, at least
+  // the threshold itself (any count for a threshold of 1). That tick is
+  // registered only in the cycle of the increment, so each counter keeps a
+  // flag for both cases and the registered tick picks one.
+  logic               next_armed;
+  logic [7:0]         steady_bound;
+  logic [7:0]         decay_bound;
+
+  assign next_armed   = next_threshold != 8'd0;
+  assign steady_bound = next_threshold - 8'd1;
+  assign decay_bound  = (next_threshold == 8'd1) ? 8'd0 : next_threshold;
 
   // ==========================================================================
   // Counters
@@ -57,8 +80,9 @@ module scrb_cnt_flop (
       end
     end
 
-    assign reach[i] = bump[i] && !load[i] && threshold != 8'd0 && next_count[i] >= threshold;
-    assign raise[i] = reach[i] && !flags[i];
+    assign primed[i] = tick ? primed_decay[i] : primed_steady[i];
+    assign reach[i]  = bump[i] && !load[i] && primed[i];
+    assign raise[i]  = reach[i] && !flags[i];
 
     scrb_clock_gate u_gate_count (
       .clk         (clk),
@@ -76,6 +100,17 @@ module scrb_cnt_flop (
     end
 
     assign counts[i] = value;
+
+    // Ungated, because a threshold write changes them as well
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        primed_steady[i] <= 1'b0;
+        primed_decay[i]  <= 1'b0;
+      end else begin
+        primed_steady[i] <= next_armed && next_count[i] >= steady_bound;
+        primed_decay[i]  <= next_armed && next_count[i] >= decay_bound;
+      end
+    end
   end
 
   // ==========================================================================
@@ -98,6 +133,9 @@ module scrb_cnt_flop (
     end
   end
 
-  assign alarm = |raise;
+  // Only the incremented counter can raise its flag, so the alarm tests a
+  // count write to that counter by one index compare. This keeps the decode
+  // of the count write's index off the way to the event buffer.
+  assign alarm = (|(bump & primed & ~flags)) && !(count_write && count_index == increment_index);
 
 endmodule

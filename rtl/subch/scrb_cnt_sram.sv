@@ -360,20 +360,20 @@ module scrb_cnt_sram #(
   logic                      calc_event;
   logic                      calc_read;
   logic                      calc_kill;
-  logic                      calc_near_write;
-  logic                      calc_near_last;
   logic [KEY_W-1:0]          calc_key;
   logic [COUNT_W-1:0]        calc_count;
   logic [33:0]               calc_addr;
   logic [3:0]                calc_device;
-  logic [DATA_W-1:0]         calc_data;
+  logic [DATA_W-1:0]         calc_base;
   logic [COUNT_W-1:0]        calc_need;
   logic [COUNT_W-1:0]        calc_threshold;
   logic                      calc_armed;
   logic [INDEX_W-1:0]        calc_index;
-  logic [DATA_W-1:0]         last_result;
+  logic [DATA_W-1:0]         result;
   logic                      kill_fetch;
   logic                      kill_calc;
+  logic                      forward_result;
+  logic                      forward_write;
   logic [COUNT_W-1:0]        fetch_need;
   logic                      calc_clk;
 
@@ -387,23 +387,26 @@ module scrb_cnt_sram #(
   // Lowest count before the increment that reaches the threshold
   assign fetch_need = (threshold > fetch_count) ? threshold - fetch_count : '0;
 
+  // The two updates ahead of this read on the same entry, the one calculated
+  // now and the one written now, are forwarded as the read data is
+  // registered. The calculation then starts from a register, and the late
+  // result only passes one more multiplexer.
+  assign forward_result = calc_valid && calc_update && !calc_kill && !kill_calc && fetch_index == calc_index;
+  assign forward_write  = write_back && fetch_index == write_index;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      calc_valid      <= 1'b0;
-      calc_update     <= 1'b0;
-      calc_event      <= 1'b0;
-      calc_read       <= 1'b0;
-      calc_kill       <= 1'b0;
-      calc_near_write <= 1'b0;
-      calc_near_last  <= 1'b0;
+      calc_valid  <= 1'b0;
+      calc_update <= 1'b0;
+      calc_event  <= 1'b0;
+      calc_read   <= 1'b0;
+      calc_kill   <= 1'b0;
     end else begin
-      calc_valid      <= fetch_valid;
-      calc_update     <= fetch_update;
-      calc_event      <= fetch_event;
-      calc_read       <= fetch_read;
-      calc_kill       <= kill_fetch;
-      calc_near_write <= fetch_valid && calc_valid && calc_update && !calc_kill && !kill_calc && fetch_index == calc_index;
-      calc_near_last  <= fetch_valid && write_back && fetch_index == write_index;
+      calc_valid  <= fetch_valid;
+      calc_update <= fetch_update;
+      calc_event  <= fetch_event;
+      calc_read   <= fetch_read;
+      calc_kill   <= kill_fetch;
     end
   end
 
@@ -419,13 +422,17 @@ module scrb_cnt_sram #(
     calc_count     <= fetch_count;
     calc_addr      <= fetch_addr;
     calc_device    <= fetch_device;
-    calc_data      <= ram_read_data;
     calc_need      <= fetch_need;
     calc_threshold <= threshold;
+    if (forward_result) begin
+      calc_base <= result;
+    end else if (forward_write) begin
+      calc_base <= write_result;
+    end else begin
+      calc_base <= ram_read_data;
+    end
   end
 
-  // Forwarding from the two updates written after this read
-  logic [DATA_W-1:0]         base;
   logic [HEAD_W-1:0]         base_head;
   logic [EPOCH_W-1:0]        base_epoch;
   logic [COUNT_W-1:0]        base_count;
@@ -435,21 +442,10 @@ module scrb_cnt_sram #(
   logic                      reach;
   logic [HEAD_W-1:0]         event_head;
   logic                      alarm;
-  logic [DATA_W-1:0]         result;
 
-  always_comb begin
-    if (calc_near_write) begin
-      base = write_result;
-    end else if (calc_near_last) begin
-      base = last_result;
-    end else begin
-      base = calc_data;
-    end
-  end
-
-  assign base_head  = base[DATA_W-1:DATA_W-HEAD_W];
-  assign base_epoch = base[COUNT_W+EPOCH_W-1:COUNT_W];
-  assign base_count = base[COUNT_W-1:0];
+  assign base_head  = calc_base[DATA_W-1:DATA_W-HEAD_W];
+  assign base_epoch = calc_base[COUNT_W+EPOCH_W-1:COUNT_W];
+  assign base_count = calc_base[COUNT_W-1:0];
 
   // The age (epoch - base_epoch) wraps modulo 2^EPOCH_W. Rather than subtract
   // it first, each sum below adds base_epoch - epoch directly, and the wrap
@@ -557,22 +553,5 @@ module scrb_cnt_sram #(
   assign alarm_valid  = write_alarm;
   assign alarm_addr   = write_addr;
   assign alarm_device = write_device;
-
-  // ==========================================================================
-  // Last written update, kept one more cycle for forwarding
-  // ==========================================================================
-
-  logic                      last_clk;
-
-  scrb_clock_gate u_gate_last (
-    .clk         (clk),
-    .enable      (write_back),
-    .test_enable (scan_en),
-    .gated_clk   (last_clk)
-  );
-
-  always_ff @(posedge last_clk) begin
-    last_result <= write_result;
-  end
 
 endmodule

@@ -45,6 +45,8 @@ module scrb_mgmt (
 
   localparam logic [3:0] NO_DEVICE   = 4'd15;
 
+  localparam logic [9:0] ADDR_RD_THRESH = 10'h002;
+
   // ==========================================================================
   // Input registers
   // ==========================================================================
@@ -250,6 +252,23 @@ module scrb_mgmt (
   // ==========================================================================
 
   logic          rd_alarm;
+  logic          rd_threshold_write;
+  logic [7:0]    rd_threshold_next;
+
+  // The counters test the threshold a cycle ahead, so they take a threshold
+  // write in the cycle in which it lands. The slave's decode of that write is
+  // repeated on the request port and registered here beside the slave's own
+  // request register, so a change of the register map must be made in both
+  // places. The write data is the slave's request data, given as rd_count_data.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_threshold_write <= 1'b0;
+    end else begin
+      rd_threshold_write <= csr_req_valid && csr_req_write && csr_req_addr == ADDR_RD_THRESH;
+    end
+  end
+
+  assign rd_threshold_next = rd_threshold_write ? rd_count_data : rd_threshold;
 
   scrb_cnt_flop u_cnt_flop (
     .clk             (clk),
@@ -258,7 +277,7 @@ module scrb_mgmt (
     .tick            (tick_reg),
     .increment       (rd_increment),
     .increment_index (rd_index),
-    .threshold       (rd_threshold),
+    .next_threshold  (rd_threshold_next),
     .count_write     (rd_count_write),
     .count_index     (rd_count_index),
     .count_data      (rd_count_data),
