@@ -17,6 +17,7 @@ include scripts/checks.mk
 -include flow/handoff.mk
 -include flow/pictures.mk
 include tests/lockstep/lockstep.mk
+include tools/retime.mk
 
 help:
 	@echo "make synth        synthesis of both levels"
@@ -257,6 +258,8 @@ check-bad: $(BUILD)/scrb_subch/8_scan.odb
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_ARGS ?=
 
 # $(call signoff_only,LEVEL,CHECKS,OUT_NAME)
 signoff_only = $(SIGNOFF) run signoff/$(1).toml --only $(2) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1).$(3)
@@ -274,7 +277,7 @@ SIGNOFF_CONFIGS := scrb_subch_1100 scrb_top_1100 scrb_subch scrb_top
 signoff: gds
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) checks-bad || status=1; \
@@ -346,7 +349,7 @@ ci-verify-top:
 	$(call signoff_only,scrb_top_1100,mutants,mutants)
 	$(call signoff_only,scrb_top_1100,lock$(comma)design$(comma)bench$(comma)coverage,bench)
 
-ci-layout: subch equiv check-subch check-bad signoff-early-subch lockstep lockstep-bad
+ci-layout: subch equiv check-subch check-bad signoff-early-subch lockstep lockstep-bad retime-proved
 
 .PHONY: clean
 clean:

@@ -116,7 +116,9 @@ set clock_root             BUFx16f_ASAP7_75t_L
 set clock_skew             30
 set clock_slew             60
 set detached_macros        {fakeram7_*}
-set setup_margin           10
+# At 909 ps the routed partition read up to 25 ps worse in flat timing than
+# the repair's estimate after the tree, so setup is repaired with more margin.
+set setup_margin           25
 set hold_margin            5
 set port_hold_margin       20
 set forwarded_clock        ""
@@ -143,7 +145,7 @@ set routing_adjustment {
   M6 0.00
 }
 set groute_hold_margin     0.0
-set routed_setup_margin    5
+set routed_setup_margin    15
 # A higher functional hold margin here changes the partition's views, and
 # with them the balance of the top's tree: at 10 ps the top's registers came
 # 34 ps from the partitions' mean, against 19 ps at 3 ps.

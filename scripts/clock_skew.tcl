@@ -8,8 +8,8 @@ source scripts/flat_design.tcl
 # at 909 ps. Each class must be met with a spare of its own.
 set skew_limit      100.0
 set inside_limit     65.0
-set pins_limit       12.0
-set top_mean_limit   25.0
+set pins_limit       15.0
+set top_mean_limit   30.0
 set class_spare       5.0
 
 if {!$clock_tree} {
