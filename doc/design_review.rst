@@ -13,7 +13,9 @@ The plan was reviewed by working concrete cases through it: area and pin
 counts against the floorplan, timing budgets across the boundary and the
 corners, the clock and power plans, and the design's own hazards. Each finding
 below names its failing case, its severity, the fix, and the testbench run
-(``+test=NAME``) or layout run that covers it.
+(``+test=NAME``) or layout run that covers it. Rows R21 to R23 are the
+findings on the 1.1 GHz grade, and rows T1 to T4 are its RTL changes for
+timing, each with the path of the report that asked for it.
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +219,82 @@ below names its failing case, its severity, the fix, and the testbench run
        chain order, and the integration notes say that the chip's patterns
        must be generated again from the ECO'd netlist.
      - ``checks-scan`` on the ECO'd netlist, integration notes, section 11
+   * - R21
+     - high
+     - A decoder stage does not fit the outline. Starting utilization is
+       51.8% against the floorplan check's 53.0%, about 118 um2 of the
+       partition core, and one register rank across P2 or P3 holds about 357
+       scan flops (130 um2).
+     - No register stage is added. The grade's changes and its synthesis at
+       909 ps are counted against the 1.2 points, and P3's correction moves
+       into P4's existing boundary (the specification, section 13.3).
+     - Floorplan check on the grade's scan-mapped netlist (52.2% at the
+       start), Run r10 (baseline at 909 ps, 52.1% in the kept outline)
+   * - R22
+     - high
+     - Added stages move port-visible cycles. A register after the counter's
+       threshold compare delays the event by one cycle, and a decoder stage
+       moves the verdict, enqueue, ``wb_valid`` and the snoop window.
+     - Every event, enqueue and snoop cycle is kept. The counter path is cut
+       by flags computed from next-state values, and a lockstep comparison of
+       every port between release 1.2's RTL and the grade's stands beside the
+       testbench.
+     - Testbench at 909 ps (twelve runs), ``make lockstep`` (16 runs, with
+       threshold and snoop writes in their landing cycles) and
+       ``make lockstep-bad`` (``irq`` a cycle late fails)
+   * - R23
+     - high
+     - A walker compare computed ahead misses a range write. With START 0
+       and END 0x1000, firmware writes END 0x800 as the walker is about to
+       offer 0x800; a flag computed against the old END ends the pass a step
+       late.
+     - The end flag is computed from the next address and from START, END
+       and enable as the write of the same cycle leaves them.
+     - ``make lockstep`` (the case on all six walkers and END, START and
+       CTRL writes around every offer), walker equivalence proof
+   * - T1
+     - medium
+     - Run r10, partition placement: the rank and device counters into the
+       event buffer (``u_cnt_flop.g_count[*].value`` to
+       ``u_evt_fifo.entry0/1``, 19 levels) were the partition's worst
+       class, +17.0 ps over 72 endpoints at 909 ps.
+     - Registered flags computed from the next count and the next threshold
+       say that the next increment reaches the threshold, without and with a
+       decay tick (the specification, section 13.3).
+     - Testbench ``counters`` and ``decay``, ``make lockstep`` (threshold
+       writes around the reaching increment); unit proof undecided, listed
+       open
+   * - T2
+     - medium
+     - Run r10, partition placement: the counter SRAMs' read-modify-write
+       (``u_cnt_row`` and ``u_cnt_bank`` calculation into ``write_result``,
+       17 to 19 levels) at +27.7 and +43.1 ps, after the SRAM's derated
+       clock-to-output.
+     - The updates ahead of a read on the same entry are forwarded into the
+       registered read data at the fetch stage.
+     - Testbench ``counters`` and ``decay``, ``make lockstep`` (bank and row
+       threshold writes around the entry's fetch); unit proof undecided,
+       listed open
+   * - T3
+     - low
+     - Run r10, partition placement: decoder P3 into the corrected data
+       (``u_dec.p2_verdict`` to ``u_dec.p3_data``, 16 levels), the deepest
+       stage of the five.
+     - The correction moves from P3 into P4 before its output register, and
+       P3 keeps the half verdict.
+     - Testbench ``errors`` and ``snoop``, ``make lockstep``,
+       ``make retime-proved`` (decoder proof and its bad copy)
+   * - T4
+     - medium
+     - Run r10, top: the walker's end-address compare into its next address
+       (``u_walker.end_addr`` or ``walk_addr`` to ``walk_addr``, 22 to 27
+       levels), the top's worst register path after routing.
+     - A registered end flag computed from the next address and from START,
+       END and the enable as the write of the same cycle leaves them, and two
+       registered step carries.
+     - Testbench ``gaps,pass_resets`` and ``errlog,pass_done``,
+       ``make lockstep`` (R23 on all six walkers), ``make retime-proved``
+       (walker proof and its bad copy)
    * - S1
      - high
      - An asynchronous AXI reset assertion reaches the D inputs of live

@@ -864,13 +864,73 @@ Scan chains                            13 flops more in the top's chains (sectio
 Timing models                          Written again from the ECO'd top (section 14)
 =====================================  ===================================================
 
-The views of release 1.2 are written by ``make eco-handoff`` into
+At release 1.2's own commit (04dc4ed), the views of release 1.2 are
+written by ``make eco-handoff`` into
 ``build/eco/handoff/``, in the same form as those of section 14, after the
 views of release 1.1 in ``build/handoff/``, and are read back in the same
 way. Release 1.1 is rebuilt from the same checkout by ``make gds`` and
 ``make handoff``.
 
-16 Open Items
+16 Release 2.0: 1.1 GHz Grade
+=============================
+
+Release 2.0 is the 1.1 GHz speed grade of release 1.2 (the specification,
+section 13), for a controller paired with DDR5-8800. Its function is release
+1.2's, cycle for cycle at every port, and both levels keep release 1.2's
+outlines, pin places, pin order, layers and power grid, so the chip's
+floorplan and top-level routing take it unchanged. ``make lef-check``
+compares each level's abstract with release 1.2's pin for pin and in its
+outline. The grade's databases are also signed off as the 1.0 GHz part.
+
+The following items differ from release 1.2 at the chip.
+
+=====================================  ===================================================
+Item                                   Grade
+=====================================  ===================================================
+``clk``                                909 ps in the functional mode
+``axi_clk``, ``axi_clk_out``           ``clk`` divided by two, 1,818 ps
+``ref_clk``                            10 ns, unchanged (11 core cycles a period)
+Shift and capture                      5.0 ns, unchanged
+Port budgets                           unchanged in absolute time: 350 ps for the
+                                       controller, 400 ps for the snoop, 1.0 ns at the
+                                       ``axi_clk_out`` pin for AXI4-Lite and ``irq``
+Synchronizer bounds                    one core period, 909 ps
+Scan chains                            a new order (below), so patterns are generated
+                                       again from the grade's netlist
+Timing models                          written from the grade's layouts (section 14)
+=====================================  ===================================================
+
+The forwarded clock's latency at its pin with 20 fF, from flat timing of the
+grade's hand-off at 909 ps (run r12), is given below. The load limits of
+section 5 stand.
+
+=====================================================  ==============  ==============  ==============
+Figure (ps)                                            SS              TT              FF
+=====================================================  ==============  ==============  ==============
+``axi_clk_out`` latency at the pin, early to late      483.2 to 553.1  351.3 to 400.7  274.5 to 312.3
+``axi_clk_out`` transition at the pin                  40.9            28.4            21.9
+Change of the late pin latency per fF of load          0.85            0.59            0.44
+=====================================================  ==============  ==============  ==============
+
+The grade's layouts are new, so every chain has a new order. The lengths
+are given below (run r12). The order of every chain, from ``scan_in`` to
+``scan_out``, comes with the views as ``scrb_top_scan_chains.txt`` and
+``scrb_subch_scan_chains.txt``, and patterns must be generated from the
+grade's netlists (``scrb_top.v`` and ``scrb_subch.v`` of the hand-off).
+
+==============================================  ======================  ===============
+Ports                                           Chains in               Flops a chain
+==============================================  ======================  ===============
+``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``     ``u_subchN``            657
+``scan_in[51:48]``, ``scan_out[51:48]``         top                     865, 866, 865
+                                                                        and 865
+==============================================  ======================  ===============
+
+The views of the grade are written by ``make handoff`` into
+``build/handoff/`` and are read back as in section 14.4. Release 1.2 is
+rebuilt from its own commit (04dc4ed).
+
+17 Open Items
 =============
 
 The notes leave the following open.

@@ -1005,3 +1005,210 @@ Buffers for timing and hold              20
 Total                                    about 92
 =======================================  =========
 
+
+13 Release 2.0: 1.1 GHz Grade
+=============================
+
+The next server part pairs the controller with DDR5-8800, whose subchannel
+peak is 35.2 GB/s. At one half-line a cycle the engine must run at 1.1 GHz
+for it, so release 2.0 is a speed grade of release 1.2 with a 909 ps core
+clock. Both levels are laid out again from release 1.2's function, with RTL
+changes for timing, in release 1.2's outlines and pin places, so that the
+chip's floorplan takes the grade unchanged. Release 1.2 stays the 1.0 GHz
+part and is rebuilt from its own commit. The grade's databases are also
+signed off against the 1.0 GHz limits, so the grade serves as the 1.0 GHz
+part as well.
+
+13.1 Clocks and Budgets
+-----------------------
+
+The clocks of the grade are given below. Shift and capture keep the
+tester's rate.
+
+=================  ==============  ==============
+Clock              Release 1.2     Grade
+=================  ==============  ==============
+``clk``            1,000 ps        909 ps
+``axi_clk``        2,000 ps        1,818 ps
+``ref_clk``        10 ns           10 ns
+Shift, capture     5 ns            5 ns
+=================  ==============  ==============
+
+The external delays are the controller's and the host's own and do not
+shrink with the grade, so every port budget is held in absolute time: 350
+ps for the controller interfaces, 400 ps for the snoop input and 1.0 ns at
+the ``axi_clk_out`` pin for AXI4-Lite and ``irq``. A controller input
+therefore has 559 ps to its port register, where it had 650, and an AXI
+input 818 ps. The partition's north ports, which the top registers on both
+sides, give the top 60% of the period (545 ps). The synchronizers' maximum
+delay is one core period (909 ps). The constraints take the period from
+``CLK_PERIOD_PS`` and default to 909 ps, and the 1.0 GHz configurations set
+it to 1000.
+
+A core edge falls 1 ps before every reference edge at 909 ps (eleven core
+cycles are 9,999 ps). The reference domain's three flops (the toggle and the
+reset synchronizer's two stages) take nothing from the core and bus domains
+but their scan inputs, which ``scan_en`` holds unused in the functional
+mode, so the functional mode cuts ``clk`` and ``axi_clk`` to ``ref_clk``.
+The paths from ``ref_clk`` into the core keep their bound.
+
+Uncertainty (30 ps setup, 8 ps hold), 5% OCV, the SRAMs' 10% derate and the
+skew limit of 100 ps are unchanged. A register-to-register path at SS has
+about 800 ps of logic and wire after clock-to-output, setup and
+uncertainty, against about 890 ps at 1.0 GHz.
+
+13.2 Function
+-------------
+
+The grade has release 1.2's function exactly, cycle for cycle at every
+port. Everything that the testbench measures stays: the three latencies of
+the testbench notes, the reset table, the offer timing, ``PAT_DONE`` two
+cycles after a pass-ending offer, ``ID`` revision 2, and the read-return
+latency of 5 cycles. No register stage that a port sees is added. Every
+event, enqueue, write-back and snoop window keeps its cycle, the snoop still
+resolves against every queue entry in the cycle after its port register,
+and ``WBQ_DEPTH`` stays 32. Long paths are therefore cut by computing a
+result one step ahead from next-state values, or by moving an existing
+stage boundary. A value computed ahead takes register writes in the cycle
+in which they land.
+
+The sustained workload prints its figure in bytes per cycle, so the grade's
+throughput is that figure divided by the period. At one half-line a cycle
+the figure is 32.0, which gives 35.2 GB/s at 909 ps.
+
+13.3 RTL Changes for 909 ps
+---------------------------
+
+Release 1.2's RTL laid out at 909 ps met the period within 5% at both levels
+and flat before any change (run r10), with its thinnest margins on the paths
+below. Each is cut at its cause, and none adds a cycle at a port.
+
+=================================  ==============================================  ==================
+Path (run r10)                     Change                                          Registers added
+=================================  ==============================================  ==================
+Rank and device counters into      Two registered flags a counter say that an      40
+the event buffer (``u_cnt_flop``   increment in the next cycle reaches the
+to ``u_evt_fifo``, 19 levels)      threshold, without and with a decay tick in
+                                   that cycle. They are computed from the next
+                                   count and the next threshold (the register's
+                                   write data in its landing cycle), so the event
+                                   needs only the flag, the increment and the
+                                   count write of its own cycle.
+Counter SRAMs' read-modify-write   The two updates ahead of a read on the same     none (about 55
+(``u_cnt_row``, ``u_cnt_bank``,    entry, the one being calculated and the one     fewer)
+17 to 19 levels)                   being written, are forwarded as the read data
+                                   is registered at the fetch stage, so the
+                                   calculation starts from a register and the
+                                   last result register goes.
+Decoder P3 (16 levels into the     The repair enables, the mask with S0 and the    32
+corrected data)                    XOR into the data move into P4 before its
+                                   output register. P3 registers the raw data
+                                   and S0, and keeps the half verdict, so the
+                                   verdict, enqueue and snoop window keep their
+                                   cycles. P2 is unchanged.
+Walker end compare into the next   The end flag is a register computed for the     3 a walker
+address (``u_walker``, 22 to 27    address that the walker loads next, against
+levels)                            START, END and the enable as the write of the
+                                   same cycle leaves them. The step adds three
+                                   short groups with two registered carries.
+=================================  ==============================================  ==================
+
+A narrower P2 register (a 4-bit code a codeword in place of 6 bits) placed
+P2 and P3 at +164 and +185 ps but could not be proved equal to release 1.2,
+and is not used. The threshold write's decode is repeated in the counters'
+unit beside the register slave, so it must follow any change of the
+register map. Every change is proved equal to release 1.2's unit where the
+proof decides it, runs the testbench at 909 ps and the lockstep comparison
+with release 1.2's RTL (section 13.2), and its results are given in the
+run records.
+
+13.4 Clock Tree and Skew
+------------------------
+
+The trees of both levels are built as in section 9, and the skew classes
+are derived again for 909 ps by the type of register pair. The whole
+budget of 100 ps across the hierarchy is unchanged. The sign-off command
+also holds every register on a port path within 5% of the period of the
+mean arrival, 45.5 ps at 909 ps, which a partition class of 65 ps meets,
+because a partition's registers lie within half of it of their mean.
+
+=====================================  ======  ==========================================
+Pair type                              Budget  Derivation
+=====================================  ======  ==========================================
+Two registers in one partition         65 ps   tree builder's spread before routing
+                                               (about 25 ps), routing (20 ps), 5% derate
+                                               on both unshared paths of up to 200 ps
+                                               from the pin (20 ps)
+Spread of the partition clock pins     15 ps   one size step of each pin's last delay
+                                               stage and the trunk's wire to the pins
+                                               (1 to 9 ps measured on the grade)
+Top registers to partitions' mean      30 ps   half the spread of the top's registers
+                                               after the leaf balancing (36 to 40 ps),
+                                               one size step in centring the
+                                               partitions (5 ps) and the difference of
+                                               the flow's extraction (6 ps)
+Registers in two partitions            --      pins 15 + two half-spreads 65 + derate
+                                               on both unshared trunk paths of about
+                                               190 ps (19) = 99 ps, within 100 ps
+A top and a partition register         --      30 + 32.5 + derate on both unshared
+                                               paths (about 19) = 81.5 ps
+=====================================  ======  ==========================================
+
+Each class is checked at SS, TT and FF and must be met with 5 ps to spare.
+The last two types are covered by the whole budget, which the check also
+measures. The classes of release 1.2 (50, 15 and 20 ps) were met by 0.2 ps
+inside a partition and by 2.6 ps at the top's registers at SS, and are not
+carried.
+
+13.5 Power and IR Drop
+----------------------
+
+Static IR drop is measured on the 1.1 GHz workload, the sustained run at
+909 ps, with the SRAM powers of section 10 scaled by the frequency: 4.4,
+2.2 and 1.1 mW for the 64x256, 256x32 and 64x21 SRAMs. Each level keeps its
+1.0% share of the 2% per rail. The power grid is release 1.2's at both
+levels.
+
+13.6 Size
+---------
+
+The partition keeps release 1.2's outline (102.816 um by 103.140 um), so its
+starting utilization is counted on the grade's own scan-mapped netlist in
+that outline and must stay within the floorplan check's 1.0 point of 52%.
+Release 1.2 starts at 51.8%. A whole register rank across the decoder
+(about 360 scan flops, 130 um2) would not fit, which is a second reason to
+add none. The synthesis figures of the grade are given below against the
+specification's estimates and the ceilings of the limits.
+
+===================================  ================  ================  ================
+Figure                               Release 1.2 RTL   Grade RTL         Plan (ceiling)
+                                     at 909 ps
+===================================  ================  ================  ================
+Partition cells at synthesis         18,768            18,634            22,000 (44,000)
+Partition registers                  5,240             5,256             --
+Partition cell area                  4,827.5 um2       4,835.2 um2       --
+Partition starting utilization      52.1%             52.2%             52% +- 1.0
+Top's own cells at synthesis         10,359            12,115            13,000 (26,000)
+Top's own cell area                  1,662.5 um2       1,830.8 um2       --
+===================================  ================  ================  ================
+
+The walker's balanced compares account for the top's growth. The SRAM
+counters' forwarding removed about 55 flops and paid for most of the
+counters' flags.
+
+13.7 RTL Freeze of the Grade
+----------------------------
+
+The grade's RTL is frozen from the commit that adds this section. Placed
+timing at SS, with ideal clocks and placement parasitics, met the period
+within 5% (WNS at or above -45 ps) at both levels and flat before the
+freeze, as given below. Later RTL changes follow the rule of section 11.
+
+==========  ===========================  ===========================
+Level       Release 1.2 RTL (run r10)    Frozen grade RTL (run r12)
+==========  ===========================  ===========================
+scrb_subch  +17.0 ps, 82 endpoints       +35.4 ps, 2 endpoints
+            within 45 ps                 within 45 ps
+scrb_top    +29.2 ps, 16 endpoints       +78.1 ps, none within 45 ps
+Flat        +17.0 ps                     +35.4 ps
+==========  ===========================  ===========================

@@ -155,6 +155,12 @@ handoff:
 	echo "handoff-start $$(date +%s%N)" > $(HANDOFF_LOGS)/started
 	$(call handoff_level,scrb_subch)
 	$(call handoff_level,scrb_top)
+	@python3 scripts/scan_bench.py --top scrb_top --bench $(HANDOFF_LOGS)/scan_tb.sv \
+	  --report $(HANDOFF_LOGS)/scan_chains.rpt --order $(HANDOFF)/scrb_top/scrb_top_scan_chains.txt \
+	  $(HANDOFF)/scrb_top/scrb_top.v $(HANDOFF)/scrb_subch/scrb_subch.v
+	@python3 scripts/scan_bench.py --top scrb_subch --bench $(HANDOFF_LOGS)/scan_subch_tb.sv \
+	  --report $(HANDOFF_LOGS)/scan_subch_chains.rpt --order $(HANDOFF)/scrb_subch/scrb_subch_scan_chains.txt \
+	  $(HANDOFF)/scrb_subch/scrb_subch.v
 	$(call handoff_manifest,scrb_subch)
 	$(call handoff_manifest,scrb_top)
 	@failed=""; $(call handoff_readback,$(HANDOFF)/scrb_top,$(HANDOFF_MODES),$(HANDOFF_CORNERS),$(HANDOFF_CHECK)); \

@@ -226,6 +226,7 @@ def trace(module, modules, block_chains):
         fault = None
         net = start
         visited = set()
+        members = []
         while True:
             stop = next_stop(module, modules, net, outputs)
             if stop is None:
@@ -245,6 +246,7 @@ def trace(module, modules, block_chains):
                     fault = "loops"
                     break
                 visited.add(where)
+                members.append(module.instances[where][1])
                 flops += 1
                 inversion ^= 1
                 net = module.instances[where][2]["QN"][0]
@@ -255,11 +257,12 @@ def trace(module, modules, block_chains):
                 if inner["fault"]:
                     fault = f"{name} chain {bit} {inner['fault']}"
                     break
+                members.append(f"{name} chain {bit} ({inner['flops']} flops)")
                 flops += inner["flops"]
                 inversion ^= inner["inversion"]
                 width = len(pins["scan_out"])
                 net = pins["scan_out"][width - 1 - bit]
-        chains.append({"flops": flops, "inversion": inversion, "fault": fault})
+        chains.append({"flops": flops, "inversion": inversion, "fault": fault, "members": members})
     return chains
 
 
@@ -413,6 +416,7 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--label")
+    parser.add_argument("--order", help="file for each chain's order from scan_in to scan_out")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -451,6 +455,14 @@ def main():
     if misses:
         print(f"MISS  scan {arguments.top}: the netlist's chains are broken")
         return 1
+
+    if arguments.order:
+        with open(arguments.order, "w") as order:
+            order.write(f"# Scan chains of {arguments.top} from scan_in to scan_out, written by scripts/scan_bench.py\n")
+            for index, chain in enumerate(chains):
+                order.write(f"# chain {index}: {chain['flops']} flops\n")
+                for position, member in enumerate(chain["members"]):
+                    order.write(f"{index} {position} {member}\n")
 
     with open(arguments.bench, "w") as bench:
         bench.write(testbench(module, chains, arguments.label or arguments.top))
