@@ -170,6 +170,86 @@ fill.
      - none on the changed nets
      - 0
      - 3,049.7 (release 1.1: 3,031.8)
+   * - r10
+     - scrb_subch
+     - 4130485, release 1.2 RTL at 909 ps
+     - GDS, sign-off slack and clocks
+     - +12.1
+     - 0
+     - +4.8
+     - n/a
+     - n/a
+     - 4,827.5 at synthesis
+   * - r10
+     - scrb_top
+     - 4130485, release 1.2 RTL at 909 ps
+     - GDS, flow timer
+     - +24.9 (flow)
+     - 0
+     - +12.3 (flow)
+     - n/a
+     - n/a
+     - 1,662.5 at synthesis
+   * - r11a
+     - both
+     - 899e9be, kept outline
+     - GDS, sign-off runs
+     - +35.3 / +51.4
+     - 0
+     - +6.2 / +12.7
+     - n/a
+     - 0
+     - n/a
+   * - r11b
+     - flat
+     - a5c0022, decoder and walker
+     - GDS, own checks
+     - -88.8 (flat)
+     - -88.8
+     - +6.1 (flat)
+     - n/a
+     - n/a
+     - n/a
+   * - r11c
+     - flat
+     - 8580e62
+     - GDS, own checks
+     - +34.3 (flat)
+     - 0
+     - +6.1 (flat)
+     - n/a
+     - n/a
+     - n/a
+   * - r11d
+     - flat
+     - ea04bca, counters
+     - GDS, own checks
+     - +10.5 (flat)
+     - 0
+     - +4.9 (flat)
+     - n/a
+     - n/a
+     - n/a
+   * - r12
+     - scrb_subch
+     - c58ec1a, frozen grade RTL
+     - GDS, recorded sign-off runs
+     - +32.2
+     - 0
+     - +5.1
+     - none
+     - 0
+     - 4,835.2 at synthesis
+   * - r12
+     - scrb_top
+     - c58ec1a, frozen grade RTL
+     - GDS, recorded sign-off runs
+     - +36.1
+     - 0
+     - +2.4
+     - 3 tracks on 3 edges
+     - 0
+     - 1,830.8 at synthesis
 
 The records of the runs that decided something are in this folder. Runs r01 to
 r03: Trial Placement covers the first placements of both levels, the patrol
@@ -187,8 +267,14 @@ forwarded clock's pin, the capture mode, the top's clock balance on the
 routed tree, the timing models and the release sign-off. Run r09: Release
 1.2, Pass Completion as a Functional ECO covers the patch computed from the
 patched netlist, the routing of the changed nets in a session of their own,
-the timing before and after and the release sign-off. From r04 on, the
-slacks are the sign-off command's, on extracted parasitics with propagated
+the timing before and after and the release sign-off. Run r10: Baseline of
+the 1.1 GHz Grade covers release 1.2's RTL laid out at 909 ps, Run r11:
+Closure Runs of the 1.1 GHz Grade the runs that led to the freeze, and Run
+r12: The 1.1 GHz Grade on the Frozen RTL its recorded sign-off runs at 909
+ps and at 1.0 GHz, the own checks and the hand-off. Runs r10 to r12 are at
+909 ps. From r04 on, the
+slacks are the sign-off command's (or the flow's or flat timing's where the
+row says so), on extracted parasitics with propagated
 clocks, and overflow is global routing's count before detailed routing, which
 closed with no router violation at both levels. DRC counts markers that stock
 blocks do not have.

@@ -227,7 +227,7 @@ checks-bad: $(CHECK_MODELS) reset-timing-bad
 	  || { tail -20 $(BAD)/rules_make.log; exit 1; }; \
 	LEVEL=scrb_subch LEVEL_DIR=$(BUILD)/scrb_subch STAGE_IN=$(BAD)/rules.odb SDC=$(CHECK_SDC_scrb_subch) \
 	  RULES_REPORT=$(BAD)/rules.rpt $(LAYOUT_CHECK) scripts/check_rules.tcl > $(BAD)/rules.log 2>&1; code=$$?; \
-	$(call expect_miss,rules padding,$(BAD)/rules.log,^MISS  padding: 1 of); \
+	$(call expect_miss,rules padding,$(BAD)/rules.log,^MISS  padding: [0-9]+ of [0-9]+ pin-dense); \
 	$(call expect_miss,rules trunk,$(BAD)/rules.log,^MISS  clock trunks: 1 segments); \
 	$(call expect_miss,rules tracks,$(BAD)/rules.log,^MISS  reserved tracks: 1 wire shapes); \
 	$(call file_list,$(FOURSTATE_NETLISTS) $(MACRO_MODELS) $(CHECK_MODELS) $(FOURSTATE_BENCH),$(BAD)/fourstate.f); \

@@ -1,98 +1,102 @@
 # Friarbird-SCRB
 
 Friarbird-SCRB is the patrol and demand scrub engine with DDR5 chipkill
-correction for one memory-controller quadrant, built in ASAP7 at 1.0 GHz. Six
-hardened subchannel partitions (`scrb_subch`, three SRAMs each) stand in a row
-along the south edge of the top (`scrb_top`), which holds the patrol walkers,
-the AXI4-Lite register file, the error log, the interrupt, the decay tick and
-the clocking. Each partition decodes eight RS(10,8) codewords a line, returns
-corrected halves at one a cycle, writes corrected lines back behind a
-host-write snoop, and counts errors per rank, device, bank and row. From
-release 1.2 the register file reports when each patrol walker has covered
-its range (`PAT_DONE`), a change made as a functional ECO on release 1.1's
-routed top.
+correction for one memory-controller quadrant, built in ASAP7. Six hardened
+subchannel partitions (`scrb_subch`, three SRAMs each) stand in a row along
+the south edge of the top (`scrb_top`), which holds the patrol walkers, the
+AXI4-Lite register file, the error log, the interrupt, the decay tick and
+the clocking. Each partition decodes eight RS(10,8) codewords a line,
+returns corrected halves at one a cycle, writes corrected lines back behind
+a host-write snoop, and counts errors per rank, device, bank and row.
 
-![Top level by unit after routing and the release 1.2 ECO (run r09)](runs/scrb_top_units_r09.png)
+Release 2.0 is the 1.1 GHz speed grade (909 ps core clock) for a controller
+paired with DDR5-8800. It has release 1.2's function cycle for cycle at
+every port, is laid out again at both levels with RTL changes for timing,
+and keeps release 1.2's outlines, pins, pin order, layers and power grid, so
+it drops into the chip's floorplan unchanged. The same databases are also
+signed off as the 1.0 GHz part. Release 1.2 (1.0 GHz, with patrol pass
+completion made as a functional ECO) stays buildable from its own commit.
+
+![Top level by unit, 1.1 GHz grade (run r12)](runs/scrb_top_units_r12.png)
 
 ## Targets and results
 
-The table gives each target against the latest measured figure and the run
-that gave it. Figures marked r09 come from the sign-off command's recorded
-runs on release 1.1's routed partition and the ECO'd top of release 1.2, on
-extracted parasitics with propagated clocks, and from the project's own
-checks on the same databases (Run r09: Release 1.2, Pass Completion as a
-Functional ECO). Figures marked r08 are release 1.1's and hold for the
-partition, which the ECO leaves as it was.
+The table gives each target of the grade against the figure measured on the
+grade's databases at 909 ps, beside the figure of the same databases timed
+as the 1.0 GHz part. Sign-off figures come from the sign-off command's runs
+of `signoff/scrb_subch_1100.toml`, `signoff/scrb_top_1100.toml`,
+`signoff/scrb_subch.toml` and `signoff/scrb_top.toml` on the working build
+of commit c58ec1a, recorded in `runs/signoff.csv`, and own-check figures
+from `make checks` on the same databases (Run r12: The 1.1 GHz Grade on the
+Frozen RTL).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup at SS, partition, functional mode | >= 0 | +24.5 ps | r08 |
-| Setup at SS, top (partitions by their views), functional mode | >= 0 | +41.1 ps (release 1.1: +46.1) | r09 |
-| Hold at SS, TT and FF, partition and top, all three modes | >= 0 | partition +6.1 ps (r08), top +12.3 ps functional and +5.3 ps in shift and capture (FF) | r09 |
-| AXI4-Lite and `irq`, 1.0 ns at the `axi_clk_out` pin, 20 fF on it | met at SS, TT, FF | met in the sign-off command's slack check at SS, TT and FF; read back from the ECO'd top's views | r09, `make eco-handoff` |
-| Flat setup and hold across the hierarchy | >= 0 at SS, TT, FF | setup +16.4 ps (SS), hold +6.5 ps (FF) | r09, `make eco-checks` |
-| Core-clock skew across the hierarchy | <= 100 ps | 83.1 ps (SS), 63.0 (TT), 55.1 (FF) | r09, `make eco-checks` |
-| Skew classes of the specification, section 9 | 50, 15 and 20 ps | 49.8, 5.4 and 17.4 ps (SS) | r09, `make eco-checks` |
-| Global route overflow | none | none at both levels; the ECO's changed nets routed with no violation | r08, r09 |
-| Throughput (`FIGURE read_gbps`) | >= 32.0 | 32.00 | testbench `workload` |
-| Half-line latency, input to output port | <= 7 cycles | 5 cycles | testbench assertion |
-| Snoop resolution | cycle after the port register | checked by the protocol models and the `snoop` run | `make model`, testbench |
-| Partition cells | about 22,000 (ceiling 44,000) | 18,444 at synthesis, 20,981 placed | r08 |
-| Top's own cells | about 13,000 (ceiling 26,000) | 10,425 at synthesis of the patched RTL; 144 added and 1 removed by the ECO | r09 |
-| Outline | goals of the locked limits | partition 10,604.4 um2, top 91,518.8 um2 (675.2 x 135.5 um) | r08 |
-| Channels between partitions | <= 12 um | 11.664 um | r03 |
-| ECO: cells added, cells moved | at most 184 (twice the estimate of the specification, section 12.2), none moved | 144 added, 0 moved | r09 |
-| ECO: ports, pins, pin order, outline, placement, clock tree, M7 to M9 | unchanged but the listed flops and gate | unchanged | r09 |
-| SLVT share of cells | <= 28% | 1.3% over all levels | r09, `make eco-checks` |
-| Static IR drop, share of a level | <= 1.0% per rail | partition 0.79% (VSS, r08); top 0.53% (VDD), partitions' power counted | r09 |
-| Manufacturability rules report | clean | clean at both levels | r09, `make eco-checks` |
-| DRC | no class beyond a stock block's | clean at both levels | r09 |
-| LVS | clean | clean at both levels | r09 |
-| Mutants caught | 85%, 70% in control | 30 of 30 and 18 of 20 (partition, r08), 29 of 30 and 18 of 20 (top on the patched RTL) | r09 |
+| Target | Limit | Grade at 909 ps | Same databases at 1.0 GHz | Run |
+|---|---|---|---|---|
+| Setup at SS, partition, functional mode | >= 0 | +32.2 ps | +70.2 ps | r12 |
+| Setup at SS, top (partitions by their views) | >= 0 | +36.1 ps | +127.1 ps | r12 |
+| Hold, both levels, all three modes, SS/TT/FF | >= 0 | partition +5.1 ps, top +2.4 ps | partition +5.1 ps, top +2.4 ps | r12 |
+| AXI4-Lite and `irq`, 1.0 ns at the `axi_clk_out` pin, 20 fF | met at SS, TT, FF | met; read back from the top's views in all three modes | met | r12, `make handoff` |
+| Flat setup and hold across the hierarchy | >= 0 at SS, TT, FF | setup +21.6 ps (SS), hold +5.0 ps (FF) | not measured | r12, `make checks` |
+| Core-clock skew across the hierarchy | <= 100 ps | 86.4 ps (SS), 65.2 (TT), 56.0 (FF) | same tree | r12, `make checks` |
+| Skew classes (specification, section 13.4), 5 ps spare | 65, 15 and 30 ps | 46.8, 4.0 and 20.1 ps (SS); 28.5, 8.6 and 16.6 ps (FF) | same tree | r12, `make checks` |
+| Port registers' skew (sign-off clocks check) | 5% of the period | met (45.5 ps bar) | met (50 ps bar) | r12 |
+| Read throughput (`bench_read_gbps` / period) | >= 35.2 GB/s | 35.204 GB/s (32 bytes a cycle) | 32.0 GB/s | r12 |
+| Read-return latency | 5 cycles, as release 1.2 | 5 cycles, lockstep with release 1.2 | same | `make lockstep` |
+| Function against release 1.2, every port, every cycle | equal | equal on 16 runs, 633,345 cycles | same RTL | `make lockstep` |
+| Partition starting utilization in release 1.2's outline | 52% +- 1.0 | 52.2% | same | r12, `make check` |
+| Partition cells | about 22,000 (ceiling 44,000) | 18,631 at synthesis | same | r12 |
+| Top's own cells | about 13,000 (ceiling 26,000) | 12,109 at synthesis | same | r12 |
+| Abstracts against release 1.2 | equal pin for pin, same outline | equal, 1,245 and 6,637 pins | same | `make lef-check` |
+| SLVT share of cells | <= 28% (plan well under 10%) | 1.8% over all levels (partition 2.1%, top 0.4%) | same | r12, `make checks` |
+| Static IR drop, share of a level | <= 1.0% per rail | passed, SRAM powers 4.4, 2.2, 1.1 mW | passed | r12 |
+| Manufacturability rules report | clean | clean at both levels | same | r12 |
+| DRC, LVS | clean | clean at both levels | same | r12 |
+| Mutants caught | bars of the sign-off command | passed at both levels, 5 survivors listed | same RTL | r12 |
 
-Power on the workload is 22.3 mW for a partition (run r08) and 137.4 mW for
-the ECO'd top with its six partitions (run r09, TT). The SRAMs have a typical view only,
-so every figure that rests on them is an estimate.
+Power on the workload is 24.7 mW for a partition and 152.1 mW for the top
+with its six partitions at 909 ps (22.5 mW and 138.6 mW at 1.0 GHz). The
+SRAMs have a typical view only, so every figure that rests on them is an
+estimate.
 
 ## Status
 
-Release 1.2 is signed off: release 1.1's partition and the ECO'd top pass
-the sign-off command in all three modes, functional, shift and capture, with
-the ECO's own configuration (`signoff/scrb_top_eco.toml`) holding the top
-to release 1.1's limits and its frozen layout, and the pending list is empty.
-The project's own checks pass on the ECO'd top, the skew check among them.
+Release 2.0 is not yet released. On the working build of commit c58ec1a
+the grade passes the sign-off command at both levels in all three modes,
+functional, shift and capture, at 909 ps and as the 1.0 GHz part (SIGNOFF
+PASS for the four configurations), and `runs/signoff.csv` records their
+figures. The release runs on a clean clone (`make signoff`, `signoff run
+NAME.toml --release` for the four configurations and `make handoff`) are
+still to be made, and the README will then name the release commit.
 
-Closed: the specification and interface (`doc/`), the protocol models of the
-write-back queue (`make model`), the whole RTL at full size with
-`WBQ_DEPTH` = 32, the testbench and reference model, constraints by level and
-mode (functional, shift and capture), the flow from synthesis to GDS at both
-levels with the manufacturability rules applied, the release 1.2 ECO
-(`eco/`, `make eco-gds`) and the hand-off views (`make eco-handoff`).
+Closed for the grade: release 1.2's patches folded into `rtl/`, `tb/` and
+`model/`; the lockstep comparison with release 1.2's RTL and its bad input;
+the four RTL changes for timing (specification, section 13.3) with the
+grade's RTL freeze; constraints at 909 ps with the 1.0 GHz part by
+`CLK_PERIOD_PS`; both levels laid out again in release 1.2's outlines and
+pins; skew classes derived again; hand-off views, read-back and chain order;
+integration notes (section 16).
 
 Open, with their figures in the run records:
 
-* The top's timing models relate the AXI and `irq` arcs to `clk`, because
-  the router writes no arc against a clock generated on an output. The chip
-  times them against `axi_clk_out` with the constraints that the integration
-  notes give (section 14.3), and the models read those ports 24 to 46 ps
-  harsher than flat timing.
-* The skew class inside a partition meets its 50 ps by 0.2 ps at SS, and the
-  top's registers meet the 20 ps to the partitions' mean by 2.6 ps. The
-  balance comes from release 1.1's ECO stage on the routed tree (Run r08,
-  section 4), which the release 1.2 ECO leaves as it was.
-* The skew check measures the functional mode only.
-* The ECO's pass-end compare costs the worst walker path 5.0 ps of setup
-  (+36.9 to +31.9 ps by the router's timer), and the top's sign-off setup
-  at SS is +41.1 ps against release 1.1's +46.1 ps (Run r09, section 5).
+* The counter units' proofs against release 1.2 end undecided (exit 2):
+  the counter flags in their second step and the SRAM counter with
+  forwarding at the fetch stage (`make retime-open`, `tb/pending`). Both
+  pass the testbench at both levels and the lockstep comparison. The
+  decoder and walker proofs pass (`make retime-proved`).
+* Five mutant survivors are within the sign-off command's bars but have no
+  better test yet, one of them in the walker's new end compare (Run r12,
+  section 2).
+* Global routing of the top leaves 3 gcell edges one track over capacity;
+  detailed routing and DRC are clean (Run r12, section 6).
+* The top's hold slack is +2.4 ps, the thinnest figure.
+* Carried from release 1.2: the top's timing models relate the AXI and
+  `irq` arcs to `clk` and read those ports 31 to 47 ps harsher than flat
+  timing; the skew check measures the functional mode only.
 * The testbench's exact-cycle checks of `PAT_DONE` rest on three latencies
-  measured on the RTL, and run with `pat_ready` held high (the ECO's
-  testbench notes, `eco/README.rst`, section 6).
+  measured on the RTL, and run with `pat_ready` held high (the testbench
+  notes of release 1.2, `eco/README.rst`, section 6).
 
-The RTL of release 1.1 is frozen (the specification, section 11), and
-release 1.2 changes it only by the patch in `eco/`. The controller pin order
-is fixed in `flow/pins/south_order.txt`.
-
-## Release 1.2
+## Release 1.2 (earlier)
 
 Release 1.2 is commit 04dc4ed. Against release 1.1 it changes the
 following, as a functional ECO on release 1.1's routed top (the
@@ -124,10 +128,10 @@ checks, `signoff run NAME.toml --release` passed on the partition and on
 all three modes. The commits after it change documents and records only.
 The pending list is empty at the release.
 
-Release 1.1 is rebuilt from this commit with `make gds`, signed off with
-`signoff run signoff/scrb_top.toml` and handed off with `make handoff`, the
-same targets as at its own commit, a63ba58. Release 1.0 is rebuilt from its
-own commit, 286a80d.
+Release 1.2 is rebuilt from its own commit, 04dc4ed, with `make signoff`
+and `make eco-handoff`, and release 1.1 from the same checkout with `make
+gds` and `make handoff`, as at its own commit, a63ba58. Release 1.0 is
+rebuilt from its own commit, 286a80d.
 
 ## Release 1.1 (earlier)
 
@@ -164,36 +168,39 @@ The test command is
 
     make ci
 
-On a fresh clone with an empty home folder it took 16.7 minutes, with the
-release's sign-off running beside it (Run r09, section 11).
+On a fresh clone with an empty home folder it took 19.7 minutes (1,181 s),
+with a sign-off run beside it. It runs the sign-off command's lock, design,
+bench, coverage and mutant checks of the grade's configurations, side by
+side with the partition's flow to detailed placement at 909 ps,
+equivalence of its netlist with its RTL, the floorplan and scan check (and
+its failure on a bad input), the sign-off command's early run on the
+placed partition, the lockstep comparison with release 1.2's RTL (after its
+bad input has failed) and the proofs of the decoder and walker against
+release 1.2's units (each with a bad copy that fails).
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, and its lock, design and bench checks on the ECO'd
-top's patched RTL and testbench, side by side with the partition and top flows to
-detailed placement, equivalence of the partition's netlist with its RTL, the
-floorplan and scan check (and its failure on a bad input), and the sign-off
-command's early constraint checks on both placed levels.
-`make model` runs the protocol models, `make checks` the project's own
-checks (`make checks-bad` shows each failing on a bad input), `make
-worst-paths` lists the worst setup and hold paths of each level and mode,
-`make gds`
-builds both levels to GDS, and `make eco-gds` applies the release 1.2 ECO to
-the routed top (`make eco-checks`, `make eco-skew-before-route`, `make
-eco-walker-paths` and `make eco-picture` judge and show it, and `make
-eco-bad` and `make pass-done-bad` show the patch and the new testbench
-checks failing on bad inputs). `make signoff` builds both, then runs the
-sign-off command on the partition and the ECO'd top and the own checks on
-the ECO'd top. `make handoff` writes the hand-off views of both levels into
-`build/handoff/` and reads the top's back (`make handoff-check`), `make
-eco-handoff` does so for release 1.2 into `build/eco/handoff/`, and
-`make pictures-review` draws the layouts by unit, the top strip, the clock
-trunk and the congestion map.
+`make gds` builds both levels at 909 ps to GDS. `make signoff` builds them
+and runs the four configurations (`signoff/scrb_subch_1100.toml`,
+`signoff/scrb_top_1100.toml`, then `signoff/scrb_subch.toml` and
+`signoff/scrb_top.toml`, which time the same databases at 1.0 GHz with
+`CLK_PERIOD_PS=1000`), the project's own checks (`make checks`, with
+`make checks-bad` failing on bad inputs) and `make lockstep`.
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make handoff` writes the
+hand-off views with the chain order and reads them back, `make lef-check`
+compares both abstracts with release 1.2's pin tables (`make lef-check-bad`
+fails on a moved pin), `make retime` runs all four unit proofs, `make
+path-classes` groups the placed paths by unit, `make worst-paths` lists the
+worst paths of each level and mode, and `make pictures-review` draws the
+layouts by unit, the top strip, the clock trunk and the congestion map.
+
+Earlier releases are built from their own commits: release 1.2 from
+04dc4ed (`make signoff`, `make eco-handoff`), release 1.1 from a63ba58 and
+release 1.0 from 286a80d (`make signoff`, `make handoff`).
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD and KLayout for pictures, Verilator, `patch`, the SMT solver Z3 for
-the ECO's proofs, and the synthesis, layout, simulation and
-equivalence tools that `tools/README.rst` names with their versions and the
-steps they run. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
+the ECO scripts, and the synthesis, layout, simulation and equivalence
+tools that `tools/README.rst` names with their versions and the steps they
+run. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Layout of the repository
 
@@ -202,12 +209,14 @@ steps they run. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 | `doc/` | Specification (`plan.rst`), interface, design review, integration notes |
 | `rtl/` | RTL: `common/` wrappers, `subch/` partition, `top/` top level |
 | `macros/` | SRAM simulation models with plain writes |
-| `model/`, `tb/` | Reference model and testbench |
+| `model/`, `tb/` | Reference model and testbench (locked), open items (`tb/pending`) |
+| `tests/` | Lockstep comparison with release 1.2, four-state bench, bad inputs |
 | `murphi/` | Protocol models of the write-back queue and snoop |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout scripts, one a stage, and level settings |
-| `scripts/` | Own checks: floorplan, flat timing, skew, SLVT, rules, four-state, scan |
+| `scripts/` | Own checks: floorplan, flat timing, skew, SLVT, rules, four-state, scan, pin tables |
 | `signoff/`, `designs/` | Sign-off configurations and design descriptions |
-| `eco/` | Release 1.2 patches of the RTL and testbench, patched registers, ECO make rules |
-| `tools/` | Tool-specific make include, synthesis script, equivalence job, router hooks |
+| `views/` | Release 1.2's pin tables of both abstracts |
+| `eco/` | Testbench notes of the release 1.2 ECO |
+| `tools/` | Tool-specific make includes, synthesis script, equivalence jobs, router hooks |
 | `runs/` | Run table and records |
