@@ -100,7 +100,9 @@ the partition and the walker's end flag at the top (``make worst-paths``).
    scrb_top   func setup SS  25.7  17  u_regfile.access_write -> g_lane[4].u_walker.at_end
    scrb_top   func setup SS  27.1  14  u_regfile.state[2] -> u_regfile.rdata[22]
 
-These are the router's timer's figures on the routed databases. The
+These are the router's timer's figures on the routed databases, and
+``runs/r12_worst_paths.txt`` holds the five worst of each level, mode and
+check. The
 pictures of both levels by unit, the top's clock trunk and its congestion
 map are ``runs/scrb_top_units_r12.png``, ``runs/scrb_subch_units_r12.png``,
 ``runs/scrb_top_clock_trunk_r12.png`` and
