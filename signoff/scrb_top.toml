@@ -111,6 +111,18 @@ names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr
 reason = "every register is one aligned 32-bit word, so the byte offset within the word is not decoded"
 
 # ============================================================================
+# Extra bench
+# ============================================================================
+
+# Walker ends at every split of START against END, and the bank counters'
+# refresh sweep across the epoch wrap, which the testbench's runs do not reach
+[[extra_bench]]
+top      = "scrb_extra_tb"
+files    = ["model/scrb_ref_pkg.sv", "tb/scrb_tb_pkg.sv", "tb/scrb_tb_axi.sv", "tb/scrb_tb_mc.sv",
+            "tests/extra/scrb_extra_tb.sv"]
+plusargs = ["+test=walker_ends", "+test=refresh_wrap"]
+
+# ============================================================================
 # Logic added in layout
 # ============================================================================
 
