@@ -52,7 +52,10 @@ open for a better test:
      in the logic of g_lane[4].u_walker.start_at_end
 
 Survivor 98 lies in the walker's new end compare (the specification,
-section 13.3). The top's hold slack of +2.4 ps is the thinnest figure.
+section 13.3). An extra bench of the top (``tests/extra/scrb_extra_tb.sv``,
+commit b224e95) catches survivors 98 and 1 on hand-made copies, and the CI
+run of the top's mutant check with it left only survivor 92, which changes
+no port in any run. The top's hold slack of +2.4 ps is the thinnest figure.
 
 3 Own Checks
 ============

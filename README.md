@@ -51,7 +51,7 @@ Frozen RTL).
 | Static IR drop, share of a level | <= 1.0% per rail | passed, SRAM powers 4.4, 2.2, 1.1 mW | passed | r12 |
 | Manufacturability rules report | clean | clean at both levels | same | r12 |
 | DRC, LVS | clean | clean at both levels | same | r12 |
-| Mutants caught | bars of the sign-off command | passed at both levels, 5 survivors listed | same RTL | r12 |
+| Mutants caught | bars of the sign-off command | passed at both levels; with the extra bench the top's draw leaves 1 survivor, which no port shows | same RTL | r12, CI |
 
 Power on the workload is 24.7 mW for a partition and 152.1 mW for the top
 with its six partitions at 909 ps (22.5 mW and 138.6 mW at 1.0 GHz). The
@@ -83,9 +83,12 @@ Open, with their figures in the run records:
   forwarding at the fetch stage (`make retime-open`, `tb/pending`). Both
   pass the testbench at both levels and the lockstep comparison. The
   decoder and walker proofs pass (`make retime-proved`).
-* Five mutant survivors are within the sign-off command's bars but have no
-  better test yet, one of them in the walker's new end compare (Run r12,
-  section 2).
+* Of the five mutant survivors of run r12 (within the sign-off command's
+  bars), the walker's end compare and the bank refresh step are now caught
+  by the extra bench `tests/extra/scrb_extra_tb.sv`, whose CI mutant run on
+  the top left only survivor 92; that one and survivors 99 and 107 change
+  no port in any run (`tests/extra/README.rst`, section 5). The recorded
+  sign-off runs of run r12 were made before the extra bench.
 * Global routing of the top leaves 3 gcell edges one track over capacity;
   detailed routing and DRC are clean (Run r12, section 6).
 * The top's hold slack is +2.4 ps, the thinnest figure.
@@ -168,8 +171,8 @@ The test command is
 
     make ci
 
-On a fresh clone with an empty home folder it took 19.7 minutes (1,181 s),
-with a sign-off run beside it. It runs the sign-off command's lock, design,
+On a fresh clone with an empty home folder it took 18.8 minutes (1,125 s)
+at commit b224e95. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks of the grade's configurations, side by
 side with the partition's flow to detailed placement at 909 ps,
 equivalence of its netlist with its RTL, the floorplan and scan check (and
