@@ -18,6 +18,7 @@ include scripts/checks.mk
 -include flow/pictures.mk
 include tests/lockstep/lockstep.mk
 include tools/retime.mk
+include tests/induct/induct.mk
 
 help:
 	@echo "make synth        synthesis of both levels"
@@ -282,6 +283,8 @@ signoff: gds
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) checks-bad || status=1; \
 	$(MAKE) lockstep || status=1; \
+	$(MAKE) retime-induct || status=1; \
+	$(MAKE) retime-induct-bad || status=1; \
 	exit $$status
 
 signoff-bench:
