@@ -262,8 +262,8 @@ timing, each with the path of the report that asked for it.
        say that the next increment reaches the threshold, without and with a
        decay tick (the specification, section 13.3).
      - Testbench ``counters`` and ``decay``, ``make lockstep`` (threshold
-       writes around the reaching increment); unit proof undecided, listed
-       open
+       writes around the reaching increment); equivalence undecided, proved
+       by induction against release 1.2 (``make retime-induct``)
    * - T2
      - medium
      - Run r10, partition placement: the counter SRAMs' read-modify-write
@@ -273,8 +273,9 @@ timing, each with the path of the report that asked for it.
      - The updates ahead of a read on the same entry are forwarded into the
        registered read data at the fetch stage.
      - Testbench ``counters`` and ``decay``, ``make lockstep`` (bank and row
-       threshold writes around the entry's fetch); unit proof undecided,
-       listed open
+       threshold writes around the entry's fetch); equivalence undecided,
+       proved by induction for the bank counter and for the row counter at
+       7 of its 8 index bits (``make retime-induct``), listed open
    * - T3
      - low
      - Run r10, partition placement: decoder P3 into the corrected data

@@ -250,6 +250,26 @@ fill.
      - 3 tracks on 3 edges
      - 0
      - 1,830.8 at synthesis
+   * - r13
+     - scrb_subch
+     - 1bcb890, release 2.0
+     - GDS, release sign-off runs on a clean clone
+     - +32.2
+     - 0
+     - +5.1
+     - none
+     - 0
+     - 4,835.2 at synthesis
+   * - r13
+     - scrb_top
+     - 1bcb890, release 2.0
+     - GDS, release sign-off runs on a clean clone
+     - +36.1
+     - 0
+     - +2.4
+     - 3 tracks on 3 edges
+     - 0
+     - 1,830.8 at synthesis
 
 The records of the runs that decided something are in this folder. Runs r01 to
 r03: Trial Placement covers the first placements of both levels, the patrol
@@ -271,8 +291,9 @@ the timing before and after and the release sign-off. Run r10: Baseline of
 the 1.1 GHz Grade covers release 1.2's RTL laid out at 909 ps, Run r11:
 Closure Runs of the 1.1 GHz Grade the runs that led to the freeze, and Run
 r12: The 1.1 GHz Grade on the Frozen RTL its recorded sign-off runs at 909
-ps and at 1.0 GHz, the own checks and the hand-off. Runs r10 to r12 are at
-909 ps. From r04 on, the
+ps and at 1.0 GHz, the own checks and the hand-off. Run r13: Release 2.0,
+the 1.1 GHz Grade covers the release runs on a clean clone, whose layouts
+equal run r12's byte for byte. Runs r10 to r13 are at 909 ps. From r04 on, the
 slacks are the sign-off command's (or the flow's or flat timing's where the
 row says so), on extracted parasitics with propagated
 clocks, and overflow is global routing's count before detailed routing, which

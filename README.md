@@ -25,10 +25,12 @@ The table gives each target of the grade against the figure measured on the
 grade's databases at 909 ps, beside the figure of the same databases timed
 as the 1.0 GHz part. Sign-off figures come from the sign-off command's runs
 of `signoff/scrb_subch_1100.toml`, `signoff/scrb_top_1100.toml`,
-`signoff/scrb_subch.toml` and `signoff/scrb_top.toml` on the working build
-of commit c58ec1a, recorded in `runs/signoff.csv`, and own-check figures
-from `make checks` on the same databases (Run r12: The 1.1 GHz Grade on the
-Frozen RTL).
+`signoff/scrb_subch.toml` and `signoff/scrb_top.toml`, recorded in
+`runs/signoff.csv` by run r12 (Run r12: The 1.1 GHz Grade on the Frozen
+RTL), and own-check figures from `make checks` on the same databases. The
+release runs of run r13 (Run r13: Release 2.0, the 1.1 GHz Grade) rebuilt
+the same layouts byte for byte on a clean clone and gave every figure
+again.
 
 | Target | Limit | Grade at 909 ps | Same databases at 1.0 GHz | Run |
 |---|---|---|---|---|
@@ -60,13 +62,16 @@ estimate.
 
 ## Status
 
-Release 2.0 is not yet released. On the working build of commit c58ec1a
-the grade passes the sign-off command at both levels in all three modes,
-functional, shift and capture, at 909 ps and as the 1.0 GHz part (SIGNOFF
-PASS for the four configurations), and `runs/signoff.csv` records their
-figures. The release runs on a clean clone (`make signoff`, `signoff run
-NAME.toml --release` for the four configurations and `make handoff`) are
-still to be made, and the README will then name the release commit.
+Release 2.0 is commit 1bcb890. On a clean clone of it, `make signoff`
+built both levels at 909 ps and gave SIGNOFF PASS for the four
+configurations, with every own check `ok`, every bad input failing and the
+lockstep comparison `ok`. `signoff run NAME.toml --release` then gave
+SIGNOFF PASS on each of the four configurations (29 and 30 checks passed),
+and `make handoff` read the views back in all three modes at SS, TT and FF
+(Run r13: Release 2.0, the 1.1 GHz Grade). The grade is signed off at both
+levels in the functional, shift and capture modes, at 909 ps and as the
+1.0 GHz part. The later commits add the counter units' induction proofs and
+records only, and change nothing that the release builds.
 
 Closed for the grade: release 1.2's patches folded into `rtl/`, `tb/` and
 `model/`; the lockstep comparison with release 1.2's RTL and its bad input;
@@ -74,21 +79,28 @@ the four RTL changes for timing (specification, section 13.3) with the
 grade's RTL freeze; constraints at 909 ps with the 1.0 GHz part by
 `CLK_PERIOD_PS`; both levels laid out again in release 1.2's outlines and
 pins; skew classes derived again; hand-off views, read-back and chain order;
-integration notes (section 16).
+integration notes (section 16); the counter flags' proof against release
+1.2 by induction.
 
 Open, with their figures in the run records:
 
-* The counter units' proofs against release 1.2 end undecided (exit 2):
-  the counter flags in their second step and the SRAM counter with
-  forwarding at the fetch stage (`make retime-open`, `tb/pending`). Both
-  pass the testbench at both levels and the lockstep comparison. The
-  decoder and walker proofs pass (`make retime-proved`).
+* The SRAM counter's equivalence proof against release 1.2 ends undecided
+  (exit 2) in both configurations (`make retime-open`). The induction proof
+  that stands in for it covers the bank counter in full and the row counter
+  at 7 of its 8 index bits (`make retime-induct`, `tb/pending`, and
+  Friarbird-SCRB Counter Proofs by Induction, sections 1 and 4). The unit
+  passes the testbench at both levels and the lockstep comparison. The
+  counter flags' equivalence proof ends undecided as well, and their
+  induction proof is complete. The decoder and walker proofs pass (`make
+  retime-proved`). At release 2.0's commit the open list still named both
+  counter proofs.
 * Of the five mutant survivors of run r12 (within the sign-off command's
-  bars), the walker's end compare and the bank refresh step are now caught
-  by the extra bench `tests/extra/scrb_extra_tb.sv`, whose CI mutant run on
-  the top left only survivor 92; that one and survivors 99 and 107 change
-  no port in any run (`tests/extra/README.rst`, section 5). The recorded
-  sign-off runs of run r12 were made before the extra bench.
+  bars), the walker's end compare and the bank refresh step are caught by
+  the extra bench `tests/extra/scrb_extra_tb.sv`, which `make signoff`
+  counts (the top then leaves only survivor 92). The sign-off command does
+  not count an extra bench at a release, so the release runs of the top show
+  survivors 1, 92 and 98. Survivors 92, 99 and 107 change no port in any run
+  (Friarbird-SCRB Extra Testbench, section 5).
 * Global routing of the top leaves 3 gcell edges one track over capacity;
   detailed routing and DRC are clean (Run r12, section 6).
 * The top's hold slack is +2.4 ps, the thinnest figure.
@@ -96,8 +108,8 @@ Open, with their figures in the run records:
   `irq` arcs to `clk` and read those ports 31 to 47 ps harsher than flat
   timing; the skew check measures the functional mode only.
 * The testbench's exact-cycle checks of `PAT_DONE` rest on three latencies
-  measured on the RTL, and run with `pat_ready` held high (the testbench
-  notes of release 1.2, `eco/README.rst`, section 6).
+  measured on the RTL, and run with `pat_ready` held high (Friarbird-SCRB
+  Release 1.2 Testbench Change, section 6).
 
 ## Release 1.2 (earlier)
 
@@ -186,11 +198,13 @@ and runs the four configurations (`signoff/scrb_subch_1100.toml`,
 `signoff/scrb_top_1100.toml`, then `signoff/scrb_subch.toml` and
 `signoff/scrb_top.toml`, which time the same databases at 1.0 GHz with
 `CLK_PERIOD_PS=1000`), the project's own checks (`make checks`, with
-`make checks-bad` failing on bad inputs) and `make lockstep`.
+`make checks-bad` failing on bad inputs), `make lockstep` and the counter
+units' induction proofs (`make retime-induct`, with `make retime-induct-bad`
+failing on bad copies).
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make handoff` writes the
 hand-off views with the chain order and reads them back, `make lef-check`
 compares both abstracts with release 1.2's pin tables (`make lef-check-bad`
-fails on a moved pin), `make retime` runs all four unit proofs, `make
+fails on a moved pin), `make retime` runs all four equivalence proofs, `make
 path-classes` groups the placed paths by unit, `make worst-paths` lists the
 worst paths of each level and mode, and `make pictures-review` draws the
 layouts by unit, the top strip, the clock trunk and the congestion map.
@@ -201,7 +215,8 @@ release 1.0 from 286a80d (`make signoff`, `make handoff`).
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD and KLayout for pictures, Verilator, `patch`, the SMT solver Z3 for
-the ECO scripts, and the synthesis, layout, simulation and equivalence
+the ECO scripts, SymbiYosys with Yices for the induction proofs, and the
+synthesis, layout, simulation and equivalence
 tools that `tools/README.rst` names with their versions and the steps they
 run. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
@@ -213,7 +228,7 @@ run. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 | `rtl/` | RTL: `common/` wrappers, `subch/` partition, `top/` top level |
 | `macros/` | SRAM simulation models with plain writes |
 | `model/`, `tb/` | Reference model and testbench (locked), open items (`tb/pending`) |
-| `tests/` | Lockstep comparison with release 1.2, four-state bench, bad inputs |
+| `tests/` | Lockstep comparison and induction proofs against release 1.2, extra bench, four-state bench, bad inputs |
 | `murphi/` | Protocol models of the write-back queue and snoop |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout scripts, one a stage, and level settings |
