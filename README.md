@@ -183,8 +183,8 @@ The test command is
 
     make ci
 
-On a fresh clone with an empty home folder it took 18.8 minutes (1,125 s)
-at commit b224e95. It runs the sign-off command's lock, design,
+On a fresh clone with an empty home folder it took 18.7 minutes (1,124 s)
+at commit 56c63ac. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks of the grade's configurations, side by
 side with the partition's flow to detailed placement at 909 ps,
 equivalence of its netlist with its RTL, the floorplan and scan check (and
