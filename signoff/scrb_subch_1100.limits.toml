@@ -48,3 +48,8 @@ min    = 35.2
 [[goal]]
 figure = "die_area_um2"
 max    = 10605.0
+
+# Sustained-workload power at 909 ps, 5% under release 2.0's 24.70 mW
+[[goal]]
+figure = "power_mw"
+max    = 23.46

@@ -116,3 +116,8 @@ min    = 35.2
 [[goal]]
 figure = "die_area_um2"
 max    = 91519.0
+
+# Sustained-workload power at 909 ps with six partitions, 5% under release 2.0's 152.14 mW
+[[goal]]
+figure = "power_mw"
+max    = 144.5
