@@ -18,7 +18,9 @@ set_wire_rc -clock -layer M5
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well ahead of the registers. Their clock pins are taken off the net now and
-# fed from the register tree once it stands.
+# fed from the register tree once it stands. An SRAM behind a clock gate of
+# its own keeps the gate, whose clock pin is taken off instead, and the gate
+# is sized to drive the macro's pin.
 set detached {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -26,11 +28,22 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach pattern $detached_macros {
-    if {[string match $pattern [$master getName]]} {
-      set iterm [$inst findITerm clk]
-      lappend detached $iterm
-      $iterm disconnect
+    if {![string match $pattern [$master getName]]} {
+      continue
     }
+    set iterm [$inst findITerm clk]
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+      $driver swapMaster [[ord::get_db] findMaster $sram_gate]
+      set iterm [$driver findITerm CLK]
+    }
+    lappend detached $iterm
+    $iterm disconnect
   }
 }
 
@@ -90,7 +103,8 @@ foreach net [ungated_nets clk] {
 
 # Each SRAM gets a buffer of its own at its clock pin, fed from the net that
 # feeds the nearest leaf buffer, so it is clocked at the registers' level
-# without loading a register leaf with its pin and wire.
+# without loading a register leaf with its pin and wire. A gated SRAM's gate
+# takes the buffer's place.
 set sram_buffer [[ord::get_db] findMaster [lindex $clock_buffers end]]
 foreach iterm $detached {
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -104,6 +118,12 @@ foreach iterm $detached {
     }
   }
   set feed [[$nearest findITerm A] getNet]
+  if {[[$iterm getMTerm] getName] eq "CLK"} {
+    set gate [$iterm getInst]
+    $iterm connect $feed
+    puts "clock gate [$gate getName] on [$feed getName]"
+    continue
+  }
   set name [string map {. _} [[$iterm getInst] getName]]
   set buffer [odb::dbInst_create $block $sram_buffer "${name}_clock_buffer"]
   set net [odb::dbNet_create $block "${name}_clock"]
@@ -360,7 +380,8 @@ global_connect
 # Scan enable tree
 # ============================================================================
 
-# The enable must reach its flops through a tree of buffers.
+# The enable must reach its flops through a tree of buffers. The repair may
+# build part of it from inverter pairs, which count as buffers here.
 set queue [list [[$block findBTerm scan_en] getNet]]
 set scan_buffers 0
 set scan_fanout 0
@@ -371,7 +392,7 @@ while {$queue ne {}} {
   set scan_fanout [expr {max($scan_fanout, $loads)}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       incr scan_buffers
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

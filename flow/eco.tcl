@@ -81,6 +81,10 @@ proc worst_hold {} {
   return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
 }
 
+proc worst_setup {} {
+  return [sta::format_time [sta::worst_slack_cmd max] 3]
+}
+
 proc note {text} {
   puts $::log $text
   puts $text
@@ -312,8 +316,10 @@ if {$misses > 0} {
 
 # Each test mode is repaired in turn, and the turn is taken again while any
 # mode has fallen under its margin, so that no mode's repair undoes
-# another's. Hold buffers only add delay, so a second turn is rare.
-for {set turn 1} {$turn <= 2} {incr turn} {
+# another's. A test mode sees its own slow clock only, so its hold buffers
+# can land on functional paths with little setup slack: each turn ends with
+# functional setup, repaired in its own mode when it has gone negative.
+for {set turn 1} {$turn <= 3} {incr turn} {
   set repaired 0
   foreach test_sdc $test_sdcs {
     if {$changed} {
@@ -328,6 +334,17 @@ for {set turn 1} {$turn <= 2} {incr turn} {
       set changed 1
       set repaired 1
     }
+  }
+  if {$changed} {
+    extract_for_timing $rules
+  }
+  switch_mode $::env(SDC)
+  set setup [worst_setup]
+  note [format "functional mode, turn %d: worst setup slack %.1f ps" $turn $setup]
+  if {$setup < 0} {
+    repair_on_routes $routed_setup_margin $eco_hold_margin $rules $drc_report
+    set changed 1
+    set repaired 1
   }
   if {!$repaired} {
     break

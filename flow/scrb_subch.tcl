@@ -116,6 +116,7 @@ set clock_root             BUFx16f_ASAP7_75t_L
 set clock_skew             30
 set clock_slew             60
 set detached_macros        {fakeram7_*}
+set sram_gate              ICGx4_ASAP7_75t_R
 # At 909 ps the routed partition read up to 25 ps worse in flat timing than
 # the repair's estimate after the tree, so setup is repaired with more margin.
 set setup_margin           25

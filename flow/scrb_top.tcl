@@ -106,6 +106,7 @@ set clock_root             BUFx16f_ASAP7_75t_L
 set clock_skew             20
 set clock_slew             60
 set detached_macros        {}
+set sram_gate              ICGx4_ASAP7_75t_R
 set setup_margin           10
 set hold_margin            5
 set port_hold_margin       0

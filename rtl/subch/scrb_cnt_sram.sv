@@ -146,6 +146,7 @@ module scrb_cnt_sram #(
   logic [DATA_W-1:0]         ram_write_data;
   logic [DATA_W-1:0]         ram_read_data;
   logic [DATA_W-1:0]         csr_entry;
+  logic                      ram_gated_clk;
 
   assign csr_entry = {csr_wdata[HEAD_W+COUNT_W-1:COUNT_W], epoch, csr_wdata[COUNT_W-1:0]};
 
@@ -165,9 +166,18 @@ module scrb_cnt_sram #(
     end
   end
 
+  // The macro's clock stops in every cycle without an access, because its
+  // clock pin draws the same energy whether or not the chip enable is high.
+  scrb_clock_gate u_gate_ram (
+    .clk         (clk),
+    .enable      (ram_enable),
+    .test_enable (scan_en),
+    .gated_clk   (ram_gated_clk)
+  );
+
   if (ROW != 0) begin : g_row_ram
     scrb_sram_256x32 u_ram (
-      .clk        (clk),
+      .clk        (ram_gated_clk),
       .enable     (ram_enable),
       .write      (ram_write),
       .address    (ram_address),
@@ -176,7 +186,7 @@ module scrb_cnt_sram #(
     );
   end else begin : g_bank_ram
     scrb_sram_64x21 u_ram (
-      .clk        (clk),
+      .clk        (ram_gated_clk),
       .enable     (ram_enable),
       .write      (ram_write),
       .address    (ram_address),

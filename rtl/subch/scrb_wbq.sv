@@ -241,6 +241,8 @@ module scrb_wbq
   logic [5:0]              read_row;
   logic [5:0]              sram_address;
   logic [RS_DATA_BITS-1:0] sram_read_data;
+  logic                    sram_enable;
+  logic                    sram_gated_clk;
 
   // The write is issued from P4, where the corrected half sits in the
   // response register that also feeds the SRAM.
@@ -263,10 +265,20 @@ module scrb_wbq
   assign read_issue   = read_request && !write_enable;
   assign read_row     = {5'(ring_index(head)), (wb_state != WB_IDLE)};
   assign sram_address = write_enable ? write_row : read_row;
+  assign sram_enable  = write_enable || read_issue;
+
+  // The macro's clock stops in every cycle without an access, because its
+  // clock pin draws the same energy whether or not the chip enable is high.
+  scrb_clock_gate u_gate_sram (
+    .clk         (clk),
+    .enable      (sram_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sram_gated_clk)
+  );
 
   scrb_sram_64x256 u_sram (
-    .clk        (clk),
-    .enable     (write_enable || read_issue),
+    .clk        (sram_gated_clk),
+    .enable     (sram_enable),
     .write      (write_enable),
     .address    (sram_address),
     .write_data (enqueue_data),
