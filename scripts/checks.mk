@@ -305,3 +305,58 @@ path-classes:
 	    || { tail -5 $(CLASSES)/$$level.log; echo "path-classes: $$level failed"; status=1; continue; }; \
 	  cat $(CLASSES)/$$level.txt; \
 	done; exit $$status
+
+# ============================================================================
+# Power breakdown
+# ============================================================================
+
+# Power of each level's grade run by figure, unit and clock gating, from the
+# sign-off command's power table and activity and the level's final netlist.
+# A report, not a check, but it stops where the rows do not add up to the
+# run's figures or an input is cut or belongs to another layout.
+POWER         := $(CHECKS)/power_breakdown
+POWER_RUNS    := scrb_subch_1100:scrb_subch scrb_top_1100:scrb_top
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_LEVELS  ?= $(BUILD)
+
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown:
+	@mkdir -p $(POWER); status=0; \
+	for pair in $(POWER_RUNS); do \
+	  run=$${pair%%:*}; level=$${pair##*:}; \
+	  python3 scripts/power_breakdown.py $(POWER_SIGNOFF)/$$run $(POWER_LEVELS)/$$level/final.v \
+	    --limits signoff/$$run.limits.toml --rst $(POWER)/$$run.rst || status=1; \
+	done; exit $$status
+
+# Copies of the partition's run, each spoiled in one way, must each stop the
+# script with its own miss: the power table cut to half its rows, the
+# activity cut inside a line, and the report without its total. The cut
+# table is told apart only where the netlist is the run's own.
+POWER_BAD_RUN := $(POWER_SIGNOFF)/scrb_subch_1100
+
+power-breakdown-bad:
+	@rm -rf $(POWER)/bad; bad=0; \
+	for spoil in cut_table cut_activity no_total; do \
+	  mkdir -p $(POWER)/bad/$$spoil/power $(POWER)/bad/$$spoil/activity; \
+	  cp $(POWER_BAD_RUN)/report.json $(POWER)/bad/$$spoil/ || exit 1; \
+	  cp $(POWER_BAD_RUN)/power/instances.tsv $(POWER)/bad/$$spoil/power/ || exit 1; \
+	  cp $(POWER_BAD_RUN)/activity/activity.tcl $(POWER)/bad/$$spoil/activity/ || exit 1; \
+	done; \
+	table=$(POWER_BAD_RUN)/power/instances.tsv; \
+	head -n $$(( $$(wc -l < $$table) / 2 )) $$table > $(POWER)/bad/cut_table/power/instances.tsv; \
+	activity=$(POWER_BAD_RUN)/activity/activity.tcl; \
+	head -c $$(( $$(wc -c < $$activity) / 2 )) $$activity | sed '$$ s/.$$//' \
+	  > $(POWER)/bad/cut_activity/activity/activity.tcl; \
+	sed -i 's/"power_mw"/"total_mw"/' $(POWER)/bad/no_total/report.json; \
+	for case in "cut_table:instances of .* have no power row" "cut_activity:activity.tcl:[0-9]+: cannot parse" \
+	            "no_total:report.json has no figure power_mw"; do \
+	  spoil=$${case%%:*}; pattern=$${case#*:}; log=$(POWER)/bad/$$spoil.log; \
+	  python3 scripts/power_breakdown.py $(POWER)/bad/$$spoil $(POWER_LEVELS)/scrb_subch/final.v \
+	    --limits signoff/scrb_subch_1100.limits.toml > $$log 2>&1; code=$$?; \
+	  line=$$(grep -Em1 "^MISS  power $$spoil: .*$$pattern" $$log); \
+	  if [ $$code -eq 0 ]; then echo "power-breakdown-bad: $$spoil passed"; bad=1; \
+	  elif [ -z "$$line" ]; then echo "power-breakdown-bad: $$spoil failed without the expected miss, see $$log"; bad=1; \
+	  else echo "power-breakdown-bad: $$spoil failed as it must: $$line"; fi; \
+	done; \
+	if [ $$bad -ne 0 ]; then echo "power-breakdown-bad: FAIL"; exit 1; fi; \
+	echo "power-breakdown-bad: PASS, the script stopped on every spoiled copy"
