@@ -85,8 +85,8 @@ synth: $(BUILD)/scrb_subch/synth.v $(BUILD)/scrb_top/synth.v
 # Layout stages
 # ============================================================================
 
-STAGES := 2_floorplan 3_rules 4_macros 5_pins 6_taps 7_pdn 8_scan 9_place 10_stitch 11_detail \
-          12_cts 13_groute 14_droute 15_eco 16_fill
+STAGES := 2_floorplan 3_rules 4_macros 5_pins 6_taps 7_pdn 8_scan 9_place 9_spares 10_stitch \
+          11_detail 12_cts 13_groute 14_droute 15_eco 16_fill
 
 script_2_floorplan := flow/floorplan.tcl
 script_3_rules     := flow/rules.tcl
@@ -96,6 +96,7 @@ script_6_taps      := flow/taps.tcl
 script_7_pdn       := flow/pdn.tcl
 script_8_scan      := flow/scan_swap.tcl
 script_9_place     := flow/place_global.tcl
+script_9_spares    := flow/spares.tcl
 script_10_stitch   := flow/scan_stitch.tcl
 script_11_detail   := flow/place_detail.tcl
 script_12_cts      := flow/clock_tree.tcl
@@ -106,11 +107,12 @@ script_16_fill     := flow/fill.tcl
 
 extra_5_pins       := flow/pins/south_order.txt
 extra_9_place      := flow/rules.tcl
+extra_9_spares     := flow/spare_list.tcl
 extra_11_detail    := flow/rules.tcl
-extra_12_cts        = flow/rules.tcl $(LAYOUT_HOOKS) constraints/$(1)_shift.sdc constraints/$(1)_capture.sdc
-extra_13_groute    := flow/rules.tcl $(LAYOUT_HOOKS)
-extra_14_droute    := flow/rules.tcl $(LAYOUT_HOOKS)
-extra_15_eco        = flow/rules.tcl $(LAYOUT_HOOKS) constraints/$(1)_shift.sdc constraints/$(1)_capture.sdc
+extra_12_cts        = flow/rules.tcl flow/spare_list.tcl $(LAYOUT_HOOKS) constraints/$(1)_shift.sdc constraints/$(1)_capture.sdc
+extra_13_groute    := flow/rules.tcl flow/spare_list.tcl $(LAYOUT_HOOKS)
+extra_14_droute    := flow/rules.tcl flow/spare_list.tcl $(LAYOUT_HOOKS)
+extra_15_eco        = flow/rules.tcl flow/spare_list.tcl $(LAYOUT_HOOKS) constraints/$(1)_shift.sdc constraints/$(1)_capture.sdc
 extra_16_fill      := $(LAYOUT_HOOKS)
 
 # $(call stage_rules,LEVEL,STAGE,INPUT)
@@ -135,7 +137,8 @@ $(call stage_rules,$(1),6_taps,$(BUILD)/$(1)/5_pins.odb)
 $(call stage_rules,$(1),7_pdn,$(BUILD)/$(1)/6_taps.odb)
 $(call stage_rules,$(1),8_scan,$(BUILD)/$(1)/7_pdn.odb)
 $(call stage_rules,$(1),9_place,$(BUILD)/$(1)/8_scan.odb)
-$(call stage_rules,$(1),10_stitch,$(BUILD)/$(1)/9_place.odb)
+$(call stage_rules,$(1),9_spares,$(BUILD)/$(1)/9_place.odb)
+$(call stage_rules,$(1),10_stitch,$(BUILD)/$(1)/9_spares.odb)
 $(call stage_rules,$(1),11_detail,$(BUILD)/$(1)/10_stitch.odb)
 $(call stage_rules,$(1),12_cts,$(BUILD)/$(1)/11_detail.odb)
 $(call stage_rules,$(1),13_groute,$(BUILD)/$(1)/12_cts.odb)

@@ -5,6 +5,7 @@
 set corners {SS FF}
 source flow/open.tcl
 source flow/rules.tcl
+source flow/spare_list.tcl
 
 set block [ord::get_db_block]
 
@@ -420,4 +421,5 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
 report_clock_skew -setup >> $level_dir/reports/cts_skew.rpt
 report_clock_skew -hold >> $level_dir/reports/cts_skew.rpt
 
+keep_spares
 write_db $::env(STAGE_OUT)

@@ -15,6 +15,7 @@ set corners {SS FF}
 set clock_tree_built 1
 source flow/open.tcl
 source flow/rules.tcl
+source flow/spare_list.tcl
 
 set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules
@@ -357,6 +358,7 @@ for {set turn 1} {$turn <= 3} {incr turn} {
 
 # An unchanged level is passed on byte for byte. A changed one is written
 # before the figures below are extracted.
+keep_spares
 switch_mode $::env(SDC)
 if {!$changed} {
   note "nothing to repair: the routed database goes on unchanged"

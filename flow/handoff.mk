@@ -66,7 +66,8 @@ define handoff_level
 	      || { tail -20 $(HANDOFF_LOGS)/$(1)/views_$${mode}_$$corner.log; exit 1; }; \
 	    $(call handoff_time,$(1) views $$mode $$corner); \
 	  done; \
-	done
+	done; \
+	[ -s $(HANDOFF)/$(1)/$(1)_spares.tsv ] || { echo "handoff: $(HANDOFF)/$(1)/$(1)_spares.tsv was not written"; exit 1; }
 	@start=$$(date +%s%N); \
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) STAGE_IN=$(HANDOFF)/$(1)/$(1).odb SDC=constraints/$(1)_func.sdc \
 	  RULES_REPORT=$(HANDOFF)/$(1)/$(1)_rules.rpt $(LAYOUT_CHECK) scripts/check_rules.tcl \

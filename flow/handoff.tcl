@@ -251,4 +251,49 @@ if {$corner eq "SS" && $mode eq "func"} {
   puts "handoff: $reserved_layer closed in [llength $strips] strips around [llength $tracks] reserved tracks"
 }
 
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Every spare as the final database holds it, each flop with its chain and
+# its position from 0 at scan_in, as in the chain order file
+if {$corner eq "SS" && $mode eq "func"} {
+  source flow/spare_list.tcl
+  set block  [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set place  [dict create]
+  dict for {chain members} [scan_chain_order [dict values $scan_flops]] {
+    set position 0
+    foreach inst $members {
+      dict set place [$inst getName] [list $chain $position]
+      incr position
+    }
+  }
+
+  set spares [read_spare_list [spare_list_path]]
+  set sink [open $out_dir/${level}_spares.tsv w]
+  puts $sink [join {instance cell kind x_um y_um tie_net chain position} \t]
+  foreach row $spares {
+    set name [dict get $row instance]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "handoff: spare $name is not in the database"
+    }
+    set box [$inst getBBox]
+    set chain {- -}
+    if {[dict get $row kind] eq "flop"} {
+      if {![dict exists $place $name]} {
+        error "handoff: spare flop $name is on no scan chain"
+      }
+      set chain [dict get $place $name]
+    }
+    puts $sink [join [list $name [[$inst getMaster] getName] [dict get $row kind] \
+      [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]] \
+      [format %.3f [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]] \
+      [dict get $row tie_net] {*}$chain] \t]
+  }
+  close $sink
+  puts "handoff: [llength $spares] spare cells listed"
+}
+
 puts "handoff: $level $mode $corner written"

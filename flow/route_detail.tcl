@@ -6,6 +6,7 @@ set corners {SS FF}
 set clock_tree_built 1
 source flow/open.tcl
 source flow/rules.tcl
+source flow/spare_list.tcl
 
 # ============================================================================
 # Detailed route
@@ -38,6 +39,7 @@ if {$antenna_nets > 0} {
 
 # The checkpoint is written before extraction, which drops the router's
 # patches from the database.
+keep_spares
 write_db $::env(STAGE_OUT)
 
 # ============================================================================

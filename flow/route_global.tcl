@@ -6,6 +6,7 @@ set corners {SS FF}
 set clock_tree_built 1
 source flow/open.tcl
 source flow/rules.tcl
+source flow/spare_list.tcl
 
 set block [ord::get_db_block]
 
@@ -74,4 +75,5 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
 report_clock_skew -setup > $level_dir/reports/groute_skew.rpt
 report_clock_skew -hold >> $level_dir/reports/groute_skew.rpt
 
+keep_spares
 write_db $::env(STAGE_OUT)

@@ -98,6 +98,34 @@ set port_buffer      BUFx2_ASAP7_75t_L
 set place_density    0.55
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Clusters for metal-only fixes stand among the top's registers along the
+# strip, so that each register has one within the reach. A cluster is added
+# past the count given while a register is left out of reach. The kit has
+# no 2:1 multiplexer, so the AO22 and an inverter stand in for one.
+set spare_clusters   20
+set spare_reach      20.0
+# Clusters are planned to a shorter reach, because legalization moves cells
+# by up to about 3 um.
+set spare_plan_reach 17.0
+set spare_gates {
+  NAND2x1_ASAP7_75t_R  2
+  NOR2x1_ASAP7_75t_R   1
+  XOR2x1_ASAP7_75t_R   1
+  XNOR2x1_ASAP7_75t_R  1
+  INVx2_ASAP7_75t_R    2
+  BUFx2_ASAP7_75t_R    1
+  AOI21x1_ASAP7_75t_R  1
+  OAI21x1_ASAP7_75t_R  1
+  AO22x1_ASAP7_75t_R   1
+}
+set spare_flop       SDFHx1_ASAP7_75t_R
+set spare_tie        TIELOx1_ASAP7_75t_R
+set spare_window     5.4
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 

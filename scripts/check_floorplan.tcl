@@ -142,12 +142,28 @@ if {!$placed && [dict exists $target utilization]} {
     set master [$inst getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  set start [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+
+  # The spare stage adds its clusters after global placement, so their area
+  # is counted here from the cluster count and contents of the settings.
+  set spare_area 0.0
+  set spare_text "no spare cells in the settings"
+  if {[info exists spare_clusters]} {
+    set cluster_area 0.0
+    foreach {name count} [concat $spare_gates [list $spare_flop 1 $spare_tie 1]] {
+      set master [[ord::get_db] findMaster $name]
+      set cluster_area [expr {$cluster_area + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set spare_area [expr {$spare_clusters * $cluster_area}]
+    set spare_text [format "%.2f point of it from the %d spare clusters of the settings" \
+      [expr {100.0 * $spare_area / ([um [$core dx]] * [um [$core dy]])}] $spare_clusters]
+  }
+
+  set start [expr {100.0 * ($area + $spare_area) / ([um [$core dx]] * [um [$core dy]])}]
   set goal  [expr {100.0 * [dict get $target utilization]}]
   if {abs($start - $goal) > [dict get $target utilization_tolerance]} {
-    miss [format "utilization: %.1f%% at the start, target %.0f%%" $start $goal]
+    miss [format "utilization: %.1f%% at the start, target %.0f%%, %s" $start $goal $spare_text]
   } else {
-    pass [format "utilization: %.1f%% at the start" $start]
+    pass [format "utilization: %.1f%% at the start, %s" $start $spare_text]
   }
 }
 

@@ -256,6 +256,7 @@ foreach inst [$block getInsts] {
 }
 
 set dense_cells 0
+set dense_spares 0
 set tight {}
 dict for {row cells} $by_row {
   set cells [lsort -integer -index 0 $cells]
@@ -266,6 +267,9 @@ dict for {row cells} $by_row {
       continue
     }
     incr dense_cells
+    if {[string match spare_* $name]} {
+      incr dense_spares
+    }
     set gap_left  [expr {$index > 0 ? $left - [lindex $cells $index-1 1] : 1 << 30}]
     set gap_right [expr {$index < $count - 1 ? [lindex $cells $index+1 0] - $right : 1 << 30}]
     if {$gap_left < $pad_sites * $site_width || $gap_right < $pad_sites * $site_width} {
@@ -278,7 +282,7 @@ if {$dense_cells == 0} {
 } elseif {[llength $tight]} {
   result 0 "padding: [llength $tight] of $dense_cells pin-dense cells closer than $pad_sites site to a neighbour ([join [lrange $tight 0 4] { }])"
 } else {
-  result 1 "padding: all $dense_cells cells with $pad_min_pins or more signal pins keep $pad_sites site each side"
+  result 1 "padding: all $dense_cells cells with $pad_min_pins or more signal pins keep $pad_sites site each side ($dense_spares of them spare cells)"
 }
 
 # ============================================================================

@@ -32,7 +32,7 @@ verdict = line=$$(grep -E '^(ok|MISS) ' $(1) | tail -1); \
 
 .PHONY: checks checks-flat checks-skew checks-slvt checks-rules checks-fourstate checks-scan checks-bad
 
-checks: checks-flat checks-skew checks-slvt checks-rules checks-fourstate checks-scan
+checks: checks-flat checks-skew checks-slvt checks-rules checks-fourstate checks-scan check-spares
 
 # ============================================================================
 # Flat timing and skew
@@ -120,6 +120,39 @@ checks-rules:
 	$(foreach level,$(CHECK_LEVELS),$(call rules_level,$(level));) \
 	if [ -n "$$failed" ]; then echo "checks-rules: FAIL at$$failed"; exit 1; fi; \
 	echo "checks-rules: PASS at $(CHECK_LEVELS)"
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Each level's final database against the list that its spare stage wrote
+# $(call spares_level,LEVEL,LIST,LOG)
+spares_level = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) STAGE_IN=$(BUILD)/$(1)/16_fill.odb SPARE_LIST=$(2) \
+  $(LAYOUT_CHECK) scripts/check_spares.tcl > $(3) 2>&1; code=$$?
+
+.PHONY: check-spares check-spares-bad
+check-spares:
+	@mkdir -p $(CHECKS); failed=""; \
+	$(foreach level,$(CHECK_LEVELS),echo "spares     $(level) on $(BUILD)/$(level)/16_fill.odb"; \
+	  $(call spares_level,$(level),$(BUILD)/$(level)/spares.tsv,$(CHECKS)/spares_$(level).log); \
+	  grep -E '^(ok|MISS) ' $(CHECKS)/spares_$(level).log \
+	    || echo "MISS  spares $(level): did not run, see $(CHECKS)/spares_$(level).log"; \
+	  grep -q '^check_spares: $(level): all spares as listed' $(CHECKS)/spares_$(level).log || code=1; \
+	  [ $$code -eq 0 ] || failed="$$failed $(level)";) \
+	if [ -n "$$failed" ]; then echo "check-spares: FAIL at$$failed"; exit 1; fi; \
+	echo "check-spares: PASS at $(CHECK_LEVELS)"
+
+# A copy of the partition's list that gives its first NAND2x1 spare as a
+# NAND2x2 must fail.
+check-spares-bad:
+	@mkdir -p $(BAD); bad=0; \
+	awk -F '\t' -v OFS='\t' '!done && $$3 == "NAND2x1_ASAP7_75t_R" { $$3 = "NAND2x2_ASAP7_75t_R"; done = 1 } { print }' \
+	  $(BUILD)/scrb_subch/spares.tsv > $(BAD)/spares_wrong_cell.tsv; \
+	echo "spares     scrb_subch with a list that gives $$(awk -F '\t' '$$3 == "NAND2x2_ASAP7_75t_R" { print $$1; exit }' $(BAD)/spares_wrong_cell.tsv) as NAND2x2_ASAP7_75t_R (must fail)"; \
+	$(call spares_level,scrb_subch,$(BAD)/spares_wrong_cell.tsv,$(BAD)/spares.log); \
+	$(call expect_miss,spares,$(BAD)/spares.log,^MISS  spare [^ ]+ is [^ ]+, listed as NAND2x2_ASAP7_75t_R); \
+	if [ $$bad -ne 0 ]; then echo "check-spares-bad: FAIL"; exit 1; fi; \
+	echo "check-spares-bad: PASS, the check failed on its bad input"
 
 # ============================================================================
 # Cell models for simulation
@@ -214,7 +247,7 @@ LONG_BRANCH_ENV = FLAT_TOP_NETLIST=tests/cases/long_branch_top.v FLAT_TOP_SPEF=t
   FLAT_PARTITION_NETLIST=tests/cases/long_branch_subch.v FLAT_PARTITION_SPEF=tests/cases/long_branch_subch.spef \
   FLAT_SDC=tests/cases/long_branch.sdc FLAT_CORNER=SS
 
-checks-bad: $(CHECK_MODELS) reset-timing-bad
+checks-bad: $(CHECK_MODELS) reset-timing-bad check-spares-bad
 	@mkdir -p $(BAD); bad=0; \
 	$(LONG_BRANCH_ENV) FLAT_REPORT=$(BAD)/flat.rpt $(LAYOUT_CHECK) scripts/flat_timing.tcl > $(BAD)/flat.log 2>&1; code=$$?; \
 	$(call expect_miss,flat,$(BAD)/flat.log,^MISS  flat SS: .*hold WNS -); \
