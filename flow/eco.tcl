@@ -270,6 +270,55 @@ proc size_partition_delays {inside} {
   return $best
 }
 
+# Sizing each pin on its own nearest the middle at SS left the six pins
+# 5.0 ps apart at SS but 11.1 ps apart at FF, over the class's 10 ps, because
+# the weakest sizes slow down unlike the rest at FF. The sizes are then
+# evened out pin by pin against the larger of the two spreads, with a small
+# weight on moving the pins' mean away from the top's middle.
+proc pin_spread {corner} {
+  global partitions partition_name
+  set arrivals {}
+  for {set index 0} {$index < $partitions} {incr index} {
+    lappend arrivals [clock_middle [get_pins [format $partition_name $index]/clk] $corner]
+  }
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+proc pin_cost {inside} {
+  set gaps [partition_gaps $inside]
+  set mean [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}]
+  return [expr {max([pin_spread SS], [pin_spread FF]) + 0.25 * abs($mean)}]
+}
+
+proc even_partition_pins {inside} {
+  global partitions partition_name partition_delay_sizes
+  set cost [pin_cost $inside]
+  for {set round 1} {$round <= 3} {incr round} {
+    set improved 0
+    for {set index 0} {$index < $partitions} {incr index} {
+      set driver [clock_pin_driver [format $partition_name $index]]
+      set kept [[$driver getMaster] getName]
+      foreach size $partition_delay_sizes {
+        if {$size eq $kept} {
+          continue
+        }
+        $driver swapMaster [[ord::get_db] findMaster $size]
+        set trial [pin_cost $inside]
+        if {$trial < $cost - 0.05} {
+          set cost $trial
+          set kept $size
+          set improved 1
+        }
+      }
+      $driver swapMaster [[ord::get_db] findMaster $kept]
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return [list [pin_spread SS] [pin_spread FF]]
+}
+
 if {[info exists partition_mean_file]} {
   set channel [open $partition_mean_file]
   set inside [string trim [read $channel]]
@@ -289,6 +338,14 @@ if {[info exists partition_mean_file]} {
   if {$added} {
     set best [size_partition_delays $inside]
   }
+  set first [list [pin_spread SS] [pin_spread FF]]
+  set evened [even_partition_pins $inside]
+  set stages {}
+  for {set index 0} {$index < $partitions} {incr index} {
+    lappend stages [[[clock_pin_driver [format $partition_name $index]] getMaster] getName]
+  }
+  note [format "partition clock pins: spread %.1f ps at SS and %.1f ps at FF, evened to %.1f and %.1f ps,\
+ last stages %s" {*}$first {*}$evened [join $stages { }]]
   note "partition clock pins: means [join [lmap gap $before {format %.1f $gap}] { }] ps before the top's middle,\
  $added stages added, last stages [join [lmap choice $best {lindex $choice 0}] { }],\
  means [join [lmap choice $best {format %.1f [lindex $choice 1]}] { }] ps"

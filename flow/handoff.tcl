@@ -105,14 +105,17 @@ write_timing_model -library_name $model_name -cell_name $level $out_dir/$model_n
 # Guard band
 # ============================================================================
 
-# Every setup and hold check of the written model is raised by 2 ps and
+# Every setup and hold check of the written model is raised by 3 ps and
 # every early delay (the arcs with an sdf_cond) is lowered by 5 ps. The model
 # lumps each port's wire into the pin's capacitance, so a driver outside sees
 # all of it at once and is slower than on the extracted wire. That delays the
 # clock at clk and the data at every input, and without the guard band the
 # read-back found setup at the inputs up to 1.1 ps and hold up to 4.0 ps
-# kinder than flat timing.
-set check_margin 2.0
+# kinder than flat timing. In release 2.1 the tree builder put the top's root
+# buffer 40 um east of the clock port, the port's wire grew from 44 to 66 um
+# (10.3 fF at the clk pin of the model, from 7.5 fF), and setup at the inputs
+# read up to 2.9 ps kinder, so checks are raised by 3 ps.
+set check_margin 3.0
 set early_margin 5.0
 
 # Every number list in quotes within a table, moved by an offset
