@@ -261,6 +261,56 @@ def is_physical(name, master):
     return bool(PHYSICAL.match(name) or PHYSICAL_MASTER.match(master))
 
 
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+SPARE = re.compile(r"^spare_\d+_")
+
+
+# Instance and cluster of every spare in the list that the spare stage wrote
+def read_spares(path):
+    if not os.path.exists(path):
+        fail(f"no spare list at {path}")
+    with open(path) as text:
+        rows = [line.rstrip("\n").split("\t") for line in text if line.strip()]
+    if not rows:
+        fail(f"{path} is empty")
+    header = rows[0]
+    for column in ("instance", "cluster"):
+        if column not in header:
+            fail(f"{path} has no column {column}")
+    name_at, cluster_at = header.index("instance"), header.index("cluster")
+    spares = {}
+    for number, row in enumerate(rows[1:], start=2):
+        if len(row) != len(header) or not row[cluster_at].isdigit():
+            fail(f"{path} line {number} is not a spare of the header's columns")
+        spares[row[name_at]] = int(row[cluster_at])
+    if not spares:
+        fail(f"{path} lists no spares")
+    return spares
+
+
+# Box of each cluster's cells in the DEF. The list holds the places of
+# insertion, before detailed placement moved the cells, so it gives only
+# the clusters. A list that disagrees with the DEF is of another run.
+def spare_clusters(design, spares):
+    missing = sorted(name for name in spares if name not in design.cells)
+    if missing:
+        fail(f"{len(missing)} listed spares are not in the DEF, such as {missing[0]}")
+    unlisted = sorted(name for name in design.cells if SPARE.match(name) and name not in spares)
+    if unlisted:
+        fail(f"{len(unlisted)} spares in the DEF are not listed, such as {unlisted[0]}")
+    clusters = {}
+    for name, cluster in spares.items():
+        _, x1, y1, x2, y2 = design.cells[name]
+        if cluster in clusters:
+            old = clusters[cluster]
+            x1, y1, x2, y2 = min(x1, old[0]), min(y1, old[1]), max(x2, old[2]), max(y2, old[3])
+        clusters[cluster] = (x1, y1, x2, y2)
+    return clusters
+
+
 # Cells that carry no unit in their name (synthesized logic and repair
 # buffers) take the unit that most of their neighbours have, one ring of
 # neighbours a round. Wide nets such as resets and scan enable, clock pins

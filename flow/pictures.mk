@@ -5,13 +5,15 @@
 # The targets read the layouts as they stand and name no layout stage as a
 # prerequisite, so that they never start a layout run. PICTURE_RUN names
 # the run in each picture's title.
-PICTURES           ?= $(BUILD)/pictures
-PICTURE_RUN        ?=
-PICTURE_TOP_DEF    ?= $(BUILD)/scrb_top/final.def
-PICTURE_SUBCH_DEF  ?= $(BUILD)/scrb_subch/final.def
-PICTURE_SUBCH_LEF  ?= $(BUILD)/scrb_subch/views/scrb_subch.lef
-PICTURE_MACRO_LEFS ?= $(MACRO_LEFS)
-PICTURE_WIDTH      ?= 2400
+PICTURES             ?= $(BUILD)/pictures
+PICTURE_RUN          ?=
+PICTURE_TOP_DEF      ?= $(BUILD)/scrb_top/final.def
+PICTURE_SUBCH_DEF    ?= $(BUILD)/scrb_subch/final.def
+PICTURE_SUBCH_LEF    ?= $(BUILD)/scrb_subch/views/scrb_subch.lef
+PICTURE_TOP_SPARES   ?= $(BUILD)/scrb_top/spares.tsv
+PICTURE_SUBCH_SPARES ?= $(BUILD)/scrb_subch/spares.tsv
+PICTURE_MACRO_LEFS   ?= $(MACRO_LEFS)
+PICTURE_WIDTH        ?= 2400
 
 CONGESTION_REPORT  ?= $(BUILD)/scrb_top/reports/congestion.rpt
 CONGESTION_RUN     ?= $(PICTURE_RUN)
@@ -32,14 +34,16 @@ draw = @echo "picture    $(2)"; mkdir -p $(dir $(2)); \
 
 pictures-units:
 	$(call draw,flow/picture_units.py,$(PICTURES)/scrb_top_units.png,$(PICTURE_RUN), \
-	  -rd level=scrb_top -rd def_file=$(PICTURE_TOP_DEF) -rd lefs='$(PICTURE_SUBCH_LEF)' -rd width=$(PICTURE_WIDTH))
+	  -rd level=scrb_top -rd def_file=$(PICTURE_TOP_DEF) -rd lefs='$(PICTURE_SUBCH_LEF)' \
+	  -rd spares=$(PICTURE_TOP_SPARES) -rd width=$(PICTURE_WIDTH))
 	$(call draw,flow/picture_units.py,$(PICTURES)/scrb_subch_units.png,$(PICTURE_RUN), \
-	  -rd level=scrb_subch -rd def_file=$(PICTURE_SUBCH_DEF) -rd lefs='$(PICTURE_MACRO_LEFS)' -rd width=1400)
+	  -rd level=scrb_subch -rd def_file=$(PICTURE_SUBCH_DEF) -rd lefs='$(PICTURE_MACRO_LEFS)' \
+	  -rd spares=$(PICTURE_SUBCH_SPARES) -rd width=1400)
 
 pictures-strip:
 	$(call draw,flow/picture_units.py,$(PICTURES)/scrb_top_strip.png,$(PICTURE_RUN), \
 	  -rd level=scrb_top -rd view=strip -rd def_file=$(PICTURE_TOP_DEF) -rd lefs='$(PICTURE_SUBCH_LEF)' \
-	  -rd width=$(PICTURE_WIDTH))
+	  -rd spares=$(PICTURE_TOP_SPARES) -rd width=$(PICTURE_WIDTH))
 
 # ============================================================================
 # Clock trunk
@@ -66,9 +70,11 @@ pictures-congestion:
 
 # Later layout runs overwrite the build's DEFs and report, so a run's inputs
 # are copied here first and the pictures drawn from the copies:
-#   make pictures-snapshot PICTURE_RUN=r05
-#   make pictures-review PICTURE_RUN=r05 \
-#     PICTURE_TOP_DEF=build/pictures/input_r05/scrb_top_final.def ...
+#   make pictures-snapshot PICTURE_RUN=r15
+#   make pictures-review PICTURE_RUN=r15 \
+#     PICTURE_TOP_DEF=build/pictures/input_r15/scrb_top_final.def ...
+# A run from before the spare stage has no spare list, and its pictures
+# are drawn with PICTURE_TOP_SPARES= PICTURE_SUBCH_SPARES=.
 PICTURE_SNAPSHOT = $(PICTURES)/input_$(PICTURE_RUN)
 
 pictures-snapshot:
@@ -80,6 +86,8 @@ pictures-snapshot:
 	@for pair in $(PICTURE_TOP_DEF):$(PICTURE_SNAPSHOT)/scrb_top_final.def \
 	    $(PICTURE_SUBCH_DEF):$(PICTURE_SNAPSHOT)/scrb_subch_final.def \
 	    $(PICTURE_SUBCH_LEF):$(PICTURE_SNAPSHOT)/scrb_subch.lef \
+	    $(PICTURE_TOP_SPARES):$(PICTURE_SNAPSHOT)/scrb_top_spares.tsv \
+	    $(PICTURE_SUBCH_SPARES):$(PICTURE_SNAPSHOT)/scrb_subch_spares.tsv \
 	    $(CONGESTION_REPORT):$(PICTURES)/congestion_$(PICTURE_RUN).rpt; do \
 	  echo "copy       $${pair#*:}"; cp $${pair%%:*} $${pair#*:} && cmp -s $${pair%%:*} $${pair#*:} \
 	    || { echo "$${pair%%:*} changed while it was copied"; exit 1; }; \
