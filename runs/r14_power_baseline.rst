@@ -212,16 +212,18 @@ Register                             Regs  D toggles  Power  Clock pins
 ===================================  ====  =========  =====  ==========
 
 The SRAMs' clock edges with chip enable low are given below. Their internal
-power on those edges is 5.719 mW, 23% of the partition's total.
+power on those edges is 5.719 mW, 23% of the partition's total. Edges at
+pin is the share of the clock source's edges that reach the SRAM's clock
+pin, which is every edge in release 2.0.
 
-============================================  ==========  ==========  ========  ==========
-Macro                                         ce_in high  Edges idle  Internal  Idle edges
-============================================  ==========  ==========  ========  ==========
-``u_mgmt.u_cnt_bank.g_bank_ram.u_ram.u_ram``       33.2%       66.8%     2.967       1.982
-``u_mgmt.u_cnt_row.g_row_ram.u_ram.u_ram``         33.2%       66.8%     2.967       1.982
-``u_wbq.u_sram.u_ram``                             41.0%       59.0%     2.972       1.754
-Sum                                                                      8.906       5.719
-============================================  ==========  ==========  ========  ==========
+============================================  ==========  ============  ==========  ========  ==========
+Macro                                         ce_in high  Edges at pin  Edges idle  Internal  Idle edges
+============================================  ==========  ============  ==========  ========  ==========
+``u_mgmt.u_cnt_bank.g_bank_ram.u_ram.u_ram``       33.2%        100.0%       66.8%     2.967       1.982
+``u_mgmt.u_cnt_row.g_row_ram.u_ram.u_ram``         33.2%        100.0%       66.8%     2.967       1.982
+``u_wbq.u_sram.u_ram``                             41.0%        100.0%       59.0%     2.972       1.754
+Sum                                                                                    8.906       5.719
+============================================  ==========  ============  ==========  ========  ==========
 
 The partition's clock tree is given below.
 

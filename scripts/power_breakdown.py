@@ -525,15 +525,18 @@ def breakdown(run, netlist_path, limits_path):
             source = "Liberty only"
             extra = 0.0
         clock_pin = next((pin for pin, net in netlist.pins[name].items()
-                          if net in design.clock_nets and not design.is_output(name, pin)), None)
+                          if (pin == "clk" or net in design.clock_nets)
+                          and not design.is_output(name, pin)), None)
         edges = design.rate(name, clock_pin) if clock_pin else 0.0
+        source_rate = design.trace_back(netlist.pins[name][clock_pin])[1] if clock_pin else 0.0
         enable = f"{name}.ce_in"
         macros.append({"name": name, "cell": cell, "internal": mw(row["internal"]),
                        "switching": mw(row["switching"]), "leakage": mw(row["leakage"]),
                        "liberty": mw(row["total"]), "fixed": extra, "source": source,
                        "figure": mw(row["total"]) + extra,
                        "pj_per_edge": 1e12 * row["internal"] / edges if edges and row["internal"] else None,
-                       "enable_duty": activity[enable][1] if enable in activity else None})
+                       "enable_duty": activity[enable][1] if enable in activity else None,
+                       "clock_share": edges / source_rate if source_rate else None})
     result["macros"] = macros
 
     # Units
@@ -820,21 +823,32 @@ def tables(result):
                     "toggles of their data input per clock cycle (mW).",
                     ["Register", "Regs", "D toggles", "Power", "Clock pins"], rows))
 
+    # A gated macro sees only some of its source's edges, so the idle share is
+    # taken of the edges that reach its clock pin.
+    def idle_share(macro):
+        if macro["clock_share"] is None:
+            raise Miss(f"macro {macro['name']} has no clock pin with a traced source")
+        if macro["clock_share"] == 0:
+            return 0.0
+        return max(0.0, 1 - macro["enable_duty"] / macro["clock_share"])
+
     rows = []
     for macro in result["macros"]:
         if macro["enable_duty"] is None:
             continue
-        idle = 1 - macro["enable_duty"]
-        rows.append((macro["name"], percent(macro["enable_duty"]), percent(idle),
+        idle = idle_share(macro)
+        rows.append((macro["name"], percent(macro["enable_duty"]),
+                     percent(macro["clock_share"] or 0.0), percent(idle),
                      number(macro["internal"]), number(macro["internal"] * idle)))
     if rows:
-        wasted = sum(macro["internal"] * (1 - macro["enable_duty"]) for macro in result["macros"]
+        wasted = sum(macro["internal"] * idle_share(macro) for macro in result["macros"]
                      if macro["enable_duty"] is not None)
-        rows.append(("Sum", "", "", number(sum(m["internal"] for m in result["macros"]
-                                             if m["enable_duty"] is not None)), number(wasted)))
+        rows.append(("Sum", "", "", "", number(sum(m["internal"] for m in result["macros"]
+                                                 if m["enable_duty"] is not None)), number(wasted)))
         out.append((f"SRAM clock edges of {name} with chip enable low, and the internal power "
                     "that they draw (mW).",
-                    ["Macro", "ce_in high", "Edges idle", "Internal", "Idle edges"], rows))
+                    ["Macro", "ce_in high", "Edges at pin", "Edges idle", "Internal", "Idle edges"],
+                    rows))
 
     rows = []
     for threshold in ("SLVT", "LVT", "RVT"):
