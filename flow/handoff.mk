@@ -188,12 +188,12 @@ handoff-check:
 
 # The read-back must fail on a copy of the top's fast-corner functional model
 # in which the hold of one snoop input and the late delay to one controller
-# output are each eased by 6 ps. The guard band leaves the model up to about
-# 4 ps harsher than flat timing at these ports, so a smaller step would not
+# output are each eased by 10 ps. The guard band leaves the model up to about
+# 7 ps harsher than flat timing at these ports, so a smaller step would not
 # show. Neither port is its group's worst.
 HANDOFF_BAD_HOLD_PIN   := mc2_snp_addr[7]
 HANDOFF_BAD_OUTPUT_PIN := mc3_wb_data[17]
-HANDOFF_BAD_EASE       := 6
+HANDOFF_BAD_EASE       := 10
 
 # $(call handoff_pattern,PORT): the port's name as a regular expression
 handoff_pattern = $(subst [,\[,$(subst ],\],$(1)))
