@@ -15,7 +15,9 @@ corners, the clock and power plans, and the design's own hazards. Each finding
 below names its failing case, its severity, the fix, and the testbench run
 (``+test=NAME``) or layout run that covers it. Rows R21 to R23 are the
 findings on the 1.1 GHz grade, and rows T1 to T4 are its RTL changes for
-timing, each with the path of the report that asked for it.
+timing, each with the path of the report that asked for it. Rows R24 to R26
+are the findings on release 2.1, and row P1 is its change for power, with
+the line of the power breakdown that asked for it.
 
 .. list-table::
    :header-rows: 1
@@ -274,8 +276,8 @@ timing, each with the path of the report that asked for it.
        registered read data at the fetch stage.
      - Testbench ``counters`` and ``decay``, ``make lockstep`` (bank and row
        threshold writes around the entry's fetch); equivalence undecided,
-       proved by induction for the bank counter and for the row counter at
-       7 of its 8 index bits (``make retime-induct``), listed open
+       proved by induction against release 1.2 in both configurations at
+       full size with one tracked SRAM word (``make retime-induct``)
    * - T3
      - low
      - Run r10, partition placement: decoder P3 into the corrected data
@@ -296,6 +298,50 @@ timing, each with the path of the report that asked for it.
      - Testbench ``gaps,pass_resets`` and ``errlog,pass_done``,
        ``make lockstep`` (R23 on all six walkers), ``make retime-proved``
        (walker proof and its bad copy)
+   * - R24
+     - high
+     - Power goals added to the grade's limits make release 2.0, rebuilt
+       from its commit, fail them (24.70 and 152.14 mW against 23.46 and
+       144.5 mW), and its committed limits no longer equal the newer ones.
+     - Each release commit carries the limits that it was signed off
+       against, and a rebuild of release 2.0 is judged against those. The
+       1.0 GHz limits are unchanged.
+     - Run r13 (release 2.0's runs), README (earlier releases)
+   * - R25
+     - high
+     - Spare flops made dont_touch stop the clock tree builder at both
+       levels, because the spares are added after global placement, before
+       the tree.
+     - Only the spare gates and tie cells are dont_touch. The spare flops
+       take ``clk`` before the tree is built, are stitched into the chains,
+       and a list keeps them out of sizing and removal (the specification,
+       section 14.3).
+     - Clock tree stage of both levels with the spares in,
+       ``make check-spares`` (each flop on a chain and on an ungated leaf),
+       ``checks-scan`` through every chain, run r15
+   * - R26
+     - high
+     - Sizing recovery on the routed database reroutes the resized cells'
+       nets and moves the clock trunks, about 1 ps at a partition pin
+       against 1.4 ps left in the pin-spread class at FF and a top hold of
+       +2.4 ps.
+     - No sizing for power on the routed database. The one lever taken acts
+       in the RTL, and the skew classes and hold are measured again at SS,
+       TT and FF after it.
+     - Run r15 (skew classes and flat hold), sign-off in all four
+       configurations
+   * - P1
+     - medium
+     - Run r14, the partition's power breakdown: the three SRAMs draw
+       1.345 pJ on every clock edge whether or not chip enable is high
+       (9.31 mW of the partition's 24.70 mW), and chip enable is low on
+       67%, 67% and 59% of the edges of the sustained workload (5.72 mW).
+     - A clock gate in front of each SRAM, enabled by the SRAM's own chip
+       enable and forced on by ``scan_en``. The clock tree feeds the gate
+       where it fed the SRAM.
+     - Testbench at both levels, ``make lockstep``, gate proofs and the
+       SRAM counter's proof against release 1.2 (``make retime-induct``),
+       run r15
    * - S1
      - high
      - An asynchronous AXI reset assertion reaches the D inputs of live

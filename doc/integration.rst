@@ -930,7 +930,54 @@ The views of the grade are written by ``make handoff`` into
 ``build/handoff/`` and are read back as in section 14.4. Release 1.2 is
 rebuilt from its own commit (04dc4ed).
 
-17 Open Items
+17 Release 2.1: Power Recovery and Spare Cells
+==============================================
+
+Release 2.1 is a new base-layer release of the grade (the specification,
+section 14). Its function is release 2.0's, which is release 1.2's, and its
+outlines, pins, pin order, layers and power grid are release 2.0's, so its
+footprint and abstracts are release 1.2's pin for pin (``make lef-check``).
+It lowers the sustained-workload power at 909 ps and carries spare cells
+for metal-only fixes. The power of each level on the sustained workload is
+given below (sign-off runs of run r12 for release 2.0 and run r15 for release 2.1).
+
+===================================  ==============  ==============
+Figure (mW)                          Release 2.0     Release 2.1
+===================================  ==============  ==============
+Partition at 909 ps                  24.70           19.17
+Top with six partitions at 909 ps    152.14          118.98
+Top's own cells at 909 ps            3.93            3.96
+Partition at 1.0 GHz                 22.51           17.48
+Top with six partitions at 1.0 GHz   138.64          108.46
+===================================  ==============  ==============
+
+Every spare cell is listed in ``scrb_subch_spares.tsv`` and
+``scrb_top_spares.tsv`` of the hand-off, with its instance, cell, place in
+um, tie net and, for a spare flop, its chain and position. A metal-only fix
+starts from that list: it disconnects a spare's input from its tie net and
+routes the new nets on the levels' signal layers. The spare flops sit on
+ungated clock leaves and in the scan chains, so one used by a fix needs no
+new clock wire.
+
+The spare flops lengthen the chains, so every chain has a new order and
+patterns must be generated again from release 2.1's netlists (``scrb_top.v``
+and ``scrb_subch.v`` of the hand-off). The lengths are given below.
+
+==============================================  ======================  ===============
+Ports                                           Chains in               Flops a chain
+==============================================  ======================  ===============
+``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``     ``u_subchN``            659
+``scan_in[51:48]``, ``scan_out[51:48]``         top                     871, 869, 872
+                                                                        and 870
+==============================================  ======================  ===============
+
+The timing models are written again from release 2.1's layouts and read
+back as in section 14.4. Their setup and hold checks carry a guard band of
+3 ps, where release 2.0's carried 2 ps, because the top's clock port wire
+is longer. With it, the models read the AXI and ``irq`` ports 34 to 60 ps
+harsher than flat timing (section 18). Release 2.0 is rebuilt from its own commit (1bcb890).
+
+18 Open Items
 =============
 
 The notes leave the following open.

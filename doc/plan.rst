@@ -1117,10 +1117,13 @@ A narrower P2 register (a 4-bit code a codeword in place of 6 bits) placed
 P2 and P3 at +164 and +185 ps but could not be proved equal to release 1.2,
 and is not used. The threshold write's decode is repeated in the counters'
 unit beside the register slave, so it must follow any change of the
-register map. Every change is proved equal to release 1.2's unit where the
-proof decides it, runs the testbench at 909 ps and the lockstep comparison
-with release 1.2's RTL (section 13.2), and its results are given in the
-run records.
+register map. Every change is proved equal to release 1.2's unit, runs the
+testbench at 909 ps and the lockstep comparison with release 1.2's RTL
+(section 13.2), and its results are given in the run records. The
+equivalence checker proves the decoder and walker changes and ends
+undecided on both counter changes, which are proved instead by k-induction
+(``make retime-induct``), the SRAM counter with its SRAM reduced to one
+tracked word at a free address.
 
 13.4 Clock Tree and Skew
 ------------------------
@@ -1187,7 +1190,7 @@ Figure                               Release 1.2 RTL   Grade RTL         Plan (c
 Partition cells at synthesis         18,768            18,634            22,000 (44,000)
 Partition registers                  5,240             5,256             --
 Partition cell area                  4,827.5 um2       4,835.2 um2       --
-Partition starting utilization      52.1%             52.2%             52% +- 1.0
+Partition starting utilization       52.1%             52.2%             52% +- 1.0
 Top's own cells at synthesis         10,359            12,115            13,000 (26,000)
 Top's own cell area                  1,662.5 um2       1,830.8 um2       --
 ===================================  ================  ================  ================
@@ -1212,3 +1215,180 @@ scrb_subch  +17.0 ps, 82 endpoints       +35.4 ps, 2 endpoints
 scrb_top    +29.2 ps, 16 endpoints       +78.1 ps, none within 45 ps
 Flat        +17.0 ps                     +35.4 ps
 ==========  ===========================  ===========================
+
+14 Release 2.1: Power Recovery and Spare Cells
+==============================================
+
+Release 2.1 is the next base-layer release of the 1.1 GHz grade. It lowers
+the sustained-workload power of both levels at 909 ps by at least 5%, and
+puts spare cells into both levels, so that a fix found in the chip's
+validation can be made in metal only. Function, outlines, pins, pin order,
+layers, rules and power grid are release 2.0's, so the chip's floorplan
+takes it unchanged. It is signed off in the same four configurations.
+Release 2.0 stays buildable from its own commit, and is judged against the
+limits that its commit carries, which have no power goal.
+
+14.1 Power Goals
+----------------
+
+Release 2.0 draws 24.70 mW a partition and 152.14 mW for the top with its
+six partitions, on the sustained workload at 909 ps (run r12). The goals
+are 5% lower: 23.46 mW and 144.5 mW. The top's goal is six partitions at
+their goal and the top's own 3.93 mW brought to 3.74 mW, so a lever that
+acts in the partition serves both levels six times over at the top.
+
+The breakdown of release 2.0 (Run r14: Power Baseline of Release 2.0) is
+summarized below for the partition, in mW.
+
+=============================================  ==========
+Line of the breakdown                          Partition
+=============================================  ==========
+SRAMs, limits' fixed powers (4.4, 2.2, 1.1)    7.70
+SRAMs, their own Liberty power                 9.31
+Decoder                                        4.28
+Clock tree (347 cells, 90 clock gates)         1.55
+Write-back queue                               1.17
+Counters and management                        0.58
+Patrol buffer, reset                           0.11
+Total                                          24.70
+=============================================  ==========
+
+The SRAM models draw 1.345 pJ on each clock edge, rise and fall, whether or
+not chip enable is high, which is 2.97 mW a macro at 909 ps and 99.6% of
+their own power. On the workload chip enable is high in 33.2% of the cycles
+for both counter SRAMs and 41.0% for the write-back queue's, so 5.72 mW of
+the partition's power is clock energy of SRAMs that do nothing in that
+cycle. The standard cells' leakage is 0.026 mW, and the 0.39 mW of SRAM
+leakage is fixed by their Liberty, so a threshold swap is not a lever here.
+Note that a real macro's energy with chip enable low differs from the
+model's, so the saving below is what the kit's model counts.
+
+14.2 Levers
+-----------
+
+The levers are listed below in the order of their estimated yield, each
+with the line of the breakdown that gives it, its estimate at the partition
+and what was done. The first reaches both goals with about four times the
+margin needed, so the others were estimated and not made in this release:
+each would add RTL or sizing changes, with their own proofs and timing risk,
+for at most 0.8 mW.
+
+===========================================  ===============  ================================
+Lever                                        Estimate         Result
+===========================================  ===============  ================================
+SRAM clocks gated by the chip enable         5.72 mW          5.53 mW at the partition
+                                                              (24.70 to 19.17 mW, run r15)
+Registers clocked while their value holds    up to 0.43 mW    not made
+(311 registers, write-back queue pointers,
+patrol buffer, counter flags)
+Clock tree after the gates                   part of 0.80 mW  not made
+Cell sizes (hold buffers 0.79 mW)            part of 0.79 mW  not made
+Thresholds, LVT to RVT                       under 0.03 mW    not a lever (leakage)
+Data toggling into unused logic              up to 0.43 mW    not made
+===========================================  ===============  ================================
+
+Each SRAM wrapper's clock passes through a clock gate of its own
+(``u_gate_ram`` in each counter, ``u_gate_sram`` in the write-back queue),
+enabled by the chip enable of the same cycle and forced on by ``scan_en``.
+An SRAM does nothing on an edge with chip enable low, so the function is
+unchanged. Each gate is proved as an enable, and the SRAM counter is proved
+equal to release 1.2's at full size (``make retime-induct``). The clock tree
+stage keeps feeding the SRAMs at the registers' level: the gate, sized to
+ICGx4, takes the tree's feed where the SRAM's own buffer did in release
+2.0.
+
+14.3 Spare Cells
+----------------
+
+Spare clusters stand among each level's registers, so that every register
+has a cluster within 20 um. The clusters are placed after global placement
+by ``flow/spares.tcl``, which groups the placed registers by k-means from
+the level's count, adds a cluster while a register lies beyond 17 um of
+every centre (legalization later moves registers by up to 2.7 um), and puts
+each cluster into the nearest 5.4 um window with free rows. The figures
+are given below.
+
+=================================  ==================  ==================
+Figure                             Partition           Top
+=================================  ==================  ==================
+Clusters                           16                  21
+Cells                              208                 273
+Cell area                          25.2 um2            33.1 um2
+Farthest register from a cluster   16.5 um             18.6 um
+95% of registers within            12.3 um             12.2 um
+=================================  ==================  ==================
+
+Each cluster holds the cells below. ASAP7 has no 2:1 multiplexer, so the
+AO22 with one of the inverters gives that function.
+
+=======================  =====  ==========================================
+Cell                     Count  Use
+=======================  =====  ==========================================
+NAND2x1_ASAP7_75t_R      2      gates
+NOR2x1_ASAP7_75t_R       1
+XOR2x1_ASAP7_75t_R       1
+XNOR2x1_ASAP7_75t_R      1
+INVx2_ASAP7_75t_R        2      inverters, one for the AO22 as a multiplexer
+BUFx2_ASAP7_75t_R        1      buffer
+AOI21x1_ASAP7_75t_R      1
+OAI21x1_ASAP7_75t_R      1
+AO22x1_ASAP7_75t_R       1      2:1 multiplexer with an inverter
+SDFHx1_ASAP7_75t_R       1      scan flop
+TIELOx1_ASAP7_75t_R      1      holds every spare input low
+=======================  =====  ==========================================
+
+Every spare input is tied to its cluster's tie cell, and every output is
+left open. The spare gates, tie cells and tie nets are dont_touch. The
+spare flops are not, because a dont_touch flop stops the tree builder. They
+take ``clk`` before the tree is built, so each ends on an ungated leaf, are
+stitched into the level's chains by place like every other scan flop, and
+are kept out of sizing and removal by a list that every repair stage checks
+before it writes its database. A flop used by a later fix then needs no new
+clock wire and stays tested. The AO22 and the flop have five or more signal
+pins and get the rule's padding (32 spares in the partition and 42 at the
+top). The partition's starting utilization in release 1.2's outline, spares
+included, is 52.6%, within the floorplan check's 1.0 point of 52%. The
+spares' clock and leakage are counted in the power figures below.
+
+The partition's eight chains grow from 657 to 659 flops, and the top's own
+four chains from 865, 866, 865 and 865 to 871, 869, 872 and 870 flops. The hand-off lists every
+spare (instance, cell, place, tie net, chain and position) in
+``LEVEL_spares.tsv``.
+
+14.4 Results and Margins
+------------------------
+
+Release 2.1's figures (run r15) are given below against release 2.0's
+(run r12), at 909 ps unless stated. Both power goals are met, and every
+margin that section 13 sets still holds: setup and hold at both periods in
+every mode, the skew classes with 5 ps to spare at SS, TT and FF, the IR
+shares and the port budgets.
+
+=======================================  ====================  ====================
+Figure                                   Release 2.0           Release 2.1
+=======================================  ====================  ====================
+Partition power                          24.70 mW              19.17 mW
+Top power with six partitions            152.14 mW             118.98 mW
+Partition power at 1.0 GHz               22.51 mW              17.48 mW
+Top power at 1.0 GHz                     138.64 mW             108.46 mW
+Partition setup, hold at SS              +32.2, +5.1 ps        +25.1, +7.0 ps
+Top setup, hold                          +36.1, +2.4 ps        +4.1, +7.5 ps
+Flat setup at SS, hold at FF             +21.6, +5.0 ps        +8.9, +7.9 ps
+Skew classes at SS                       46.8, 4.0, 20.1 ps    50.7, 6.9, 16.2 ps
+Skew classes at FF                       28.5, 8.6, 16.6 ps    30.9, 7.4, 12.0 ps
+Static IR drop, partition and top        0.82%, 0.74%          0.90%, 0.62%
+Partition starting utilization           52.2%                 52.6%
+=======================================  ====================  ====================
+
+Two margins became thinner, although both are met. The top's setup at
+909 ps is +4.1 ps on the snoop ports into each partition's S0 gate register,
+because synthesis now builds the partition's 34-bit compare two cells
+deeper, so the partition's view asks about 209 ps of setup at ``snp_addr``
+at SS instead of about 104 ps. The partition's IR drop is 0.90% of its 1.0%
+share.
+
+The spares' and the SRAM gates' own power is counted in these figures.
+The sizing of the partition clock pins' last delay stages is evened at SS
+and FF together on the routed top, because the spares moved the pins'
+spread at FF to 11.2 ps, over its class's 10 ps with the spare, when the
+stages were sized at SS alone.

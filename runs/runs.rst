@@ -270,6 +270,36 @@ fill.
      - 3 tracks on 3 edges
      - 0
      - 1,830.8 at synthesis
+   * - r14
+     - both
+     - 1bcb890, release 2.0's databases
+     - power breakdown only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r15
+     - scrb_subch
+     - 2b5189e, SRAM clock gates and spares
+     - GDS, recorded sign-off runs
+     - +25.1
+     - 0
+     - +7.0
+     - none
+     - 0
+     - 4,846.2 at synthesis
+   * - r15
+     - scrb_top
+     - 2b5189e, SRAM clock gates and spares
+     - GDS, recorded sign-off runs
+     - +4.1
+     - 0
+     - +7.5
+     - none
+     - 0
+     - 1,830.8 at synthesis
 
 The records of the runs that decided something are in this folder. Runs r01 to
 r03: Trial Placement covers the first placements of both levels, the patrol
@@ -293,7 +323,11 @@ Closure Runs of the 1.1 GHz Grade the runs that led to the freeze, and Run
 r12: The 1.1 GHz Grade on the Frozen RTL its recorded sign-off runs at 909
 ps and at 1.0 GHz, the own checks and the hand-off. Run r13: Release 2.0,
 the 1.1 GHz Grade covers the release runs on a clean clone, whose layouts
-equal run r12's byte for byte. Runs r10 to r13 are at 909 ps. From r04 on, the
+equal run r12's byte for byte. Run r14: Power Baseline of Release 2.0
+breaks release 2.0's power down by figure, unit and clock gating, and Run
+r15: Power Recovery and Spare Cells of Release 2.1 covers the SRAM clock
+gates, the spare clusters, the closure changes that they asked for and the
+recorded sign-off runs. Runs r10 to r15 are at 909 ps. From r04 on, the
 slacks are the sign-off command's (or the flow's or flat timing's where the
 row says so), on extracted parasitics with propagated
 clocks, and overflow is global routing's count before detailed routing, which

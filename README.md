@@ -9,107 +9,119 @@ the clocking. Each partition decodes eight RS(10,8) codewords a line,
 returns corrected halves at one a cycle, writes corrected lines back behind
 a host-write snoop, and counts errors per rank, device, bank and row.
 
-Release 2.0 is the 1.1 GHz speed grade (909 ps core clock) for a controller
-paired with DDR5-8800. It has release 1.2's function cycle for cycle at
-every port, is laid out again at both levels with RTL changes for timing,
-and keeps release 1.2's outlines, pins, pin order, layers and power grid, so
-it drops into the chip's floorplan unchanged. The same databases are also
-signed off as the 1.0 GHz part. Release 1.2 (1.0 GHz, with patrol pass
-completion made as a functional ECO) stays buildable from its own commit.
+Release 2.1 is a base-layer release of the 1.1 GHz speed grade (909 ps
+core clock) for a controller paired with DDR5-8800. It has release 1.2's
+function cycle for cycle at every port, keeps release 1.2's outlines, pins,
+pin order, layers and power grid, so it drops into the chip's floorplan
+unchanged, and is also signed off as the 1.0 GHz part. Against release 2.0
+it draws about 22% less power on the sustained workload, because each SRAM's
+clock now stops in cycles without an access, and both levels carry spare
+cells for metal-only fixes. Release 2.0 and release 1.2 stay buildable from
+their own commits.
 
-![Top level by unit, 1.1 GHz grade (run r12)](runs/scrb_top_units_r12.png)
+![Partition by unit with its spare clusters, release 2.1 (run r15)](runs/scrb_subch_units_r15.png)
 
 ## Targets and results
 
-The table gives each target of the grade against the figure measured on the
-grade's databases at 909 ps, beside the figure of the same databases timed
-as the 1.0 GHz part. Sign-off figures come from the sign-off command's runs
-of `signoff/scrb_subch_1100.toml`, `signoff/scrb_top_1100.toml`,
-`signoff/scrb_subch.toml` and `signoff/scrb_top.toml`, recorded in
-`runs/signoff.csv` by run r12 (Run r12: The 1.1 GHz Grade on the Frozen
-RTL), and own-check figures from `make checks` on the same databases. The
-release runs of run r13 (Run r13: Release 2.0, the 1.1 GHz Grade) rebuilt
-the same layouts byte for byte on a clean clone and gave every figure
-again.
+The table gives each target of the grade against the figure measured on
+release 2.1's databases at 909 ps, beside release 2.0's figure and the
+figure of the same databases timed as the 1.0 GHz part. Sign-off figures
+come from the sign-off command's runs of `signoff/scrb_subch_1100.toml`,
+`signoff/scrb_top_1100.toml`, `signoff/scrb_subch.toml` and
+`signoff/scrb_top.toml`, recorded in `runs/signoff.csv` by run r15 (Run
+r15: Power Recovery and Spare Cells of Release 2.1), and own-check figures
+from `make checks` on the same databases. Release 2.0's figures are run
+r12's, which the release runs of run r13 gave again.
 
-| Target | Limit | Grade at 909 ps | Same databases at 1.0 GHz | Run |
-|---|---|---|---|---|
-| Setup at SS, partition, functional mode | >= 0 | +32.2 ps | +70.2 ps | r12 |
-| Setup at SS, top (partitions by their views) | >= 0 | +36.1 ps | +127.1 ps | r12 |
-| Hold, both levels, all three modes, SS/TT/FF | >= 0 | partition +5.1 ps, top +2.4 ps | partition +5.1 ps, top +2.4 ps | r12 |
-| AXI4-Lite and `irq`, 1.0 ns at the `axi_clk_out` pin, 20 fF | met at SS, TT, FF | met; read back from the top's views in all three modes | met | r12, `make handoff` |
-| Flat setup and hold across the hierarchy | >= 0 at SS, TT, FF | setup +21.6 ps (SS), hold +5.0 ps (FF) | not measured | r12, `make checks` |
-| Core-clock skew across the hierarchy | <= 100 ps | 86.4 ps (SS), 65.2 (TT), 56.0 (FF) | same tree | r12, `make checks` |
-| Skew classes (specification, section 13.4), 5 ps spare | 65, 15 and 30 ps | 46.8, 4.0 and 20.1 ps (SS); 28.5, 8.6 and 16.6 ps (FF) | same tree | r12, `make checks` |
-| Port registers' skew (sign-off clocks check) | 5% of the period | met (45.5 ps bar) | met (50 ps bar) | r12 |
-| Read throughput (`bench_read_gbps` / period) | >= 35.2 GB/s | 35.204 GB/s (32 bytes a cycle) | 32.0 GB/s | r12 |
-| Read-return latency | 5 cycles, as release 1.2 | 5 cycles, lockstep with release 1.2 | same | `make lockstep` |
-| Function against release 1.2, every port, every cycle | equal | equal on 16 runs, 633,345 cycles | same RTL | `make lockstep` |
-| Partition starting utilization in release 1.2's outline | 52% +- 1.0 | 52.2% | same | r12, `make check` |
-| Partition cells | about 22,000 (ceiling 44,000) | 18,631 at synthesis | same | r12 |
-| Top's own cells | about 13,000 (ceiling 26,000) | 12,109 at synthesis | same | r12 |
-| Abstracts against release 1.2 | equal pin for pin, same outline | equal, 1,245 and 6,637 pins | same | `make lef-check` |
-| SLVT share of cells | <= 28% (plan well under 10%) | 1.8% over all levels (partition 2.1%, top 0.4%) | same | r12, `make checks` |
-| Static IR drop, share of a level | <= 1.0% per rail | passed, SRAM powers 4.4, 2.2, 1.1 mW | passed | r12 |
-| Manufacturability rules report | clean | clean at both levels | same | r12 |
-| DRC, LVS | clean | clean at both levels | same | r12 |
-| Mutants caught | bars of the sign-off command | passed at both levels; with the extra bench the top's draw leaves 1 survivor, which no port shows | same RTL | r12, CI |
+| Target | Limit | Release 2.1 at 909 ps | Release 2.0 at 909 ps | Release 2.1 at 1.0 GHz | Run |
+|---|---|---|---|---|---|
+| Power on the sustained workload, partition | <= 23.46 mW at 909 ps | 19.17 mW | 24.70 mW | 17.48 mW (2.0: 22.51) | r15, r12 |
+| Power on the sustained workload, top with six partitions | <= 144.5 mW at 909 ps | 118.98 mW | 152.14 mW | 108.46 mW (2.0: 138.64) | r15, r12 |
+| Setup at SS, partition, functional mode | >= 0 | +25.1 ps | +32.2 ps | +65.0 ps | r15 |
+| Setup at SS, top (partitions by their views) | >= 0 | +4.1 ps | +36.1 ps | +95.1 ps | r15 |
+| Hold, both levels, all three modes, SS/TT/FF | >= 0 | partition +7.0 ps, top +7.5 ps | partition +5.1 ps, top +2.4 ps | same | r15 |
+| AXI4-Lite and `irq`, 1.0 ns at the `axi_clk_out` pin, 20 fF | met at SS, TT, FF | met; read back from the top's views in all three modes | met | met | r15, `make handoff` |
+| Flat setup and hold across the hierarchy | >= 0 at SS, TT, FF | setup +8.9 ps (SS), hold +7.9 ps (FF) | +21.6 ps, +5.0 ps | not measured | r15, `make checks` |
+| Core-clock skew across the hierarchy | <= 100 ps | 85.3 ps (SS), 65.4 (TT), 57.1 (FF) | 86.4, 65.2, 56.0 ps | same tree | r15, `make checks` |
+| Skew classes (specification, section 13.4), 5 ps spare | 65, 15 and 30 ps | 50.7, 6.9 and 16.2 ps (SS); 30.9, 7.4 and 12.0 ps (FF) | 46.8, 4.0, 20.1 (SS); 28.5, 8.6, 16.6 (FF) | same tree | r15, `make checks` |
+| Port registers' skew (sign-off clocks check) | 5% of the period | met (45.5 ps bar) | met | met (50 ps bar) | r15 |
+| Read throughput (`bench_read_gbps` / period) | >= 35.2 GB/s | 35.204 GB/s (32 bytes a cycle) | 35.204 GB/s | 32.0 GB/s | r15 |
+| Function against release 1.2, every port, every cycle | equal | equal on 16 runs, 633,345 cycles | equal | same RTL | `make lockstep` |
+| Spare cells, every register near a cluster | about 16 and 20 clusters, about 20 um | 16 clusters (208 cells), farthest register 16.5 um; top 21 clusters (273 cells), 18.6 um | none | same | r15, `make check-spares` |
+| Partition starting utilization in release 1.2's outline | 52% +- 1.0 | 52.6% with spares | 52.2% | same | r15, `make check` |
+| Partition cells | about 22,000 (ceiling 44,000) | 18,779 at synthesis | 18,631 | same | r15 |
+| Top's own cells | about 13,000 (ceiling 26,000) | 12,109 at synthesis | 12,109 | same | r15 |
+| Abstracts against release 1.2 | equal pin for pin, same outline | equal, 1,245 and 6,637 pins | equal | same | `make lef-check` |
+| SLVT share of cells | <= 28% (plan well under 10%) | 1.6% over all levels | 1.8% | same | r15, `make checks` |
+| Static IR drop, share of a level | <= 1.0% per rail | partition 0.90%, top 0.62% | 0.82%, 0.74% | 0.82%, 0.57% | r15 |
+| Manufacturability rules report, DRC, LVS | clean | clean at both levels | clean | same | r15 |
+| Mutants caught | bars of the sign-off command | passed; survivors 99 and 107 (partition) and 92 (top, with the extra bench) | passed | same RTL | r15 |
 
-Power on the workload is 24.7 mW for a partition and 152.1 mW for the top
-with its six partitions at 909 ps (22.5 mW and 138.6 mW at 1.0 GHz). The
-SRAMs have a typical view only, so every figure that rests on them is an
-estimate.
+The SRAMs have a typical view only, so every figure that rests on them is
+an estimate. Their model draws its clock energy on every edge whether or
+not chip enable is high, so the saving is the one that the model counts.
 
 ## Status
 
-Release 2.0 is commit 1bcb890. On a clean clone of it, `make signoff`
-built both levels at 909 ps and gave SIGNOFF PASS for the four
-configurations, with every own check `ok`, every bad input failing and the
-lockstep comparison `ok`. `signoff run NAME.toml --release` then gave
-SIGNOFF PASS on each of the four configurations (29 and 30 checks passed),
-and `make handoff` read the views back in all three modes at SS, TT and FF
-(Run r13: Release 2.0, the 1.1 GHz Grade). The grade is signed off at both
-levels in the functional, shift and capture modes, at 909 ps and as the
-1.0 GHz part. The later commits add the counter units' induction proofs and
-records only, and change nothing that the release builds.
+Release 2.1 is not released yet: its layouts passed every sign-off run and
+own check in the working build (run r15), and the release runs on a clean
+clone are still to be made. Release 2.0 is commit 1bcb890 (Run r13:
+Release 2.0, the 1.1 GHz Grade).
 
-Closed for the grade: release 1.2's patches folded into `rtl/`, `tb/` and
-`model/`; the lockstep comparison with release 1.2's RTL and its bad input;
-the four RTL changes for timing (specification, section 13.3) with the
-grade's RTL freeze; constraints at 909 ps with the 1.0 GHz part by
-`CLK_PERIOD_PS`; both levels laid out again in release 1.2's outlines and
-pins; skew classes derived again; hand-off views, read-back and chain order;
-integration notes (section 16); the counter flags' proof against release
-1.2 by induction.
+Closed for release 2.1: the lock with the power goals; the power breakdown
+of release 2.0 by figure, unit and clock gating (`make power-breakdown`,
+Run r14); the SRAM clock gates, proved as enables; the spare clusters at
+both levels with their check, list, pictures and hand-off table; the SRAM
+counter's proof against release 1.2 at full size, by induction with one
+tracked SRAM word (`make retime-induct`), which closes the last pending
+row; the hand-off views and read-back; integration notes (section 17).
 
 Open, with their figures in the run records:
 
-* The SRAM counter's equivalence proof against release 1.2 ends undecided
-  (exit 2) in both configurations (`make retime-open`). The induction proof
-  that stands in for it covers the bank counter in full and the row counter
-  at 7 of its 8 index bits (`make retime-induct`, `tb/pending`, and
-  Friarbird-SCRB Counter Proofs by Induction, sections 1 and 4). The unit
-  passes the testbench at both levels and the lockstep comparison. The
-  counter flags' equivalence proof ends undecided as well, and their
-  induction proof is complete. The decoder and walker proofs pass (`make
-  retime-proved`). At release 2.0's commit the open list still named both
-  counter proofs.
-* Of the five mutant survivors of run r12 (within the sign-off command's
-  bars), the walker's end compare and the bank refresh step are caught by
-  the extra bench `tests/extra/scrb_extra_tb.sv`, which `make signoff`
-  counts (the top then leaves only survivor 92). The sign-off command does
-  not count an extra bench at a release, so the release runs of the top show
-  survivors 1, 92 and 98. Survivors 92, 99 and 107 change no port in any run
-  (Friarbird-SCRB Extra Testbench, section 5).
-* Global routing of the top leaves 3 gcell edges one track over capacity;
-  detailed routing and DRC are clean (Run r12, section 6).
-* The top's hold slack is +2.4 ps, the thinnest figure.
+* Release 2.1 has no release runs yet. Its commit, the clean-clone runs
+  with the release bars and the hand-off of the release are still to come.
+* The top's setup slack at 909 ps is +4.1 ps, against +36.1 ps in release
+  2.0, and flat setup is +8.9 ps against +21.6 ps. The worst paths run from
+  the snoop ports (`mc*_snp_addr`) into each partition's S0 gate register
+  (`u_wbq.snoop_gate`). Synthesis now builds the 34-bit compare in six
+  cells where release 2.0 had four, and the partition's SS view asks about
+  209 ps of setup at `snp_addr` instead of about 104 ps (Run r15,
+  section 7). The path meets its budget, but the margin is thinner.
+* Only the first lever of the specification, section 14.2, was made. The
+  others (registers clocked while holding, the tree, sizes, data gating)
+  are estimated at up to 0.8 mW a partition and are not made. The top's
+  own power is 3.96 mW, not the 3.74 mW of the goal's derivation; the
+  top's goal is met by the partitions.
+* The partition's static IR drop is 0.90% of its 1.0% share at 909 ps,
+  against 0.82% in release 2.0.
+* The equivalence checker still ends undecided on both counter units, which
+  are proved equal to release 1.2 by induction instead (`make
+  retime-induct`). The proofs assume `scan_en` low and equal power-up in
+  both copies, and their SRAM model is written to match `macros/`, which is
+  not proved.
+* The mutant survivors 92, 99 and 107 change no port in any run
+  (Friarbird-SCRB Extra Testbench, section 5). The sign-off command does
+  not count the extra bench at a release, so a release run of the top can
+  show more survivors (release 2.0's showed 1, 92 and 98).
 * Carried from release 1.2: the top's timing models relate the AXI and
-  `irq` arcs to `clk` and read those ports 31 to 47 ps harsher than flat
-  timing; the skew check measures the functional mode only.
+  `irq` arcs to `clk` and read those ports 34 to 60 ps harsher than flat
+  timing in release 2.1's read-back (the model's AXI hold at FF is +1.2 ps,
+  flat timing's +39.4 ps); the skew check measures the functional mode
+  only.
 * The testbench's exact-cycle checks of `PAT_DONE` rest on three latencies
   measured on the RTL, and run with `pat_ready` held high (Friarbird-SCRB
   Release 1.2 Testbench Change, section 6).
+
+## Release 2.0 (earlier)
+
+Release 2.0 is commit 1bcb890, the 1.1 GHz speed grade of release 1.2,
+laid out again at both levels with RTL changes for timing. Its release runs
+are recorded in Run r13. Its commit carries the limits that it was signed
+off against, which have no power goal, and a rebuild of release 2.0 from
+that commit is judged against them: `make signoff` and `make handoff` in a
+checkout of 1bcb890. The later limits add the power goals of release 2.1
+(23.46 and 144.5 mW at 909 ps), which release 2.0 does not meet (24.70 and
+152.14 mW), so release 2.0 is not judged against them.
 
 ## Release 1.2 (earlier)
 
@@ -183,11 +195,11 @@ The test command is
 
     make ci
 
-On a fresh clone with an empty home folder it took 18.7 minutes (1,124 s)
-at commit 56c63ac. It runs the sign-off command's lock, design,
+On a fresh clone with an empty home folder it took 19.1 minutes (1,145 s)
+at commit 8f17e66. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks of the grade's configurations, side by
-side with the partition's flow to detailed placement at 909 ps,
-equivalence of its netlist with its RTL, the floorplan and scan check (and
+side with the partition's flow to detailed placement at 909 ps (spare
+cells included), equivalence of its netlist with its RTL, the floorplan and scan check (and
 its failure on a bad input), the sign-off command's early run on the
 placed partition, the lockstep comparison with release 1.2's RTL (after its
 bad input has failed) and the proofs of the decoder and walker against
@@ -198,9 +210,12 @@ and runs the four configurations (`signoff/scrb_subch_1100.toml`,
 `signoff/scrb_top_1100.toml`, then `signoff/scrb_subch.toml` and
 `signoff/scrb_top.toml`, which time the same databases at 1.0 GHz with
 `CLK_PERIOD_PS=1000`), the project's own checks (`make checks`, with
-`make checks-bad` failing on bad inputs), `make lockstep` and the counter
-units' induction proofs (`make retime-induct`, with `make retime-induct-bad`
-failing on bad copies).
+`make checks-bad` failing on bad inputs), `make lockstep` and the induction
+proofs of the counter units and the SRAM clock gates (`make
+retime-induct`, with `make retime-induct-bad` failing on bad copies). `make
+check-spares` judges the spare cells on the final databases (part of `make
+checks`), and `make power-breakdown` breaks the sign-off runs' power down by
+figure, unit and clock gating.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make handoff` writes the
 hand-off views with the chain order and reads them back, `make lef-check`
 compares both abstracts with release 1.2's pin tables (`make lef-check-bad`
@@ -209,9 +224,11 @@ path-classes` groups the placed paths by unit, `make worst-paths` lists the
 worst paths of each level and mode, and `make pictures-review` draws the
 layouts by unit, the top strip, the clock trunk and the congestion map.
 
-Earlier releases are built from their own commits: release 1.2 from
-04dc4ed (`make signoff`, `make eco-handoff`), release 1.1 from a63ba58 and
-release 1.0 from 286a80d (`make signoff`, `make handoff`).
+Earlier releases are built from their own commits and judged against the
+limits that each commit carries: release 2.0 from 1bcb890 (`make signoff`,
+`make handoff`), release 1.2 from 04dc4ed (`make signoff`, `make
+eco-handoff`), release 1.1 from a63ba58 and release 1.0 from 286a80d (`make
+signoff`, `make handoff`).
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD and KLayout for pictures, Verilator, `patch`, the SMT solver Z3 for
@@ -232,7 +249,7 @@ run. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 | `murphi/` | Protocol models of the write-back queue and snoop |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout scripts, one a stage, and level settings |
-| `scripts/` | Own checks: floorplan, flat timing, skew, SLVT, rules, four-state, scan, pin tables |
+| `scripts/` | Own checks: floorplan, flat timing, skew, SLVT, rules, four-state, scan, spares, pin tables, power breakdown |
 | `signoff/`, `designs/` | Sign-off configurations and design descriptions |
 | `views/` | Release 1.2's pin tables of both abstracts |
 | `eco/` | Testbench notes of the release 1.2 ECO |
