@@ -19,7 +19,7 @@ SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` ran the four configurations, which
 wrote ``runs/signoff.csv``, followed by the own checks, their bad inputs,
 the lockstep comparison and the induction proofs. ``make handoff`` read the
 same databases. The baseline is release 2.0's (Run r14: Power Baseline of
-Release 2.0). The release runs on a clean clone are not made yet.
+Release 2.0). The release runs on a clean clone are run r16.
 
 2 The SRAM Clock Lever
 ======================
@@ -230,4 +230,4 @@ was clean at both levels.
   enable, so the saving is what the kit's model counts. A real macro draws
   less on an edge with chip enable low, and its saving from the gate would
   be smaller.
-* The release runs on a clean clone are not made.
+* The release runs on a clean clone are recorded in run r16, not here.

@@ -300,6 +300,26 @@ fill.
      - none
      - 0
      - 1,830.8 at synthesis
+   * - r16
+     - scrb_subch
+     - 488f7b9, release 2.1
+     - GDS, release sign-off runs on a clean clone
+     - +25.1
+     - 0
+     - +7.0
+     - none
+     - 0
+     - 4,846.2 at synthesis
+   * - r16
+     - scrb_top
+     - 488f7b9, release 2.1
+     - GDS, release sign-off runs on a clean clone
+     - +4.1
+     - 0
+     - +7.5
+     - none
+     - 0
+     - 1,830.8 at synthesis
 
 The records of the runs that decided something are in this folder. Runs r01 to
 r03: Trial Placement covers the first placements of both levels, the patrol
@@ -327,7 +347,9 @@ equal run r12's byte for byte. Run r14: Power Baseline of Release 2.0
 breaks release 2.0's power down by figure, unit and clock gating, and Run
 r15: Power Recovery and Spare Cells of Release 2.1 covers the SRAM clock
 gates, the spare clusters, the closure changes that they asked for and the
-recorded sign-off runs. Runs r10 to r15 are at 909 ps. From r04 on, the
+recorded sign-off runs. Run r16: Release 2.1, Power Recovery and Spare
+Cells covers the release runs on a clean clone, whose layouts equal run
+r15's byte for byte. Runs r10 to r16 are at 909 ps. From r04 on, the
 slacks are the sign-off command's (or the flow's or flat timing's where the
 row says so), on extracted parasitics with propagated
 clocks, and overflow is global routing's count before detailed routing, which

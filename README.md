@@ -63,10 +63,18 @@ not chip enable is high, so the saving is the one that the model counts.
 
 ## Status
 
-Release 2.1 is not released yet: its layouts passed every sign-off run and
-own check in the working build (run r15), and the release runs on a clean
-clone are still to be made. Release 2.0 is commit 1bcb890 (Run r13:
-Release 2.0, the 1.1 GHz Grade).
+Release 2.1 is commit 488f7b9. On a clean clone of it, with empty home and
+build folders, `make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` built
+both levels, whose final DEFs equal run r15's byte for byte, and gave
+SIGNOFF PASS with the release bars on each of the four configurations
+(29 and 30 checks passed, the lock compared in every run and every main
+figure within 2% of run r15's record), with every own check `ok`, every bad
+input failing, the lockstep comparison and the induction proofs `ok`. `make
+handoff` read the views back in all three modes at SS, TT and FF, and `make
+lef-check` found both abstracts equal to release 1.2's (Run r16: Release
+2.1, Power Recovery and Spare Cells). Release 2.1 is signed off at both
+levels in the functional, shift and capture modes, at 909 ps with the power
+goals and as the 1.0 GHz part. The later commits add records only.
 
 Closed for release 2.1: the lock with the power goals; the power breakdown
 of release 2.0 by figure, unit and clock gating (`make power-breakdown`,
@@ -78,8 +86,6 @@ row; the hand-off views and read-back; integration notes (section 17).
 
 Open, with their figures in the run records:
 
-* Release 2.1 has no release runs yet. Its commit, the clean-clone runs
-  with the release bars and the hand-off of the release are still to come.
 * The top's setup slack at 909 ps is +4.1 ps, against +36.1 ps in release
   2.0, and flat setup is +8.9 ps against +21.6 ps. The worst paths run from
   the snoop ports (`mc*_snp_addr`) into each partition's S0 gate register
@@ -101,8 +107,8 @@ Open, with their figures in the run records:
   not proved.
 * The mutant survivors 92, 99 and 107 change no port in any run
   (Friarbird-SCRB Extra Testbench, section 5). The sign-off command does
-  not count the extra bench at a release, so a release run of the top can
-  show more survivors (release 2.0's showed 1, 92 and 98).
+  not count the extra bench at a release, so the release run of the top
+  shows survivors 1, 92 and 98, as release 2.0's did.
 * Carried from release 1.2: the top's timing models relate the AXI and
   `irq` arcs to `clk` and read those ports 34 to 60 ps harsher than flat
   timing in release 2.1's read-back (the model's AXI hold at FF is +1.2 ps,
