@@ -1,0 +1,338 @@
+diff -ruN a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -155,7 +155,7 @@
+ ``walk_addr`` into the buffer in every cycle with both high, so the walker
+ lowers ``walk_valid`` or presents the next address in the cycle after each
+ transfer. ``walk_valid`` falls without a transfer only when the walker is
+-disabled.
++disabled or, from revision 3, when ``PAT_HOLD`` is set (section 4.9).
+ 
+ 3 Registers
+ ===========
+@@ -191,9 +191,12 @@
+ ===============  ======================  ========  ============================
+ 0x0000           ID                      RO        [31:16] block code
+                                                    16'h5C2B, [15:0] revision
+-                                                   2 (1 before release 1.2)
++                                                   3 (2 in releases 1.2 to
++                                                   2.1, 1 before)
+ 0x0004           STATUS                  RO        [0] core in reset
+-0x0008           CTRL                    RW        [0] TICK_EN, reset 0
++0x0008           CTRL                    RW        [0] TICK_EN, reset 0,
++                                                   [1] PAT_HOLD, reset 0
++                                                   (revision 3)
+ 0x000C           TICK_DIV                RW        [15:0] reference periods a
+                                                    tick, 0 stops ticks
+ 0x0010           IRQ_STATUS              RO, W1C   [0] LOG_NONEMPTY (level,
+@@ -229,12 +232,20 @@
+ 0x1000 (N+1)     Partition N window      RW        4 KB, section 3.4
+ ===============  ======================  ========  ============================
+ 
+-WC means that any write clears the register. The walker's use of its
+-registers is given in the specification, section 6.1. ``PAT_DONE``,
++WC means that any write clears the register. RC means that a read returns
++the value and clears the register in the same cycle, and that a write
++changes nothing. The walker's use of its registers is given in the
++specification, section 6.1. ``PAT_DONE``,
+ ``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]`` and revision 2 of ``ID`` are new in
+ release 1.2 (section 4.8). ``LOG_DATA0`` and
+ ``LOG_DATA1`` read as zero when the log is empty.
+ 
++Revision 3 of the function is release 2.2. It adds ``PAT_HOLD`` (section
++4.9) and revision 3 of ``ID`` at the top, and ``STATUS[2]`` and the
++read-to-clear copies of the statistics in each partition (section 3.4).
++Every ``CTRL`` write loads both of its bits, so a write that changes
++``TICK_EN`` must carry the wanted ``PAT_HOLD`` as well.
++
+ 3.3 Event kinds
+ ---------------
+ 
+@@ -262,6 +273,8 @@
+                                                    [1] CNT_EN, reset 1
+ 0x004            STATUS                  RO        [0] CLEARING (sweep),
+                                                    [1] queue empty,
++                                                   [2] patrol read pending
++                                                   (revision 3),
+                                                    [13:8] queued entries
+ 0x008            RD_THRESH               RW        [7:0], 0 is off
+ 0x00C            BANK_THRESH             RW        [9:0], 0 is off
+@@ -283,11 +296,27 @@
+                                                    i = {rank, bank}
+ 0x400 + 4i       ROW_ENTRY[i]            RW        [31] valid, [30:16] tag,
+                                                    [7:0] count, i = row index
++0x820 + 4i       Copy of statistic i     RC        Statistic at 0x020 + 4i,
++                                                   i = 0 to 7 (revision 3)
+ ===============  ======================  ========  ============================
+ 
+ The statistics are 32 bits wide and saturate. ``CNT_DROP`` can rise by two and
+ ``EVT_DROP`` by three in one cycle.
+ 
++From revision 3 each statistic can also be read at its copy, 0x800 above it,
++which the top reaches at ``0x1000 (N+1) + 0x820 + 4i`` for statistic i of
++partition N (``LINES_CLEAN`` is i = 0). A read of the copy returns the count
++and clears the statistic in the same cycle. A write to a copy changes nothing
++and answers OKAY. A write of any value to the statistic itself still clears
++it, and a read of the statistic clears nothing. A clear keeps the increment
++of its own cycle (section 4.4), so no increment is lost between one read of
++the copy and the next unless the statistic saturates in between.
++
++``STATUS[2]`` (revision 3) is the partition's ``pat_valid`` in the cycle in
++which the read is performed. It reads 1 while the patrol buffer holds an
++offer that the controller has not yet taken on ``pat_*``. The buffer's second
++entry is full only while its head is, so a 0 means that the buffer is empty.
++
+ A read of ``BANK_COUNT`` or ``ROW_ENTRY`` returns the count decayed to the
+ current epoch and reads zero in the epoch field (bits [19:10] of a bank entry,
+ [15:8] of a row entry). A write stores the fields in the table with the
+@@ -400,8 +429,12 @@
+ --------------------------------
+ 
+ The cycles in which line results, ticks and register writes reach these
+-registers are given in the specification, section 5.7. Where they meet in one
+-cycle, the outcome is as follows.
++registers are given in the specification, section 5.7. A read of a
++statistic's copy clears the statistic in the cycle in which a write would
++(revision 3). An increment of a statistic is registered once before it is
++added, and it meets a clear in the cycle in which it is added (the end of
++V+2 for the line statistics). Where they meet in one cycle, the outcome is as
++follows.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -417,8 +450,19 @@
+      - The flag stays set
+    * - Increment that reaches the threshold while the flag is set
+      - No event
+-   * - Write to a statistic with an increment of that statistic
+-     - Cleared, the increment is lost
++   * - Clear of a statistic, by a write to it or a read of its copy, with
++       an increment of that statistic (revision 3)
++     - The statistic takes the increment, so it reads 1 afterwards, and up to
++       2 for ``CNT_DROP`` and 3 for ``EVT_DROP``. A read of the copy returns
++       the count without it. Before revision 3 the increment was lost.
++   * - Clear of a statistic that reads 0xFFFFFFFF (revision 3)
++     - The statistic takes the increment of its cycle, 0 to 3, as after any
++       clear
++   * - Core reset in the cycle of a clear (revision 3)
++     - The reset wins, and the statistic and its registered increment are 0
++   * - Read of a statistic, or write to a copy, with an increment (revision
++       3)
++     - Nothing is cleared, and the statistic takes the increment
+ 
+ 4.5 Register bus and resets
+ ---------------------------
+@@ -589,7 +633,8 @@
+ The bit sets when the last offer enters the partition's two-entry patrol
+ buffer, before the controller has issued that read on ``pat_*``. Firmware
+ that needs the read itself done must allow for the two reads that the buffer
+-can hold.
++can hold. From revision 3 it can set ``PAT_HOLD`` and wait for ``STATUS[2]``
++of the partition to read 0 (section 4.9).
+ 
+ A range written while the walker runs is used from its next step (section
+ 6.1 of the specification), so a pass end after such a write can cover a range
+@@ -636,3 +681,88 @@
+    * - AXI reset alone
+      - ``PAT_DONE`` keeps its bits, and a pass end in the reset still sets
+        its bit
++
++4.9 Patrol hold
++---------------
++
++This section is new in revision 3. ``PAT_HOLD`` takes its new value at the
++end of the cycle in which the register file performs the ``CTRL`` write
++(specification, section 6.2). After a write in cycle W that sets it, the hold
++acts from cycle W+1, and an offer taken in cycle W counts as usual. After a
++write in cycle W' that clears it, the hold still acts in cycle W', so no offer
++is taken in that cycle, and it ends in cycle W'+1.
++
++While the hold acts, ``walk_valid`` is low at every partition and every
++walker sees ``walk_ready`` low, so no offer is taken. The walkers keep their
++addresses, ``PAT_CUR`` and their pass state, and their interval counts go on.
++After an offer taken in cycle a, a walker raises its next offer in cycle a+1
++at ``PAT_INTERVAL`` 0 or 1, and in cycle a+n at ``PAT_INTERVAL`` n above 1
++(specification, section 6.1). An offer raised while the hold acts is
++presented in cycle W'+1 and can be taken from that cycle on. The next
++interval is counted from the cycle in which that offer is taken.
++
++The cycle in which the next offer is presented after a take in cycle a is
++given below, for a hold set in cycle W and cleared in cycle W' with no other
++take between.
++
++=====================================  ===============  ======================
++Hold                                   Interval 0, 1    Interval n above 1
++=====================================  ===============  ======================
++None                                   a+1              a+n
++Set in cycle a, the cycle of the       W'+1             a+n, or W'+1 if that
++take                                                    is later
++Set and cleared within a+1 to a+n-1    --               a+n
++Set within a+1 to a+n-1, cleared in    --               W'+1
++a+n or later
++Set while the offer is presented and   W'+1             W'+1
++not yet taken
++=====================================  ===============  ======================
++
++In the last case the offer is presented until cycle W, withheld from W+1 to
++W', and presented again with the same address from W'+1.
++
++The outcomes where the hold meets walker writes, pass ends and resets are as
++follows.
++
++.. list-table::
++   :header-rows: 1
++   :widths: 50 50
++
++   * - Case
++     - Outcome
++   * - ``PAT_CTRL`` write of 1 to a disabled walker in cycle E while the
++       hold acts
++     - The start address is loaded and the interval counted from cycle E as
++       usual. The first offer is presented in E+1 at interval 0 or 1 and in
++       E+n above, or in W'+1 if that is later.
++   * - ``PAT_CTRL`` enable cleared while the hold acts
++     - The offer is withdrawn as without the hold and ends no pass, and
++       nothing is presented when the hold ends
++   * - Any other walker register write while the hold acts
++     - Acts as without the hold. A held offer ends a pass if its address is
++       equal to or above the end address that stands when it is taken.
++   * - ``CTRL`` write and walker register write in one cycle
++     - Can't occur, because the register file performs one access at a
++       time
++   * - Pass-ending offer taken in cycle W, the cycle of the write that sets
++       the hold
++     - The offer counts, the ``PAT_DONE`` bit sets in cycle W+2, and the
++       partition still issues the read on ``pat_*``
++   * - Pass-ending offer raised while the hold acts
++     - The pass ends when the offer is taken after the hold, and the bit sets
++       two cycles after that take
++   * - Write of 1 to ``PAT_HOLD`` while it is 1
++     - No effect, and the interval counts are not restarted
++   * - Core reset
++     - ``PAT_HOLD`` is cleared with ``TICK_EN`` and every walker's enable, so
++       no hold acts after the release. ``CTRL`` accesses during the reset
++       answer SLVERR.
++   * - AXI reset alone
++     - ``PAT_HOLD`` keeps its value, and the hold still acts
++
++The offers that a partition took up to cycle W still leave on ``pat_*``.
++They are at most the two that its buffer holds, because the walker's raised
++offer is withheld as well. ``STATUS[2]`` of the partition reads 0 once they
++have left, and stays 0 while the hold acts. The controller takes them at its
++own rate, so the wait has no fixed length. The sequence for a patrol-free
++window is given in the specification, section 15.4.
+diff -ruN a/doc/plan.rst b/doc/plan.rst
+--- a/doc/plan.rst
++++ b/doc/plan.rst
+@@ -1392,3 +1392,111 @@
+ and FF together on the routed top, because the spares moved the pins'
+ spread at FF to 11.2 ps, over its class's 10 ps with the spare, when the
+ stages were sized at SS alone.
++
++15 Release 2.2: Read-to-Clear Statistics and Patrol Hold
++========================================================
++
++Release 2.2 carries revision 3 of the function. It lets software sample a
++partition statistic without losing counts, and stop every patrol read for a
++window and see when the last one has left. The revision is made in metal
++only on release 2.1's layouts of both levels, with the spare cells of
++section 14.3, and release 2.1 stays as built. Release 2.1's RTL, testbench,
++model and constraints stay as they are, and revision 3 is held as patches in
++``eco/``, which ``make eco-src`` applies to a copy in the build folder.
++
++15.1 Changes
++------------
++
++The four changes are listed below with the section of the interface
++specification that gives each in full.
++
++====  =================================================  ==================
++Item  Change                                             Interface section
++====  =================================================  ==================
++1     Read-to-clear copy of each of the eight partition  3.4, 4.4
++      statistics, 0x800 above it (0x820 to 0x83C), and
++      a clear that keeps the increment of its cycle
++2     Partition ``STATUS[2]``, read only, 1 while the    3.4
++      partition holds a patrol read not yet taken on
++      ``pat_*``
++3     Top ``CTRL[1]``, ``PAT_HOLD``, read and write,     3.2, 4.9
++      reset 0 by the core reset
++4     ``ID`` revision 3, which reads 0x5C2B0003          3.2
++====  =================================================  ==================
++
++No port is added, and the latencies of section 13.2 hold while ``PAT_HOLD``
++is 0. The statistics unit (``scrb_stats``) still registers each increment
++once before it adds it, and the register slave decodes the copies by bit 9
++of ``csr_req_addr``. ``STATUS[2]`` is the patrol buffer's head register, which
++drives ``pat_valid``. ``PAT_HOLD`` is one register in the register file on an
++ungated clock, and the top gates each lane's offer and its ready with it.
++
++15.2 Statistics
++---------------
++
++A read of a copy returns the count and clears the statistic in the same
++cycle. A write of any value to the statistic clears it as before, a read of
++the statistic clears nothing, and a write to a copy changes nothing. A
++clear, by either access, that meets an increment of the same statistic in
++its cycle now keeps the increment, so the statistic reads 1 afterwards, or
++up to 2 for ``CNT_DROP`` and 3 for ``EVT_DROP``. Release 2.1 lost that
++increment. A core reset still clears a statistic to 0 and wins over a clear
++in its cycle.
++
++A statistic still stops at 0xFFFFFFFF. A clear of a saturated statistic sets
++it to the increment of its cycle (0 to 3), as any clear does. A read of a
++copy that returns 0xFFFFFFFF therefore means that at least that many
++increments came since the last clear, and the statistic counts again from
++the read.
++
++Without the copies, a monitor that reads ``LINES_CLEAN`` and then clears it
++by a write loses every increment between the two. The clearing write is a
++second bus transaction, which can start only after the read has answered.
++The read's answer and the write's request each pass the register stages
++between the top and the partition (section 6.2), so the clear lands in the
++partition more than 12 core cycles after the read, even when the master
++issues the write at once. Under the sustained workload ``LINES_CLEAN`` rises
++every second cycle, so at least six clean lines are lost at each sample.
++Clearing can't be skipped, because at that rate a statistic saturates after
++about 7.8 s (2^32 increments, two cycles of 909 ps each).
++
++15.3 Patrol Hold
++----------------
++
++While ``PAT_HOLD`` is 1, the top withholds every walker's offer from its
++partition. The partition sees ``walk_valid`` low and the walker sees
++``walk_ready`` low, so nothing is taken, the address does not step, and
++``PAT_CUR`` and the pass state are kept. The interval count goes on, and an
++offer that falls due while held is presented in the first cycle after the
++hold clears. Walker register writes, the enable included, act as they do
++without the hold. Offers that a partition took before the hold are still
++issued on ``pat_*``. The exact cycles are given in the interface
++specification, section 4.9.
++
++With ``pat_ready`` low, a partition's patrol buffer holds two offers and the
++walker's offer stays raised. A hold that only stopped new offers would
++therefore still let three reads per subchannel issue, 18 per quadrant, and
++no register would show when they had left. ``PAT_HOLD`` withholds the raised
++offer too, which leaves at most the two buffered reads, and ``STATUS[2]``
++shows when they have left.
++
++15.4 Patrol-Free Window
++-----------------------
++
++Software opens a window in which no partition issues a patrol read by the
++sequence below.
++
++1. Write ``CTRL`` with bit 1 set and bit 0 at the wanted ``TICK_EN``.
++2. Read ``STATUS`` of each of the six partitions until bit 2 reads 0.
++3. At the end of the window, write ``CTRL`` with bit 1 clear and bit 0
++   unchanged.
++
++A partition's ``STATUS[2]`` stays 0 once it has read 0 with the hold set, so
++each partition needs to read 0 only once. The controller takes the buffered
++reads at its own rate, so step 2 has no fixed length. After step 3 each
++walker resumes at the address at which it stopped.
++
++Clearing ``PAT_CTRL_N`` is no substitute. It withdraws the raised offer, but
++the write of 1 that enables the walker again loads its start address, so the
++pass restarts from the start and the lines already read in it are read
++again.
