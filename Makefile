@@ -360,3 +360,5 @@ ci-layout: subch equiv check-subch check-bad signoff-early-subch lockstep lockst
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/scrb_subch $(BUILD)/scrb_top $(BUILD)/md5
+
+-include eco/eco.mk

@@ -1,0 +1,202 @@
+diff -ruN a/rtl/subch/scrb_csr_slave.sv b/rtl/subch/scrb_csr_slave.sv
+--- a/rtl/subch/scrb_csr_slave.sv
++++ b/rtl/subch/scrb_csr_slave.sv
+@@ -18,6 +18,7 @@
+   // Read-only state
+   input  logic               clearing,
+   input  logic               wbq_empty,
++  input  logic               patrol_held,
+   input  logic [5:0]         wbq_count,
+   input  logic [9:0]         epoch,
+   input  logic [19:0]        rd_flags,
+@@ -102,13 +103,15 @@
+   // ==========================================================================
+ 
+   logic          in_stats;
++  logic          stats_access;
+   logic          in_rd_count;
+   logic          in_bank;
+   logic          in_row;
+   logic          in_sram;
+   logic          local_write;
+ 
+-  assign in_stats    = request_addr[9:3] == 7'd1;
++  // Bit 9 selects the read-to-clear copy of a statistic
++  assign in_stats    = request_addr[8:3] == 6'd1;
+   assign in_rd_count = request_addr[9:5] == 5'b00010 && request_addr[4:0] < 5'd20;
+   assign in_bank     = request_addr[9:6] == 4'b0010;
+   assign in_row      = request_addr[9:8] == 2'b01;
+@@ -189,8 +192,12 @@
+   // Writes to the counters
+   // ==========================================================================
+ 
++  // A write clears a statistic, and a read of its copy does. A write to the
++  // copy and a read of the statistic clear nothing.
++  assign stats_access = request && in_stats && (request_write != request_addr[9]);
++
+   for (genvar i = 0; i < 8; i++) begin : g_stats_clear
+-    assign stats_clear[i] = local_write && in_stats && request_addr[2:0] == 3'(i);
++    assign stats_clear[i] = stats_access && request_addr[2:0] == 3'(i);
+   end
+ 
+   assign rd_flags_clear = (local_write && request_addr == ADDR_RD_FLAGS) ? request_wdata[19:0] : '0;
+@@ -221,7 +228,7 @@
+     end else begin
+       case (request_addr)
+         ADDR_CTRL:        local_rdata = {30'd0, ctrl_cnt_en, ctrl_wb_en};
+-        ADDR_STATUS:      local_rdata = {18'd0, wbq_count, 6'd0, wbq_empty, clearing};
++        ADDR_STATUS:      local_rdata = {18'd0, wbq_count, 5'd0, patrol_held, wbq_empty, clearing};
+         ADDR_RD_THRESH:   local_rdata = {24'd0, rd_threshold};
+         ADDR_BANK_THRESH: local_rdata = {22'd0, bank_threshold};
+         ADDR_ROW_THRESH:  local_rdata = {24'd0, row_threshold};
+diff -ruN a/rtl/subch/scrb_mgmt.sv b/rtl/subch/scrb_mgmt.sv
+--- a/rtl/subch/scrb_mgmt.sv
++++ b/rtl/subch/scrb_mgmt.sv
+@@ -35,6 +35,7 @@
+   input  logic          wb_killed_pulse,
+   input  logic [5:0]    wbq_count,
+   input  logic          wbq_empty,
++  input  logic          patrol_held,
+   output logic          ctrl_wb_en
+ );
+ 
+@@ -220,6 +221,7 @@
+     .csr_rsp_rdata  (csr_rsp_rdata),
+     .clearing       (clearing),
+     .wbq_empty      (wbq_empty),
++    .patrol_held    (patrol_held),
+     .wbq_count      (wbq_count),
+     .epoch          (epoch),
+     .rd_flags       (rd_flags),
+diff -ruN a/rtl/subch/scrb_stats.sv b/rtl/subch/scrb_stats.sv
+--- a/rtl/subch/scrb_stats.sv
++++ b/rtl/subch/scrb_stats.sv
+@@ -26,7 +26,8 @@
+     end
+   end
+ 
+-  // A clearing write wins over an increment in the same cycle
++  // A clear keeps the increment of its own cycle, so that no event is lost
++  // between a read and its clear
+   for (genvar i = 0; i < COUNT; i++) begin : g_stat
+     logic [31:0] count;
+     logic [32:0] sum;
+@@ -41,8 +42,10 @@
+     );
+ 
+     always_ff @(posedge value_clk[i]) begin
+-      if (rst || clear[i]) begin
++      if (rst) begin
+         count <= 32'd0;
++      end else if (clear[i]) begin
++        count <= {30'd0, pending[i]};
+       end else if (sum[32]) begin
+         count <= 32'hFFFF_FFFF;
+       end else begin
+diff -ruN a/rtl/subch/scrb_subch.sv b/rtl/subch/scrb_subch.sv
+--- a/rtl/subch/scrb_subch.sv
++++ b/rtl/subch/scrb_subch.sv
+@@ -221,6 +221,7 @@
+     .wb_killed_pulse    (wb_killed_pulse),
+     .wbq_count          (wbq_count),
+     .wbq_empty          (wbq_empty),
++    .patrol_held        (pat_valid),
+     .ctrl_wb_en         (ctrl_wb_en)
+   );
+ 
+diff -ruN a/rtl/top/scrb_axi_slave.sv b/rtl/top/scrb_axi_slave.sv
+--- a/rtl/top/scrb_axi_slave.sv
++++ b/rtl/top/scrb_axi_slave.sv
+@@ -41,7 +41,7 @@
+   input  logic [31:0] core_rdata
+ );
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h5C2B_0002;
++  localparam logic [31:0] ID_VALUE = 32'h5C2B_0003;
+   localparam logic [1:0]  OKAY     = 2'b00;
+   localparam logic [1:0]  SLVERR   = 2'b10;
+ 
+diff -ruN a/rtl/top/scrb_regfile.sv b/rtl/top/scrb_regfile.sv
+--- a/rtl/top/scrb_regfile.sv
++++ b/rtl/top/scrb_regfile.sv
+@@ -20,6 +20,7 @@
+ 
+   // Top registers
+   output logic                   tick_enable,
++  output logic                   pat_hold,
+   output logic [15:0]            tick_divisor,
+   output logic                   irq_pending,
+ 
+@@ -196,6 +197,15 @@
+     end
+   end
+ 
++  // The patrol hold is clocked ungated like the pass-done enable
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      pat_hold <= 1'b0;
++    end else if (top_write && (word == CTRL)) begin
++      pat_hold <= access_wdata[1];
++    end
++  end
++
+   // ==========================================================================
+   // Pass done
+   // ==========================================================================
+@@ -228,7 +238,7 @@
+   always_comb begin
+     top_rdata = '0;
+     case (word)
+-      CTRL:               top_rdata = {31'b0, tick_enable};
++      CTRL:               top_rdata = {30'b0, pat_hold, tick_enable};
+       TICK_DIV:           top_rdata = {16'b0, tick_divisor};
+       IRQ_STATUS:         top_rdata = {29'b0, irq_status};
+       IRQ_ENABLE:         top_rdata = {29'b0, irq_mask};
+diff -ruN a/rtl/top/scrb_top.sv b/rtl/top/scrb_top.sv
+--- a/rtl/top/scrb_top.sv
++++ b/rtl/top/scrb_top.sv
+@@ -312,6 +312,7 @@
+   // ==========================================================================
+ 
+   logic                   tick_enable;
++  logic                   pat_hold;
+   logic [15:0]            tick_divisor;
+   logic [4:0]             log_count;
+   logic                   log_overflow;
+@@ -352,6 +353,7 @@
+     .ack                      (core_ack),
+     .rdata                    (core_rdata),
+     .tick_enable              (tick_enable),
++    .pat_hold                 (pat_hold),
+     .tick_divisor             (tick_divisor),
+     .irq_pending              (irq_pending),
+     .log_count                (log_count),
+@@ -471,6 +473,8 @@
+   logic [LANES-1:0][33:0] subch_evt_addr;
+   logic [LANES-1:0]       subch_walk_valid;
+   logic [LANES-1:0]       subch_walk_ready;
++  logic [LANES-1:0]       walker_valid;
++  logic [LANES-1:0]       walker_ready;
+   logic [LANES-1:0][33:0] subch_walk_addr;
+ 
+   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+@@ -484,12 +488,17 @@
+       .access_index (walker_index),
+       .access_wdata (walker_wdata),
+       .access_rdata (walker_rdata[lane]),
+-      .walk_valid   (subch_walk_valid[lane]),
+-      .walk_ready   (subch_walk_ready[lane]),
++      .walk_valid   (walker_valid[lane]),
++      .walk_ready   (walker_ready[lane]),
+       .walk_addr    (subch_walk_addr[lane]),
+       .pass_end     (walker_pass_end[lane])
+     );
+ 
++    // While held, the offer is kept from the partition and nothing is
++    // accepted, so the walker keeps its place and its interval count.
++    assign subch_walk_valid[lane] = walker_valid[lane] && !pat_hold;
++    assign walker_ready[lane]     = subch_walk_ready[lane] && !pat_hold;
++
+     scrb_partition_port u_port (
+       .clk              (clk),
+       .rst_n            (lane_rst_n[lane]),
