@@ -68,10 +68,31 @@ diff -ruN a/rtl/subch/scrb_mgmt.sv b/rtl/subch/scrb_mgmt.sv
      .wbq_count      (wbq_count),
      .epoch          (epoch),
      .rd_flags       (rd_flags),
+@@ -407,7 +409,8 @@
+   assign stats_increment[7] = evt_drop_count;
+ 
+   scrb_stats #(
+-    .COUNT (8)
++    .COUNT (8),
++    .WIDE  (8'b1100_0000)
+   ) u_stats (
+     .clk       (clk),
+     .rst       (rst),
 diff -ruN a/rtl/subch/scrb_stats.sv b/rtl/subch/scrb_stats.sv
 --- a/rtl/subch/scrb_stats.sv
 +++ b/rtl/subch/scrb_stats.sv
-@@ -26,7 +26,8 @@
+@@ -3,7 +3,9 @@
+ // ----------------------------------------------------------------------------
+ 
+ module scrb_stats #(
+-  parameter int COUNT = 8
++  parameter int               COUNT = 8,
++  // Statistics whose increment can exceed 1
++  parameter logic [COUNT-1:0] WIDE  = '1
+ ) (
+   input  logic                    clk,
+   input  logic                    rst,
+@@ -26,7 +28,8 @@
      end
    end
  
@@ -81,7 +102,7 @@ diff -ruN a/rtl/subch/scrb_stats.sv b/rtl/subch/scrb_stats.sv
    for (genvar i = 0; i < COUNT; i++) begin : g_stat
      logic [31:0] count;
      logic [32:0] sum;
-@@ -41,8 +42,10 @@
+@@ -41,8 +44,10 @@
      );
  
      always_ff @(posedge value_clk[i]) begin
@@ -89,7 +110,7 @@ diff -ruN a/rtl/subch/scrb_stats.sv b/rtl/subch/scrb_stats.sv
 +      if (rst) begin
          count <= 32'd0;
 +      end else if (clear[i]) begin
-+        count <= {30'd0, pending[i]};
++        count <= {30'd0, WIDE[i] ? pending[i][1] : 1'b0, pending[i][0]};
        end else if (sum[32]) begin
          count <= 32'hFFFF_FFFF;
        end else begin
@@ -171,16 +192,17 @@ diff -ruN a/rtl/top/scrb_top.sv b/rtl/top/scrb_top.sv
      .tick_divisor             (tick_divisor),
      .irq_pending              (irq_pending),
      .log_count                (log_count),
-@@ -471,6 +473,8 @@
+@@ -471,6 +473,9 @@
    logic [LANES-1:0][33:0] subch_evt_addr;
    logic [LANES-1:0]       subch_walk_valid;
    logic [LANES-1:0]       subch_walk_ready;
 +  logic [LANES-1:0]       walker_valid;
 +  logic [LANES-1:0]       walker_ready;
++  logic [LANES-1:0]       lane_hold;
    logic [LANES-1:0][33:0] subch_walk_addr;
  
    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-@@ -484,12 +488,17 @@
+@@ -484,12 +489,24 @@
        .access_index (walker_index),
        .access_wdata (walker_wdata),
        .access_rdata (walker_rdata[lane]),
@@ -193,9 +215,16 @@ diff -ruN a/rtl/top/scrb_top.sv b/rtl/top/scrb_top.sv
      );
  
 +    // While held, the offer is kept from the partition and nothing is
-+    // accepted, so the walker keeps its place and its interval count.
-+    assign subch_walk_valid[lane] = walker_valid[lane] && !pat_hold;
-+    assign walker_ready[lane]     = subch_walk_ready[lane] && !pat_hold;
++    // accepted, so the walker keeps its place and its interval count. The
++    // hold reaches each lane through a register beside the partition's pins,
++    // one cycle after PAT_HOLD, because the register file lies up to 300 um
++    // away and the partition samples walk_valid early in the cycle.
++    always_ff @(posedge clk) begin
++      lane_hold[lane] <= pat_hold;
++    end
++
++    assign subch_walk_valid[lane] = walker_valid[lane] && !lane_hold[lane];
++    assign walker_ready[lane]     = subch_walk_ready[lane] && !lane_hold[lane];
 +
      scrb_partition_port u_port (
        .clk              (clk),
