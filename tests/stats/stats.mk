@@ -10,7 +10,7 @@ STATS_SHARED   := $(ECO_SRC)/rtl/common/scrb_clock_gate.sv tests/lockstep/lockst
 
 # Bad copies of the patched unit: a clear that drops the increment of its
 # cycle, and a clock gate that a clear alone does not open
-STATS_BAD_EDIT_keep := s/count <= {30'd0, pending\[i\]};/count <= 32'd0;/
+STATS_BAD_EDIT_keep := s/count <= {30'd0, WIDE\[i\] ? pending\[i\]\[1\] : 1'b0, pending\[i\]\[0\]};/count <= 32'd0;/
 STATS_BAD_EDIT_gate := s/(rst || clear\[i\] || pending\[i\] != 2'd0)/(rst || pending[i] != 2'd0)/
 
 # ============================================================================

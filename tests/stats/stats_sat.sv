@@ -27,8 +27,12 @@ module stats_sat (
 
   logic [7:0][31:0]  value;
 
+  // The partition's statistics 6 and 7 rise by up to 3, the others by 1
+  localparam logic [7:0] WIDE = 8'b1100_0000;
+
   scrb_stats #(
-    .COUNT (8)
+    .COUNT (8),
+    .WIDE  (WIDE)
   ) u_stats (
     .clk       (clk),
     .rst       (rst),
@@ -78,7 +82,7 @@ module stats_sat (
       if (before_rst) begin
         expected = 32'd0;
       end else if (before_clear[i]) begin
-        expected = 32'(before_pending[i]);
+        expected = WIDE[i] ? 32'(before_pending[i]) : 32'(before_pending[i][0]);
       end else if (total > 33'hFFFF_FFFF) begin
         expected = 32'hFFFF_FFFF;
       end else begin
