@@ -2,6 +2,8 @@
 # eco.mk  Release 2.2 metal-only ECO of both levels
 # ----------------------------------------------------------------------------
 
+include tools/eco_tools.mk
+
 ECO      := $(BUILD)/eco
 ECO_SRC  := $(ECO)/src
 
@@ -46,3 +48,89 @@ $(foreach level,scrb_subch scrb_top,$(eval $(call eco_synth_rules,$(level))))
 .PHONY: eco-synth
 eco-synth: $(ECO)/scrb_subch/synth.v $(ECO)/scrb_top/synth.v
 -include tests/stats/stats.mk
+
+# ============================================================================
+# Edits on the routed layouts
+# ============================================================================
+
+# Each level starts from release 2.1's routed database, which make rebuilds
+# with the release's scripts. The partition goes first, because the top
+# reads its new views.
+ECO_STAGE_DEPS = $(call stamp,flow/open.tcl flow/rules.tcl flow/spare_list.tcl flow/$(1).tcl $(SDC_$(1)) $(LAYOUT_HOOKS) $(ECO_HOOKS))
+ECO_ROUTE_DEPS = $(call stamp,flow/eco_route.tcl flow/eco_route_nets.tcl flow/eco_read.tcl scripts/def_splice.py)
+
+# $(call eco_run,LEVEL,SCRIPT,LOG,VARIABLES)
+define eco_run
+	@echo "layout     $(2) -> $(3)"
+	@mkdir -p $(ECO)/$(1)/logs $(ECO)/$(1)/reports
+	@LEVEL=$(1) LEVEL_DIR=$(ECO)/$(1) SDC=$(SDC_$(1)) SPARE_LIST=$(BUILD)/$(1)/spares.tsv \
+	  ECO_LAYERS='M2 M5' ECO_FREE_NEAR=0 $(4) $(LAYOUT_CHECK) $(2) > $(3) 2>&1 || { tail -20 $(3); false; }
+	@tools/log_check.sh $(3)
+endef
+
+# $(call eco_route,LEVEL,IN_ODB,NETS,CELLS,NAME): the changed nets routed in
+# a session of their own and spliced back into the layout
+define eco_route
+	$(call eco_run,$(1),flow/eco_route.tcl,$(ECO)/$(1)/logs/$(5)_clear.log,STAGE_IN=$(2) NETS_IN=$(3) DEF_OUT=$(ECO)/$(1)/$(5)_cleared.def)
+	$(call eco_run,$(1),flow/eco_route_nets.tcl,$(ECO)/$(1)/logs/$(5)_nets.log,DEF_IN=$(ECO)/$(1)/$(5)_cleared.def CELLS_IN=$(4) NETS_OUT=$(ECO)/$(1)/reports/$(5)_routed_nets.txt DEF_OUT=$(ECO)/$(1)/$(5)_nets.def)
+	@python3 scripts/def_splice.py --base $(ECO)/$(1)/$(5)_cleared.def --routed $(ECO)/$(1)/$(5)_nets.def \
+	  --nets $(ECO)/$(1)/reports/$(5)_routed_nets.txt --out $(ECO)/$(1)/$(5).def > $(ECO)/$(1)/logs/$(5)_splice.log
+	$(call eco_run,$(1),flow/eco_read.tcl,$(ECO)/$(1)/logs/$(5)_read.log,STAGE_IN= DEF_IN=$(ECO)/$(1)/$(5).def STAGE_OUT=$(ECO)/$(1)/$(5).odb)
+endef
+
+define eco_level_rules
+$(ECO)/$(1)/1_edit.odb: eco/$(1).edits $(BUILD)/$(1)/16_fill.odb $(call stamp,eco/$(1).edits flow/eco_edit.tcl) $(call ECO_STAGE_DEPS,$(1)) $(2)
+	$$(call eco_run,$(1),flow/eco_edit.tcl,$(ECO)/$(1)/logs/1_edit.log,STAGE_IN=$(BUILD)/$(1)/16_fill.odb STAGE_OUT=$$@ ECO_EDITS=eco/$(1).edits)
+
+$(ECO)/$(1)/2_route.odb: $(ECO)/$(1)/1_edit.odb $(ECO_ROUTE_DEPS) $(call ECO_STAGE_DEPS,$(1))
+	$$(call eco_route,$(1),$$<,$(ECO)/$(1)/reports/eco_nets.txt,$(ECO)/$(1)/reports/eco_cells.txt,2_route)
+
+# The final database and views come out without a filler stage, because the
+# release's fillers stay where they are.
+$(ECO)/$(1)/final.odb: $(ECO)/$(1)/2_route.odb $(call stamp,flow/eco_final.tcl) $(call ECO_STAGE_DEPS,$(1))
+	$$(call eco_run,$(1),flow/eco_final.tcl,$(ECO)/$(1)/logs/3_final.log,STAGE_IN=$$< STAGE_OUT=$(ECO)/$(1)/3_final.odb)
+	@ln -sfn 3_final.odb $(ECO)/$(1)/16_fill.odb
+endef
+
+$(eval $(call eco_level_rules,scrb_subch,))
+$(eval $(call eco_level_rules,scrb_top,$(ECO)/scrb_subch/views/scrb_subch.lef))
+
+# Partition views for the top, one corner a session, from the ECO'd database.
+# The view script times a database named 16_fill.odb on its parasitics with
+# the tree propagated, so it reads the final stage by that name.
+ECO_PARTITION_VIEWS := $(ECO)/scrb_subch/views/scrb_subch.lef \
+                       $(patsubst %,$(ECO)/scrb_subch/views/scrb_subch_%.lib,SS TT FF) \
+                       $(patsubst %,$(ECO)/scrb_subch/views/scrb_subch_%.mean,SS TT FF)
+
+$(ECO_PARTITION_VIEWS) &: $(ECO)/scrb_subch/final.odb $(call stamp,flow/views.tcl flow/scrb_subch.tcl $(SDC_scrb_subch))
+	@mkdir -p $(ECO)/scrb_subch/views
+	@for corner in SS TT FF; do \
+	  echo "views      eco/scrb_subch $$corner"; \
+	  LEVEL=scrb_subch LEVEL_DIR=$(ECO)/scrb_subch STAGE_IN=$(ECO)/scrb_subch/16_fill.odb VIEW_CORNER=$$corner \
+	  $(LAYOUT_CHECK) flow/views.tcl > $(ECO)/scrb_subch/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO)/scrb_subch/logs/views_$$corner.log; exit 1; }; \
+	done
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# $(call eco_stream,LEVEL,LEFS,BLOCKS)
+define eco_stream
+	@echo "gds        eco/$(1)"
+	@klayout -zz -r flow/gds.py -rd def_file=$(ECO)/$(1)/final.def -rd out=$(ECO)/$(1)/final.gds \
+	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(KIT_LEFS) $(abspath $(2))' -rd cell_gds='$(KIT_GDS)' \
+	  -rd blocks='$(3)' -rd empty_allowed='fakeram7_*' > $(ECO)/$(1)/logs/4_gds.log 2>&1 \
+	  || { tail -20 $(ECO)/$(1)/logs/4_gds.log; false; }
+endef
+
+$(ECO)/scrb_subch/final.gds: $(ECO)/scrb_subch/final.odb $(call stamp,flow/gds.py)
+	$(call eco_stream,scrb_subch,$(MACRO_LEFS),)
+
+$(ECO)/scrb_top/final.gds: $(ECO)/scrb_top/final.odb $(ECO)/scrb_subch/final.gds $(call stamp,flow/gds.py)
+	$(call eco_stream,scrb_top,$(ECO)/scrb_subch/views/scrb_subch.lef,scrb_subch=$(ECO)/scrb_subch/final.gds)
+
+.PHONY: eco-subch eco-top eco-gds
+eco-subch: $(ECO)/scrb_subch/final.gds $(ECO_PARTITION_VIEWS)
+eco-top: $(ECO)/scrb_top/final.gds
+eco-gds: eco-subch eco-top

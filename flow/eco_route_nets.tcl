@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_route_nets.tcl  Routing of the changed nets alone, on M2 to M6
+# eco_route_nets.tcl  Routing of the changed nets alone
 # ----------------------------------------------------------------------------
 
 set level     $::env(LEVEL)
@@ -29,7 +29,9 @@ set tech  [[ord::get_db] getTech]
 
 # Wires on M1 to M3 over a new cell may move, so that the router can reach
 # its pins, unless their net reaches M7 or above. The frozen upper layers
-# keep their wires, and the patch placed no new cell under them.
+# keep their wires, and the patch placed no new cell under them. A metal-only
+# ECO on placed spares sets ECO_FREE_NEAR to 0 and holds every other wire.
+set free_near [expr {![info exists ::env(ECO_FREE_NEAR)] || $::env(ECO_FREE_NEAR)}]
 set micron [$block getDbUnitsPerMicron]
 set margin [expr {round(0.2 * $micron)}]
 set bin    [expr {5 * $micron}]
@@ -93,7 +95,7 @@ foreach net [$block getNets] {
       set upper 1
       break
     }
-    if {!$close && [$layer getRoutingLevel] <= 3 && [near_new_cell $shape]} {
+    if {$free_near && !$close && [$layer getRoutingLevel] <= 3 && [near_new_cell $shape]} {
       set close 1
     }
   }
@@ -132,7 +134,13 @@ close $listing
 # Route
 # ============================================================================
 
-route_nets_on $to_route M2 M6
+# Release 1.2 routed on M2 to M6. The metal-only ECO keeps to the layers
+# that it may change (ECO_LAYERS, M2 to M5, with V1 down to the pins).
+set layers {M2 M6}
+if {[info exists ::env(ECO_LAYERS)]} {
+  set layers $::env(ECO_LAYERS)
+}
+route_nets_on $to_route {*}$layers
 global_route -congestion_iterations 50 -allow_congestion
 set drc_report [file rootname $::env(DEF_OUT)]_drc.rpt
 route_changed_nets $drc_report
