@@ -132,7 +132,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  A range written while the walker runs is used from its next step (section
  6.1 of the specification), so a pass end after such a write can cover a range
-@@ -636,3 +681,88 @@
+@@ -636,3 +681,93 @@
     * - AXI reset alone
       - ``PAT_DONE`` keeps its bits, and a pass end in the reset still sets
         its bit
@@ -142,39 +142,44 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +
 +This section is new in revision 3. ``PAT_HOLD`` takes its new value at the
 +end of the cycle in which the register file performs the ``CTRL`` write
-+(specification, section 6.2). After a write in cycle W that sets it, the hold
-+acts from cycle W+1, and an offer taken in cycle W counts as usual. After a
-+write in cycle W' that clears it, the hold still acts in cycle W', so no offer
-+is taken in that cycle, and it ends in cycle W'+1.
++(specification, section 6.2). Each lane takes the hold from its own register
++beside the partition, one cycle later. After a write in cycle W that sets
++``PAT_HOLD``, the hold therefore acts from cycle W+2, and offers taken in
++cycles W and W+1 count as usual. After a write in cycle W' that clears it,
++the hold still acts in cycles W' and W'+1 and ends in cycle W'+2. The hold
++acts in the same cycles at all six lanes.
 +
 +While the hold acts, ``walk_valid`` is low at every partition and every
 +walker sees ``walk_ready`` low, so no offer is taken. The walkers keep their
 +addresses, ``PAT_CUR`` and their pass state, and their interval counts go on.
 +After an offer taken in cycle a, a walker raises its next offer in cycle a+1
 +at ``PAT_INTERVAL`` 0 or 1, and in cycle a+n at ``PAT_INTERVAL`` n above 1
-+(specification, section 6.1). An offer raised while the hold acts is
-+presented in cycle W'+1 and can be taken from that cycle on. The next
-+interval is counted from the cycle in which that offer is taken.
++(specification, section 6.1). A raised offer is presented in the first cycle,
++from the cycle in which it is raised, in which the hold does not act, and it
++can be taken from that cycle on. An offer raised while the hold acts is thus
++presented in cycle W'+2. The next interval is counted from the cycle in which
++that offer is taken.
 +
 +The cycle in which the next offer is presented after a take in cycle a is
-+given below, for a hold set in cycle W and cleared in cycle W' with no other
++given below, for a hold that acts from cycle W+2 to cycle W'+1 with no other
 +take between.
 +
 +=====================================  ===============  ======================
 +Hold                                   Interval 0, 1    Interval n above 1
 +=====================================  ===============  ======================
 +None                                   a+1              a+n
-+Set in cycle a, the cycle of the       W'+1             a+n, or W'+1 if that
-+take                                                    is later
-+Set and cleared within a+1 to a+n-1    --               a+n
-+Set within a+1 to a+n-1, cleared in    --               W'+1
-+a+n or later
-+Set while the offer is presented and   W'+1             W'+1
++Set in cycle a, the cycle of the       a+1, taken as    a+n, or W'+2 if the
++take                                   usual            hold acts in a+n
++Set in cycle a-1 or earlier, acting    W'+2             a+n, or W'+2 if the
++from a+1                                                hold acts in a+n
++Acting only within a+1 to a+n-1        --               a+n
++Acting in a+n                          --               W'+2
++Set while the offer is presented and   W'+2             W'+2
 +not yet taken
 +=====================================  ===============  ======================
 +
-+In the last case the offer is presented until cycle W, withheld from W+1 to
-+W', and presented again with the same address from W'+1.
++In the last case the offer is presented until cycle W+1, withheld from W+2 to
++W'+1, and presented again with the same address from W'+2.
 +
 +The outcomes where the hold meets walker writes, pass ends and resets are as
 +follows.
@@ -189,7 +194,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +       hold acts
 +     - The start address is loaded and the interval counted from cycle E as
 +       usual. The first offer is presented in E+1 at interval 0 or 1 and in
-+       E+n above, or in W'+1 if that is later.
++       E+n above, or in W'+2 if the hold acts then.
 +   * - ``PAT_CTRL`` enable cleared while the hold acts
 +     - The offer is withdrawn as without the hold and ends no pass, and
 +       nothing is presented when the hold ends
@@ -199,10 +204,10 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +   * - ``CTRL`` write and walker register write in one cycle
 +     - Can't occur, because the register file performs one access at a
 +       time
-+   * - Pass-ending offer taken in cycle W, the cycle of the write that sets
-+       the hold
-+     - The offer counts, the ``PAT_DONE`` bit sets in cycle W+2, and the
-+       partition still issues the read on ``pat_*``
++   * - Pass-ending offer taken in cycle W or W+1, after the write that
++       sets the hold
++     - The offer counts, the ``PAT_DONE`` bit sets two cycles after the
++       take, and the partition still issues the read on ``pat_*``
 +   * - Pass-ending offer raised while the hold acts
 +     - The pass ends when the offer is taken after the hold, and the bit sets
 +       two cycles after that take
@@ -215,7 +220,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +   * - AXI reset alone
 +     - ``PAT_HOLD`` keeps its value, and the hold still acts
 +
-+The offers that a partition took up to cycle W still leave on ``pat_*``.
++The offers that a partition took up to cycle W+1 still leave on ``pat_*``.
 +They are at most the two that its buffer holds, because the walker's raised
 +offer is withheld as well. ``STATUS[2]`` of the partition reads 0 once they
 +have left, and stays 0 while the hold acts. The controller takes them at its
@@ -224,7 +229,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/plan.rst b/doc/plan.rst
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -1392,3 +1392,111 @@
+@@ -1392,3 +1392,114 @@
  and FF together on the routed top, because the spares moved the pins'
  spread at FF to 11.2 ps, over its class's 10 ps with the spare, when the
  stages were sized at SS alone.
@@ -304,8 +309,11 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +``walk_ready`` low, so nothing is taken, the address does not step, and
 +``PAT_CUR`` and the pass state are kept. The interval count goes on, and an
 +offer that falls due while held is presented in the first cycle after the
-+hold clears. Walker register writes, the enable included, act as they do
-+without the hold. Offers that a partition took before the hold are still
++hold clears. Each lane takes the hold from a register of its own beside the
++partition, so the hold acts and clears one cycle after ``PAT_HOLD`` does,
++because the register file lies up to 300 um from the far lanes and the
++partition samples ``walk_valid`` early in the cycle. Walker register writes,
++the enable included, act as they do without the hold. Offers that a partition took before the hold are still
 +issued on ``pat_*``. The exact cycles are given in the interface
 +specification, section 4.9.
 +
