@@ -30,11 +30,12 @@ lockstep-release:
 # Sources, programs and runs
 # ============================================================================
 
-# $(call lockstep_prepare,DIR,OPTIONS): both copies, the wrapper and the run list
+# $(call lockstep_prepare,DIR,OPTIONS[,DESIGN]): both copies, the wrapper and
+# the run list, against the grade's design file unless another is given
 lockstep_prepare = rm -rf $(1) && mkdir -p $(1)/logs && \
   python3 tests/lockstep/lockstep_rtl.py --out $(1) \
     --reference-design $(LOCKSTEP)/release/designs/scrb_top.json --reference-root $(LOCKSTEP)/release \
-    --grade-design $(LOCKSTEP_DESIGN) --models '$(LOCKSTEP_MODELS)' \
+    --grade-design $(or $(3),$(LOCKSTEP_DESIGN)) --models '$(LOCKSTEP_MODELS)' \
     --own-bench tests/lockstep/lockstep_tb.sv --random-start-arg '$(LOCKSTEP_RANDOM_START)' $(2) \
     > $(1)/prepare.log || { cat $(1)/prepare.log; exit 2; }
 
@@ -75,3 +76,5 @@ lockstep: lockstep-bad
 	  --logs $(LOCKSTEP)/compare/logs --bad-log $(LOCKSTEP)/bad/logs/$(LOCKSTEP_BAD_RUN).log \
 	  --bad-port $(LOCKSTEP_BAD_PORT) --seconds $$(( $$(date +%s) - start )) | tee $(LOCKSTEP)/verdict.txt; \
 	exit $${PIPESTATUS[0]}
+
+include tests/lockstep/eco.mk

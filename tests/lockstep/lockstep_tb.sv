@@ -82,6 +82,8 @@ module lockstep_tb;
   localparam int P_RD_COUNT    = 'h100;
   localparam int P_BANK        = 'h200;
   localparam int P_ROW         = 'h400;
+  localparam int P_STATISTICS  = 'h020;
+  localparam int P_COPIES      = 'h820;
 
   function automatic logic [15:0] pat_reg(int n, int offset);
     return 16'(32'h0100 + 32'h20 * n + offset);
@@ -883,10 +885,38 @@ module lockstep_tb;
   // Random register traffic
   // ==========================================================================
 
+  // Revision 3 variant only: a statistic cleared by a write or a copy read and
+  // then read, and STATUS reads, under traffic. Without +revision3_traffic no
+  // number is drawn for them, so the release's comparison keeps its sequence.
+  bit revision3_traffic = 0;
+
+  task automatic revision3_access(input int n);
+    logic [31:0] data;
+    int          i;
+    i = $urandom_range(7);
+    case ($urandom_range(2))
+      0: begin
+        bus_write(part_reg(n, P_STATISTICS + 4 * i), $urandom);
+        bus_read(part_reg(n, P_STATISTICS + 4 * i), data);
+      end
+      1: begin
+        bus_read(part_reg(n, P_COPIES + 4 * i), data);
+        bus_read(part_reg(n, P_STATISTICS + 4 * i), data);
+      end
+      default: begin
+        bus_read(part_reg(n, P_STATUS), data);
+      end
+    endcase
+  endtask
+
   task automatic random_access();
     int          n;
     logic [31:0] data;
     n = $urandom_range(NS - 1);
+    if (revision3_traffic && $urandom_range(3) == 0) begin
+      revision3_access(n);
+      return;
+    end
     case ($urandom_range(14))
       0:  bus_write(pat_reg(n, PAT_END_LO), 32'h40 * n + $urandom_range(48));
       1:  bus_write(pat_reg(n, PAT_START_LO), 32'h40 * n + $urandom_range(24));
@@ -1232,6 +1262,7 @@ module lockstep_tb;
   endtask
 
   initial begin
+    revision3_traffic = $test$plusargs("revision3_traffic");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
