@@ -88,7 +88,7 @@ $(ECO)/$(1)/2_route.odb: $(ECO)/$(1)/1_edit.odb $(ECO_ROUTE_DEPS) $(call ECO_STA
 # The final database and views come out without a filler stage, because the
 # release's fillers stay where they are.
 $(ECO)/$(1)/final.odb: $(ECO)/$(1)/2_route.odb $(call stamp,flow/eco_final.tcl) $(call ECO_STAGE_DEPS,$(1))
-	$$(call eco_run,$(1),flow/eco_final.tcl,$(ECO)/$(1)/logs/3_final.log,STAGE_IN=$$< STAGE_OUT=$(ECO)/$(1)/3_final.odb)
+	$$(call eco_run,$(1),flow/eco_final.tcl,$(ECO)/$(1)/logs/3_final.log,STAGE_IN=$$< STAGE_OUT=$(ECO)/$(1)/3_final.odb ECO_EDITS=eco/$(1).edits)
 	@ln -sfn 3_final.odb $(ECO)/$(1)/16_fill.odb
 endef
 
@@ -134,3 +134,39 @@ $(ECO)/scrb_top/final.gds: $(ECO)/scrb_top/final.odb $(ECO)/scrb_subch/final.gds
 eco-subch: $(ECO)/scrb_subch/final.gds $(ECO_PARTITION_VIEWS)
 eco-top: $(ECO)/scrb_top/final.gds
 eco-gds: eco-subch eco-top
+
+# ============================================================================
+# Spare list after the ECO
+# ============================================================================
+
+# Release 2.1's list with a column that gives each spare's use: the function
+# it took in the edit list, or free
+$(ECO)/%/spares.tsv: $(BUILD)/%/spares.tsv eco/%.edits
+	@awk -F '\t' -v OFS='\t' 'FNR == NR { if ($$0 ~ /^use /) { split($$0, word, " +"); used[word[2]] = word[3] } next } \
+	  FNR == 1 { print $$0, "use"; next } { print $$0, ($$1 in used ? used[$$1] : "free") }' eco/$*.edits $< > $@
+
+# ============================================================================
+# Own checks on the ECO'd databases
+# ============================================================================
+
+# The checks take the ECO folder as their build folder. The used spares are
+# judged against the edit lists, and the four-state run takes the patched
+# RTL.
+ECO_CHECK_VARS = BUILD=$(ECO) ECO_EDITS_scrb_subch=eco/scrb_subch.edits ECO_EDITS_scrb_top=eco/scrb_top.edits
+
+.PHONY: eco-checks eco-spares-bad
+eco-checks: $(ECO)/scrb_subch/spares.tsv $(ECO)/scrb_top/spares.tsv
+	$(MAKE) --no-print-directory -k checks $(ECO_CHECK_VARS) FOURSTATE_RTL='$(patsubst %,$(ECO_SRC)/%,$(RTL_scrb_top) $(filter-out $(RTL_scrb_top),$(RTL_scrb_subch)))'
+
+# The partition with its edit list short of one used spare must fail, since
+# that spare is then off its tie net and in no edit.
+eco-spares-bad: $(ECO)/scrb_subch/spares.tsv
+	@mkdir -p $(ECO)/bad
+	@first=$$(awk '/^use / { print $$2; exit }' eco/scrb_subch.edits); \
+	grep -v "^use   $$first " eco/scrb_subch.edits > $(ECO)/bad/scrb_subch_unlisted.edits; \
+	echo "spares     eco/scrb_subch with $$first left out of the edit list (must fail)"; \
+	LEVEL=scrb_subch LEVEL_DIR=$(ECO)/scrb_subch STAGE_IN=$(ECO)/scrb_subch/16_fill.odb SPARE_LIST=$(BUILD)/scrb_subch/spares.tsv \
+	  ECO_EDITS=$(ECO)/bad/scrb_subch_unlisted.edits $(LAYOUT_CHECK) scripts/check_spares.tcl > $(ECO)/bad/spares.log 2>&1; \
+	if grep -q "^MISS  ties: .*$$first/" $(ECO)/bad/spares.log; then \
+	  echo "eco-spares-bad: PASS, $$(grep -m1 '^MISS  ties' $(ECO)/bad/spares.log | cut -c1-110)"; \
+	else echo "eco-spares-bad: FAIL, the check passed a used spare that no edit names"; exit 1; fi

@@ -38,10 +38,12 @@ move _22765_ A _06898_ eco_stats_page
 # STATUS[2], a patrol offer held
 # ============================================================================
 
-# _09028_ is high on a STATUS read, _08877_ is bit 2 of the read data
+# _09109_ is low on a STATUS read, _08877_ is bit 2 of the read data
 # inverted and _08876_ is low while read data is enabled (no write, no
-# reset).
-use   spare_13_nand2_0     NAND2  A=_09028_ B=pat_valid Y=eco_status_held_n
+# reset). The read select is taken from _09109_ and inverted here, because
+# _09028_ is routed on M6.
+use   spare_13_inv_0       INV    A=_09109_ Y=eco_status_read
+use   spare_13_nand2_0     NAND2  A=eco_status_read B=pat_valid Y=eco_status_held_n
 use   spare_13_oai21       OAI21  A1=eco_status_held_n A2=_08876_ B=_08877_ Y=eco_rdata2
 move u_mgmt.u_csr.csr_rsp_rdata[2]$_SDFF_PP0_ D _08878_ eco_rdata2
 

@@ -38,9 +38,37 @@ proc net_named {name} {
   return $net
 }
 
+# A net with shapes on V5 or above keeps them, so no edit may touch it:
+# its wires are cleared and routed again on M2 to M5.
+proc upper_wires {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set shape [odb::dbShape]
+  set itr [odb::dbWireShapeItr]
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      set level [[[$shape getTechVia] getTopLayer] getRoutingLevel]
+    } else {
+      set level [[$shape getTechLayer] getRoutingLevel]
+    }
+    if {$level >= 6} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc pin_to {iterm net} {
   global changed_nets
   set old [$iterm getNet]
+  foreach touched [list $old $net] {
+    if {$touched ne "NULL" && [upper_wires $touched]} {
+      error "eco edit: [$touched getName] has wires on V5 or above, which the ECO keeps"
+    }
+  }
   if {$old ne "NULL"} {
     dict set changed_nets [$old getName] 1
     $iterm disconnect

@@ -5,6 +5,24 @@
 set corners {SS FF}
 set clock_tree_built 1
 source flow/open.tcl
+source flow/spare_list.tcl
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Spares
+# ============================================================================
+
+# The routed nets came back through DEF, which carries no dont_touch, so the
+# spare gates, tie cells and tie nets get it again as the spare stage gave it.
+# The used spares are then judged against the edit list.
+foreach row [read_spare_list [spare_list_path]] {
+  if {[dict get $row kind] ne "flop"} {
+    [$block findInst [dict get $row instance]] setDoNotTouch 1
+    [$block findNet [dict get $row tie_net]] setDoNotTouch 1
+  }
+}
+keep_spares
 
 # ============================================================================
 # Final database

@@ -82,12 +82,56 @@ proc spare_faults {rows} {
   return $faults
 }
 
+# Spares that an ECO's edit list (ECO_EDITS) puts to use, each with its
+# pins and nets: {instance {pin net ...} ...}
+proc spare_edits {} {
+  set used [dict create]
+  if {![info exists ::env(ECO_EDITS)] || $::env(ECO_EDITS) eq ""} {
+    return $used
+  }
+  set channel [open $::env(ECO_EDITS)]
+  while {[gets $channel line] >= 0} {
+    set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+    if {[lindex $words 0] ne "use"} {
+      continue
+    }
+    set pins {}
+    foreach connection [lrange $words 3 end] {
+      lappend pins {*}[split $connection =]
+    }
+    dict set used [lindex $words 1] $pins
+  }
+  close $channel
+  return $used
+}
+
+# A used spare whose pins are not on the nets that the edit list gives
+proc spare_edit_faults {used} {
+  set block [ord::get_db_block]
+  set faults {}
+  dict for {name pins} $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name is missing"
+      continue
+    }
+    dict for {pin net} $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net} {
+        lappend faults "$name/$pin is not on $net"
+      }
+    }
+  }
+  return $faults
+}
+
 # The spare flops carry no dont_touch, because the tree builder would leave
 # them without a clock, so a repair could size or remove them. Every stage
-# that repairs calls this before it writes its checkpoint.
+# that repairs calls this before it writes its checkpoint. After an ECO the
+# used spares must also keep the pins of the edit list.
 proc keep_spares {} {
   set rows [read_spare_list [spare_list_path]]
-  set faults [spare_faults $rows]
+  set faults [concat [spare_faults $rows] [spare_edit_faults [spare_edits]]]
   if {$faults ne {}} {
     error "spares: [llength $faults] of [llength $rows] changed: [join [lrange $faults 0 4] {; }]"
   }

@@ -72,11 +72,22 @@ if {$unlisted ne {}} {
 # ============================================================================
 
 # Every input of a gate, and the flop's data input, stays on the tie net of
-# its cluster, which keeps dont_touch.
+# its cluster, which keeps dont_touch, but for the spares that an ECO's edit
+# list uses, which must have the pins it gives.
+set used [spare_edits]
+if {[dict size $used] > 0} {
+  set faults [spare_edit_faults $used]
+  foreach fault [lrange $faults 0 9] {
+    miss "used spare $fault"
+  }
+  if {$faults eq {}} {
+    pass "used: [dict size $used] spares on the nets that [file tail $::env(ECO_EDITS)] gives"
+  }
+}
 set loose {}
 foreach row $rows {
   set inst [$block findInst [dict get $row instance]]
-  if {$inst eq "NULL" || [dict get $row kind] eq "tie"} {
+  if {$inst eq "NULL" || [dict get $row kind] eq "tie" || [dict exists $used [dict get $row instance]]} {
     continue
   }
   set net [$block findNet [dict get $row tie_net]]
@@ -98,7 +109,7 @@ set loose [lsort -unique $loose]
 if {$loose ne {}} {
   miss "ties: [llength $loose] spare inputs or tie nets off their ties ([join [lrange $loose 0 4] {, }])"
 } else {
-  pass "ties: every spare input on its cluster's tie net"
+  pass "ties: every input of the [expr {[llength $rows] - [dict size $used]}] listed spares not in use on its cluster's tie net"
 }
 
 # ============================================================================

@@ -127,8 +127,10 @@ checks-rules:
 
 # Each level's final database against the list that its spare stage wrote
 # $(call spares_level,LEVEL,LIST,LOG)
+# After an ECO, ECO_EDITS_LEVEL names the edit list that the used spares
+# are judged against.
 spares_level = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) STAGE_IN=$(BUILD)/$(1)/16_fill.odb SPARE_LIST=$(2) \
-  $(LAYOUT_CHECK) scripts/check_spares.tcl > $(3) 2>&1; code=$$?
+  ECO_EDITS=$(ECO_EDITS_$(1)) $(LAYOUT_CHECK) scripts/check_spares.tcl > $(3) 2>&1; code=$$?
 
 .PHONY: check-spares check-spares-bad
 check-spares:
