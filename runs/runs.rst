@@ -320,6 +320,26 @@ fill.
      - none
      - 0
      - 1,830.8 at synthesis
+   * - r17
+     - scrb_subch
+     - 04227f0, revision 3 ECO on spares
+     - metal-only ECO to GDS, sign-off without the function group
+     - +25.2
+     - 0
+     - +7.0
+     - none
+     - 0
+     - release 2.1's cells
+   * - r17
+     - scrb_top
+     - 04227f0, revision 3 ECO on spares
+     - edit stage, stopped on nets routed on M6 and M7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 2.1's cells
 
 The records of the runs that decided something are in this folder. Runs r01 to
 r03: Trial Placement covers the first placements of both levels, the patrol
@@ -349,7 +369,9 @@ r15: Power Recovery and Spare Cells of Release 2.1 covers the SRAM clock
 gates, the spare clusters, the closure changes that they asked for and the
 recorded sign-off runs. Run r16: Release 2.1, Power Recovery and Spare
 Cells covers the release runs on a clean clone, whose layouts equal run
-r15's byte for byte. Runs r10 to r16 are at 909 ps. From r04 on, the
+r15's byte for byte. Run r17: Revision 3 ECO Trials on Release 2.1's
+Layouts covers the metal-only ECO of the partition on its spares and the
+top's trials. Runs r10 to r17 are at 909 ps. From r04 on, the
 slacks are the sign-off command's (or the flow's or flat timing's where the
 row says so), on extracted parasitics with propagated
 clocks, and overflow is global routing's count before detailed routing, which

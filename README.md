@@ -63,6 +63,25 @@ not chip enable is high, so the saving is the one that the model counts.
 
 ## Status
 
+Release 2.2, revision 3 of the grade as a metal-only ECO of release 2.1's
+layouts on its spare cells, is in progress and not released. What has
+landed: the specification of revision 3 and the RTL change as patches in
+`eco/` (`make eco-src` applies them to a copy in the build folder), the
+patched RTL synthesized with the release's script, the statistics unit
+proved at its own level (`make stats-unit`), the lockstep comparison of
+revision 3 against release 1.2 (`make eco-lockstep`), the ECO stages
+(`make eco-subch eco-top`), the spare check against the edit list (`make
+eco-spares-bad` is its bad input) and four ECO sign-off configurations
+(`signoff/*_eco.toml`). The partition's ECO (35 spares) passed the sign-off
+command's logic, layout, timing and deck checks at 909 ps, `frozen` and
+`equiv` included, with its setup slack unchanged at +25.2 ps (Run r17:
+Revision 3 ECO Trials on Release 2.1's Layouts). Open: the top's ECO, whose
+lane gates cut seven nets routed on M6 and M7 and which the edit stage
+therefore refuses (run r17, section 3); the testbench patch of revision 3;
+the bench, coverage and mutant checks of the ECO configurations; the
+hand-off of both ECO'd levels and the release run. Release 2.1 below is the
+released state.
+
 Release 2.1 is commit 488f7b9. On a clean clone of it, with empty home and
 build folders, `make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` built
 both levels, whose final DEFs equal run r15's byte for byte, and gave
