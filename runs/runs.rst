@@ -371,7 +371,9 @@ recorded sign-off runs. Run r16: Release 2.1, Power Recovery and Spare
 Cells covers the release runs on a clean clone, whose layouts equal run
 r15's byte for byte. Run r17: Revision 3 ECO Trials on Release 2.1's
 Layouts covers the metal-only ECO of the partition on its spares and the
-top's trials. Runs r10 to r17 are at 909 ps. From r04 on, the
+top's trials, and Run r18: Snoop Path Loss between Releases 2.0 and 2.1
+the cause of release 2.1's thinner top setup and its fix. Runs r10 to r18
+are at 909 ps. From r04 on, the
 slacks are the sign-off command's (or the flow's or flat timing's where the
 row says so), on extracted parasitics with propagated
 clocks, and overflow is global routing's count before detailed routing, which

@@ -111,7 +111,13 @@ Open, with their figures in the run records:
   (`u_wbq.snoop_gate`). Synthesis now builds the 34-bit compare in six
   cells where release 2.0 had four, and the partition's SS view asks about
   209 ps of setup at `snp_addr` instead of about 104 ps (Run r15,
-  section 7). The path meets its budget, but the margin is thinner.
+  section 7). The path meets its budget, but the margin is thinner. Run
+  r18: Snoop Path Loss between Releases 2.0 and 2.1 traces the loss to the
+  compare's cells left at RVT by the layout (about 30 ps), a deeper compare
+  from synthesis (about 18 ps) and an earlier clock at the register (5.7
+  ps), and names the fix for the next base-layer release: the compare's
+  logic cells kept at LVT through layout, estimated to recover about 38 ps
+  at the top.
 * Only the first lever of the specification, section 14.2, was made. The
   others (registers clocked while holding, the tree, sizes, data gating)
   are estimated at up to 0.8 mW a partition and are not made. The top's
