@@ -16,7 +16,7 @@ proc route_changed_nets {drc_report} {
 
 # Opens, dead ends and loops by metal alone, and the router's markers
 proc wiring_faults {} {
-  return [check_wiring]
+  return [check_wiring -verbose]
 }
 
 proc route_markers {drc_report} {
