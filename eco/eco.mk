@@ -57,7 +57,7 @@ eco-synth: $(ECO)/scrb_subch/synth.v $(ECO)/scrb_top/synth.v
 # with the release's scripts. The partition goes first, because the top
 # reads its new views.
 ECO_STAGE_DEPS = $(call stamp,flow/open.tcl flow/rules.tcl flow/spare_list.tcl flow/$(1).tcl $(SDC_$(1)) $(LAYOUT_HOOKS) $(ECO_HOOKS))
-ECO_ROUTE_DEPS = $(call stamp,flow/eco_route.tcl flow/eco_route_nets.tcl flow/eco_read.tcl scripts/def_splice.py)
+ECO_ROUTE_DEPS = $(call stamp,flow/eco_route.tcl flow/eco_route_nets.tcl flow/eco_read.tcl scripts/def_splice.py scripts/def_trim.py scripts/eco_faults.py)
 
 # $(call eco_run,LEVEL,SCRIPT,LOG,VARIABLES)
 define eco_run
@@ -72,10 +72,14 @@ endef
 # a session of their own and spliced back into the layout
 define eco_route
 	$(call eco_run,$(1),flow/eco_route.tcl,$(ECO)/$(1)/logs/$(5)_clear.log,STAGE_IN=$(2) NETS_IN=$(3) DEF_OUT=$(ECO)/$(1)/$(5)_cleared.def)
-	$(call eco_run,$(1),flow/eco_route_nets.tcl,$(ECO)/$(1)/logs/$(5)_nets.log,DEF_IN=$(ECO)/$(1)/$(5)_cleared.def CELLS_IN=$(4) NETS_OUT=$(ECO)/$(1)/reports/$(5)_routed_nets.txt DEF_OUT=$(ECO)/$(1)/$(5)_nets.def)
-	@python3 scripts/def_splice.py --base $(ECO)/$(1)/$(5)_cleared.def --routed $(ECO)/$(1)/$(5)_nets.def \
+	@python3 scripts/def_trim.py --def $(ECO)/$(1)/$(5)_cleared.def --trims $(ECO)/$(1)/reports/eco_trims.txt --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  --out $(ECO)/$(1)/$(5)_trimmed.def > $(ECO)/$(1)/logs/$(5)_trim.log 2>&1 || { cat $(ECO)/$(1)/logs/$(5)_trim.log; false; }
+	$(call eco_run,$(1),flow/eco_route_nets.tcl,$(ECO)/$(1)/logs/$(5)_nets.log,DEF_IN=$(ECO)/$(1)/$(5)_trimmed.def CELLS_IN=$(4) NETS_OUT=$(ECO)/$(1)/reports/$(5)_routed_nets.txt DEF_OUT=$(ECO)/$(1)/$(5)_nets.def)
+	@python3 scripts/def_splice.py --base $(ECO)/$(1)/$(5)_trimmed.def --routed $(ECO)/$(1)/$(5)_nets.def \
 	  --nets $(ECO)/$(1)/reports/$(5)_routed_nets.txt --out $(ECO)/$(1)/$(5).def > $(ECO)/$(1)/logs/$(5)_splice.log
-	$(call eco_run,$(1),flow/eco_read.tcl,$(ECO)/$(1)/logs/$(5)_read.log,STAGE_IN= DEF_IN=$(ECO)/$(1)/$(5).def STAGE_OUT=$(ECO)/$(1)/$(5).odb)
+	$(call eco_run,$(1),flow/eco_read.tcl,$(ECO)/$(1)/logs/$(5)_read.log,STAGE_IN= DEF_IN=$(ECO)/$(1)/$(5).def STAGE_OUT=$(ECO)/$(1)/$(5).odb ECO_TRIMS=$(ECO)/$(1)/reports/eco_trims.txt)
+	@python3 scripts/eco_faults.py --log $(ECO)/$(1)/logs/$(5)_read.log --markers $(ECO)/$(1)/$(5)_drc.rpt \
+	  --trims $(ECO)/$(1)/reports/eco_trims.txt | tee $(ECO)/$(1)/reports/$(5)_faults.txt; test $${PIPESTATUS[0]} -eq 0 || { rm -f $(ECO)/$(1)/$(5).odb; false; }
 endef
 
 define eco_level_rules

@@ -36,61 +36,72 @@ use   spare_15_aoi21       AOI21  A1=eco_hold_set_n A2=eco_hold_keep_n B=_03375_
 # ============================================================================
 
 # Each lane holds PAT_HOLD in a spare flop of its own beside the partition's
-# pins, one cycle late, and its QN gates the lane: walk_valid becomes
-# valid & !hold at the partition and walk_ready becomes ready & !hold at the
-# walker. PAT_HOLD reaches lanes 0, 1, 4 and 5 through a buffer on their
-# side of the strip. Each lane's flop and gates come from the one cluster
-# nearest its partition's walk_valid pin and its walker.
+# pins, one cycle late, and its QN gates the lane's valid: the partition's
+# walk_valid becomes valid & !hold, and so does the valid into the walker's
+# own acceptance where it can be reached, or else the ready into it. The
+# walker's valid flop keeps its ungated valid for its own next state.
+# Release 2.1 routes several lane nets on M6 and M7 over the partitions.
+# Such a net may lose a pin and is then cut back (net2097, _04003_, _04167_,
+# net841, net847), but gains none, so the gated valid of lanes 0, 1, 3, 4
+# and 5 starts from the valid flop's QN through an inverter of its own.
+# Lanes 4 and 5 are cut at the input of the last buffer before the
+# partition, because the M6 wire drops onto their walk_valid pins.
 use   spare_06_buf         BUF    A=eco_hold Y=eco_hold_west               # hold_west, 8.6 um from its pins
 use   spare_01_buf         BUF    A=eco_hold Y=eco_hold_east               # hold_east, 8.0 um from its pins
 
+# Lane 0
 use   spare_03_sdfh        SDFH   D=eco_hold_west
-use   spare_03_nand2_1     NAND2  A=net2097 B=spare_03_sdfh_QN Y=eco_walk_valid0_n
+use   spare_05_inv_0       INV    A=_03359_ Y=eco_walk_raw0                # valid0_raw, 18.6 um from its pins
+use   spare_03_nand2_1     NAND2  A=eco_walk_raw0 B=spare_03_sdfh_QN Y=eco_walk_valid0_n
 use   spare_03_inv_1       INV    A=eco_walk_valid0_n Y=eco_walk_valid0
 move u_subch0 walk_valid net2097 eco_walk_valid0
 use   spare_03_nand2_0     NAND2  A=_03837_ B=spare_03_sdfh_QN Y=eco_walk_ready0_n
 use   spare_03_inv_0       INV    A=eco_walk_ready0_n Y=eco_walk_ready0
 move rebuffer524 A _03837_ eco_walk_ready0
 
+# Lane 1: the gated valid feeds the partition and the walker's acceptance
 use   spare_05_sdfh        SDFH   D=eco_hold_west
-use   spare_05_nand2_1     NAND2  A=net838 B=spare_05_sdfh_QN Y=eco_walk_valid1_n
+use   spare_12_inv_0       INV    A=_03318_ Y=eco_walk_raw1                # valid1_raw, 15.9 um from its pins
+use   spare_05_nand2_1     NAND2  A=eco_walk_raw1 B=spare_05_sdfh_QN Y=eco_walk_valid1_n
 use   spare_05_inv_1       INV    A=eco_walk_valid1_n Y=eco_walk_valid1
 move u_subch1 walk_valid net838 eco_walk_valid1
-use   spare_05_nand2_0     NAND2  A=_03462_ B=spare_05_sdfh_QN Y=eco_walk_ready1_n
-use   spare_05_inv_0       INV    A=eco_walk_ready1_n Y=eco_walk_ready1
-move remap9079 B _03462_ eco_walk_ready1
+move remap9079 A _04003_ eco_walk_valid1
 
+# Lane 2: its valid net stays below M6
 use   spare_13_sdfh        SDFH   D=eco_hold
-use   spare_13_nand2_1     NAND2  A=net848 B=spare_13_sdfh_QN Y=eco_walk_valid2_n
+use   spare_13_nand2_1     NAND2  A=_04331_ B=spare_13_sdfh_QN Y=eco_walk_valid2_n
 use   spare_13_inv_1       INV    A=eco_walk_valid2_n Y=eco_walk_valid2
-move u_subch2 walk_valid net848 eco_walk_valid2
-use   spare_13_nand2_0     NAND2  A=_03762_ B=spare_13_sdfh_QN Y=eco_walk_ready2_n
-use   spare_13_inv_0       INV    A=eco_walk_ready2_n Y=eco_walk_ready2
-move remap9080 B _03762_ eco_walk_ready2
+move rebuffer848 A _04331_ eco_walk_valid2
+move remap9080 A _04331_ eco_walk_valid2
 
+# Lane 3
 use   spare_17_sdfh        SDFH   D=eco_hold
-use   spare_17_nand2_1     NAND2  A=_04167_ B=spare_17_sdfh_QN Y=eco_walk_valid3_n
+use   spare_20_inv_0       INV    A=_03335_ Y=eco_walk_raw3                # valid3_raw, 10.1 um from its pins
+use   spare_17_nand2_1     NAND2  A=eco_walk_raw3 B=spare_17_sdfh_QN Y=eco_walk_valid3_n
 use   spare_17_inv_1       INV    A=eco_walk_valid3_n Y=eco_walk_valid3
 move u_subch3 walk_valid _04167_ eco_walk_valid3
-use   spare_17_nand2_0     NAND2  A=_03612_ B=spare_17_sdfh_QN Y=eco_walk_ready3_n
-use   spare_17_inv_0       INV    A=eco_walk_ready3_n Y=eco_walk_ready3
-move _13325_ B _03612_ eco_walk_ready3
+move _13325_ A _04167_ eco_walk_valid3
 
+# Lane 4
 use   spare_10_sdfh        SDFH   D=eco_hold_east
-use   spare_10_nand2_1     NAND2  A=net13582 B=spare_10_sdfh_QN Y=eco_walk_valid4_n
+use   spare_17_inv_0       INV    A=_03327_ Y=eco_walk_raw4                # valid4_raw, 5.8 um from its pins
+use   spare_10_nand2_1     NAND2  A=eco_walk_raw4 B=spare_10_sdfh_QN Y=eco_walk_valid4_n
 use   spare_10_inv_1       INV    A=eco_walk_valid4_n Y=eco_walk_valid4
-move u_subch4 walk_valid net13582 eco_walk_valid4
+move load_slew14316 A net841 eco_walk_valid4
 use   spare_10_nand2_0     NAND2  A=_03537_ B=spare_10_sdfh_QN Y=eco_walk_ready4_n
 use   spare_10_inv_0       INV    A=eco_walk_ready4_n Y=eco_walk_ready4
 move rebuffer284 A _03537_ eco_walk_ready4
 
+# Lane 5: the ready is gated behind its first buffer, whose input net stays
+# below M6
 use   spare_02_sdfh        SDFH   D=eco_hold_east
-use   spare_02_nand2_1     NAND2  A=net1938 B=spare_02_sdfh_QN Y=eco_walk_valid5_n
+use   spare_09_inv_0       INV    A=_03343_ Y=eco_walk_raw5                # valid5_raw, 33.5 um from its pins
+use   spare_02_nand2_1     NAND2  A=eco_walk_raw5 B=spare_02_sdfh_QN Y=eco_walk_valid5_n
 use   spare_02_inv_1       INV    A=eco_walk_valid5_n Y=eco_walk_valid5
-move u_subch5 walk_valid net1938 eco_walk_valid5
-use   spare_02_nand2_0     NAND2  A=_03687_ B=spare_02_sdfh_QN Y=eco_walk_ready5_n
+move rebuffer1938 A net847 eco_walk_valid5
+use   spare_02_nand2_0     NAND2  A=net2051 B=spare_02_sdfh_QN Y=eco_walk_ready5_n
 use   spare_02_inv_0       INV    A=eco_walk_ready5_n Y=eco_walk_ready5
-move rebuffer2051 A _03687_ eco_walk_ready5
+move rebuffer348 A net2051 eco_walk_ready5
 
 # ============================================================================
 # ID revision 3

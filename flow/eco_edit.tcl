@@ -61,13 +61,23 @@ proc upper_wires {net} {
   return 0
 }
 
+# A net with wires on V5 or above may lose a pin, and is then cut back to
+# the rest of its wiring below M6 (scripts/def_trim.py), but never gains one.
+set trims {}
+
+proc box_of {term} {
+  set box [$term getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 proc pin_to {iterm net} {
-  global changed_nets
+  global changed_nets trims
   set old [$iterm getNet]
-  foreach touched [list $old $net] {
-    if {$touched ne "NULL" && [upper_wires $touched]} {
-      error "eco edit: [$touched getName] has wires on V5 or above, which the ECO keeps"
-    }
+  if {[upper_wires $net]} {
+    error "eco edit: [$net getName] has wires on V5 or above, which the ECO keeps, and would gain a pin"
+  }
+  if {$old ne "NULL" && [upper_wires $old]} {
+    lappend trims [list [$old getName] cut {*}[box_of $iterm]]
   }
   if {$old ne "NULL"} {
     dict set changed_nets [$old getName] 1
@@ -155,10 +165,36 @@ puts "eco edit: $edits edits, [llength $used] spares used, [dict size $changed_n
 # Result
 # ============================================================================
 
-# Every net that gained or lost a pin is routed again, tie nets included
+# Every net that gained or lost a pin is routed again, tie nets included,
+# but for the nets with wires on V5 or above, which are cut back instead
+set cut_nets [lsort -unique [lmap trim $trims {lindex $trim 0}]]
 set report [open $level_dir/reports/eco_nets.txt w]
-puts $report [join [lsort [dict keys $changed_nets]] "\n"]
+set routed {}
+foreach name [lsort [dict keys $changed_nets]] {
+  if {$name ni $cut_nets} {
+    lappend routed $name
+  }
+}
+puts $report [join $routed "\n"]
 close $report
+
+# Pins that a cut net keeps, so that no wire to them goes
+set report [open $level_dir/reports/eco_trims.txt w]
+foreach trim $trims {
+  puts $report [join $trim " "]
+}
+foreach name $cut_nets {
+  set net [$block findNet $name]
+  foreach kept [$net getITerms] {
+    puts $report [join [list $name keep {*}[box_of $kept]] " "]
+  }
+  foreach kept [$net getBTerms] {
+    puts $report [join [list $name keep {*}[box_of $kept]] " "]
+  }
+}
+close $report
+puts "eco edit: [llength $cut_nets] nets with wires on V5 or above cut back at [llength $trims] pins"
+
 set report [open $level_dir/reports/eco_cells.txt w]
 puts $report [join [lsort $used] "\n"]
 close $report
