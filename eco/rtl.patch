@@ -137,6 +137,26 @@ diff -ruN a/rtl/top/scrb_axi_slave.sv b/rtl/top/scrb_axi_slave.sv
    localparam logic [1:0]  OKAY     = 2'b00;
    localparam logic [1:0]  SLVERR   = 2'b10;
  
+diff -ruN a/rtl/top/scrb_csr_master.sv b/rtl/top/scrb_csr_master.sv
+--- a/rtl/top/scrb_csr_master.sv
++++ b/rtl/top/scrb_csr_master.sv
+@@ -43,6 +43,15 @@
+   end
+ 
+   assign done  = waiting && rsp_valid[target];
+-  assign rdata = rsp_rdata[target];
++  // Lanes 6 and 7 do not exist, so their read data is written as release
++  // 2.1's netlist has it. A proof of the ECO'd netlist against a new
++  // synthesis of this text then holds in those states too.
++  always_comb begin
++    if (target < 3'(LANES)) begin
++      rdata = rsp_rdata[target];
++    end else begin
++      rdata = {rsp_rdata[target - 3'd4][31:3] | rsp_rdata[target - 3'd2][31:3], rsp_rdata[target - 3'd2][2:0]};
++    end
++  end
+ 
+ endmodule
 diff -ruN a/rtl/top/scrb_regfile.sv b/rtl/top/scrb_regfile.sv
 --- a/rtl/top/scrb_regfile.sv
 +++ b/rtl/top/scrb_regfile.sv
@@ -173,6 +193,35 @@ diff -ruN a/rtl/top/scrb_regfile.sv b/rtl/top/scrb_regfile.sv
        TICK_DIV:           top_rdata = {16'b0, tick_divisor};
        IRQ_STATUS:         top_rdata = {29'b0, irq_status};
        IRQ_ENABLE:         top_rdata = {29'b0, irq_mask};
+@@ -321,6 +331,19 @@
+   logic        rdata_load;
+   logic [31:0] rdata_next;
+   logic        rdata_clk;
++  logic [31:0] walker_read;
++
++  // Lanes 6 and 7 do not exist, so their reads are written as release 2.1's
++  // netlist has them. A proof of the ECO'd netlist against a new synthesis of
++  // this text then holds in those states too.
++  always_comb begin
++    if (target_lane < 3'(LANES)) begin
++      walker_read = walker_rdata[target_lane];
++    end else begin
++      walker_read = {walker_rdata[target_lane - 3'd4][31:3] | walker_rdata[target_lane - 3'd2][31:3],
++                     walker_rdata[target_lane - 3'd2][2:0]};
++    end
++  end
+ 
+   always_comb begin
+     rdata_load = 1'b0;
+@@ -332,7 +355,7 @@
+       end
+       WALKER_READ: begin
+         rdata_load = 1'b1;
+-        rdata_next = walker_rdata[target_lane];
++        rdata_next = walker_read;
+       end
+       CSR_WAIT: begin
+         rdata_load = csr_done;
 diff -ruN a/rtl/top/scrb_top.sv b/rtl/top/scrb_top.sv
 --- a/rtl/top/scrb_top.sv
 +++ b/rtl/top/scrb_top.sv
