@@ -17,7 +17,8 @@ below names its failing case, its severity, the fix, and the testbench run
 findings on the 1.1 GHz grade, and rows T1 to T4 are its RTL changes for
 timing, each with the path of the report that asked for it. Rows R24 to R26
 are the findings on release 2.1, and row P1 is its change for power, with
-the line of the power breakdown that asked for it.
+the line of the power breakdown that asked for it. Rows R27 to R33 are the
+findings on release 2.2, revision 3 made in metal only.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +343,81 @@ the line of the power breakdown that asked for it.
      - Testbench at both levels, ``make lockstep``, gate proofs and the
        SRAM counter's proof against release 1.2 (``make retime-induct``),
        run r15
+   * - R27
+     - high
+     - A monitor that reads ``LINES_CLEAN`` and clears it by a write loses
+       every increment between the two, at least six lines a sample under
+       the sustained workload, and cannot skip the clear, because the count
+       saturates after about 7.8 s. A clear meeting an increment of the same
+       cycle drops the increment as well.
+     - A read-to-clear copy of each statistic at offset 0x800 above it, and
+       a clear that keeps the increment of its own cycle, reset first (the
+       specification, section 15.2). Only statistics 6 and 7 can rise by
+       more than 1, so the others keep bit 0 of the increment.
+     - ``make stats-unit`` (the unit proved by induction from a free state,
+       saturation and reset included) and ``make stats-unit-bad``;
+       testbench change of revision 3 (not yet landed)
+   * - R28
+     - high
+     - A hold that only stops new offers still lets the two offers of a
+       partition's buffer and the raised offer issue, three reads a
+       subchannel, and no register shows when they are gone.
+     - ``PAT_HOLD`` withholds every walker's offer from its partition and
+       keeps the walker's place, and partition ``STATUS[2]`` shows an offer
+       still held (the specification, sections 15.3 and 15.4).
+     - Testbench change of revision 3 (not yet landed); the cycles of the
+       interface, section 4.9, were simulated on the RTL only
+   * - R29
+     - high
+     - The lockstep comparison with release 1.2 and the spare check fail by
+       design on the ECO'd databases: revision 3 changes ``ID``, ``CTRL[1]``
+       and ``STATUS[2]``, and used spares leave their tie nets.
+     - ``make eco-lockstep`` leaves those fields and the new offsets out on
+       both sides and keeps ``CTRL[1]`` at 0, and the spare check judges used
+       spares against the edit list, every other spare as before.
+     - ``make eco-lockstep`` and ``make eco-lockstep-bad`` (revision field
+       compared), the spare check of the ECO'd levels and ``make
+       eco-spares-bad`` (one used spare left out of the edit list)
+   * - R30
+     - high
+     - A spare gate in series with a tight path can break setup beyond what
+       metal can mend.
+     - The slack at every point that an edit touches is read before the edit
+       and after routing (``scripts/eco_slack.tcl``), and the read-back of
+       ``CTRL[1]`` goes into the branch of bit 1's top-register terms, which
+       the late state path does not pass (176 ps before, 114 ps after).
+     - Run r17 (slack table before and after), sign-off of the ECO
+       configurations
+   * - R31
+     - high
+     - Run r17, first partition trial. Spares chosen nearest first put the
+       statistics' gates in clusters 50 to 80 um away, since each cluster
+       has one OAI21 and one AO22, and a chain of x1 spares lost up to
+       580 ps at SS.
+     - The statistics' gates are placed by hand, two bits a cluster in the
+       six clusters within 28 um, one gate in the late path of each bit,
+       tightest slack nearest, the reset through a local inverter.
+     - Run r17 (partition slack table, sign-off at 909 ps)
+   * - R32
+     - high
+     - Run r17, top trial. A PAT_HOLD flop in the register file cannot gate
+       walk_valid at partitions up to 300 um away in time (-642 ps), and the
+       partition view script times a database on its parasitics only when it
+       is named ``16_fill.odb`` (every ECO'd view asked 165 ps more setup).
+     - Each lane takes PAT_HOLD through a spare flop beside its partition,
+       one cycle late (the interface, section 4.9), and the ECO's final
+       database is read by that name.
+     - Run r17 (top slack table)
+   * - R33
+     - high
+     - Run r17, top trial. Seven lane nets that the gates cut are routed on
+       M6 and M7 over the partitions, which the ECO must keep.
+     - A routed net may lose a pin and is then cut back below M6 to the rest
+       of its wiring, with its shapes on V5 and above kept, and never gains
+       one (``scripts/def_trim.py``). Lanes 4 and 5 are cut at the input of
+       their last buffer, because the M6 wire drops onto the pin.
+     - ``frozen`` in the top's ECO sign-off, ``scripts/eco_faults.py``
+       (dead ends allowed on the cut nets only)
    * - S1
      - high
      - An asynchronous AXI reset assertion reaches the D inputs of live

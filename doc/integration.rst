@@ -975,9 +975,45 @@ The timing models are written again from release 2.1's layouts and read
 back as in section 14.4. Their setup and hold checks carry a guard band of
 3 ps, where release 2.0's carried 2 ps, because the top's clock port wire
 is longer. With it, the models read the AXI and ``irq`` ports 34 to 60 ps
-harsher than flat timing (section 18). Release 2.0 is rebuilt from its own commit (1bcb890).
+harsher than flat timing (section 19). Release 2.0 is rebuilt from its own commit (1bcb890).
 
-18 Open Items
+18 Release 2.2: Revision 3 in Metal Only
+=========================================
+
+Release 2.2 makes revision 3 (the specification, section 15) on release
+2.1's routed databases with release 2.1's spare cells. Every cell, place and
+filler, the clock tree, the scan chains, the outlines, pins, pin order and
+power grid stay as they are, so the chip takes new masks of M1 to M5 and V1
+to V4 only, and V5 and every layer above keep release 2.1's shapes. The
+registers that software sees change as given below (the interface, sections
+3.2 and 3.4).
+
+=============================  =================================================
+Register                       Revision 3
+=============================  =================================================
+Top ``ID``                     Revision field 3 (0x5C2B0003)
+Top ``CTRL[1]`` ``PAT_HOLD``   RW, reset 0 by the core reset; withholds every
+                               walker's offer, one cycle after it is written
+Partition ``STATUS[2]``        1 while the partition holds a patrol offer not
+                               yet taken at ``pat_*``
+Partition 0x820 to 0x83C       Read-to-clear copies of the eight statistics
+Partition statistics           A clear keeps the increment of its own cycle
+=============================  =================================================
+
+Software that stops patrol traffic for a window sets ``PAT_HOLD`` and waits
+until ``STATUS[2]`` reads 0 in all six partitions (the specification,
+section 15.4). A driver that writes ``CTRL`` must now give ``PAT_HOLD`` the
+value it wants, because every write loads both bits.
+
+The spare flops that revision 3 uses capture functional data but keep their
+places in the chains, so the chains' order and lengths are release 2.1's.
+Scan patterns must be generated again from release 2.2's netlists, whose
+logic differs. The spares used at each level are listed in the ``use``
+column of ``build/eco/LEVEL/spares.tsv`` (the function they took, or
+``free``), and the edits in ``eco/scrb_subch.edits`` and
+``eco/scrb_top.edits``.
+
+19 Open Items
 =============
 
 The notes leave the following open.
