@@ -17,17 +17,17 @@
 # _04886_ a top register write, _04580_ wdata[1] and _03375_ the core reset.
 # Read back in the branch of the top registers' bit 1 (_06849_), which the
 # late state path does not pass, so the read-data endpoint keeps its slack.
-use   spare_14_nand2_1     NAND2  A=_04895_ B=eco_hold Y=eco_hold_read_n   # hold_read_n, 7.6 um from its pins
-use   spare_14_nand2_0     NAND2  A=_06849_ B=eco_hold_read_n Y=eco_rdata1_n # rdata1_n, 1.9 um from its pins
-use   spare_14_inv_1       INV    A=eco_rdata1_n Y=eco_rdata1              # rdata1, 0.9 um from its pins
+use   spare_14_nand2_0     NAND2  A=_04895_ B=eco_hold Y=eco_hold_read_n   # hold_read_n, 4.7 um from its pins
+use   spare_14_nand2_1     NAND2  A=_06849_ B=eco_hold_read_n Y=eco_rdata1_n # rdata1_n, 1.2 um from its pins
+use   spare_14_inv_1       INV    A=eco_rdata1_n Y=eco_rdata1              # rdata1, 1.1 um from its pins
 move _15600_ C _06849_ eco_rdata1
 
 use   spare_14_sdfh        SDFH   D=eco_hold_next
-use   spare_08_nand2_0     NAND2  A=_04895_ B=_04886_ Y=eco_hold_write_n   # hold_write_n, 10.2 um from its pins
+use   spare_08_nand2_0     NAND2  A=_04895_ B=_04886_ Y=eco_hold_write_n   # hold_write_n, 10.1 um from its pins
 use   spare_08_inv_0       INV    A=eco_hold_write_n Y=eco_hold_write      # hold_write, 0.3 um from its pins
-use   spare_15_inv_0       INV    A=spare_14_sdfh_QN Y=eco_hold            # hold, 5.1 um from its pins
+use   spare_08_inv_1       INV    A=spare_14_sdfh_QN Y=eco_hold            # hold, 5.6 um from its pins
 use   spare_08_nand2_1     NAND2  A=eco_hold_write B=_04580_ Y=eco_hold_set_n # hold_set_n, 11.3 um from its pins
-use   spare_15_nand2_1     NAND2  A=eco_hold_write_n B=eco_hold Y=eco_hold_keep_n # hold_keep_n, 5.7 um from its pins
+use   spare_15_nand2_1     NAND2  A=eco_hold_write_n B=eco_hold Y=eco_hold_keep_n # hold_keep_n, 11.1 um from its pins
 use   spare_15_aoi21       AOI21  A1=eco_hold_set_n A2=eco_hold_keep_n B=_03375_ Y=eco_hold_next # hold_next, 6.6 um from its pins
 
 
@@ -46,11 +46,20 @@ use   spare_15_aoi21       AOI21  A1=eco_hold_set_n A2=eco_hold_keep_n B=_03375_
 # and 5 starts from the valid flop's QN through an inverter of its own.
 # Lanes 4 and 5 are cut at the input of the last buffer before the
 # partition, because the M6 wire drops onto their walk_valid pins.
-use   spare_06_buf         BUF    A=eco_hold Y=eco_hold_west               # hold_west, 8.6 um from its pins
-use   spare_01_buf         BUF    A=eco_hold Y=eco_hold_east               # hold_east, 8.0 um from its pins
+# PAT_HOLD runs to the far lanes through a chain of spare buffers, one in
+# each cluster on the way, so that no wire is longer than about 110 um
+# (one buffer driving lanes 0 and 1 gave 0.59 ns of slew at SS).
+use   spare_06_buf         BUF    A=eco_hold Y=eco_hold_west
+use   spare_05_buf         BUF    A=eco_hold_west Y=eco_hold_lane1
+use   spare_04_buf         BUF    A=eco_hold_lane1 Y=eco_hold_west2
+use   spare_03_buf         BUF    A=eco_hold_west2 Y=eco_hold_lane0
+use   spare_01_buf         BUF    A=eco_hold Y=eco_hold_east
+use   spare_09_buf         BUF    A=eco_hold_east Y=eco_hold_east2
+use   spare_10_buf         BUF    A=eco_hold_east2 Y=eco_hold_lane4
+use   spare_02_buf         BUF    A=eco_hold_lane4 Y=eco_hold_lane5
 
 # Lane 0
-use   spare_03_sdfh        SDFH   D=eco_hold_west
+use   spare_03_sdfh        SDFH   D=eco_hold_lane0
 use   spare_05_inv_0       INV    A=_03359_ Y=eco_walk_raw0                # valid0_raw, 18.6 um from its pins
 use   spare_03_nand2_1     NAND2  A=eco_walk_raw0 B=spare_03_sdfh_QN Y=eco_walk_valid0_n
 use   spare_03_inv_1       INV    A=eco_walk_valid0_n Y=eco_walk_valid0
@@ -60,7 +69,7 @@ use   spare_03_inv_0       INV    A=eco_walk_ready0_n Y=eco_walk_ready0
 move rebuffer524 A _03837_ eco_walk_ready0
 
 # Lane 1: the gated valid feeds the partition and the walker's acceptance
-use   spare_05_sdfh        SDFH   D=eco_hold_west
+use   spare_05_sdfh        SDFH   D=eco_hold_lane1
 use   spare_12_inv_0       INV    A=_03318_ Y=eco_walk_raw1                # valid1_raw, 15.9 um from its pins
 use   spare_05_nand2_1     NAND2  A=eco_walk_raw1 B=spare_05_sdfh_QN Y=eco_walk_valid1_n
 use   spare_05_inv_1       INV    A=eco_walk_valid1_n Y=eco_walk_valid1
@@ -83,7 +92,7 @@ move u_subch3 walk_valid _04167_ eco_walk_valid3
 move _13325_ A _04167_ eco_walk_valid3
 
 # Lane 4
-use   spare_10_sdfh        SDFH   D=eco_hold_east
+use   spare_10_sdfh        SDFH   D=eco_hold_lane4
 use   spare_17_inv_0       INV    A=_03327_ Y=eco_walk_raw4                # valid4_raw, 5.8 um from its pins
 use   spare_10_nand2_1     NAND2  A=eco_walk_raw4 B=spare_10_sdfh_QN Y=eco_walk_valid4_n
 use   spare_10_inv_1       INV    A=eco_walk_valid4_n Y=eco_walk_valid4
@@ -94,7 +103,7 @@ move rebuffer284 A _03537_ eco_walk_ready4
 
 # Lane 5: the ready is gated behind its first buffer, whose input net stays
 # below M6
-use   spare_02_sdfh        SDFH   D=eco_hold_east
+use   spare_02_sdfh        SDFH   D=eco_hold_lane5
 use   spare_09_inv_0       INV    A=_03343_ Y=eco_walk_raw5                # valid5_raw, 33.5 um from its pins
 use   spare_02_nand2_1     NAND2  A=eco_walk_raw5 B=spare_02_sdfh_QN Y=eco_walk_valid5_n
 use   spare_02_inv_1       INV    A=eco_walk_valid5_n Y=eco_walk_valid5

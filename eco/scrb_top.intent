@@ -46,11 +46,20 @@ cell hold_next      AOI21  A1=eco_hold_set_n A2=eco_hold_keep_n B=_03375_ Y=eco_
 # and 5 starts from the valid flop's QN through an inverter of its own.
 # Lanes 4 and 5 are cut at the input of the last buffer before the
 # partition, because the M6 wire drops onto their walk_valid pins.
-cell hold_west      BUF    A=eco_hold Y=eco_hold_west
-cell hold_east      BUF    A=eco_hold Y=eco_hold_east
+# PAT_HOLD runs to the far lanes through a chain of spare buffers, one in
+# each cluster on the way, so that no wire is longer than about 110 um
+# (one buffer driving lanes 0 and 1 gave 0.59 ns of slew at SS).
+use   spare_06_buf         BUF    A=eco_hold Y=eco_hold_west
+use   spare_05_buf         BUF    A=eco_hold_west Y=eco_hold_lane1
+use   spare_04_buf         BUF    A=eco_hold_lane1 Y=eco_hold_west2
+use   spare_03_buf         BUF    A=eco_hold_west2 Y=eco_hold_lane0
+use   spare_01_buf         BUF    A=eco_hold Y=eco_hold_east
+use   spare_09_buf         BUF    A=eco_hold_east Y=eco_hold_east2
+use   spare_10_buf         BUF    A=eco_hold_east2 Y=eco_hold_lane4
+use   spare_02_buf         BUF    A=eco_hold_lane4 Y=eco_hold_lane5
 
 # Lane 0
-use   spare_03_sdfh        SDFH   D=eco_hold_west
+use   spare_03_sdfh        SDFH   D=eco_hold_lane0
 cell valid0_raw     INV    A=_03359_ Y=eco_walk_raw0
 use   spare_03_nand2_1     NAND2  A=eco_walk_raw0 B=spare_03_sdfh_QN Y=eco_walk_valid0_n
 use   spare_03_inv_1       INV    A=eco_walk_valid0_n Y=eco_walk_valid0
@@ -60,7 +69,7 @@ use   spare_03_inv_0       INV    A=eco_walk_ready0_n Y=eco_walk_ready0
 move rebuffer524 A _03837_ eco_walk_ready0
 
 # Lane 1: the gated valid feeds the partition and the walker's acceptance
-use   spare_05_sdfh        SDFH   D=eco_hold_west
+use   spare_05_sdfh        SDFH   D=eco_hold_lane1
 cell valid1_raw     INV    A=_03318_ Y=eco_walk_raw1
 use   spare_05_nand2_1     NAND2  A=eco_walk_raw1 B=spare_05_sdfh_QN Y=eco_walk_valid1_n
 use   spare_05_inv_1       INV    A=eco_walk_valid1_n Y=eco_walk_valid1
@@ -83,7 +92,7 @@ move u_subch3 walk_valid _04167_ eco_walk_valid3
 move _13325_ A _04167_ eco_walk_valid3
 
 # Lane 4
-use   spare_10_sdfh        SDFH   D=eco_hold_east
+use   spare_10_sdfh        SDFH   D=eco_hold_lane4
 cell valid4_raw     INV    A=_03327_ Y=eco_walk_raw4
 use   spare_10_nand2_1     NAND2  A=eco_walk_raw4 B=spare_10_sdfh_QN Y=eco_walk_valid4_n
 use   spare_10_inv_1       INV    A=eco_walk_valid4_n Y=eco_walk_valid4
@@ -94,7 +103,7 @@ move rebuffer284 A _03537_ eco_walk_ready4
 
 # Lane 5: the ready is gated behind its first buffer, whose input net stays
 # below M6
-use   spare_02_sdfh        SDFH   D=eco_hold_east
+use   spare_02_sdfh        SDFH   D=eco_hold_lane5
 cell valid5_raw     INV    A=_03343_ Y=eco_walk_raw5
 use   spare_02_nand2_1     NAND2  A=eco_walk_raw5 B=spare_02_sdfh_QN Y=eco_walk_valid5_n
 use   spare_02_inv_1       INV    A=eco_walk_valid5_n Y=eco_walk_valid5
