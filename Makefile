@@ -268,19 +268,37 @@ SIGNOFF_ARGS ?=
 # $(call signoff_only,LEVEL,CHECKS,OUT_NAME)
 signoff_only = $(SIGNOFF) run signoff/$(1).toml --only $(2) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1).$(3)
 
-.PHONY: signoff signoff-bench signoff-mutants signoff-early signoff-early-subch signoff-early-top
+.PHONY: signoff signoff-2.1 signoff-bench signoff-mutants signoff-early signoff-early-subch signoff-early-top
 
-# The grade's four configurations: each level at 909 ps, then the same
-# databases as the 1.0 GHz part. The partition's runs come first, because
-# each top run names the partition's run of its own clock.
-SIGNOFF_CONFIGS := scrb_subch_1100 scrb_top_1100 scrb_subch scrb_top
+# Release 2.2's four configurations: the ECO'd levels at 909 ps, then the
+# same databases as the 1.0 GHz part. The partition's runs come first,
+# because each top run names the partition's run of its own clock. Release
+# 2.1's configurations judge release 2.1's databases (make signoff-2.1).
+SIGNOFF_CONFIGS     := scrb_subch_1100_eco scrb_top_1100_eco scrb_subch_eco scrb_top_eco
+SIGNOFF_CONFIGS_2_1 := scrb_subch_1100 scrb_top_1100 scrb_subch scrb_top
 
 # One whole run at a time: an ASAP7 run takes up to 36 GB.
 # Every configuration and every own check runs, whatever an earlier one
-# found, and the target fails at the end if any of them did.
-signoff: gds
+# found, and the target fails at the end if any of them did. Release 2.1's
+# databases are built first, since the ECO starts from them.
+signoff: gds eco-gds
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) checks-bad || status=1; \
+	$(MAKE) eco-own-bad || status=1; \
+	$(MAKE) eco-lockstep || status=1; \
+	$(MAKE) retime-induct || status=1; \
+	$(MAKE) retime-induct-bad || status=1; \
+	$(MAKE) stats-unit || status=1; \
+	$(MAKE) stats-unit-bad || status=1; \
+	exit $$status
+
+signoff-2.1: gds
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS_2_1); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) -k checks || status=1; \

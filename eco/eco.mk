@@ -174,3 +174,58 @@ eco-spares-bad: $(ECO)/scrb_subch/spares.tsv
 	if grep -q "^MISS  ties: .*$$first/" $(ECO)/bad/spares.log; then \
 	  echo "eco-spares-bad: PASS, $$(grep -m1 '^MISS  ties' $(ECO)/bad/spares.log | cut -c1-110)"; \
 	else echo "eco-spares-bad: FAIL, the check passed a used spare that no edit names"; exit 1; fi
+
+# ============================================================================
+# Pictures of the ECO
+# ============================================================================
+
+# The pictures read the ECO'd layouts as they stand and start no layout run.
+# PICTURE_RUN names the run in each title. A spare list written before the
+# last change of its edit list stops the picture, and a current one can be
+# given by ECO_PICTURE_SPARES_<level>.
+ECO_PICTURES                  ?= $(ECO)/pictures
+ECO_PICTURE_SPARES_scrb_subch ?= $(ECO)/scrb_subch/spares.tsv
+ECO_PICTURE_SPARES_scrb_top   ?= $(ECO)/scrb_top/spares.tsv
+ECO_PICTURE_LEFS_scrb_subch   := $(MACRO_LEFS)
+ECO_PICTURE_LEFS_scrb_top     := $(ECO)/scrb_subch/views/scrb_subch.lef
+ECO_PICTURE_WIDTH_scrb_subch  ?= 1600
+ECO_PICTURE_WIDTH_scrb_top    ?= 2400
+
+# $(call eco_picture,LEVEL,SPARES,PNG)
+eco_picture = $(call draw,flow/picture_spare_eco.py,$(3),$(PICTURE_RUN), \
+  -rd level=$(1) -rd def_file=$(ECO)/$(1)/final.def -rd release_def=$(BUILD)/$(1)/final.def \
+  -rd lefs='$(ECO_PICTURE_LEFS_$(1))' -rd spares=$(2) -rd edits=eco/$(1).edits \
+  -rd routed=$(ECO)/$(1)/reports/2_route_routed_nets.txt -rd trims=$(ECO)/$(1)/reports/eco_trims.txt \
+  -rd width=$(ECO_PICTURE_WIDTH_$(1)))
+
+.PHONY: eco-pictures eco-pictures-bad
+eco-pictures:
+	$(call eco_picture,scrb_subch,$(ECO_PICTURE_SPARES_scrb_subch),$(ECO_PICTURES)/scrb_subch_eco.png)
+	$(call eco_picture,scrb_top,$(ECO_PICTURE_SPARES_scrb_top),$(ECO_PICTURES)/scrb_top_eco.png)
+
+# The partition's spare list with its first used spare renamed to one that
+# the layout lacks must stop the picture.
+ECO_PICTURES_BAD = $(ECO_PICTURES)/bad
+
+eco-pictures-bad:
+	@mkdir -p $(ECO_PICTURES_BAD)
+	@awk -F '\t' -v OFS='\t' 'FNR > 1 && !renamed && $$NF != "free" { $$1 = "spare_99_" substr($$1, 10); renamed = 1 } 1' \
+	  $(ECO_PICTURE_SPARES_scrb_subch) > $(ECO_PICTURES_BAD)/scrb_subch_spares.tsv
+	@echo "picture    eco/scrb_subch with $$(awk -F '\t' 'FNR > 1 && $$NF != "free" { print $$1; exit }' \
+	  $(ECO_PICTURES_BAD)/scrb_subch_spares.tsv) in its spare list (must fail)"
+	@rm -f $(ECO_PICTURES_BAD)/scrb_subch_eco.png
+	-$(call eco_picture,scrb_subch,$(ECO_PICTURES_BAD)/scrb_subch_spares.tsv,$(ECO_PICTURES_BAD)/scrb_subch_eco.png)
+	@if grep -q "^picture: used spare spare_99_.* is not in " $(ECO_PICTURES_BAD)/scrb_subch_eco.png.log \
+	    && [ ! -e $(ECO_PICTURES_BAD)/scrb_subch_eco.png ]; then \
+	  echo "eco-pictures-bad: PASS, $$(grep -m1 '^picture: used spare' $(ECO_PICTURES_BAD)/scrb_subch_eco.png.log | cut -c1-110)"; \
+	else echo "eco-pictures-bad: FAIL, the picture was drawn from a spare list that names no spare of the layout"; exit 1; fi
+
+# ============================================================================
+# Bad inputs of the ECO's own checks
+# ============================================================================
+
+# The spare check, the picture and the testbench's modes of revision 3 each
+# fail on an input that they must refuse.
+.PHONY: eco-own-bad
+eco-own-bad: $(ECO)/scrb_subch/spares.tsv $(ECO)/scrb_top/spares.tsv
+	@$(MAKE) --no-print-directory eco-spares-bad eco-pictures-bad $(if $(wildcard eco/bench.mk),rev3-bad)

@@ -17,7 +17,7 @@
 # _04886_ a top register write, _04580_ wdata[1] and _03375_ the core reset.
 # Read back in the branch of the top registers' bit 1 (_06849_), which the
 # late state path does not pass, so the read-data endpoint keeps its slack.
-use   spare_14_nand2_0     NAND2  A=_04895_ B=eco_hold Y=eco_hold_read_n   # hold_read_n, 4.7 um from its pins
+use   spare_14_nand2_0     NAND2  A=_04895_ B=eco_hold Y=eco_hold_read_n   # hold_read_n, 0.7 um from its pins
 use   spare_14_nand2_1     NAND2  A=_06849_ B=eco_hold_read_n Y=eco_rdata1_n # rdata1_n, 1.2 um from its pins
 use   spare_14_inv_1       INV    A=eco_rdata1_n Y=eco_rdata1              # rdata1, 1.1 um from its pins
 move _15600_ C _06849_ eco_rdata1
@@ -25,10 +25,10 @@ move _15600_ C _06849_ eco_rdata1
 use   spare_14_sdfh        SDFH   D=eco_hold_next
 use   spare_08_nand2_0     NAND2  A=_04895_ B=_04886_ Y=eco_hold_write_n   # hold_write_n, 10.1 um from its pins
 use   spare_08_inv_0       INV    A=eco_hold_write_n Y=eco_hold_write      # hold_write, 0.3 um from its pins
-use   spare_08_inv_1       INV    A=spare_14_sdfh_QN Y=eco_hold            # hold, 5.6 um from its pins
+use   spare_14_inv_0       INV    A=spare_14_sdfh_QN Y=eco_hold            # hold, 4.1 um from its pins
 use   spare_08_nand2_1     NAND2  A=eco_hold_write B=_04580_ Y=eco_hold_set_n # hold_set_n, 11.3 um from its pins
-use   spare_15_nand2_1     NAND2  A=eco_hold_write_n B=eco_hold Y=eco_hold_keep_n # hold_keep_n, 11.1 um from its pins
-use   spare_15_aoi21       AOI21  A1=eco_hold_set_n A2=eco_hold_keep_n B=_03375_ Y=eco_hold_next # hold_next, 6.6 um from its pins
+use   spare_07_nand2_0     NAND2  A=eco_hold_write_n B=eco_hold Y=eco_hold_keep_n # hold_keep_n, 15.9 um from its pins
+use   spare_14_aoi21       AOI21  A1=eco_hold_set_n A2=eco_hold_keep_n B=_03375_ Y=eco_hold_next # hold_next, 7.7 um from its pins
 
 
 # ============================================================================
@@ -46,9 +46,10 @@ use   spare_15_aoi21       AOI21  A1=eco_hold_set_n A2=eco_hold_keep_n B=_03375_
 # and 5 starts from the valid flop's QN through an inverter of its own.
 # Lanes 4 and 5 are cut at the input of the last buffer before the
 # partition, because the M6 wire drops onto their walk_valid pins.
-# PAT_HOLD runs to the far lanes through a chain of spare buffers, one in
-# each cluster on the way, so that no wire is longer than about 110 um
-# (one buffer driving lanes 0 and 1 gave 0.59 ns of slew at SS).
+# PAT_HOLD runs to the lanes through a chain of spare buffers, one in each
+# cluster on the way, so that no wire is longer than about 110 um (one
+# buffer driving lanes 0 and 1 gave 0.59 ns of slew at SS, and the register
+# file's inverter driving lanes 2 and 3 and both chains 0.33 ns).
 use   spare_06_buf         BUF    A=eco_hold Y=eco_hold_west
 use   spare_05_buf         BUF    A=eco_hold_west Y=eco_hold_lane1
 use   spare_04_buf         BUF    A=eco_hold_lane1 Y=eco_hold_west2
@@ -58,10 +59,13 @@ use   spare_09_buf         BUF    A=eco_hold_east Y=eco_hold_east2
 use   spare_10_buf         BUF    A=eco_hold_east2 Y=eco_hold_lane4
 use   spare_02_buf         BUF    A=eco_hold_lane4 Y=eco_hold_lane5
 
-# Lane 0
+# Lane 0: its walker sits 150 um from the partition's pin, so the valid
+# crosses through two inverters of cluster 4
 use   spare_03_sdfh        SDFH   D=eco_hold_lane0
-use   spare_05_inv_0       INV    A=_03359_ Y=eco_walk_raw0                # valid0_raw, 18.6 um from its pins
-use   spare_03_nand2_1     NAND2  A=eco_walk_raw0 B=spare_03_sdfh_QN Y=eco_walk_valid0_n
+use   spare_12_inv_0       INV    A=_03359_ Y=eco_walk_raw0                # valid0_raw, 6.0 um from its pins
+use   spare_04_inv_0       INV    A=eco_walk_raw0 Y=eco_walk_raw0_n
+use   spare_04_inv_1       INV    A=eco_walk_raw0_n Y=eco_walk_raw0_far
+use   spare_03_nand2_1     NAND2  A=eco_walk_raw0_far B=spare_03_sdfh_QN Y=eco_walk_valid0_n
 use   spare_03_inv_1       INV    A=eco_walk_valid0_n Y=eco_walk_valid0
 move u_subch0 walk_valid net2097 eco_walk_valid0
 use   spare_03_nand2_0     NAND2  A=_03837_ B=spare_03_sdfh_QN Y=eco_walk_ready0_n
@@ -70,21 +74,21 @@ move rebuffer524 A _03837_ eco_walk_ready0
 
 # Lane 1: the gated valid feeds the partition and the walker's acceptance
 use   spare_05_sdfh        SDFH   D=eco_hold_lane1
-use   spare_12_inv_0       INV    A=_03318_ Y=eco_walk_raw1                # valid1_raw, 15.9 um from its pins
+use   spare_12_inv_1       INV    A=_03318_ Y=eco_walk_raw1                # valid1_raw, 16.1 um from its pins
 use   spare_05_nand2_1     NAND2  A=eco_walk_raw1 B=spare_05_sdfh_QN Y=eco_walk_valid1_n
 use   spare_05_inv_1       INV    A=eco_walk_valid1_n Y=eco_walk_valid1
 move u_subch1 walk_valid net838 eco_walk_valid1
 move remap9079 A _04003_ eco_walk_valid1
 
 # Lane 2: its valid net stays below M6
-use   spare_13_sdfh        SDFH   D=eco_hold
+use   spare_13_sdfh        SDFH   D=eco_hold_west
 use   spare_13_nand2_1     NAND2  A=_04331_ B=spare_13_sdfh_QN Y=eco_walk_valid2_n
 use   spare_13_inv_1       INV    A=eco_walk_valid2_n Y=eco_walk_valid2
 move rebuffer848 A _04331_ eco_walk_valid2
 move remap9080 A _04331_ eco_walk_valid2
 
 # Lane 3
-use   spare_17_sdfh        SDFH   D=eco_hold
+use   spare_17_sdfh        SDFH   D=eco_hold_east
 use   spare_20_inv_0       INV    A=_03335_ Y=eco_walk_raw3                # valid3_raw, 10.1 um from its pins
 use   spare_17_nand2_1     NAND2  A=eco_walk_raw3 B=spare_17_sdfh_QN Y=eco_walk_valid3_n
 use   spare_17_inv_1       INV    A=eco_walk_valid3_n Y=eco_walk_valid3
@@ -101,11 +105,13 @@ use   spare_10_nand2_0     NAND2  A=_03537_ B=spare_10_sdfh_QN Y=eco_walk_ready4
 use   spare_10_inv_0       INV    A=eco_walk_ready4_n Y=eco_walk_ready4
 move rebuffer284 A _03537_ eco_walk_ready4
 
-# Lane 5: the ready is gated behind its first buffer, whose input net stays
-# below M6
+# Lane 5: the valid crosses cluster 10 through an XOR2 whose other input
+# stays on its tie, and the ready is gated behind its first buffer, whose
+# input net stays below M6
 use   spare_02_sdfh        SDFH   D=eco_hold_lane5
-use   spare_09_inv_0       INV    A=_03343_ Y=eco_walk_raw5                # valid5_raw, 33.5 um from its pins
-use   spare_02_nand2_1     NAND2  A=eco_walk_raw5 B=spare_02_sdfh_QN Y=eco_walk_valid5_n
+use   spare_09_inv_0       INV    A=_03343_ Y=eco_walk_raw5                # valid5_raw, 14.9 um from its pins
+use   spare_10_xor2        XOR2   A=eco_walk_raw5 Y=eco_walk_raw5_far
+use   spare_02_nand2_1     NAND2  A=eco_walk_raw5_far B=spare_02_sdfh_QN Y=eco_walk_valid5_n
 use   spare_02_inv_1       INV    A=eco_walk_valid5_n Y=eco_walk_valid5
 move rebuffer1938 A net847 eco_walk_valid5
 use   spare_02_nand2_0     NAND2  A=net2051 B=spare_02_sdfh_QN Y=eco_walk_ready5_n

@@ -46,9 +46,10 @@ cell hold_next      AOI21  A1=eco_hold_set_n A2=eco_hold_keep_n B=_03375_ Y=eco_
 # and 5 starts from the valid flop's QN through an inverter of its own.
 # Lanes 4 and 5 are cut at the input of the last buffer before the
 # partition, because the M6 wire drops onto their walk_valid pins.
-# PAT_HOLD runs to the far lanes through a chain of spare buffers, one in
-# each cluster on the way, so that no wire is longer than about 110 um
-# (one buffer driving lanes 0 and 1 gave 0.59 ns of slew at SS).
+# PAT_HOLD runs to the lanes through a chain of spare buffers, one in each
+# cluster on the way, so that no wire is longer than about 110 um (one
+# buffer driving lanes 0 and 1 gave 0.59 ns of slew at SS, and the register
+# file's inverter driving lanes 2 and 3 and both chains 0.33 ns).
 use   spare_06_buf         BUF    A=eco_hold Y=eco_hold_west
 use   spare_05_buf         BUF    A=eco_hold_west Y=eco_hold_lane1
 use   spare_04_buf         BUF    A=eco_hold_lane1 Y=eco_hold_west2
@@ -58,10 +59,13 @@ use   spare_09_buf         BUF    A=eco_hold_east Y=eco_hold_east2
 use   spare_10_buf         BUF    A=eco_hold_east2 Y=eco_hold_lane4
 use   spare_02_buf         BUF    A=eco_hold_lane4 Y=eco_hold_lane5
 
-# Lane 0
+# Lane 0: its walker sits 150 um from the partition's pin, so the valid
+# crosses through two inverters of cluster 4
 use   spare_03_sdfh        SDFH   D=eco_hold_lane0
 cell valid0_raw     INV    A=_03359_ Y=eco_walk_raw0
-use   spare_03_nand2_1     NAND2  A=eco_walk_raw0 B=spare_03_sdfh_QN Y=eco_walk_valid0_n
+use   spare_04_inv_0       INV    A=eco_walk_raw0 Y=eco_walk_raw0_n
+use   spare_04_inv_1       INV    A=eco_walk_raw0_n Y=eco_walk_raw0_far
+use   spare_03_nand2_1     NAND2  A=eco_walk_raw0_far B=spare_03_sdfh_QN Y=eco_walk_valid0_n
 use   spare_03_inv_1       INV    A=eco_walk_valid0_n Y=eco_walk_valid0
 move u_subch0 walk_valid net2097 eco_walk_valid0
 use   spare_03_nand2_0     NAND2  A=_03837_ B=spare_03_sdfh_QN Y=eco_walk_ready0_n
@@ -77,14 +81,14 @@ move u_subch1 walk_valid net838 eco_walk_valid1
 move remap9079 A _04003_ eco_walk_valid1
 
 # Lane 2: its valid net stays below M6
-use   spare_13_sdfh        SDFH   D=eco_hold
+use   spare_13_sdfh        SDFH   D=eco_hold_west
 use   spare_13_nand2_1     NAND2  A=_04331_ B=spare_13_sdfh_QN Y=eco_walk_valid2_n
 use   spare_13_inv_1       INV    A=eco_walk_valid2_n Y=eco_walk_valid2
 move rebuffer848 A _04331_ eco_walk_valid2
 move remap9080 A _04331_ eco_walk_valid2
 
 # Lane 3
-use   spare_17_sdfh        SDFH   D=eco_hold
+use   spare_17_sdfh        SDFH   D=eco_hold_east
 cell valid3_raw     INV    A=_03335_ Y=eco_walk_raw3
 use   spare_17_nand2_1     NAND2  A=eco_walk_raw3 B=spare_17_sdfh_QN Y=eco_walk_valid3_n
 use   spare_17_inv_1       INV    A=eco_walk_valid3_n Y=eco_walk_valid3
@@ -101,11 +105,13 @@ use   spare_10_nand2_0     NAND2  A=_03537_ B=spare_10_sdfh_QN Y=eco_walk_ready4
 use   spare_10_inv_0       INV    A=eco_walk_ready4_n Y=eco_walk_ready4
 move rebuffer284 A _03537_ eco_walk_ready4
 
-# Lane 5: the ready is gated behind its first buffer, whose input net stays
-# below M6
+# Lane 5: the valid crosses cluster 10 through an XOR2 whose other input
+# stays on its tie, and the ready is gated behind its first buffer, whose
+# input net stays below M6
 use   spare_02_sdfh        SDFH   D=eco_hold_lane5
 cell valid5_raw     INV    A=_03343_ Y=eco_walk_raw5
-use   spare_02_nand2_1     NAND2  A=eco_walk_raw5 B=spare_02_sdfh_QN Y=eco_walk_valid5_n
+use   spare_10_xor2        XOR2   A=eco_walk_raw5 Y=eco_walk_raw5_far
+use   spare_02_nand2_1     NAND2  A=eco_walk_raw5_far B=spare_02_sdfh_QN Y=eco_walk_valid5_n
 use   spare_02_inv_1       INV    A=eco_walk_valid5_n Y=eco_walk_valid5
 move rebuffer1938 A net847 eco_walk_valid5
 use   spare_02_nand2_0     NAND2  A=net2051 B=spare_02_sdfh_QN Y=eco_walk_ready5_n
