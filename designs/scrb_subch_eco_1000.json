@@ -63,17 +63,17 @@
     "instance": "dut.u_subch0",
     "plusargs": [
       "+test=workload",
-      "+test=errors",
+      "+test=errors,stats_clear",
       "+test=gaps",
       "+test=snoop",
       "+test=counters",
       "+test=decay",
       "+test=errlog",
       "+test=resets",
-      "+test=resets_bus +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets_bus,pat_hold +verilator+rand+reset+2 +verilator+seed+7",
       "+test=axi",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2"
+      "+test=mixed,stats_total +seed=2"
     ]
   },
   "spec": "build/eco/src/doc/plan.rst",

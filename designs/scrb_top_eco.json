@@ -79,17 +79,17 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=errors",
+      "+test=errors,stats_clear",
       "+test=gaps,pass_resets",
       "+test=snoop",
       "+test=counters",
       "+test=decay",
       "+test=errlog,pass_done",
       "+test=resets,reset_timing",
-      "+test=resets_bus +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets_bus,pat_hold +verilator+rand+reset+2 +verilator+seed+7",
       "+test=axi",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2"
+      "+test=mixed,stats_total +seed=2"
     ]
   },
   "spec": "build/eco/src/doc/plan.rst",

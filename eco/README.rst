@@ -1,251 +1,427 @@
 .. ----------------------------------------------------------------------------
-.. README.rst  Testbench and reference model of the release 1.2 ECO
+.. README.rst  Testbench and reference model of the release 2.2 ECO
 .. ----------------------------------------------------------------------------
 
 ===========================================
-Friarbird-SCRB Release 1.2 Testbench Change
+Friarbird-SCRB Release 2.2 Testbench Change
 ===========================================
-
-Since release 2.0 the two patches are folded into ``rtl/``, ``tb/`` and
-``model/``, and the patches, the list of patched registers and the ECO's make
-rules are no longer in the tree. Release 1.2 is rebuilt from its own commit,
-04dc4ed, where they stand. This file stays as the record of the testbench
-change that the folded testbench carries, and the ECO stage's layout scripts
-(``flow/eco_*.tcl``, ``scripts/eco_patch.py``, ``scripts/def_splice.py``) stay
-for a later functional ECO. The targets named below are those of commit
-04dc4ed.
 
 1 Design
 ========
 
-Release 1.2 adds patrol pass completion (``PAT_DONE``, ``IRQ_STATUS[2]``,
-``IRQ_ENABLE[2]`` and revision 2 of ``ID``) to the frozen release 1.1. The
-change to the testbench and reference model is held in ``bench.patch``, which
-``make eco-src`` applies after ``rtl.patch`` to a copy of ``rtl/``, ``tb/``
-and ``model/`` in the build folder. The frozen files are not changed.
+Release 2.2 carries revision 3 of the function: read-to-clear copies of the
+eight partition statistics with a clear that keeps the increment of its
+cycle, ``CTRL[1]`` (``PAT_HOLD``) at the top, partition ``STATUS[2]`` and
+revision 3 of ``ID`` (Friarbird-SCRB Interface, sections 3.2, 3.4, 4.4 and
+4.9). The change to the testbench and reference model is held in
+``bench.patch``. ``make eco-src`` applies ``rtl.patch``, ``bench.patch`` and
+``doc.patch`` in that order to a copy of ``rtl/``, ``tb/``, ``model/`` and
+``doc/`` in the build folder, and the released files are not changed.
 
 The patch makes the following changes.
 
 =========================  ===================================================
 File                       Change
 =========================  ===================================================
-``model/scrb_ref_pkg.sv``  ``id_value``, ``pass_ends``, ``walker_next`` and
-                           the class ``pass_model``, which steps
-                           ``PAT_DONE``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and
-                           the core's interrupt register one core cycle at a
-                           time
-``tb/scrb_tb.sv``          Expected ``ID`` from the model, ``IRQ_ENABLE``
-                           bits [2:0], ``PAT_DONE`` in the register checks of
-                           ``axi``, a monitor of the model, and the runs
-                           ``pass_done`` and ``pass_resets``
+``model/scrb_ref_pkg.sv``  Revision 3 in ``ID``, the function ``stat_next``
+                           (one statistic at one clock edge) and the class
+                           ``patrol_model`` (one walker and its partition's
+                           two-entry patrol buffer, one core cycle a step)
+``tb/scrb_tb.sv``          ``CTRL`` bits [1:0] and the copies in the register
+                           checks of ``axi``, a monitor of the statistics and
+                           the patrol offers, the runs ``stats_clear``,
+                           ``stats_total`` and ``pat_hold``, and the bad-input
+                           modes of ``+rev3_bad``
 =========================  ===================================================
 
 2 Model and Monitor
 ===================
 
-The model sets bit N of ``PAT_DONE`` two cycles after the cycle in which walker
-N takes an offer at or above its end address (Friarbird-SCRB Interface,
-section 4.8). ``IRQ_STATUS[2]`` is the OR of the bits, and the core's interrupt
-register takes the OR of the enabled status bits one cycle later
-(Friarbird-SCRB Scrub Engine Datasheet, section 6.3).
+2.1 Statistics
+--------------
 
-A write of 1 "in the cycle in which the bit sets" is taken as a write
-performed in the cycle before the bit reads 1, so that the write and the set
-act at the same clock edge. The model then leaves the bit set, and a write one
-cycle later clears it.
+The model holds each statistic as a value known in one cycle, with the
+increments and clears of the cycles after it. A read is compared with the
+value at the start of the cycle in which the partition performs it. At each
+clock edge a core reset gives 0, a clear (a write to the statistic or a read
+of its copy) gives the increment of its cycle, and otherwise the increment is
+added with saturation at 0xFFFFFFFF. A read of the statistic and a write to a
+copy clear nothing. The stimulus places each increment in a chosen cycle by a
+port event (a line on ``rsp_*``, a write-back commit, a snoop that kills the
+waiting line, or a burst of counter updates), and checks that the event
+occurred in its cycle.
 
-The monitor sees the walkers' offers where the controller takes them, on
-``pat_*``, and checks their order against the model's walker step. It steps
-the model in every core cycle and compares ``irq`` with the model in every
-cycle while a run holds the log contents known. Reads of ``PAT_DONE``,
-``IRQ_STATUS`` and ``IRQ_ENABLE`` are compared with the model's value in the
-cycle in which the register file performs them. The new runs hold
-``pat_ready`` high, so that the take cycle of every offer is known, except in
-the case that needs an offer waiting at the walker, which ends no pass.
+2.2 Patrol Offers
+-----------------
 
-The three latencies below are not specified. They were measured on the
-patched RTL in Verilator with the design's internal signals in view, and the
-bench uses them as constants.
+``patrol_model`` steps a walker and the patrol buffer of its partition in
+every core cycle. After a ``CTRL`` write performed in cycle W that sets
+``PAT_HOLD``, the hold acts from cycle W+2, and after the write in cycle W'
+that clears it, the hold acts until cycle W'+1. While it acts, the raised
+offer is not presented and nothing is taken, the address is kept, and the
+interval count goes on. Walker register writes are applied in the cycle in
+which the walker performs them.
 
-=======================================  ======  ==============================
-Latency                                  Cycles  Use
-=======================================  ======  ==============================
-Taken offer to ``pat_valid``             1       Take cycle of an offer seen on
-                                                 ``pat_*``, buffer empty
-Bus clock edge to register access        13      Cycle of a timed write or read
-                                                 of a top register, counted
-                                                 from the edge before the
-                                                 master's start
-Core interrupt register to ``irq``       0       ``irq`` takes the new level at
-                                                 a rising edge of
-                                                 ``axi_clk_out`` shared with
-                                                 ``clk``
-=======================================  ======  ==============================
+The monitor compares ``pat_valid`` and ``pat_addr`` with the model in every
+core cycle for each walker that a run has placed under the model. An offer
+taken while the hold acts reaches ``pat_*`` one cycle later and shows as a
+``pat_valid`` that the model lacks. A due offer that is not presented in the
+first cycle after the hold ends shows as a missing one. These two comparisons
+are the assertions of the hold. Each read of partition ``STATUS`` is compared
+with ``pat_valid`` in the cycle in which the partition performs the read, and
+``PAT_CUR`` is read twice inside a hold and compared with the model's address.
+
+2.3 Latencies
+-------------
+
+The latencies below place the stimulus in chosen cycles. Those marked as
+measured are not specified and were read on the patched RTL in Verilator with
+the design's internal signals in view. The bench uses them as constants, and
+each run checks that its events occurred in the cycles that it planned.
+
+=========================================  ======  ===========================
+Latency                                    Cycles  Source
+=========================================  ======  ===========================
+Bus clock edge to partition access         17      Measured
+Bus clock edge to walker access            14      Measured
+Bus clock edge to top register access      13      Measured, release 1.2
+Top register access to the hold acting     2       Interface, section 4.9
+Second half of a line to its statistic     2       Interface, section 4.4
+Write-back commit to ``WB_DONE``           3       Measured
+Snoop to ``WB_KILLED``                     5       Measured
+Line pushed by the controller model to     7       Measured
+its second half on ``rsp_*``
+Core reset release to the end of the       260     Measured
+clearing sweep
+``rst_n`` low to the partition's reset     5       Measured
+=========================================  ======  ===========================
+
+The bursts that raise ``CNT_DROP`` by 2 and ``EVT_DROP`` by 2 and 3 depend on
+the counter SRAMs' refresh, which runs every eight cycles from a phase that
+the core reset sets. Their increments, cycle by cycle after the push, were
+measured in the same way and are tables in the bench.
 
 3 Runs
 ======
 
 The sign-off command takes at most twelve runs, so each new run follows an
-existing one in its ``+test`` list, as listed in ``designs/scrb_top_eco.json``.
+existing one in its ``+test`` list. The four design files of release 2.2
+(``scrb_subch_eco``, ``scrb_top_eco`` and their ``_1000`` variants) carry the
+same lists. The runs that changed are listed below with their cycles and
+Verilator time in the partition's bench check. The new run's share is the
+difference from the run alone.
 
-The new cases are listed below with the run that holds them.
+============================  ===================================  ========  =======
+Run                           New checks                           Cycles    Time
+============================  ===================================  ========  =======
+``errors,stats_clear``        Clears of every statistic in the     9,499     2.1 s
+                              cycle of an increment, a reset
+                              meeting a clear
+``resets_bus,pat_hold``       ``PAT_HOLD`` in every phase of the   15,187    3.0 s
+                              walkers, ``STATUS[2]``, the
+                              patrol-free window
+``mixed,stats_total``         Exact totals sampled by copy reads   17,666    4.3 s
+``axi``                       ``CTRL[1]``, copy reads and writes,  30,721    5.3 s
+                              partial strobes, unmapped offsets
+============================  ===================================  ========  =======
 
-=======================  =====================================================
-Run                      Case
-=======================  =====================================================
-``pass_done``            Pass ends at interval 37 on one line, 9 on five
-                         lines, and 0 and 1 on one and three lines
-``pass_done``            End address below the start address
-``pass_done``            Write of 1 one cycle before, in and one cycle after
-                         the cycle of the set
-``pass_done``            Disable mid-pass, with the bit clear and with it set
-``pass_done``            Disable with the pass-ending offer waiting at the
-                         walker
-``pass_done``            Disable in the cycle of the pass-ending offer and
-                         one cycle either side
-``pass_done``            New range with and without the sequence of the
-                         Friarbird-SCRB Interface, section 4.8
-``pass_done``            Writes of 0 to ``PAT_DONE`` and of 1 to
-                         ``IRQ_STATUS[2]``
-``pass_done``            ``irq`` from each ``IRQ_ENABLE`` bit alone, and
-                         ``IRQ_STATUS[2]`` as a level
-``pass_done``            ``ID`` revision 2
-``pass_resets``          Core reset alone under traffic, with ``SLVERR`` for
-                         ``PAT_DONE`` and ``IRQ_ENABLE`` in the reset and an
-                         access in the first cycle after it
-``pass_resets``          Bus reset alone under traffic, with a pass end in
-                         the reset and an access in the first cycle after it
-``axi``                  ``PAT_DONE`` reset value, writes of ones while clear
-                         and partial strobes, ``IRQ_ENABLE`` bits [2:0], and
-                         ``0x002C`` removed from the unmapped addresses
-=======================  =====================================================
+Alone, ``stats_clear`` adds about 5,100 cycles to ``errors``, ``pat_hold``
+about 5,800 to ``resets_bus`` and ``stats_total`` about 4,600 to ``mixed``.
+The twelve runs together took 38.1 s of Verilator time at the partition and
+37.9 s at the top, against the sign-off command's 40 s.
 
-``pass_done`` runs after ``errlog`` (``+test=errlog,pass_done``) and
-``pass_resets`` after ``gaps`` (``+test=gaps,pass_resets``).
+3.1 Statistics
+--------------
 
-The interrupt with each enable bit alone is checked with a pass end pending
-and the log empty, then with one log entry, then after a log overflow. The
-exact timing of the set is checked in every cycle by the ``irq`` comparison
-and at each timed read. The writes of 1 around the set are placed from the
-offers seen on ``pat_*``, and the run needs each of the three cases to occur
-at least once.
+``stats_clear`` clears each statistic by a write and by a read of its copy in
+the cycle of its increment and one cycle either side, and follows each clear
+with a read that shows what it kept. ``CNT_DROP`` is cleared during the
+clearing sweep, where a line raises it by 2, and in bursts of counter updates.
+``EVT_DROP`` is cleared in bursts of uncorrectable lines that raise it by 1, 2
+and 3. The run counts the clears that met each increment size and fails if
+either kind of clear missed a size that its statistic can take (1 for six
+statistics, 1 and 2 for ``CNT_DROP``, 1 to 3 for ``EVT_DROP``). A core reset
+is placed in the cycle of a copy read that meets an increment, and a copy is
+read in the first cycle after that reset (section 6).
 
-At intervals 0 and 1 with ``pat_ready`` held high, the partition took an offer
-in every second cycle, because ``walk_ready`` does not count the pop of the
-same cycle. The runs therefore compare the pass ends with the offers taken and
-not with the cycles elapsed.
+``stats_total`` reads copies at random while traffic runs and adds them up.
+The sums of ``LINES_CLEAN``, ``LINES_CORRECTED``, ``LINES_UNCORR`` and
+``WB_DONE`` must equal the model's counts. The ``CNT_DROP`` sum with the
+counts applied to the bank and row entries must equal the updates asked for,
+and the ``EVT_DROP`` sum with the log's entries and ``LOG_OVERFLOW_COUNT``
+must equal the events. ``WB_KILLED`` and ``WB_DROP_FULL`` are held to the
+bounds that the controller model gives for them, as in the released runs.
+
+A statistic at saturation cannot be reached at the ports. The patched
+statistics unit, with the partition's parameters, is proved on its own by
+``make stats-unit`` (Friarbird-SCRB Statistics Counter Proof), which this
+change does not repeat.
+
+3.2 Patrol Hold
+---------------
+
+``pat_hold`` runs the six walkers at intervals 0, 1, 2, 5, 91 and 44, with
+ranges of one line and more and one end below its start, and with
+``pat_ready`` high. The cases are listed below.
+
+============================================  ================================
+Case                                          Check
+============================================  ================================
+``CTRL`` written with 0x3, then 0x1           Read-back of both bits
+Eight holds of growing length at growing      Model, ``PAT_CUR`` unchanged
+spacing, with a second write of 1 in every    within each hold
+other hold
+Hold set and cleared one cycle before, in     Model
+and one cycle after the raise of walker 4's
+offer (interval 91)
+Enable cleared, set again and written while   Model
+enabled, and an end address moved, under the
+hold
+Pass end of walker 0 held back                ``PAT_DONE`` under the hold and
+                                              after it, against the pass
+                                              model
+``pat_ready`` low until the buffer is full,   ``STATUS[2]`` with the buffer
+the hold set, then two ready cycles that end  emptied before the read and
+one cycle before the read or in its cycle     with one entry left in its
+                                              cycle
+Patrol-free window (Friarbird-SCRB Scrub      ``STATUS[2]`` of all six
+Engine Datasheet, section 15.4), random       partitions until each reads 0,
+``pat_ready``                                 then no ``pat_valid`` until the
+                                              hold ends
+Bus reset with the hold set                   ``CTRL`` reads 0x3 in the first
+                                              cycle after it
+Core reset with the hold set                  ``CTRL`` in the first cycle after
+                                              it (``SLVERR`` or 0), walkers
+                                              restarted without the hold
+============================================  ================================
+
+For the walkers at intervals above 1, the run counts where each walker stood
+when the hold was set and when it was cleared: offer due, last cycle of the
+interval, first cycle after a take, or within the interval. It fails if any
+phase was missed, except a clear in the first cycle after a take, which
+cannot occur because nothing is taken while the hold acts. At intervals 0 and
+1 a walker has an offer raised in every cycle, so every hold meets one.
 
 4 Bad Inputs
 ============
 
-``+pass_done_bad=N`` makes the bench or the model expect behaviour that the
-specification does not give. Each mode was run once on the patched RTL in the
-four-state simulator, with the simulator command of the project's checks
-(Friarbird-SCRB Tool-Specific Files, section 2) and the plusargs below, and in
-Verilator with the sign-off command's build of the bench. Every run ended in
-``BENCH FAIL``.
+``+rev3_bad=N`` makes the bench or its model expect behaviour that revision 3
+rules out. ``make rev3-bad`` runs ``stats_clear``, ``stats_total`` and
+``pat_hold`` without a mode in the four-state simulator with the simulator
+command of the project's checks (Friarbird-SCRB Tool-Specific Files, section
+2), and each must end in ``BENCH PASS``. It then runs every mode, and each
+must end in ``BENCH FAIL`` with its first ``ERROR`` line from the check that
+the mode aims at. Modes 1, 5 and 6 run ``stats_clear`` and the others
+``pat_hold``. The modes are listed below with the first ``ERROR`` line and the
+error count of each, from the four-state run. A run stops counting at 41
+errors. The whole target took 19 s.
 
-.. code-block:: text
-
-   +test=pass_done +pass_done_bad=N       N = 1, 2, 3, 5, 6, 7
-   +test=pass_resets +pass_done_bad=4
-
-The modes and their first misses are listed below. Both simulators gave the
-same misses and the same error counts.
-
-====  ======================================  =================================
-N     Wrong expectation                       First miss, errors
-====  ======================================  =================================
-1     Bit set one cycle after the take        ``irq 0, model 1 (PAT_DONE 0x08,
-                                              IRQ_ENABLE 4)``, 33
-2     ``ID`` revision 1                       ``ID (0x0000) reads 0x5c2b0002,
-                                              expected 0x5c2b0001``, 1
-3     A write of 1 wins over a set in the     ``irq 1, model 0 (PAT_DONE 0x00,
-      same cycle                              IRQ_ENABLE 4)``, 23
-4     A core reset keeps ``PAT_DONE`` and     ``irq 0, model 1 (PAT_DONE 0x09,
-      ``IRQ_ENABLE``                          IRQ_ENABLE 7)``, 783
-5     A withdrawn offer ends a pass, and a    ``sc1 withdrawn offer: 2 offers
-      disable in the cycle of the take        taken, 0 pass ends``, 3
-      does not
-6     ``IRQ_ENABLE[2]`` ignored               ``irq 1, model 0 (PAT_DONE 0x08,
-                                              IRQ_ENABLE 0)``, 6,678
-7     A pass ends only at the end address     ``irq 1, model 0 (PAT_DONE 0x00,
-                                              IRQ_ENABLE 4)``, 3,577
-====  ======================================  =================================
-
-In mode 3 the read after the clear in the cycle of the set also missed
-(``reads 0x00000006, model 0x00000002``), and the check of the model against
-the specification reported ``model clears PAT_DONE bit 2 with a write in the
-cycle of its set``.
+====  ====================================  ====================================
+N     Wrong expectation                     First ``ERROR`` line, errors
+====  ====================================  ====================================
+1     A clear drops the increment of its    ``sc0 CNT_DROP read in cycle 1014:
+      cycle, as in release 2.1              0x00000002, model 0x00000000``, 14
+2     ``PAT_HOLD`` ignored                  ``sc0 pat_valid 0 in cycle 1601,
+                                            model 1 (hold 0)``, 41
+3     ``STATUS[2]`` always 0                ``sc3 STATUS 0x00000006 read in
+                                            cycle 4858, pat_valid 1``, 1
+4     ``ID`` revision 2                     ``ID (0x0000) reads 0x5c2b0003,
+                                            expected 0x5c2b0002``, 1
+5     A write to a copy clears the          ``sc0 LINES_CLEAN read in cycle
+      statistic                             1582: 0x00000002, model
+                                            0x00000000``, 12
+6     A read of the statistic clears it     ``sc0 LINES_CLEAN read in cycle
+                                            1526: 0x00000002, model
+                                            0x00000001``, 18
+7     The hold acts one cycle longer        ``sc0 pat_valid 1 in cycle 1639,
+      after it is cleared                   model 0 (hold 0)``, 41
+8     The interval count stops while the    ``sc2 pat_valid 1 in cycle 1639,
+      hold acts                             model 0 (hold 0)``, 41
+9     A core reset keeps ``PAT_HOLD``       ``CTRL in the first cycle after a
+                                            core reset: answer 0,
+                                            0x00000000``, 41
+10    The hold acts from W+1 to W', as      ``sc1 pat_valid 1 in cycle 1600,
+      without the lane registers            model 0 (hold 1)``, 41
+====  ====================================  ====================================
 
 5 Results
 =========
 
-The patched sources were checked with ``make eco-src`` and the sign-off
-command's lock, design, bench and coverage checks, then its mutant check, on
-the twelve runs of ``designs/scrb_top_eco.json``. The verdicts are given
+The patched sources were checked with the sign-off command's lock, design,
+bench and coverage checks at both levels, then its mutant check, on the
+configurations of the 1.1 GHz grade with the design files of 909 ps. The runs
+used a copy of the patched sources in ``build/eco_tb/src`` and copies of the
+configuration and design files that name it. The verdict lines, quoted from
+the command's output, are listed below with the working folder of each run
+under ``build/eco_tb``.
+
+==========  ====================  ====================================================
+Level       Folder                Verdict line
+==========  ====================  ====================================================
+Partition   ``so_subch_bench``    ``PASS  bench        15 of 15 items passed, 654 s``
+Partition   ``so_subch_bench``    ``PASS  coverage     3 of 3 items passed, 661 s``
+Partition   ``so_subch_mutants``  ``PASS  mutants      2 of 2 items passed, 676 s``
+Top         ``so_top_bench``      ``PASS  bench        16 of 16 items passed, 782 s``
+Top         ``so_top_bench``      ``PASS  coverage     3 of 3 items passed, 797 s``
+Top         ``so_top_mutants``    ``PASS  mutants      2 of 2 items passed, 1285 s``
+==========  ====================  ====================================================
+
+Every run of both levels ended in ``BENCH PASS``. Most of the time of the
+bench check is the Verilator build. The figures behind the verdicts are given
 below.
 
-================  ==========================================================
-Check             Result
-================  ==========================================================
-bench             PASS, 16 of 16 items, every run ``BENCH PASS``
-coverage          PASS, lines 99.444 % (1,073 of 1,079), branches 98.568 %
-                  (413 of 419), no miss in the new logic
-mutants, all      PASS, 29 of 30 caught (96.667 %, bar 85 %), 2 proved
-                  equivalent
-mutants, control  PASS, 18 of 20 caught (90 %, bar 70 %), 1 set aside
-================  ==========================================================
+==========  ==========================  ======================================
+Level       Check                       Result
+==========  ==========================  ======================================
+Partition   coverage                    Lines 99.693 % (649 of 651), branches
+                                        98.729 % (233 of 236)
+Partition   mutants, all                30 of 30 caught
+Partition   mutants, control            18 of 20 caught, survivors 99 and 107
+Top         coverage                    Lines 99.31 % (1,152 of 1,160),
+                                        branches 98.472 % (451 of 458)
+Top         mutants, all                30 of 30 caught, 2 proved equivalent,
+                                        1 set aside
+Top         mutants, control            19 of 20 caught, 2 set aside,
+                                        survivor 92
+==========  ==========================  ======================================
 
-The survivors are mutants 1, 92 and 101 of the top's draw, which are those of
-release 1.1 (Friarbird-SCRB Testbench, section 8). The draw held no mutant in
-the new logic.
+The uncovered lines and branches in revision 3's logic are the saturated
+branch of ``scrb_stats`` and the reads of lanes 6 and 7 in
+``scrb_csr_master`` and ``scrb_regfile`` (section 6). The others are those of
+release 2.1. The survivors lie in logic of release 2.1: bit 5 of the bank
+counters' refresh index after a reset and the row fetch's clock gate enable
+(``scrb_cnt_sram``), and the reset value of a partition's CSR request
+(``scrb_csr_slave``).
 
-The new logic was therefore changed by hand in ten copies of the patched RTL,
-and each copy was run in Verilator with the lines ``errlog,pass_done``,
-``gaps,pass_resets`` and ``axi``. Every change made at least one of them fail,
-as listed below.
+The draws held one mutant in revision 3's own logic, the walker ready gated
+by the lane hold at the top, which ``workload`` caught. The new logic was
+therefore also changed by hand in sixteen copies of the patched RTL, and each copy was run in Verilator
+with ``axi``, ``stats_clear``, ``stats_total`` and ``pat_hold``. The changes
+and the runs that failed are listed below.
 
-=========================================  ===================================
-Change                                     Failing runs
-=========================================  ===================================
-Pass end on every taken offer              ``errlog,pass_done``
-``PAT_DONE`` never cleared by a write      ``errlog,pass_done``,
-                                           ``gaps,pass_resets``
-Clear wins over a set in the same cycle    ``errlog,pass_done``
-``IRQ_ENABLE[2]`` held at 0                all three
-``IRQ_ENABLE[2]`` without reset            ``gaps,pass_resets``
-``IRQ_STATUS[2]`` held at 0                ``errlog,pass_done``,
-                                           ``gaps,pass_resets``
-Read of ``PAT_DONE`` bit 3 held at 0       ``errlog,pass_done``,
-                                           ``gaps,pass_resets``
-Pass-end flop bypassed, set a cycle early  ``errlog,pass_done``
-End compare ``>`` instead of ``>=``        all three
-``PAT_DONE`` without reset                 ``gaps,pass_resets``
-=========================================  ===================================
-
-The two merged runs took the following lengths in Verilator.
-
-=============================  =======  ======
-Run                            Cycles   Time
-=============================  =======  ======
-``errlog,pass_done``           16,135   0.9 s
-``gaps,pass_resets``           9,636    0.7 s
-=============================  =======  ======
-
-Alone, ``pass_done`` takes 9,765 cycles and ``pass_resets`` 3,884. The twelve
-runs together took 19.1 s of Verilator time in the bench check.
-
-All twelve runs also ended in ``BENCH PASS`` in the four-state simulator.
+==========================================  ==================================
+Change                                      Failing runs
+==========================================  ==================================
+A clear drops the increment of its cycle    ``stats_clear``, ``stats_total``
+A clear keeps bit 0 of ``EVT_DROP``'s and   ``stats_clear``, ``stats_total``
+``CNT_DROP``'s increment only
+A clear wins over a reset                   None (section 6)
+A copy read clears nothing                  ``axi``, ``stats_clear``,
+                                            ``stats_total``
+A write to a copy clears                    ``stats_clear``
+A read of the statistic clears              ``axi``, ``stats_clear``
+``STATUS[2]`` held at 0                     ``pat_hold``
+``STATUS[2]`` from the queue's empty flag   ``pat_hold``
+Lane registers bypassed (hold from W+1)     ``pat_hold``
+Walker ready not gated by the hold          ``pat_hold``
+Offer to the partition not gated            ``pat_hold``
+Hold reaches lane 0 only                    ``pat_hold``
+``PAT_HOLD`` without reset                  ``pat_hold``
+``PAT_HOLD`` loaded by any top write        ``axi``
+``CTRL[1]`` read as 0                       ``axi``, ``pat_hold``
+``ID`` revision 2                           ``axi``, ``stats_clear``,
+                                            ``pat_hold``
+==========================================  ==================================
 
 6 Known Misses
 ==============
 
-The latencies of section 2 were measured on the RTL only. The new runs were
+The measured latencies of section 2.3 were read on the RTL only, and the new
+runs were not repeated on a netlist here. A latency that differs on a netlist
+would make a run fail rather than pass unseen.
+
+A core reset that meets a clear cannot be told from one that does not at the
+ports. The partition's reset holds the statistics for several cycles and its
+CSR slave takes no request while in reset, so a clear can meet only the first
+of those cycles, and the later ones clear the statistic again. The run places
+the reset on a copy read and checks the result, but the hand-made change in
+which a clear wins over a reset passed every run. The rule is covered by the
+unit proof of section 3.1.
+
+The saturated branch of ``scrb_stats`` is not reached by the runs and is
+listed by the coverage check. It is covered by the unit proof of section 3.1.
+
+The reads of lanes 6 and 7, which the patched RTL writes as release 2.1's
+netlist has them, cannot be reached at the ports, because the register file
+decodes no walker or partition window above 5. Only the equivalence check
+covers them.
+
+``WB_KILLED`` and ``WB_DROP_FULL`` are checked against bounds in
+``stats_total``, not exactly. Their exact behaviour at a clear is checked in
+``stats_clear``.
+
+The revision 3 variant of the lockstep comparison clears ``CTRL[1]`` in every
+``CTRL`` write for both copies, so the hold never acts there. The variant
+returns the written bit in reads of ``CTRL`` and leaves ``pat_hold`` out of
+its runs (Friarbird-SCRB Lockstep Comparison, section 6.1), so the hold is
+checked by this bench alone.
+
+7 Release 1.2 Testbench Change
+==============================
+
+Since release 2.0 the release 1.2 patches are folded into ``rtl/``, ``tb/``
+and ``model/``, and release 1.2 is rebuilt from its own commit, 04dc4ed. The
+record below is kept for the testbench change that the folded testbench
+carries. The targets named in it are those of commit 04dc4ed.
+
+7.1 Design
+----------
+
+Release 1.2 added patrol pass completion (``PAT_DONE``, ``IRQ_STATUS[2]``,
+``IRQ_ENABLE[2]`` and revision 2 of ``ID``) to release 1.1. The model gained
+``id_value``, ``pass_ends``, ``walker_next`` and the class ``pass_model``,
+which steps ``PAT_DONE``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the core's
+interrupt register one core cycle at a time. The bench gained the expected
+``ID`` from the model, ``IRQ_ENABLE`` bits [2:0], ``PAT_DONE`` in the
+register checks of ``axi``, a monitor of the model, and the runs
+``pass_done`` and ``pass_resets``.
+
+7.2 Model and Monitor
+---------------------
+
+The model sets bit N of ``PAT_DONE`` two cycles after the cycle in which walker
+N takes an offer at or above its end address (Friarbird-SCRB Interface,
+section 4.8). The monitor sees the offers on ``pat_*``, steps the model in
+every core cycle and compares ``irq`` with it while a run holds the log
+contents known. The runs hold ``pat_ready`` high, so that the take cycle of
+every offer is known. Three latencies were measured on the RTL (taken offer
+to ``pat_valid``, 1 cycle; bus clock edge to top register access, 13 cycles;
+core interrupt register to ``irq``, 0 cycles).
+
+7.3 Runs
+--------
+
+``pass_done`` followed ``errlog`` and ``pass_resets`` followed ``gaps``. They
+covered pass ends at intervals 0, 1, 9 and 37, an end below the start, writes
+of 1 around the set, disables around the pass-ending offer, new ranges,
+``irq`` from each enable bit, and core and bus resets alone under traffic
+with an access in the first cycle after each.
+
+7.4 Bad Inputs
+--------------
+
+``+pass_done_bad=N`` (N = 1 to 7) made the bench or the model expect a wrong
+set cycle, ``ID`` revision 1, a write that wins over a set, a core reset that
+keeps the bits, a withdrawn offer that ends a pass, an ignored
+``IRQ_ENABLE[2]``, or a pass that ends only at the end address. Each ended in
+``BENCH FAIL`` in both simulators.
+
+7.5 Results
+-----------
+
+The bench, coverage (lines 99.444 %, branches 98.568 %) and mutant checks
+(29 of 30 and 18 of 20 caught) passed. The draw held no mutant in the new
+logic, so ten hand-made changes of it were run, and each made at least one of
+``errlog,pass_done``, ``gaps,pass_resets`` and ``axi`` fail.
+
+7.6 Known Misses
+----------------
+
+The latencies of section 7.2 were measured on the RTL only. The new runs were
 not repeated on a netlist, so the latencies and the ``irq`` comparison are
 unchecked there. The exact cycle of a set is checked only while
 ``pat_ready`` is held high. Under random ``pat_ready`` the older runs
 check the walker order and not ``PAT_DONE``.
 
-``make pass-done-bad`` runs the seven bad-input modes of section 4 in the
+``make pass-done-bad`` runs the seven bad-input modes of section 7.4 in the
 four-state simulator and fails unless every one ends in ``BENCH FAIL``.

@@ -229,3 +229,5 @@ eco-pictures-bad:
 .PHONY: eco-own-bad
 eco-own-bad: $(ECO)/scrb_subch/spares.tsv $(ECO)/scrb_top/spares.tsv
 	@$(MAKE) --no-print-directory eco-spares-bad eco-pictures-bad $(if $(wildcard eco/bench.mk),rev3-bad)
+
+-include eco/bench.mk
