@@ -351,7 +351,8 @@ pictures-routed: $(BUILD)/scrb_subch/16_fill.odb $(BUILD)/scrb_top/16_fill.odb
 
 # The sign-off command's bench and mutant runs of the grade go side by side
 # with the partition's layout through placement, its early run, equivalence,
-# the retiming proofs and the lockstep comparison, each at four threads.
+# the retiming proofs, the lockstep comparison and the revision 3 testbench's
+# new runs with their bad inputs, each at four threads.
 .PHONY: ci ci-verify ci-verify-subch ci-verify-top ci-layout
 ci:
 	@mkdir -p $(BUILD)/signoff
@@ -373,7 +374,7 @@ ci-verify-top:
 	$(call signoff_only,scrb_top_1100,mutants,mutants)
 	$(call signoff_only,scrb_top_1100,lock$(comma)design$(comma)bench$(comma)coverage,bench)
 
-ci-layout: subch equiv check-subch check-bad signoff-early-subch lockstep lockstep-bad retime-proved
+ci-layout: subch equiv check-subch check-bad signoff-early-subch lockstep lockstep-bad retime-proved rev3-bad
 
 .PHONY: clean
 clean:
