@@ -355,8 +355,10 @@ findings on release 2.2, revision 3 made in metal only.
        specification, section 15.2). Only statistics 6 and 7 can rise by
        more than 1, so the others keep bit 0 of the increment.
      - ``make stats-unit`` (the unit proved by induction from a free state,
-       saturation and reset included) and ``make stats-unit-bad``;
-       testbench change of revision 3 (not yet landed)
+       saturation and reset included) and ``make stats-unit-bad``; the
+       testbench's runs ``stats_clear`` (every statistic cleared by a write
+       and by a copy read in the cycle of each increment it can take) and
+       ``stats_total`` (exact totals sampled by copy reads), ``make rev3-bad``
    * - R28
      - high
      - A hold that only stops new offers still lets the two offers of a
@@ -365,8 +367,11 @@ findings on release 2.2, revision 3 made in metal only.
      - ``PAT_HOLD`` withholds every walker's offer from its partition and
        keeps the walker's place, and partition ``STATUS[2]`` shows an offer
        still held (the specification, sections 15.3 and 15.4).
-     - Testbench change of revision 3 (not yet landed); the cycles of the
-       interface, section 4.9, were simulated on the RTL only
+     - The testbench's run ``pat_hold`` (the hold set and cleared in every
+       phase of the offer and the interval, across a pass end, an enable
+       write and both resets, every offer compared in every cycle,
+       ``STATUS[2]`` against the offers held), ``make rev3-bad``; its
+       latencies were measured on the RTL only
    * - R29
      - high
      - The lockstep comparison with release 1.2 and the spare check fail by
