@@ -230,4 +230,21 @@ eco-pictures-bad:
 eco-own-bad: $(ECO)/scrb_subch/spares.tsv $(ECO)/scrb_top/spares.tsv
 	@$(MAKE) --no-print-directory eco-spares-bad eco-pictures-bad $(if $(wildcard eco/bench.mk),rev3-bad)
 
+# ============================================================================
+# Hand-off of release 2.2
+# ============================================================================
+
+# Views of both ECO'd levels read back against flat timing in every mode,
+# with the bad case, the abstracts compared with release 1.2's pin for pin,
+# and the change list of each level beside its views
+.PHONY: eco-handoff
+eco-handoff: $(ECO)/scrb_subch/spares.tsv $(ECO)/scrb_top/spares.tsv
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO)
+	$(MAKE) --no-print-directory handoff-bad BUILD=$(ECO)
+	$(MAKE) --no-print-directory lef-check lef-check-bad BUILD=$(ECO)
+	@for level in scrb_subch scrb_top; do \
+	  python3 scripts/eco_changes.py --level $$level --release $(BUILD)/$$level/final.def --eco $(ECO)/$$level/final.def \
+	    --edits eco/$$level.edits --out $(ECO)/handoff/$${level}_eco_changes.txt || exit 1; \
+	done
+
 -include eco/bench.mk
