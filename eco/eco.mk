@@ -236,13 +236,16 @@ eco-own-bad: $(ECO)/scrb_subch/spares.tsv $(ECO)/scrb_top/spares.tsv
 
 # Views of both ECO'd levels read back against flat timing in every mode,
 # with the bad case, the abstracts compared with release 1.2's pin for pin,
-# and the change list of each level beside its views
+# and the spare list with each spare's use and the change list of each level
+# beside the views, so that each level's manifest stays as written
 .PHONY: eco-handoff
 eco-handoff: $(ECO)/scrb_subch/spares.tsv $(ECO)/scrb_top/spares.tsv
 	$(MAKE) --no-print-directory handoff BUILD=$(ECO)
 	$(MAKE) --no-print-directory handoff-bad BUILD=$(ECO)
 	$(MAKE) --no-print-directory lef-check lef-check-bad BUILD=$(ECO)
 	@for level in scrb_subch scrb_top; do \
+	  cp $(ECO)/$$level/spares.tsv $(ECO)/handoff/$${level}_spares.tsv || exit 1; \
+	  echo "eco-handoff: $(ECO)/handoff/$${level}_spares.tsv, $$(awk -F '\t' 'NR > 1 && $$NF != "free"' $(ECO)/$$level/spares.tsv | wc -l) used"; \
 	  python3 scripts/eco_changes.py --level $$level --release $(BUILD)/$$level/final.def --eco $(ECO)/$$level/final.def \
 	    --edits eco/$$level.edits --out $(ECO)/handoff/$${level}_eco_changes.txt || exit 1; \
 	done
