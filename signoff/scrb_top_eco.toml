@@ -98,6 +98,7 @@ output_ns = [0.0, 2.0]
 name = "scrb_subch"
 lef  = "$subch_views/scrb_subch.lef"
 gds  = "build/eco/scrb_subch/final.gds"
+report = "build/signoff/scrb_subch_eco/report.json"
 lib  = { slow = "$subch_views/scrb_subch_SS.lib", typical = "$subch_views/scrb_subch_TT.lib", fast = "$subch_views/scrb_subch_FF.lib" }
 
 [[macro]]
