@@ -340,6 +340,16 @@ fill.
      - n/a
      - n/a
      - release 2.1's cells
+   * - r17
+     - scrb_top
+     - a9d92f8, revision 3 ECO on spares
+     - metal-only ECO to GDS, sign-off without the function group
+     - +7.2
+     - 0
+     - +7.4
+     - none
+     - 0
+     - release 2.1's cells
 
 The records of the runs that decided something are in this folder. Runs r01 to
 r03: Trial Placement covers the first placements of both levels, the patrol
@@ -370,8 +380,8 @@ gates, the spare clusters, the closure changes that they asked for and the
 recorded sign-off runs. Run r16: Release 2.1, Power Recovery and Spare
 Cells covers the release runs on a clean clone, whose layouts equal run
 r15's byte for byte. Run r17: Revision 3 ECO Trials on Release 2.1's
-Layouts covers the metal-only ECO of the partition on its spares and the
-top's trials, and Run r18: Snoop Path Loss between Releases 2.0 and 2.1
+Layouts covers the metal-only ECO of both levels on their spares, its
+failed trials and its sign-off runs without the function group, and Run r18: Snoop Path Loss between Releases 2.0 and 2.1
 the cause of release 2.1's thinner top setup and its fix. Runs r10 to r18
 are at 909 ps. From r04 on, the
 slacks are the sign-off command's (or the flow's or flat timing's where the

@@ -30,6 +30,36 @@ scrb_subch_1100,setup_slack_ns,0.025113
 scrb_subch_1100,synth_cells,18779
 scrb_subch_1100,timed_endpoints,40451
 scrb_subch_1100,wire_length_um,155964
+scrb_subch_1100_eco,bench_cycles,9683
+scrb_subch_1100_eco,bench_read_gbps,32
+scrb_subch_1100_eco,cell_area_um2,3940.84
+scrb_subch_1100_eco,core_area_um2,10164.2
+scrb_subch_1100_eco,die_area_um2,10604.4
+scrb_subch_1100_eco,excepted_endpoints,16
+scrb_subch_1100_eco,exceptions,4
+scrb_subch_1100_eco,hold_slack_ns,0.006999
+scrb_subch_1100_eco,multicycles,3
+scrb_subch_1100_eco,period_ns,0.909
+scrb_subch_1100_eco,power_mw,19.1749
+scrb_subch_1100_eco,setup_slack_ns,0.025164
+scrb_subch_1100_eco,synth_cells,18789
+scrb_subch_1100_eco,timed_endpoints,40451
+scrb_subch_1100_eco,wire_length_um,157383
+scrb_subch_eco,bench_cycles,9683
+scrb_subch_eco,bench_read_gbps,32
+scrb_subch_eco,cell_area_um2,3940.84
+scrb_subch_eco,core_area_um2,10164.2
+scrb_subch_eco,die_area_um2,10604.4
+scrb_subch_eco,excepted_endpoints,16
+scrb_subch_eco,exceptions,4
+scrb_subch_eco,hold_slack_ns,0.006999
+scrb_subch_eco,multicycles,3
+scrb_subch_eco,period_ns,1
+scrb_subch_eco,power_mw,17.4807
+scrb_subch_eco,setup_slack_ns,0.067307
+scrb_subch_eco,synth_cells,18789
+scrb_subch_eco,timed_endpoints,40451
+scrb_subch_eco,wire_length_um,157383
 scrb_top,bench_cycles,9683
 scrb_top,bench_read_gbps,32
 scrb_top,cell_area_um2,3287.66
@@ -63,3 +93,35 @@ scrb_top_1100,setup_slack_ns,0.004059
 scrb_top_1100,synth_cells,12109
 scrb_top_1100,timed_endpoints,45723
 scrb_top_1100,wire_length_um,267836
+scrb_top_1100_eco,bench_cycles,9683
+scrb_top_1100_eco,bench_read_gbps,32
+scrb_top_1100_eco,cell_area_um2,3287.66
+scrb_top_1100_eco,core_area_um2,91154.2
+scrb_top_1100_eco,die_area_um2,91518.8
+scrb_top_1100_eco,excepted_endpoints,124
+scrb_top_1100_eco,exceptions,15
+scrb_top_1100_eco,hold_slack_ns,0.007441
+scrb_top_1100_eco,max_delays_ns,0.909
+scrb_top_1100_eco,multicycles,3
+scrb_top_1100_eco,period_ns,0.909
+scrb_top_1100_eco,power_mw,119.014
+scrb_top_1100_eco,setup_slack_ns,0.00721
+scrb_top_1100_eco,synth_cells,12214
+scrb_top_1100_eco,timed_endpoints,45744
+scrb_top_1100_eco,wire_length_um,269478
+scrb_top_eco,bench_cycles,9683
+scrb_top_eco,bench_read_gbps,32
+scrb_top_eco,cell_area_um2,3287.66
+scrb_top_eco,core_area_um2,91154.2
+scrb_top_eco,die_area_um2,91518.8
+scrb_top_eco,excepted_endpoints,124
+scrb_top_eco,exceptions,15
+scrb_top_eco,hold_slack_ns,0.007441
+scrb_top_eco,max_delays_ns,1
+scrb_top_eco,multicycles,3
+scrb_top_eco,period_ns,1
+scrb_top_eco,power_mw,108.495
+scrb_top_eco,setup_slack_ns,0.09821
+scrb_top_eco,synth_cells,12214
+scrb_top_eco,timed_endpoints,45744
+scrb_top_eco,wire_length_um,269478
