@@ -9,53 +9,54 @@ the clocking. Each partition decodes eight RS(10,8) codewords a line,
 returns corrected halves at one a cycle, writes corrected lines back behind
 a host-write snoop, and counts errors per rank, device, bank and row.
 
-Release 2.1 is a base-layer release of the 1.1 GHz speed grade (909 ps
-core clock) for a controller paired with DDR5-8800. It has release 1.2's
-function cycle for cycle at every port, keeps release 1.2's outlines, pins,
-pin order, layers and power grid, so it drops into the chip's floorplan
-unchanged, and is also signed off as the 1.0 GHz part. Against release 2.0
-it draws about 22% less power on the sustained workload, because each SRAM's
-clock now stops in cycles without an access, and both levels carry spare
-cells for metal-only fixes. Release 2.0 and release 1.2 stay buildable from
-their own commits.
+Release 2.2 is revision 3 of the 1.1 GHz speed grade (909 ps core clock),
+made in metal only on release 2.1's routed layouts. Every cell, place,
+filler, clock tree, pin and the wiring on V5 and above stay as released, and
+the change takes 36 spare cells in the partition and 51 at the top. Revision
+3 adds a read-to-clear copy of each of the partition's eight statistics, a
+clear that keeps the increment of its own cycle, the patrol hold
+(`CTRL[1]` `PAT_HOLD`) with the partition's `STATUS[2]`, and revision 3 of
+`ID` (the specification, section 15). Release 2.1 is the base-layer
+release that it patches: it keeps release 1.2's outlines, pins, pin order,
+layers and power grid, draws about 22% less power than release 2.0 and
+carries the spare clusters. Release 2.1, release 2.0 and release 1.2 stay
+buildable from their own commits.
 
-![Partition by unit with its spare clusters, release 2.1 (run r15)](runs/scrb_subch_units_r15.png)
+![Partition of release 2.2: used spares and changed wires over release 2.1's layout (run r17)](runs/scrb_subch_eco_r17.png)
 
 ## Targets and results
 
 The table gives each target of the grade against the figure measured on
-release 2.1's databases at 909 ps, beside release 2.0's figure and the
-figure of the same databases timed as the 1.0 GHz part. Sign-off figures
-come from the sign-off command's runs of `signoff/scrb_subch_1100.toml`,
-`signoff/scrb_top_1100.toml`, `signoff/scrb_subch.toml` and
-`signoff/scrb_top.toml`, recorded in `runs/signoff.csv` by run r15 (Run
-r15: Power Recovery and Spare Cells of Release 2.1), and own-check figures
-from `make checks` on the same databases. Release 2.0's figures are run
-r12's, which the release runs of run r13 gave again.
+release 2.2's ECO'd databases at 909 ps, beside release 2.1's figure and the
+figure of the ECO'd databases timed as the 1.0 GHz part. Sign-off figures
+come from the sign-off command's runs of `signoff/scrb_subch_1100_eco.toml`,
+`signoff/scrb_top_1100_eco.toml`, `signoff/scrb_subch_eco.toml` and
+`signoff/scrb_top_eco.toml`, recorded in `runs/signoff.csv` by run r17 (Run
+r17: Revision 3 ECO Trials on Release 2.1's Layouts), and own-check figures
+from `make eco-checks` on the same databases. Release 2.1's figures are run
+r15's, which the release runs of run r16 gave again.
 
-| Target | Limit | Release 2.1 at 909 ps | Release 2.0 at 909 ps | Release 2.1 at 1.0 GHz | Run |
+| Target | Limit | Release 2.2 at 909 ps | Release 2.1 at 909 ps | Release 2.2 at 1.0 GHz | Run |
 |---|---|---|---|---|---|
-| Power on the sustained workload, partition | <= 23.46 mW at 909 ps | 19.17 mW | 24.70 mW | 17.48 mW (2.0: 22.51) | r15, r12 |
-| Power on the sustained workload, top with six partitions | <= 144.5 mW at 909 ps | 118.98 mW | 152.14 mW | 108.46 mW (2.0: 138.64) | r15, r12 |
-| Setup at SS, partition, functional mode | >= 0 | +25.1 ps | +32.2 ps | +65.0 ps | r15 |
-| Setup at SS, top (partitions by their views) | >= 0 | +4.1 ps | +36.1 ps | +95.1 ps | r15 |
-| Hold, both levels, all three modes, SS/TT/FF | >= 0 | partition +7.0 ps, top +7.5 ps | partition +5.1 ps, top +2.4 ps | same | r15 |
-| AXI4-Lite and `irq`, 1.0 ns at the `axi_clk_out` pin, 20 fF | met at SS, TT, FF | met; read back from the top's views in all three modes | met | met | r15, `make handoff` |
-| Flat setup and hold across the hierarchy | >= 0 at SS, TT, FF | setup +8.9 ps (SS), hold +7.9 ps (FF) | +21.6 ps, +5.0 ps | not measured | r15, `make checks` |
-| Core-clock skew across the hierarchy | <= 100 ps | 85.3 ps (SS), 65.4 (TT), 57.1 (FF) | 86.4, 65.2, 56.0 ps | same tree | r15, `make checks` |
-| Skew classes (specification, section 13.4), 5 ps spare | 65, 15 and 30 ps | 50.7, 6.9 and 16.2 ps (SS); 30.9, 7.4 and 12.0 ps (FF) | 46.8, 4.0, 20.1 (SS); 28.5, 8.6, 16.6 (FF) | same tree | r15, `make checks` |
-| Port registers' skew (sign-off clocks check) | 5% of the period | met (45.5 ps bar) | met | met (50 ps bar) | r15 |
-| Read throughput (`bench_read_gbps` / period) | >= 35.2 GB/s | 35.204 GB/s (32 bytes a cycle) | 35.204 GB/s | 32.0 GB/s | r15 |
-| Function against release 1.2, every port, every cycle | equal | equal on 16 runs, 633,345 cycles | equal | same RTL | `make lockstep` |
-| Spare cells, every register near a cluster | about 16 and 20 clusters, about 20 um | 16 clusters (208 cells), farthest register 16.5 um; top 21 clusters (273 cells), 18.6 um | none | same | r15, `make check-spares` |
-| Partition starting utilization in release 1.2's outline | 52% +- 1.0 | 52.6% with spares | 52.2% | same | r15, `make check` |
-| Partition cells | about 22,000 (ceiling 44,000) | 18,779 at synthesis | 18,631 | same | r15 |
-| Top's own cells | about 13,000 (ceiling 26,000) | 12,109 at synthesis | 12,109 | same | r15 |
-| Abstracts against release 1.2 | equal pin for pin, same outline | equal, 1,245 and 6,637 pins | equal | same | `make lef-check` |
-| SLVT share of cells | <= 28% (plan well under 10%) | 1.6% over all levels | 1.8% | same | r15, `make checks` |
-| Static IR drop, share of a level | <= 1.0% per rail | partition 0.90%, top 0.62% | 0.82%, 0.74% | 0.82%, 0.57% | r15 |
-| Manufacturability rules report, DRC, LVS | clean | clean at both levels | clean | same | r15 |
-| Mutants caught | bars of the sign-off command | passed; survivors 99 and 107 (partition) and 92 (top, with the extra bench) | passed | same RTL | r15 |
+| Power on the sustained workload, partition | <= 23.46 mW at 909 ps | 19.17 mW | 19.17 mW | 17.48 mW (2.1: 17.48) | r17, r15 |
+| Power on the sustained workload, top with six partitions | <= 144.5 mW at 909 ps | 119.01 mW | 118.98 mW | 108.50 mW (2.1: 108.46) | r17, r15 |
+| Setup at SS, partition, functional mode | >= 0 | +25.2 ps | +25.1 ps | +67.3 ps (2.1: +65.0) | r17 |
+| Setup at SS, top (partitions by their views) | >= 0 | +7.2 ps | +4.1 ps | +98.2 ps (2.1: +95.1) | r17 |
+| Hold, both levels, all three modes, SS/TT/FF | >= 0 | partition +7.0 ps, top +7.4 ps | partition +7.0 ps, top +7.5 ps | same | r17 |
+| AXI4-Lite and `irq`, 1.0 ns at the `axi_clk_out` pin, 20 fF | met at SS, TT, FF | met; read back from the top's views in all three modes | met | met | r17, `make eco-handoff` |
+| Flat setup and hold across the hierarchy | >= 0 at SS, TT, FF | setup +5.8 ps (SS), hold +7.9 ps (FF) | +8.9 ps, +7.9 ps | not measured | r17, `make eco-checks` |
+| Core-clock skew across the hierarchy | <= 100 ps | 84.7 ps (SS), 65.2 (TT), 56.9 (FF) | 85.3, 65.4, 57.1 ps | same tree | r17, `make eco-checks` |
+| Skew classes (specification, section 13.4), 5 ps spare | 65, 15 and 30 ps | 50.2, 6.8 and 16.4 ps (SS); 30.7, 7.5 and 11.9 ps (FF) | 50.7, 6.9, 16.2 (SS); 30.9, 7.4, 12.0 (FF) | same tree | r17, `make eco-checks` |
+| Port registers' skew (sign-off clocks check) | 5% of the period | met (45.5 ps bar) | met | met (50 ps bar) | r17 |
+| Read throughput (`bench_read_gbps` / period) | >= 35.2 GB/s | 35.204 GB/s (32 bytes a cycle) | 35.204 GB/s | 32.0 GB/s | r17 |
+| Function against release 1.2, every port, every cycle | equal, revision 3's fields left out | equal on 16 runs, 639,286 cycles (`CTRL[1]`, `STATUS[2]`, `ID` revision, copies and statistics after a kept increment left out) | equal on 16 runs, 633,345 cycles | same RTL | `make eco-lockstep` |
+| Metal-only change on release 2.1 | no cell added, removed, resized or moved; V5 and M6 up, clock tree, pins kept | 0, 0, 0, 0; `frozen` 14 of 14 at both levels; 89 and 90 nets routed again on M2 to M5 | -- | same | r17 |
+| Spare cells used, nearest to their logic | spare list only | 36 of 208 (partition), 51 of 273 (top); every other spare on its tie | none used | same | r17, `make eco-checks` |
+| Abstracts against release 1.2 | equal pin for pin, same outline | equal, 1,245 and 6,637 pins | equal | same | `make eco-handoff` |
+| SLVT share of cells | <= 28% (plan well under 10%) | 1.6% over all levels | 1.6% | same | r17, `make eco-checks` |
+| Static IR drop, share of a level | <= 1.0% per rail | partition 0.90%, top 0.62% | 0.90%, 0.62% | 0.82%, 0.57% | r17 |
+| Manufacturability rules report, DRC, LVS | clean | clean at both levels | clean | same | r17 |
+| Mutants caught | bars of the sign-off command | passed; survivors 99 and 107 (partition) and 92 (top) | passed | same RTL | working runs of the revision 3 testbench (Friarbird-SCRB Release 2.2 Testbench Change, section 5) |
 
 The SRAMs have a typical view only, so every figure that rests on them is
 an estimate. Their model draws its clock energy on every edge whether or
@@ -63,24 +64,56 @@ not chip enable is high, so the saving is the one that the model counts.
 
 ## Status
 
-Release 2.2, revision 3 of the grade as a metal-only ECO of release 2.1's
-layouts on its spare cells, is in progress and not released. What has
-landed: the specification of revision 3 and the RTL change as patches in
-`eco/` (`make eco-src` applies them to a copy in the build folder), the
-patched RTL synthesized with the release's script, the statistics unit
-proved at its own level (`make stats-unit`), the lockstep comparison of
-revision 3 against release 1.2 (`make eco-lockstep`), the ECO stages
-(`make eco-subch eco-top`), the spare check against the edit list (`make
-eco-spares-bad` is its bad input) and four ECO sign-off configurations
-(`signoff/*_eco.toml`). The partition's ECO (35 spares) passed the sign-off
-command's logic, layout, timing and deck checks at 909 ps, `frozen` and
-`equiv` included, with its setup slack unchanged at +25.2 ps (Run r17:
-Revision 3 ECO Trials on Release 2.1's Layouts). Open: the top's ECO, whose
-lane gates cut seven nets routed on M6 and M7 and which the edit stage
-therefore refuses (run r17, section 3); the testbench patch of revision 3;
-the bench, coverage and mutant checks of the ECO configurations; the
-hand-off of both ECO'd levels and the release run. Release 2.1 below is the
-released state.
+Release 2.2 applies revision 3 to release 2.1's routed layouts in metal
+only. The specification, the RTL, the testbench and the reference model of
+revision 3 are patches in `eco/`, which `make eco-src` applies to a copy in
+the build folder, so that `rtl/`, `tb/`, `model/`, `doc/` and release 2.1's
+flow stay as released and `make gds` rebuilds release 2.1's databases byte
+for byte. The patched RTL is synthesized with the release's script, and the
+change of each level is a short edit list (`eco/scrb_subch.edits`,
+`eco/scrb_top.edits`: spare instance, function, pins moved from net to net)
+that a scripted stage applies to the routed database. Only listed spares
+are used, dont_touch is lifted around each edit and set again, the changed
+nets are routed alone on M2 to M5 with every other wire fixed, and each
+stage saves its database (`make eco-gds`). Each lane takes `PAT_HOLD`
+through a spare flop of its own beside its partition, so the hold acts one
+cycle after the register (the interface specification, section 4.9).
+
+In the working build of run r17, every check of the sign-off command's
+logic, layout, timing and deck groups passed on all four ECO configurations
+(`frozen` 14 of 14 against release 2.1's final databases, no cell added,
+removed, resized or moved), as did the bench and coverage checks of the
+revision 3 testbench, whose runs also passed the mutant check at both levels.
+`make eco-checks` passed every own check on the ECO'd databases, `make
+eco-lockstep` found revision 3 equal to release 1.2 at every port in every
+cycle outside the fields that it leaves out, and `make eco-handoff` read the
+views of both ECO'd levels back in all three modes with the bad case
+failing (Run r17: Revision 3 ECO Trials on Release 2.1's Layouts;
+Friarbird-SCRB Release 2.2 Testbench Change, section 5). The slack at every
+edited point before and after the ECO, the failed trials and the change
+lists are in run r17. Every net that the router changed is one that the ECO
+changes (89 at the partition, 85 at the top) or cuts back below M6 (5 at the
+top). The release run of release 2.2 has not yet been made.
+
+Open for release 2.2:
+
+* Flat setup at SS fell from +8.9 to +5.8 ps, on the partition's path from
+  `u_csr.request_addr[6]` into the counter flags, which the statistics
+  decode loads. Statistic 5's bit 0 keeps 9.2 ps at SS and lane 5's
+  `walk_valid` 34.4 ps, the thinnest of the new paths.
+* A core reset meeting a clear in the same cycle cannot be seen at the
+  ports, so that rule and saturation rest on the statistics unit's proof
+  (`make stats-unit`). The latencies of the new exact-cycle checks were
+  measured on the RTL only.
+* The lockstep comparison never sets `PAT_HOLD`, so the hold is checked by
+  the revision 3 testbench alone (Friarbird-SCRB Lockstep Comparison,
+  section 7).
+* The open items of release 2.1 below stand, the snoop path's thin top
+  setup among them. Its cause and the fix for the next base-layer release
+  are in Run r18: Snoop Path Loss between Releases 2.0 and 2.1, and the ECO
+  does not touch the path.
+
+## Release 2.1 (earlier)
 
 Release 2.1 is commit 488f7b9. On a clean clone of it, with empty home and
 build folders, `make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` built
@@ -141,7 +174,7 @@ Open, with their figures in the run records:
   only.
 * The testbench's exact-cycle checks of `PAT_DONE` rest on three latencies
   measured on the RTL, and run with `pat_ready` held high (Friarbird-SCRB
-  Release 1.2 Testbench Change, section 6).
+  Release 2.2 Testbench Change, section 7.6).
 
 ## Release 2.0 (earlier)
 
@@ -236,17 +269,32 @@ placed partition, the lockstep comparison with release 1.2's RTL (after its
 bad input has failed) and the proofs of the decoder and walker against
 release 1.2's units (each with a bad copy that fails).
 
-`make gds` builds both levels at 909 ps to GDS. `make signoff` builds them
-and runs the four configurations (`signoff/scrb_subch_1100.toml`,
-`signoff/scrb_top_1100.toml`, then `signoff/scrb_subch.toml` and
-`signoff/scrb_top.toml`, which time the same databases at 1.0 GHz with
-`CLK_PERIOD_PS=1000`), the project's own checks (`make checks`, with
-`make checks-bad` failing on bad inputs), `make lockstep` and the induction
-proofs of the counter units and the SRAM clock gates (`make
-retime-induct`, with `make retime-induct-bad` failing on bad copies). `make
-check-spares` judges the spare cells on the final databases (part of `make
-checks`), and `make power-breakdown` breaks the sign-off runs' power down by
-figure, unit and clock gating.
+`make gds` builds release 2.1's layouts of both levels at 909 ps to GDS,
+and `make eco-gds` applies the revision 3 ECO to them (`make eco-src`
+patches a copy of the sources, `make eco-synth` synthesizes it). `make
+signoff` builds both and runs release 2.2's four configurations
+(`signoff/scrb_subch_1100_eco.toml`, `signoff/scrb_top_1100_eco.toml`, then
+`signoff/scrb_subch_eco.toml` and `signoff/scrb_top_eco.toml`, which time
+the same databases at 1.0 GHz with `CLK_PERIOD_PS=1000`), the project's own
+checks on the ECO'd databases (`make eco-checks`, with `make checks-bad` and
+`make eco-own-bad` failing on bad inputs: a used spare left out of the edit
+list, an ECO picture from a spare list that names a spare the layout
+lacks, and the ten bad modes of the
+revision 3 testbench in `make rev3-bad`), `make eco-lockstep` and the
+induction proofs of the counter units, the SRAM clock gates and the
+statistics unit (`make retime-induct`, `make stats-unit`, each with its bad
+copies). The patched testbench runs in full on the patched RTL and the
+ECO'd netlists only in `make signoff`; CI runs its new tests and bad modes
+(`make rev3-bad`). `make signoff-2.1` judges release 2.1's databases with
+release 2.1's four configurations and own checks, which release 2.2's `make
+signoff` does not run again. `make eco-handoff` writes the hand-off views of
+both ECO'd levels, reads them back in every mode with the bad case, compares
+both abstracts with release 1.2's and puts each level's spare list with
+every spare's use and its change list beside the views. `make
+eco-pictures` draws the used spares and changed wires of each level over
+release 2.1's layout. `make check-spares` judges the spare cells on the
+final databases (part of `make checks`), and `make power-breakdown` breaks
+the sign-off runs' power down by figure, unit and clock gating.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make handoff` writes the
 hand-off views with the chain order and reads them back, `make lef-check`
 compares both abstracts with release 1.2's pin tables (`make lef-check-bad`
@@ -256,7 +304,9 @@ worst paths of each level and mode, and `make pictures-review` draws the
 layouts by unit, the top strip, the clock trunk and the congestion map.
 
 Earlier releases are built from their own commits and judged against the
-limits that each commit carries: release 2.0 from 1bcb890 (`make signoff`,
+limits that each commit carries: release 2.1 from 488f7b9 (`make signoff`,
+`make handoff`; from this tree also with `make gds signoff-2.1`), release
+2.0 from 1bcb890 (`make signoff`,
 `make handoff`), release 1.2 from 04dc4ed (`make signoff`, `make
 eco-handoff`), release 1.1 from a63ba58 and release 1.0 from 286a80d (`make
 signoff`, `make handoff`).
@@ -283,6 +333,6 @@ run. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 | `scripts/` | Own checks: floorplan, flat timing, skew, SLVT, rules, four-state, scan, spares, pin tables, power breakdown |
 | `signoff/`, `designs/` | Sign-off configurations and design descriptions |
 | `views/` | Release 1.2's pin tables of both abstracts |
-| `eco/` | Testbench notes of the release 1.2 ECO |
+| `eco/` | Revision 3 patches (RTL, testbench and model, documents), edit lists and intents of both levels, ECO make rules, testbench notes |
 | `tools/` | Tool-specific make includes, synthesis script, equivalence jobs, router hooks |
 | `runs/` | Run table and records |
