@@ -17,7 +17,7 @@ below names its failing case, its severity, the fix, and the testbench run
 findings on the 1.1 GHz grade, and rows T1 to T4 are its RTL changes for
 timing, each with the path of the report that asked for it. Rows R24 to R26
 are the findings on release 2.1, and row P1 is its change for power, with
-the line of the power breakdown that asked for it. Rows R27 to R33 are the
+the line of the power breakdown that asked for it. Rows R27 to R35 are the
 findings on release 2.2, revision 3 made in metal only.
 
 .. list-table::
@@ -423,6 +423,25 @@ findings on release 2.2, revision 3 made in metal only.
        their last buffer, because the M6 wire drops onto the pin.
      - ``frozen`` in the top's ECO sign-off, ``scripts/eco_faults.py``
        (dead ends allowed on the cut nets only)
+   * - R34
+     - medium
+     - Run r17, recorded runs. The 1.0 GHz top's configuration named no
+       partition run, and with both partition runs on the same GDS the
+       sign-off command counted each partition with the 909 ps run's
+       19.17 mW (118.66 mW for the top in place of 108.50 mW).
+     - ``signoff/scrb_top_eco.toml`` names the 1.0 GHz partition run, as
+       the 909 ps configuration names its own.
+     - Run r17 (``power`` of both tops run again), release run
+   * - R35
+     - medium
+     - Run r17, lockstep of revision 3. The wrapper keeps ``PAT_HOLD`` at 0
+       in both copies, so the revision 3 testbench's read-back of
+       ``CTRL[1]`` and its run ``pat_hold`` fail there.
+     - The wrapper returns the written bit in reads of ``CTRL`` and leaves
+       ``pat_hold`` out of its runs; the hold is checked by the testbench
+       alone.
+     - ``make eco-lockstep`` (Friarbird-SCRB Lockstep Comparison, section
+       6.3)
    * - S1
      - high
      - An asynchronous AXI reset assertion reaches the D inputs of live
