@@ -3,12 +3,15 @@
 # ----------------------------------------------------------------------------
 
 # Each unit changed for timing is proved equal to release 1.2's unit with
-# registers free, and a bad copy of it must fail. The decoder and walker
-# proofs pass. The counter proofs end undecided, and the induction proofs of
-# tests/induct stand in for them.
+# registers free, and a bad copy of it must fail. The walker proof passes.
+# The counter proofs end undecided, and the induction proofs of tests/induct
+# stand in for them. The decoder proof passed up to release 2.1 and has ended
+# undecided since run r17 (exit 2, no relation between the registers found),
+# with the same tool versions and netlists as inputs. ABC's sequential
+# equivalence (tests/seqeq) stands in for it.
 RETIME        := $(BUILD)/retime
-RETIME_PROVED := dec walker
-RETIME_OPEN   := cnt_flop cnt_sram
+RETIME_PROVED := walker
+RETIME_OPEN   := dec cnt_flop cnt_sram
 
 # $(call retime_verdict,NAME,CODE,EXPECT): EXPECT is pass or fail
 retime_verdict = if [ "$(3)" = pass ]; then \
@@ -35,6 +38,10 @@ retime-proved:
 # compare of the SRAM counter against the wrong index bit
 retime-open:
 	@mkdir -p $(RETIME)/bad_flop; status=0; \
+	tools/retime_dec.sh $(RETIME)/dec > $(RETIME)/dec.log 2>&1; code=$$?; \
+	$(call retime_verdict,dec,$$code,pass); \
+	tools/retime_dec.sh $(RETIME)/dec_bad --bad > $(RETIME)/dec_bad.log 2>&1; code=$$?; \
+	$(call retime_verdict,dec_bad,$$code,fail); \
 	cp rtl/subch/*.sv $(RETIME)/bad_flop/; \
 	sed -i "s/next_threshold - 8'd1;/next_threshold - 8'd2;/" $(RETIME)/bad_flop/scrb_cnt_flop.sv; \
 	sed "s/fetch_index == calc_index;/fetch_index == (calc_index ^ 1'b1);/" rtl/subch/scrb_cnt_sram.sv \
