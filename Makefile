@@ -19,6 +19,7 @@ include scripts/checks.mk
 include tests/lockstep/lockstep.mk
 include tools/retime.mk
 include tests/induct/induct.mk
+include tests/seqeq/seqeq.mk
 
 help:
 	@echo "make synth        synthesis of both levels"
@@ -374,7 +375,7 @@ ci-verify-top:
 	$(call signoff_only,scrb_top_1100,mutants,mutants)
 	$(call signoff_only,scrb_top_1100,lock$(comma)design$(comma)bench$(comma)coverage,bench)
 
-ci-layout: subch equiv check-subch check-bad signoff-early-subch lockstep lockstep-bad retime-proved rev3-bad
+ci-layout: subch equiv check-subch check-bad signoff-early-subch lockstep lockstep-bad retime-proved retime-seq rev3-bad
 
 .PHONY: clean
 clean:
