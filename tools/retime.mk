@@ -7,7 +7,7 @@
 # The counter proofs end undecided, and the induction proofs of tests/induct
 # stand in for them. The decoder proof passed up to release 2.1 and has ended
 # undecided since run r17 (exit 2, no relation between the registers found),
-# with the same tool versions and netlists as inputs. ABC's sequential
+# with the same tool versions and RTL. ABC's sequential
 # equivalence (tests/seqeq) stands in for it.
 RETIME        := $(BUILD)/retime
 RETIME_PROVED := walker
