@@ -281,8 +281,9 @@ SIGNOFF_CONFIGS_2_1 := scrb_subch_1100 scrb_top_1100 scrb_subch scrb_top
 # One whole run at a time: an ASAP7 run takes up to 36 GB.
 # Every configuration and every own check runs, whatever an earlier one
 # found, and the target fails at the end if any of them did. Release 2.1's
-# databases are built first, since the ECO starts from them.
-signoff: gds eco-gds
+# databases are built first, since the ECO starts from them, and the patched
+# sources and their synthesis, which the configurations read.
+signoff: gds eco-gds eco-synth
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
