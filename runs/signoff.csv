@@ -41,6 +41,7 @@ scrb_subch_1100_eco,hold_slack_ns,0.006999
 scrb_subch_1100_eco,multicycles,3
 scrb_subch_1100_eco,period_ns,0.909
 scrb_subch_1100_eco,power_mw,19.1749
+scrb_subch_1100_eco,read_throughput_gbps,35.2035
 scrb_subch_1100_eco,setup_slack_ns,0.025164
 scrb_subch_1100_eco,synth_cells,18789
 scrb_subch_1100_eco,timed_endpoints,40451
@@ -105,6 +106,7 @@ scrb_top_1100_eco,max_delays_ns,0.909
 scrb_top_1100_eco,multicycles,3
 scrb_top_1100_eco,period_ns,0.909
 scrb_top_1100_eco,power_mw,119.014
+scrb_top_1100_eco,read_throughput_gbps,35.2035
 scrb_top_1100_eco,setup_slack_ns,0.00721
 scrb_top_1100_eco,synth_cells,12214
 scrb_top_1100_eco,timed_endpoints,45744
