@@ -350,6 +350,26 @@ fill.
      - none
      - 0
      - release 2.1's cells
+   * - r19
+     - scrb_subch
+     - c2d6544, release 2.2 attempt
+     - release run on a clean clone; record check failed on a figure missing from the record
+     - +25.2
+     - 0
+     - +7.0
+     - none
+     - 0
+     - release 2.1's cells
+   * - r19
+     - scrb_top
+     - c2d6544, release 2.2 attempt
+     - release run on a clean clone; levels and record checks failed on the partition run and the missing figure
+     - +7.2
+     - 0
+     - +7.4
+     - none
+     - 0
+     - release 2.1's cells
 
 The records of the runs that decided something are in this folder. Runs r01 to
 r03: Trial Placement covers the first placements of both levels, the patrol
@@ -382,8 +402,9 @@ Cells covers the release runs on a clean clone, whose layouts equal run
 r15's byte for byte. Run r17: Revision 3 ECO Trials on Release 2.1's
 Layouts covers the metal-only ECO of both levels on their spares, its
 failed trials and its sign-off runs without the function group, and Run r18: Snoop Path Loss between Releases 2.0 and 2.1
-the cause of release 2.1's thinner top setup and its fix. Runs r10 to r18
-are at 909 ps. From r04 on, the
+the cause of release 2.1's thinner top setup and its fix. Run r19: Release
+Runs of Release 2.2, First Attempts covers the release runs that failed and
+why. Runs r10 to r19 are at 909 ps. From r04 on, the
 slacks are the sign-off command's (or the flow's or flat timing's where the
 row says so), on extracted parasitics with propagated
 clocks, and overflow is global routing's count before detailed routing, which

@@ -93,7 +93,15 @@ Friarbird-SCRB Release 2.2 Testbench Change, section 5). The slack at every
 edited point before and after the ECO, the failed trials and the change
 lists are in run r17. Every net that the router changed is one that the ECO
 changes (89 at the partition, 85 at the top) or cuts back below M6 (5 at the
-top). The release run of release 2.2 has not yet been made.
+top). Release 2.2 is not yet released. Its first release runs on a clean
+clone (Run r19: Release Runs of Release 2.2, First Attempts) built release
+2.1 byte for byte and both ECOs equal to the working build's. The 909 ps
+configurations passed 29 checks each with the release bars, the mutant and
+gate-level checks among them, but failed `record`, because
+`runs/signoff.csv` lacked the goal figure `read_throughput_gbps`, which the
+grouped runs of run r17 had not measured (the top also failed `levels` on
+the partition's verdict). The record now holds it, and the release run of
+all four configurations is to be made again.
 
 Open for release 2.2:
 
