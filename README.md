@@ -268,14 +268,17 @@ The test command is
     make ci
 
 On a fresh clone with an empty home folder it took 19.1 minutes (1,145 s)
-at commit 8f17e66. It runs the sign-off command's lock, design,
+at commit 8f17e66, and 28.2 minutes (1,690 s) at commit 29f16d8 on the
+machine that replaced the earlier one, where the top's mutant and bench
+chain ended last. That is over the 20-minute aim. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks of the grade's configurations, side by
 side with the partition's flow to detailed placement at 909 ps (spare
 cells included), equivalence of its netlist with its RTL, the floorplan and scan check (and
 its failure on a bad input), the sign-off command's early run on the
 placed partition, the lockstep comparison with release 1.2's RTL (after its
-bad input has failed) and the proofs of the decoder and walker against
-release 1.2's units (each with a bad copy that fails).
+bad input has failed), the proofs of the decoder and walker against
+release 1.2's units (each with a bad copy that fails) and the revision 3
+testbench's new runs with their bad modes (`make rev3-bad`).
 
 `make gds` builds release 2.1's layouts of both levels at 909 ps to GDS,
 and `make eco-gds` applies the revision 3 ECO to them (`make eco-src`
