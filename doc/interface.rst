@@ -151,7 +151,10 @@ without a transfer.
 
 A patrol offer moves when ``walk_valid`` and ``walk_ready`` are both high at a
 clock edge. ``walk_ready`` is a register in the partition, low during reset
-and while its two-entry buffer would be full. The partition loads
+and while its two-entry buffer would be full, counting the offer taken in
+the cycle and not an entry that leaves on ``pat_*`` in it, so with
+``pat_ready`` high a walker at ``PAT_INTERVAL`` 0 or 1 has two offers taken
+in every three cycles. The partition loads
 ``walk_addr`` into the buffer in every cycle with both high, so the walker
 lowers ``walk_valid`` or presents the next address in the cycle after each
 transfer. ``walk_valid`` falls without a transfer only when the walker is
@@ -195,7 +198,8 @@ Address          Name                    Access    Bits
 0x0004           STATUS                  RO        [0] core in reset
 0x0008           CTRL                    RW        [0] TICK_EN, reset 0
 0x000C           TICK_DIV                RW        [15:0] reference periods a
-                                                   tick, 0 stops ticks
+                                                   tick, 0 stops ticks,
+                                                   reset 0
 0x0010           IRQ_STATUS              RO, W1C   [0] LOG_NONEMPTY (level,
                                                    RO), [1] LOG_OVERFLOW
                                                    (sticky, W1C), [2]
@@ -217,12 +221,16 @@ Address          Name                    Access    Bits
 0x0100 + 0x20N   PAT_CTRL_N              RW        [0] enable, reset 0
 0x0104 + 0x20N   PAT_INTERVAL_N          RW        [15:0] cycles between an
                                                    accepted offer and the
-                                                   next, 0 acts as 1
-0x0108 + 0x20N   PAT_START_LO_N          RW        Start address [31:0]
-0x010C + 0x20N   PAT_START_HI_N          RW        [1:0] start address [33:32]
+                                                   next, 0 acts as 1,
+                                                   reset 0
+0x0108 + 0x20N   PAT_START_LO_N          RW        Start address [31:0],
+                                                   reset 0
+0x010C + 0x20N   PAT_START_HI_N          RW        [1:0] start address
+                                                   [33:32], reset 0
 0x0110 + 0x20N   PAT_END_LO_N            RW        End address [31:0],
-                                                   inclusive
-0x0114 + 0x20N   PAT_END_HI_N            RW        [1:0] end address [33:32]
+                                                   inclusive, reset 0
+0x0114 + 0x20N   PAT_END_HI_N            RW        [1:0] end address
+                                                   [33:32], reset 0
 0x0118 + 0x20N   PAT_CUR_LO_N            RO        Address offered or next
                                                    [31:0]
 0x011C + 0x20N   PAT_CUR_HI_N            RO        [1:0] address [33:32]
@@ -263,9 +271,9 @@ Offset           Name                    Access    Bits
 0x004            STATUS                  RO        [0] CLEARING (sweep),
                                                    [1] queue empty,
                                                    [13:8] queued entries
-0x008            RD_THRESH               RW        [7:0], 0 is off
-0x00C            BANK_THRESH             RW        [9:0], 0 is off
-0x010            ROW_THRESH              RW        [7:0], 0 is off
+0x008            RD_THRESH               RW        [7:0], 0 is off, reset 0
+0x00C            BANK_THRESH             RW        [9:0], 0 is off, reset 0
+0x010            ROW_THRESH              RW        [7:0], 0 is off, reset 0
 0x014            EPOCH                   RO        [9:0]
 0x018            RD_FLAGS                RO, W1C   [19:0], bit 10*rank+device
 0x020            LINES_CLEAN             RO, WC    Clean lines
@@ -284,6 +292,9 @@ Offset           Name                    Access    Bits
 0x400 + 4i       ROW_ENTRY[i]            RW        [31] valid, [30:16] tag,
                                                    [7:0] count, i = row index
 ===============  ======================  ========  ============================
+
+With ``CTRL.WB_EN`` at 0 no queue entry is reserved, so corrected lines are
+not enqueued and count in ``WB_DROP_FULL``. Queued lines still leave.
 
 The statistics are 32 bits wide and saturate. ``CNT_DROP`` can rise by two and
 ``EVT_DROP`` by three in one cycle.
@@ -347,10 +358,12 @@ follows.
    * - First half while a record is loaded
      - Replaces the record, the older line is never enqueued and its entry is
        released
-   * - First line accepted after a core reset
-     - Returned, never enqueued
+   * - First half accepted after a core reset, a second half without a
+       record included
+     - Returned, and its line is never enqueued
 
-A killed line whose line verdict is corrected is counted in ``WB_KILLED``.
+A killed line whose line verdict is corrected is counted in ``WB_KILLED``
+only, also when it found no entry.
 
 4.3 Counter SRAM entries
 ------------------------

@@ -257,9 +257,9 @@ committed. Both are a single gate deep.
 A host write presented while the partition is still in reset is not seen,
 because the partition leaves reset after the top's synchronizer and the reset
 pipeline. The line whose first half was waiting on ``rd_*`` during that time
-may therefore carry data older than that write. The first line accepted after
-every core reset is returned but never enqueued, and when it is corrected it
-is counted in ``WB_KILLED``. Every later line has its
+may therefore carry data older than that write. The line of the first half
+accepted after every core reset, a lone second half included, is returned
+but never enqueued, and when it is corrected it is counted in ``WB_KILLED``. Every later line has its
 first half presented after the partition left reset, so its snoops are seen.
 
 4.6 Protocol models
@@ -460,6 +460,9 @@ SRAM update written, its threshold event enters    read slot + 3 (V+4 at the
 the event FIFO                                     earliest)
 ``LINES_*`` statistics updated                     end of V+2
 Register write to a flop register or statistic     end of R+1
+Register read of a flop register or statistic      the value held in R+1,
+                                                   without the updates that
+                                                   land at its end
 ``EPOCH`` advanced, flop counters decayed          end of T+1
 =================================================  ==========================
 

@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -155,7 +155,7 @@
+@@ -158,7 +158,7 @@
  ``walk_addr`` into the buffer in every cycle with both high, so the walker
  lowers ``walk_valid`` or presents the next address in the cycle after each
  transfer. ``walk_valid`` falls without a transfer only when the walker is
@@ -10,7 +10,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  3 Registers
  ===========
-@@ -191,9 +191,12 @@
+@@ -194,9 +194,12 @@
  ===============  ======================  ========  ============================
  0x0000           ID                      RO        [31:16] block code
                                                     16'h5C2B, [15:0] revision
@@ -23,9 +23,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +                                                   [1] PAT_HOLD, reset 0
 +                                                   (revision 3)
  0x000C           TICK_DIV                RW        [15:0] reference periods a
-                                                    tick, 0 stops ticks
- 0x0010           IRQ_STATUS              RO, W1C   [0] LOG_NONEMPTY (level,
-@@ -229,12 +232,20 @@
+                                                    tick, 0 stops ticks,
+                                                    reset 0
+@@ -237,12 +240,20 @@
  0x1000 (N+1)     Partition N window      RW        4 KB, section 3.4
  ===============  ======================  ========  ============================
  
@@ -48,16 +48,16 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  3.3 Event kinds
  ---------------
  
-@@ -262,6 +273,8 @@
+@@ -270,6 +281,8 @@
                                                     [1] CNT_EN, reset 1
  0x004            STATUS                  RO        [0] CLEARING (sweep),
                                                     [1] queue empty,
 +                                                   [2] patrol read pending
 +                                                   (revision 3),
                                                     [13:8] queued entries
- 0x008            RD_THRESH               RW        [7:0], 0 is off
- 0x00C            BANK_THRESH             RW        [9:0], 0 is off
-@@ -283,11 +296,27 @@
+ 0x008            RD_THRESH               RW        [7:0], 0 is off, reset 0
+ 0x00C            BANK_THRESH             RW        [9:0], 0 is off, reset 0
+@@ -291,6 +304,8 @@
                                                     i = {rank, bank}
  0x400 + 4i       ROW_ENTRY[i]            RW        [31] valid, [30:16] tag,
                                                     [7:0] count, i = row index
@@ -65,6 +65,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +                                                   i = 0 to 7 (revision 3)
  ===============  ======================  ========  ============================
  
+ With ``CTRL.WB_EN`` at 0 no queue entry is reserved, so corrected lines are
+@@ -299,6 +314,20 @@
  The statistics are 32 bits wide and saturate. ``CNT_DROP`` can rise by two and
  ``EVT_DROP`` by three in one cycle.
  
@@ -85,7 +87,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  A read of ``BANK_COUNT`` or ``ROW_ENTRY`` returns the count decayed to the
  current epoch and reads zero in the epoch field (bits [19:10] of a bank entry,
  [15:8] of a row entry). A write stores the fields in the table with the
-@@ -400,8 +429,12 @@
+@@ -413,8 +442,12 @@
  --------------------------------
  
  The cycles in which line results, ticks and register writes reach these
@@ -100,7 +102,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  .. list-table::
     :header-rows: 1
-@@ -417,8 +450,19 @@
+@@ -430,8 +463,19 @@
       - The flag stays set
     * - Increment that reaches the threshold while the flag is set
       - No event
@@ -122,7 +124,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  4.5 Register bus and resets
  ---------------------------
-@@ -589,7 +633,8 @@
+@@ -602,7 +646,8 @@
  The bit sets when the last offer enters the partition's two-entry patrol
  buffer, before the controller has issued that read on ``pat_*``. Firmware
  that needs the read itself done must allow for the two reads that the buffer
@@ -132,7 +134,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  A range written while the walker runs is used from its next step (section
  6.1 of the specification), so a pass end after such a write can cover a range
-@@ -636,3 +681,93 @@
+@@ -649,3 +694,93 @@
     * - AXI reset alone
       - ``PAT_DONE`` keeps its bits, and a pass end in the reset still sets
         its bit
@@ -229,7 +231,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/plan.rst b/doc/plan.rst
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -1392,3 +1392,114 @@
+@@ -1395,3 +1395,114 @@
  and FF together on the routed top, because the spares moved the pins'
  spread at FF to 11.2 ps, over its class's 10 ps with the spare, when the
  stages were sized at SS alone.
