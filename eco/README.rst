@@ -13,7 +13,11 @@ Release 2.2 carries revision 3 of the function: read-to-clear copies of the
 eight partition statistics with a clear that keeps the increment of its
 cycle, ``CTRL[1]`` (``PAT_HOLD``) at the top, partition ``STATUS[2]`` and
 revision 3 of ``ID`` (Friarbird-SCRB Interface, sections 3.2, 3.4, 4.4 and
-4.9). The change to the testbench and reference model is held in
+4.9). It also mends two rules that release 2.1 breaks. An increment that
+reaches ``RD_THRESH`` sets its rank-device flag also in the cycle of an
+``RD_FLAGS`` write that clears the flag, and ``walk_ready`` and ``evt_ready``
+are low in every cycle in which the partition is in reset (sections 2.3 and
+4.4). The change to the testbench and reference model is held in
 ``bench.patch``. ``make eco-src`` applies ``rtl.patch``, ``bench.patch`` and
 ``doc.patch`` in that order to a copy of ``rtl/``, ``tb/``, ``model/`` and
 ``doc/`` in the build folder, and the released files are not changed.
@@ -23,16 +27,25 @@ The patch makes the following changes.
 =========================  ===================================================
 File                       Change
 =========================  ===================================================
-``model/scrb_ref_pkg.sv``  Revision 3 in ``ID``, the function ``stat_next``
-                           (one statistic at one clock edge) and the class
-                           ``patrol_model`` (one walker and its partition's
-                           two-entry patrol buffer, one core cycle a step)
+``model/scrb_ref_pkg.sv``  Revision 3 in ``ID``, the functions ``stat_next``
+                           (one statistic at one clock edge) and
+                           ``rd_flag_next`` (one rank-device flag at one clock
+                           edge), and the class ``patrol_model`` (one walker
+                           and its partition's two-entry patrol buffer, one
+                           core cycle a step)
 ``tb/scrb_tb.sv``          ``CTRL`` bits [1:0] and the copies in the register
-                           checks of ``axi``, a monitor of the statistics and
-                           the patrol offers, the runs ``stats_clear``,
-                           ``stats_total`` and ``pat_hold``, and the bad-input
+                           checks of ``axi``, a monitor of the statistics, the
+                           patrol offers and the partition readies in reset,
+                           the runs ``stats_clear``, ``stats_total``,
+                           ``pat_hold`` and ``flags_clear``, and the bad-input
                            modes of ``+rev3_bad``
 =========================  ===================================================
+
+The readies are read at the pins of the partition instances ``u_subch0`` to
+``u_subch5`` inside ``dut``, by hierarchical reference, and so is the
+partition's register request in ``flags_clear``. The partition is a hard
+block, so these names are the same in the netlists. Every other check still
+works at the ports of ``scrb_top`` and through the register bus.
 
 2 Model and Monitor
 ===================
@@ -87,6 +100,8 @@ Bus clock edge to walker access            14      Measured
 Bus clock edge to top register access      13      Measured, release 1.2
 Top register access to the hold acting     2       Interface, section 4.9
 Second half of a line to its statistic     2       Interface, section 4.4
+Second half of a line to its rank-device   1       Datasheet, section 5.7
+count and flag
 Write-back commit to ``WB_DONE``           3       Measured
 Snoop to ``WB_KILLED``                     5       Measured
 Line pushed by the controller model to     7       Measured
@@ -100,6 +115,40 @@ The bursts that raise ``CNT_DROP`` by 2 and ``EVT_DROP`` by 2 and 3 depend on
 the counter SRAMs' refresh, which runs every eight cycles from a phase that
 the core reset sets. Their increments, cycle by cycle after the push, were
 measured in the same way and are tables in the bench.
+
+2.4 Rank-Device Flags
+---------------------
+
+``rd_flag_next`` steps one rank-device flag at one clock edge. An increment
+that brings the count to or above ``RD_THRESH`` sets the flag, and an
+``RD_FLAGS`` write of 1 clears it unless such an increment lands at the same
+edge. An event of kind 1 is expected only when the flag was clear before the
+edge. The increment of a line whose second half is on ``rsp_*`` in cycle V
+lands at the end of cycle V+1, and a write with ``csr_req_valid`` high at the
+partition in cycle R lands at the end of cycle R+1 (Friarbird-SCRB Scrub
+Engine Datasheet, section 5.7).
+
+Each trial starts from a count, a flag and a log that have been read back.
+The model then steps the flag over the edges of the write and the increment,
+and the bench compares ``RD_COUNT``, ``RD_FLAGS`` and the log with it once the
+line has left. The stimulus checks that the second half was on ``rsp_*`` in
+cycle V and that the write was on the partition's ``csr_req_*`` pins in cycle
+R, so the measured latencies that place them are checked in every trial.
+
+2.5 Partition Readies
+---------------------
+
+The monitor reads ``rd_ready``, ``walk_valid``, ``walk_ready`` and
+``evt_ready`` at the pins of every partition in every core cycle. In each
+cycle with ``rd_ready`` low, ``walk_ready`` and ``evt_ready`` must be low
+(Friarbird-SCRB Interface, sections 2.1 and 2.3). The partition's registers
+are X until the power-on reset has reached them, so the check starts when
+``rd_ready`` rises after the first core reset. It runs in every run.
+
+At the end of each run the bench prints how many partition resets it saw, and
+how many of them began after a cycle with ``walk_ready`` high, with an offer
+taken into an empty patrol buffer (``walk_valid`` and ``walk_ready`` high,
+``pat_valid`` low), and with ``evt_ready`` high.
 
 3 Runs
 ======
@@ -202,19 +251,77 @@ phase was missed, except a clear in the first cycle after a take, which
 cannot occur because nothing is taken while the hold acts. At intervals 0 and
 1 a walker has an offer raised in every cycle, so every hold meets one.
 
+3.3 Rank-Device Flags and Readies
+---------------------------------
+
+``flags_clear`` sets ``RD_THRESH`` to 2 in partitions 0 and 3 and runs the
+trials below. Each starts from a count of 0 with the flag clear. A trial with
+the flag set first sends two corrected lines of its device well apart, and
+checks that the count reads 2, the flag 1 and that one event of kind 1 was
+logged. A write of 1 to the flag's bit then lands in the cycle given, counted
+from the cycle in which the increment of a third line lands.
+
+=========  ================  =====  ================  =========================
+Partition  Counter           Flag   Write lands       Expected
+=========  ================  =====  ================  =========================
+0          ``RD_COUNT[4]``   Set    Same cycle        Flag 1, count 3, no event
+0          ``RD_COUNT[4]``   Clear  Same cycle        Flag 1, count 2, one event
+0          ``RD_COUNT[4]``   Set    One cycle before  Flag 1, count 3, one event
+0          ``RD_COUNT[4]``   Clear  One cycle before  Flag 1, count 2, one event
+0          ``RD_COUNT[4]``   Set    One cycle after   Flag 0, count 3, no event
+0          ``RD_COUNT[4]``   Clear  One cycle after   Flag 0, count 2, one event
+3          ``RD_COUNT[14]``  Set    Same cycle        Flag 1, count 3, no event
+=========  ================  =====  ================  =========================
+
+The run ends with a core reset of 16 cycles, placed so that the partition
+reset begins in the cycle after walker 3 (interval 11, ``pat_ready`` high) has
+had an offer taken into its empty patrol buffer. The run checks that the reset
+began in that cycle, with ``evt_ready`` high in the cycle before it, and that
+``RD_FLAGS`` reads 0 after it. The controller model lowers ``pat_ready`` from
+the cycle after ``rst_n`` falls, which is why the interval is longer than the
+five cycles that the reset takes to reach the partition. Alone the run takes
+3,949 cycles, 0.9 s in a Verilator build of the bench, and it adds about
+3,900 cycles to a run that it follows (``gaps,flags_clear`` took 9,699).
+
+The check of section 2.5 met the partition resets below, counted over the
+six partitions, on the mended RTL in the four-state simulator. The power-on
+reset is not counted.
+
+================  ========  ===============  ==================  ==============
+Run               Resets    After            After an offer      After
+                            ``walk_ready``   into an empty       ``evt_ready``
+                            high             buffer              high
+================  ========  ===============  ==================  ==============
+``flags_clear``   6         6                1                   6
+``stats_clear``   12        12               0                   12
+``stats_total``   6         6                0                   6
+``pat_hold``      6         6                0                   6
+``resets``        30        30               0                   29
+``resets_bus``    384       384              0                   384
+``reset_timing``  6         0                0                   6
+``pass_resets``   6         5                0                   6
+``axi``           0         0                0                   0
+``errors``        0         0                0                   0
+================  ========  ===============  ==================  ==============
+
+``axi`` and ``errors`` apply no core reset after the power-on reset, so the
+check has no reset to judge in them. In ``reset_timing`` the patrol buffers
+are full when each reset arrives, so only ``evt_ready`` is high before it.
+
 4 Bad Inputs
 ============
 
 ``+rev3_bad=N`` makes the bench or its model expect behaviour that revision 3
-rules out. ``make rev3-bad`` runs ``stats_clear``, ``stats_total`` and
-``pat_hold`` without a mode in the four-state simulator with the simulator
-command of the project's checks (Friarbird-SCRB Tool-Specific Files, section
-2), and each must end in ``BENCH PASS``. It then runs every mode, and each
-must end in ``BENCH FAIL`` with its first ``ERROR`` line from the check that
-the mode aims at. Modes 1, 5 and 6 run ``stats_clear`` and the others
+rules out. ``make rev3-bad`` runs ``stats_clear``, ``stats_total``,
+``pat_hold`` and ``flags_clear`` without a mode in the four-state simulator
+with the simulator command of the project's checks (Friarbird-SCRB
+Tool-Specific Files, section 2), and each must end in ``BENCH PASS``. It then
+runs every mode, and each must end in ``BENCH FAIL`` with its first ``ERROR``
+line from the check that the mode aims at. Modes 1, 5 and 6 run
+``stats_clear``, modes 11 to 13 run ``flags_clear`` and the others
 ``pat_hold``. The modes are listed below with the first ``ERROR`` line and the
 error count of each, from the four-state run. A run stops counting at 41
-errors. The whole target took 19 s.
+errors. The whole target took 15 s.
 
 ====  ====================================  ====================================
 N     Wrong expectation                     First ``ERROR`` line, errors
@@ -242,7 +349,19 @@ N     Wrong expectation                     First ``ERROR`` line, errors
                                             0x00000000``, 41
 10    The hold acts from W+1 to W', as      ``sc1 pat_valid 1 in cycle 1600,
       without the lane registers            model 0 (hold 1)``, 41
+11    A clear in the cycle of an increment  ``sc0 RD_FLAGS[4] set, cleared in
+      that reaches the threshold drops a    the cycle of its increment (0x1018)
+      set flag, as in release 2.1           reads 0x00000010, expected
+                                            0x00000000``, 2
+12    ``walk_ready`` falls one cycle after  ``sc0 walk_ready 0 in cycle 3476 of
+      ``rd_ready``, as in release 2.1       a partition reset, expected 1``, 6
+13    ``evt_ready`` falls one cycle after   ``sc0 evt_ready 0 in cycle 3476 of
+      ``rd_ready``, as in release 2.1       a partition reset, expected 1``, 6
 ====  ====================================  ====================================
+
+In modes 12 and 13 the bench expects the ready to keep, in the first cycle of
+a partition reset, the value that it had in the cycle before, and to be low
+from the second cycle on.
 
 5 Results
 =========
@@ -323,6 +442,47 @@ Hold reaches lane 0 only                    ``pat_hold``
                                             ``pat_hold``
 ==========================================  ==================================
 
+The two mended rules were checked after those runs, with the bench of this
+change in the four-state simulator and the simulator command of
+``make rev3-bad`` (seed 1). Each run below was made on the mended RTL and on
+revision 3's RTL before the mend, as ``rtl.patch`` of commit b82a559 has it.
+The first ``ERROR`` line before the mend and the error count of the run are
+listed below. Every run ended in ``BENCH PASS`` on the mended RTL.
+
+================  ==============================================  ============
+Run               First ``ERROR`` line before the mend, errors    Mended RTL
+================  ==============================================  ============
+``flags_clear``   ``sc0 RD_FLAGS[4] set, cleared in the cycle of  Pass
+                  its increment (0x1018) reads 0x00000000,
+                  expected 0x00000010``, 14
+``stats_clear``   ``sc0 walk_ready 1 in cycle 534 of a partition  Pass
+                  reset, expected 0``, 24
+``stats_total``   ``sc0 walk_ready 1 in cycle 513 of a partition  Pass
+                  reset, expected 0``, 12
+``pat_hold``      ``sc0 walk_ready 1 in cycle 5339 of a           Pass
+                  partition reset, expected 0``, 12
+``resets``        ``sc0 walk_ready 1 in cycle 1821 of a           Pass
+                  partition reset, expected 0``, 60
+``resets_bus``    ``sc0 walk_ready 1 in cycle 523 of a partition  Pass
+                  reset, expected 0``, 768
+``reset_timing``  ``sc0 evt_ready 1 in cycle 2139 of a partition  Pass
+                  reset, expected 0``, 6
+``pass_resets``   ``sc0 evt_ready 1 in cycle 1087 of a partition  Pass
+                  reset, expected 0``, 11
+``axi``           None, ``BENCH PASS``                            Pass
+``errors``        None, ``BENCH PASS``                            Pass
+================  ==============================================  ============
+
+Before the mend ``flags_clear`` also failed its trial at partition 3 (``sc3
+RD_FLAGS[14] ... reads 0x00000000, expected 0x00004000``) and the ready check
+at all six partitions in its core reset. The neighbouring trials passed on
+both RTLs, as they must. The same ten runs, ``flags_clear`` with modes 11 to
+13, ``gaps,flags_clear``, and the lists ``errors,stats_clear``,
+``gaps,pass_resets``, ``resets,reset_timing``, ``resets_bus,pat_hold`` (with
+``+verilator+rand+reset+2 +verilator+seed+7``) and ``mixed,stats_total`` of
+the design files were also run in a Verilator build of the bench on the mended
+RTL, with the same verdicts and first ``ERROR`` lines.
+
 6 Known Misses
 ==============
 
@@ -349,6 +509,28 @@ covers them.
 ``WB_KILLED`` and ``WB_DROP_FULL`` are checked against bounds in
 ``stats_total``, not exactly. Their exact behaviour at a clear is checked in
 ``stats_clear``.
+
+``flags_clear`` is not in the ``+test`` lists of the four design files
+of release 2.2, so the sign-off command does not run it. The ready check runs
+in every run of those lists. The sign-off results of section 5 were made
+before the flag and ready checks and were not repeated with them.
+
+The ready check and ``flags_clear`` read pins of the partition instances by
+hierarchical reference. Besides the RTL, the ten runs of section 5 were made
+once on the synthesized netlists of both levels in ``build/eco`` with the
+kit's cell models (four-state, without timing), and all of them passed. They
+were not run on the routed netlists.
+
+The ready check is the rule of Friarbird-SCRB Interface, section 2.3, and
+nothing more. It does not judge the cycle in which ``walk_ready`` and
+``evt_ready`` rise after a reset, which the specification leaves open.
+
+The controller model holds ``pat_ready`` low from the cycle after ``rst_n``
+falls, so no partition reset in these runs begins with ``pat_ready`` high. A
+patrol buffer that was empty with ``pat_ready`` high stays empty into the
+reset only when the walker's interval is longer than the five cycles from
+``rst_n`` to the partition, as for walker 3 in ``flags_clear`` and for the
+walkers at interval 30 in ``resets``.
 
 The revision 3 variant of the lockstep comparison clears ``CTRL[1]`` in every
 ``CTRL`` write for both copies, so the hold never acts there. The variant

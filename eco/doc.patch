@@ -1,7 +1,34 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -158,7 +158,7 @@
+@@ -142,23 +142,23 @@
+ section 6.4).
+ 
+ An event moves when ``evt_valid`` and ``evt_ready`` are both high at a clock
+-edge. ``evt_ready`` is a register in the top, low during reset, and the top
+-takes at most one event every two cycles. The partition sees ``evt_ready``
+-one cycle late through its input register. It therefore shows an event for
+-one cycle and lowers ``evt_valid`` in the next, whether or not the event was
+-taken, and shows the same event again if it was not. ``evt_valid`` can fall
+-without a transfer.
++edge. ``evt_ready`` is a register in the top, low in every cycle in which
++the partition is in reset, and the top takes at most one event every two
++cycles. The partition sees ``evt_ready`` one cycle late through its input
++register. It therefore shows an event for one cycle and lowers ``evt_valid``
++in the next, whether or not the event was taken, and shows the same event
++again if it was not. ``evt_valid`` can fall without a transfer.
+ 
+ A patrol offer moves when ``walk_valid`` and ``walk_ready`` are both high at a
+-clock edge. ``walk_ready`` is a register in the partition, low during reset
+-and while its two-entry buffer would be full, counting the offer taken in
+-the cycle and not an entry that leaves on ``pat_*`` in it, so with
+-``pat_ready`` high a walker at ``PAT_INTERVAL`` 0 or 1 has two offers taken
+-in every three cycles. The partition loads
++clock edge. ``walk_ready`` is a register in the partition, low in every cycle
++in which the partition is in reset and while its two-entry buffer would be
++full, counting the offer taken in the cycle and not an entry that leaves on
++``pat_*`` in it, so with ``pat_ready`` high a walker at ``PAT_INTERVAL`` 0 or
++1 has two offers taken in every three cycles. The partition loads
  ``walk_addr`` into the buffer in every cycle with both high, so the walker
  lowers ``walk_valid`` or presents the next address in the cycle after each
  transfer. ``walk_valid`` falls without a transfer only when the walker is
@@ -102,8 +129,15 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  .. list-table::
     :header-rows: 1
-@@ -430,8 +463,19 @@
-      - The flag stays set
+@@ -426,12 +459,24 @@
+      - The written value stands, and no flag or event is raised
+    * - Tick and increment of one rank-device counter
+      - Decrement first, then increment
+-   * - Flag raised in the cycle of an ``RD_FLAGS`` write that clears it
+-     - The flag stays set
++   * - Increment that reaches the threshold in the cycle of an ``RD_FLAGS``
++       write that clears its flag
++     - The flag stays set, and an event is sent only if the flag was clear
     * - Increment that reaches the threshold while the flag is set
       - No event
 -   * - Write to a statistic with an increment of that statistic
@@ -124,7 +158,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  4.5 Register bus and resets
  ---------------------------
-@@ -602,7 +646,8 @@
+@@ -602,7 +647,8 @@
  The bit sets when the last offer enters the partition's two-entry patrol
  buffer, before the controller has issued that read on ``pat_*``. Firmware
  that needs the read itself done must allow for the two reads that the buffer
@@ -134,7 +168,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  A range written while the walker runs is used from its next step (section
  6.1 of the specification), so a pass end after such a write can cover a range
-@@ -649,3 +694,93 @@
+@@ -649,3 +695,93 @@
     * - AXI reset alone
       - ``PAT_DONE`` keeps its bits, and a pass end in the reset still sets
         its bit
@@ -231,7 +265,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/plan.rst b/doc/plan.rst
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -1395,3 +1395,114 @@
+@@ -1395,3 +1395,121 @@
  and FF together on the routed top, because the spares moved the pins'
  spread at FF to 11.2 ps, over its class's 10 ps with the spare, when the
  stages were sized at SS alone.
@@ -250,8 +284,9 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +15.1 Changes
 +------------
 +
-+The four changes are listed below with the section of the interface
-+specification that gives each in full.
++The six changes are listed below with the section of the interface
++specification that gives each in full. Items 5 and 6 mend rules that
++release 2.1 breaks.
 +
 +====  =================================================  ==================
 +Item  Change                                             Interface section
@@ -265,6 +300,11 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +3     Top ``CTRL[1]``, ``PAT_HOLD``, read and write,     3.2, 4.9
 +      reset 0 by the core reset
 +4     ``ID`` revision 3, which reads 0x5C2B0003          3.2
++5     An increment that reaches the threshold sets its   4.4
++      rank-device flag also in the cycle of an
++      ``RD_FLAGS`` write that clears the flag
++6     ``walk_ready`` and ``evt_ready`` low in every      2.3
++      cycle in which the partition is in reset
 +====  =================================================  ==================
 +
 +No port is added, and the latencies of section 13.2 hold while ``PAT_HOLD``
@@ -346,3 +386,4 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +the write of 1 that enables the walker again loads its start address, so the
 +pass restarts from the start and the lines already read in it are read
 +again.
++

@@ -1,3 +1,26 @@
+diff -ruN a/rtl/subch/scrb_cnt_flop.sv b/rtl/subch/scrb_cnt_flop.sv
+--- a/rtl/subch/scrb_cnt_flop.sv
++++ b/rtl/subch/scrb_cnt_flop.sv
+@@ -117,7 +117,9 @@
+   // Sticky flags
+   // ==========================================================================
+ 
+-  // A flag raised in the cycle of a clearing write stays set
++  // An increment that reaches the threshold sets its flag, also when the flag
++  // is set and a write clears it in the same cycle. A set flag needs no edge
++  // otherwise, so the gate opens on a raise or a clear.
+   scrb_clock_gate u_gate_flags (
+     .clk         (clk),
+     .enable      (rst || (|raise) || (|flag_clear)),
+@@ -129,7 +131,7 @@
+     if (rst) begin
+       flags <= '0;
+     end else begin
+-      flags <= (flags & ~flag_clear) | raise;
++      flags <= (flags & ~flag_clear) | reach;
+     end
+   end
+ 
 diff -ruN a/rtl/subch/scrb_csr_slave.sv b/rtl/subch/scrb_csr_slave.sv
 --- a/rtl/subch/scrb_csr_slave.sv
 +++ b/rtl/subch/scrb_csr_slave.sv
@@ -78,6 +101,37 @@ diff -ruN a/rtl/subch/scrb_mgmt.sv b/rtl/subch/scrb_mgmt.sv
    ) u_stats (
      .clk       (clk),
      .rst       (rst),
+diff -ruN a/rtl/subch/scrb_patrol_fwd.sv b/rtl/subch/scrb_patrol_fwd.sv
+--- a/rtl/subch/scrb_patrol_fwd.sv
++++ b/rtl/subch/scrb_patrol_fwd.sv
+@@ -5,6 +5,7 @@
+ module scrb_patrol_fwd (
+   input  logic          clk,
+   input  logic          rst,
++  input  logic          rst_next,
+ 
+   // Walker offers
+   input  logic          walk_valid,
+@@ -30,7 +31,9 @@
+   assign head_free = !pat_valid || pop;
+ 
+   // Ready ignores the pop of this cycle, so pat_ready from the south edge never
+-  // reaches the walk_ready register at the north edge
++  // reaches the walk_ready register at the north edge. It is cleared from the
++  // reset of the next cycle, so that it is low in every cycle of a reset, as
++  // rd_ready is.
+   assign held_level = 2'(pat_valid) + 2'(spare_valid) + 2'(push);
+ 
+   always_ff @(posedge clk) begin
+@@ -45,7 +48,7 @@
+       end else begin
+         spare_valid <= spare_valid || push;
+       end
+-      walk_ready <= held_level < 2'd2;
++      walk_ready <= !rst_next && held_level < 2'd2;
+     end
+   end
+ 
 diff -ruN a/rtl/subch/scrb_stats.sv b/rtl/subch/scrb_stats.sv
 --- a/rtl/subch/scrb_stats.sv
 +++ b/rtl/subch/scrb_stats.sv
@@ -117,7 +171,24 @@ diff -ruN a/rtl/subch/scrb_stats.sv b/rtl/subch/scrb_stats.sv
 diff -ruN a/rtl/subch/scrb_subch.sv b/rtl/subch/scrb_subch.sv
 --- a/rtl/subch/scrb_subch.sv
 +++ b/rtl/subch/scrb_subch.sv
-@@ -221,6 +221,7 @@
+@@ -76,11 +76,13 @@
+   // ==========================================================================
+ 
+   logic rst;
++  logic rst_next;
+ 
+   scrb_subch_reset u_reset (
+-    .clk   (clk),
+-    .rst_n (rst_n),
+-    .rst   (rst)
++    .clk      (clk),
++    .rst_n    (rst_n),
++    .rst      (rst),
++    .rst_next (rst_next)
+   );
+ 
+   // The chains are stitched in layout, and test_mode selects no clock here
+@@ -221,6 +223,7 @@
      .wb_killed_pulse    (wb_killed_pulse),
      .wbq_count          (wbq_count),
      .wbq_empty          (wbq_empty),
@@ -125,6 +196,34 @@ diff -ruN a/rtl/subch/scrb_subch.sv b/rtl/subch/scrb_subch.sv
      .ctrl_wb_en         (ctrl_wb_en)
    );
  
+@@ -231,6 +234,7 @@
+   scrb_patrol_fwd u_patrol_fwd (
+     .clk        (clk),
+     .rst        (rst),
++    .rst_next   (rst_next),
+     .walk_valid (walk_valid),
+     .walk_ready (walk_ready),
+     .walk_addr  (walk_addr),
+diff -ruN a/rtl/subch/scrb_subch_reset.sv b/rtl/subch/scrb_subch_reset.sv
+--- a/rtl/subch/scrb_subch_reset.sv
++++ b/rtl/subch/scrb_subch_reset.sv
+@@ -5,7 +5,8 @@
+ module scrb_subch_reset (
+   input  logic clk,
+   input  logic rst_n,
+-  output logic rst
++  output logic rst,
++  output logic rst_next
+ );
+ 
+   logic rst_stage;
+@@ -16,4 +17,6 @@
+     rst       <= rst_stage;
+   end
+ 
++  assign rst_next = rst_stage;
++
+ endmodule
 diff -ruN a/rtl/top/scrb_axi_slave.sv b/rtl/top/scrb_axi_slave.sv
 --- a/rtl/top/scrb_axi_slave.sv
 +++ b/rtl/top/scrb_axi_slave.sv
@@ -157,6 +256,101 @@ diff -ruN a/rtl/top/scrb_csr_master.sv b/rtl/top/scrb_csr_master.sv
 +  end
  
  endmodule
+diff -ruN a/rtl/top/scrb_evt_slice.sv b/rtl/top/scrb_evt_slice.sv
+--- a/rtl/top/scrb_evt_slice.sv
++++ b/rtl/top/scrb_evt_slice.sv
+@@ -7,6 +7,7 @@
+ ) (
+   input  logic             clk,
+   input  logic             rst_n,
++  input  logic             rst_next_n,
+   input  logic             scan_en,
+ 
+   input  logic             in_valid,
+@@ -18,8 +19,9 @@
+   output logic [WIDTH-1:0] out_data
+ );
+ 
+-  // Ready is a register of its own. It stays low during reset, and the
+-  // slice takes at most one event every two cycles.
++  // Ready is a register of its own. It is cleared from the reset of the next
++  // cycle, so that it is low in every cycle of a reset, and the slice takes
++  // at most one event every two cycles.
+   logic take;
+   logic full_next;
+   logic data_clk;
+@@ -33,7 +35,7 @@
+       in_ready  <= 1'b0;
+     end else begin
+       out_valid <= full_next;
+-      in_ready  <= !full_next;
++      in_ready  <= !full_next && rst_next_n;
+     end
+   end
+ 
+diff -ruN a/rtl/top/scrb_partition_port.sv b/rtl/top/scrb_partition_port.sv
+--- a/rtl/top/scrb_partition_port.sv
++++ b/rtl/top/scrb_partition_port.sv
+@@ -5,6 +5,7 @@
+ module scrb_partition_port (
+   input  logic        clk,
+   input  logic        rst_n,
++  input  logic        rst_next_n,
+   input  logic        scan_en,
+ 
+   // Register bus from the master
+@@ -159,29 +160,33 @@
+   scrb_evt_slice #(
+     .WIDTH (40)
+   ) u_port_evt (
+-    .clk       (clk),
+-    .rst_n     (rst_n),
+-    .scan_en   (scan_en),
+-    .in_valid  (evt_valid),
+-    .in_ready  (evt_ready),
+-    .in_data   ({evt_kind, evt_device, evt_addr}),
+-    .out_valid (port_evt_valid),
+-    .out_ready (port_evt_ready),
+-    .out_data  (port_evt_data)
++    .clk        (clk),
++    .rst_n      (rst_n),
++    .rst_next_n (rst_next_n),
++    .scan_en    (scan_en),
++    .in_valid   (evt_valid),
++    .in_ready   (evt_ready),
++    .in_data    ({evt_kind, evt_device, evt_addr}),
++    .out_valid  (port_evt_valid),
++    .out_ready  (port_evt_ready),
++    .out_data   (port_evt_data)
+   );
+ 
++  // The port slice ahead holds nothing during reset, so this one needs no
++  // early clear
+   scrb_evt_slice #(
+     .WIDTH (40)
+   ) u_pipe_evt (
+-    .clk       (clk),
+-    .rst_n     (rst_n),
+-    .scan_en   (scan_en),
+-    .in_valid  (port_evt_valid),
+-    .in_ready  (port_evt_ready),
+-    .in_data   (port_evt_data),
+-    .out_valid (log_evt_valid),
+-    .out_ready (log_evt_take),
+-    .out_data  ({log_evt_kind, log_evt_device, log_evt_addr})
++    .clk        (clk),
++    .rst_n      (rst_n),
++    .rst_next_n (rst_n),
++    .scan_en    (scan_en),
++    .in_valid   (port_evt_valid),
++    .in_ready   (port_evt_ready),
++    .in_data    (port_evt_data),
++    .out_valid  (log_evt_valid),
++    .out_ready  (log_evt_take),
++    .out_data   ({log_evt_kind, log_evt_device, log_evt_addr})
+   );
+ 
+   // ==========================================================================
 diff -ruN a/rtl/top/scrb_regfile.sv b/rtl/top/scrb_regfile.sv
 --- a/rtl/top/scrb_regfile.sv
 +++ b/rtl/top/scrb_regfile.sv
@@ -225,7 +419,23 @@ diff -ruN a/rtl/top/scrb_regfile.sv b/rtl/top/scrb_regfile.sv
 diff -ruN a/rtl/top/scrb_top.sv b/rtl/top/scrb_top.sv
 --- a/rtl/top/scrb_top.sv
 +++ b/rtl/top/scrb_top.sv
-@@ -312,6 +312,7 @@
+@@ -235,6 +235,7 @@
+ 
+   logic [LANES-1:0] subch_rst_n;
+   logic [LANES-1:0] lane_rst_n;
++  logic             lane_rst_next_n;
+   logic             core_rst_n;
+   logic             axi_rst_sync_n;
+   logic             ref_rst_sync_n;
+@@ -250,6 +251,7 @@
+     .ref_rst_n           (ref_rst_n),
+     .subch_rst_n         (subch_rst_n),
+     .lane_rst_n          (lane_rst_n),
++    .lane_rst_next_n     (lane_rst_next_n),
+     .core_rst_n          (core_rst_n),
+     .divider_phase_clear (divider_phase_clear),
+     .axi_rst_sync_n      (axi_rst_sync_n),
+@@ -312,6 +314,7 @@
    // ==========================================================================
  
    logic                   tick_enable;
@@ -233,7 +443,7 @@ diff -ruN a/rtl/top/scrb_top.sv b/rtl/top/scrb_top.sv
    logic [15:0]            tick_divisor;
    logic [4:0]             log_count;
    logic                   log_overflow;
-@@ -352,6 +353,7 @@
+@@ -352,6 +355,7 @@
      .ack                      (core_ack),
      .rdata                    (core_rdata),
      .tick_enable              (tick_enable),
@@ -241,7 +451,7 @@ diff -ruN a/rtl/top/scrb_top.sv b/rtl/top/scrb_top.sv
      .tick_divisor             (tick_divisor),
      .irq_pending              (irq_pending),
      .log_count                (log_count),
-@@ -471,6 +473,9 @@
+@@ -471,6 +475,9 @@
    logic [LANES-1:0][33:0] subch_evt_addr;
    logic [LANES-1:0]       subch_walk_valid;
    logic [LANES-1:0]       subch_walk_ready;
@@ -251,7 +461,7 @@ diff -ruN a/rtl/top/scrb_top.sv b/rtl/top/scrb_top.sv
    logic [LANES-1:0][33:0] subch_walk_addr;
  
    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-@@ -484,12 +489,24 @@
+@@ -484,15 +491,28 @@
        .access_index (walker_index),
        .access_wdata (walker_wdata),
        .access_rdata (walker_rdata[lane]),
@@ -278,3 +488,28 @@ diff -ruN a/rtl/top/scrb_top.sv b/rtl/top/scrb_top.sv
      scrb_partition_port u_port (
        .clk              (clk),
        .rst_n            (lane_rst_n[lane]),
++      .rst_next_n       (lane_rst_next_n),
+       .scan_en          (scan_en),
+       .master_req_valid (master_req_valid[lane]),
+       .master_req_write (csr_write),
+diff -ruN a/rtl/top/scrb_top_reset.sv b/rtl/top/scrb_top_reset.sv
+--- a/rtl/top/scrb_top_reset.sv
++++ b/rtl/top/scrb_top_reset.sv
+@@ -14,6 +14,7 @@
+ 
+   output logic [LANES-1:0] subch_rst_n,
+   output logic [LANES-1:0] lane_rst_n,
++  output logic             lane_rst_next_n,
+   output logic             core_rst_n,
+   output logic             divider_phase_clear,
+   output logic             axi_rst_sync_n,
+@@ -63,6 +64,9 @@
+     core_rst_n    <= core_stage2_n;
+   end
+ 
++  // The lanes' reset as it will be in the next cycle
++  assign lane_rst_next_n = core_stage2_n;
++
+   // First cycle of a synchronized core reset
+   assign divider_phase_clear = core_stage1_n & ~core_rst_sync_n;
+ 
