@@ -51,6 +51,15 @@ stamp = $(patsubst %,$(BUILD)/md5/%.md5,$(1))
 
 rtl_order = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
 
+# Revision 3 is rtl/ with eco/rtl.patch applied to a copy in the build
+# folder (eco/eco.mk), and that copy is what the layout synthesizes, so a
+# change to the other patches leaves the layout alone. The synthesis reader
+# takes no path through a link, and build/ may be one.
+ECO          := $(BUILD)/eco
+ECO_SRC      := $(ECO)/src
+ECO_SRC_REAL  = $(realpath $(ECO_SRC))
+src_paths     = $(patsubst %,$(ECO_SRC_REAL)/%,$(1))
+
 RTL_scrb_subch ?= $(call rtl_order,$(wildcard rtl/common/*.sv rtl/subch/*.sv))
 # The top reads the partition only for its ports.
 RTL_scrb_top   ?= $(call rtl_order,$(wildcard rtl/common/*.sv rtl/subch/*_pkg.sv rtl/subch/scrb_subch.sv rtl/top/*.sv))
@@ -73,8 +82,8 @@ MACRO_LIBS := $(KIT_LIB)/fakeram7_64x256.lib $(KIT_LIB)/fakeram7_64x21.lib \
 # ============================================================================
 
 define synth_rules
-$(BUILD)/$(1)/synth.v: $(call stamp,$(RTL_$(1)) $(SDC_$(1)) $(SYNTH_SCRIPT) tools/tools.mk)
-	$$(call synth,$(1),$(RTL_$(1)),$(SDC_$(1)),$(BOXES_$(1)),$(MACRO_LIBS),$(BUILD)/$(1)/synth,$(BUILD)/$(1)/logs/1_synth.log,$(PLANNED_$(1)))
+$(BUILD)/$(1)/synth.v: $(call stamp,$(RTL_$(1)) eco/rtl.patch $(SDC_$(1)) $(SYNTH_SCRIPT) tools/tools.mk) | $(ECO_SRC)/applied
+	$$(call synth,$(1),$$(call src_paths,$(RTL_$(1))),$(SDC_$(1)),$(BOXES_$(1)),$(MACRO_LIBS),$(BUILD)/$(1)/synth,$(BUILD)/$(1)/logs/1_synth.log,$(PLANNED_$(1)))
 	@cp $(BUILD)/$(1)/synth/$(1).v $$@
 endef
 $(foreach level,scrb_subch scrb_top,$(eval $(call synth_rules,$(level))))
@@ -218,7 +227,7 @@ gds:
 equiv: $(BUILD)/scrb_subch/equiv/passed
 
 $(BUILD)/scrb_subch/equiv/passed: $(BUILD)/scrb_subch/10_stitch.odb $(call stamp,$(EQUIV_JOB) tools/drop_port.py)
-	$(call equiv,scrb_subch,$(RTL_scrb_subch),$(BUILD)/scrb_subch/10_stitch.v,$(BUILD)/scrb_subch/synth/stages,$(MACRO_LIBS),$(BUILD)/scrb_subch/equiv)
+	$(call equiv,scrb_subch,$(call src_paths,$(RTL_scrb_subch)),$(BUILD)/scrb_subch/10_stitch.v,$(BUILD)/scrb_subch/synth/stages,$(MACRO_LIBS),$(BUILD)/scrb_subch/equiv)
 	@touch $@
 
 # ============================================================================
@@ -269,45 +278,29 @@ SIGNOFF_ARGS ?=
 # $(call signoff_only,LEVEL,CHECKS,OUT_NAME)
 signoff_only = $(SIGNOFF) run signoff/$(1).toml --only $(2) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(1).$(3)
 
-.PHONY: signoff signoff-2.1 signoff-bench signoff-mutants signoff-early signoff-early-subch signoff-early-top
+.PHONY: signoff signoff-bench signoff-mutants signoff-early signoff-early-subch signoff-early-top
 
-# Release 2.2's four configurations: the ECO'd levels at 909 ps, then the
-# same databases as the 1.0 GHz part. The partition's runs come first,
-# because each top run names the partition's run of its own clock. Release
-# 2.1's configurations judge release 2.1's databases (make signoff-2.1).
-SIGNOFF_CONFIGS     := scrb_subch_1100_eco scrb_top_1100_eco scrb_subch_eco scrb_top_eco
-SIGNOFF_CONFIGS_2_1 := scrb_subch_1100 scrb_top_1100 scrb_subch scrb_top
+# Release 2.2's four configurations: both levels at 909 ps, then the same
+# databases as the 1.0 GHz part. The partition's runs come first, because
+# each top run names the partition's run of its own clock.
+SIGNOFF_CONFIGS := scrb_subch_1100 scrb_top_1100 scrb_subch scrb_top
 
 # One whole run at a time: an ASAP7 run takes up to 36 GB.
 # Every configuration and every own check runs, whatever an earlier one
-# found, and the target fails at the end if any of them did. Release 2.1's
-# databases are built first, since the ECO starts from them, and the patched
-# sources and their synthesis, which the configurations read.
-signoff: gds eco-gds eco-synth
+# found, and the target fails at the end if any of them did.
+signoff: gds
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	$(MAKE) checks-bad || status=1; \
-	$(MAKE) eco-own-bad || status=1; \
+	$(MAKE) rev3-bad || status=1; \
 	$(MAKE) eco-lockstep || status=1; \
 	$(MAKE) retime-induct || status=1; \
 	$(MAKE) retime-induct-bad || status=1; \
 	$(MAKE) stats-unit || status=1; \
 	$(MAKE) stats-unit-bad || status=1; \
-	exit $$status
-
-signoff-2.1: gds
-	@status=0; \
-	for config in $(SIGNOFF_CONFIGS_2_1); do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	done; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) checks-bad || status=1; \
-	$(MAKE) lockstep || status=1; \
-	$(MAKE) retime-induct || status=1; \
-	$(MAKE) retime-induct-bad || status=1; \
 	exit $$status
 
 signoff-bench:
@@ -358,6 +351,7 @@ pictures-routed: $(BUILD)/scrb_subch/16_fill.odb $(BUILD)/scrb_top/16_fill.odb
 .PHONY: ci ci-verify ci-verify-subch ci-verify-top ci-layout
 ci:
 	@mkdir -p $(BUILD)/signoff
+	@$(MAKE) --no-print-directory eco-src
 	@$(MAKE) --no-print-directory ci-verify-subch > $(BUILD)/ci_verify_subch.log 2>&1 & subch=$$!; \
 	$(MAKE) --no-print-directory ci-verify-top > $(BUILD)/ci_verify_top.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory ci-layout; status=$$?; \
@@ -376,7 +370,7 @@ ci-verify-top:
 	$(call signoff_only,scrb_top_1100,mutants,mutants)
 	$(call signoff_only,scrb_top_1100,lock$(comma)design$(comma)bench$(comma)coverage,bench)
 
-ci-layout: subch equiv check-subch check-bad signoff-early-subch lockstep lockstep-bad retime-proved retime-seq rev3-bad
+ci-layout: subch equiv check-subch check-bad signoff-early-subch eco-lockstep retime-proved retime-seq rev3-bad
 
 .PHONY: clean
 clean:

@@ -1,63 +1,101 @@
 {
   "top": "scrb_subch",
   "files": [
-    "rtl/subch/scrb_rs_pkg.sv",
-    "rtl/common/scrb_clock_gate.sv",
-    "rtl/common/scrb_sram_256x32.sv",
-    "rtl/common/scrb_sram_64x21.sv",
-    "rtl/common/scrb_sram_64x256.sv",
-    "rtl/subch/scrb_cnt_flop.sv",
-    "rtl/subch/scrb_cnt_sram.sv",
-    "rtl/subch/scrb_csr_slave.sv",
-    "rtl/subch/scrb_dec.sv",
-    "rtl/subch/scrb_evt_fifo.sv",
-    "rtl/subch/scrb_mgmt.sv",
-    "rtl/subch/scrb_patrol_fwd.sv",
-    "rtl/subch/scrb_rs_correct.sv",
-    "rtl/subch/scrb_rs_encode.sv",
-    "rtl/subch/scrb_rs_locate.sv",
-    "rtl/subch/scrb_rs_merge.sv",
-    "rtl/subch/scrb_rs_syndrome.sv",
-    "rtl/subch/scrb_stats.sv",
-    "rtl/subch/scrb_subch.sv",
-    "rtl/subch/scrb_subch_reset.sv",
-    "rtl/subch/scrb_wbq.sv"
+    "build/eco/src/rtl/subch/scrb_rs_pkg.sv",
+    "build/eco/src/rtl/common/scrb_clock_gate.sv",
+    "build/eco/src/rtl/common/scrb_sram_256x32.sv",
+    "build/eco/src/rtl/common/scrb_sram_64x21.sv",
+    "build/eco/src/rtl/common/scrb_sram_64x256.sv",
+    "build/eco/src/rtl/subch/scrb_cnt_flop.sv",
+    "build/eco/src/rtl/subch/scrb_cnt_sram.sv",
+    "build/eco/src/rtl/subch/scrb_csr_slave.sv",
+    "build/eco/src/rtl/subch/scrb_dec.sv",
+    "build/eco/src/rtl/subch/scrb_evt_fifo.sv",
+    "build/eco/src/rtl/subch/scrb_mgmt.sv",
+    "build/eco/src/rtl/subch/scrb_patrol_fwd.sv",
+    "build/eco/src/rtl/subch/scrb_rs_correct.sv",
+    "build/eco/src/rtl/subch/scrb_rs_encode.sv",
+    "build/eco/src/rtl/subch/scrb_rs_locate.sv",
+    "build/eco/src/rtl/subch/scrb_rs_merge.sv",
+    "build/eco/src/rtl/subch/scrb_rs_syndrome.sv",
+    "build/eco/src/rtl/subch/scrb_stats.sv",
+    "build/eco/src/rtl/subch/scrb_subch.sv",
+    "build/eco/src/rtl/subch/scrb_subch_reset.sv",
+    "build/eco/src/rtl/subch/scrb_wbq.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "scrb_tb",
     "files": [
-      "rtl/common/scrb_clock_div.sv",
-      "rtl/common/scrb_clock_mux.sv",
-      "rtl/common/scrb_reset_sync.sv",
-      "rtl/common/scrb_sync.sv",
-      "rtl/top/scrb_axi_slave.sv",
-      "rtl/top/scrb_csr_master.sv",
-      "rtl/top/scrb_errlog.sv",
-      "rtl/top/scrb_evt_slice.sv",
-      "rtl/top/scrb_partition_port.sv",
-      "rtl/top/scrb_regfile.sv",
-      "rtl/top/scrb_tick.sv",
-      "rtl/top/scrb_top.sv",
-      "rtl/top/scrb_top_reset.sv",
-      "rtl/top/scrb_walker.sv",
-      "model/scrb_ref_pkg.sv",
-      "tb/scrb_tb_pkg.sv",
-      "tb/scrb_tb.sv",
-      "tb/scrb_tb_axi.sv",
-      "tb/scrb_tb_mc.sv"
+      "build/eco/src/rtl/common/scrb_clock_div.sv",
+      "build/eco/src/rtl/common/scrb_clock_mux.sv",
+      "build/eco/src/rtl/common/scrb_reset_sync.sv",
+      "build/eco/src/rtl/common/scrb_sync.sv",
+      "build/eco/src/rtl/top/scrb_axi_slave.sv",
+      "build/eco/src/rtl/top/scrb_csr_master.sv",
+      "build/eco/src/rtl/top/scrb_errlog.sv",
+      "build/eco/src/rtl/top/scrb_evt_slice.sv",
+      "build/eco/src/rtl/top/scrb_partition_port.sv",
+      "build/eco/src/rtl/top/scrb_regfile.sv",
+      "build/eco/src/rtl/top/scrb_tick.sv",
+      "build/eco/src/rtl/top/scrb_top.sv",
+      "build/eco/src/rtl/top/scrb_top_reset.sv",
+      "build/eco/src/rtl/top/scrb_walker.sv",
+      "build/eco/src/model/scrb_ref_pkg.sv",
+      "build/eco/src/tb/scrb_tb_pkg.sv",
+      "build/eco/src/tb/scrb_tb.sv",
+      "build/eco/src/tb/scrb_tb_axi.sv",
+      "build/eco/src/tb/scrb_tb_mc.sv"
     ],
     "inc": [],
     "instance": "dut.u_subch0",
-    "plusargs": ["+test=workload", "+test=errors", "+test=gaps", "+test=snoop", "+test=counters", "+test=decay", "+test=errlog", "+test=resets", "+test=resets_bus +verilator+rand+reset+2 +verilator+seed+7", "+test=axi", "+test=mixed +seed=1", "+test=mixed +seed=2"]
+    "plusargs": [
+      "+test=workload",
+      "+test=errors,stats_clear,flags_clear",
+      "+test=gaps",
+      "+test=snoop",
+      "+test=counters",
+      "+test=decay",
+      "+test=errlog",
+      "+test=resets",
+      "+test=resets_bus,pat_hold +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=axi",
+      "+test=mixed +seed=1",
+      "+test=mixed,stats_total +seed=2"
+    ]
   },
-  "spec": "doc/plan.rst",
-  "model": "model/scrb_ref_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeram7_64x21", "fakeram7_256x32"],
+  "spec": "build/eco/src/doc/plan.rst",
+  "model": "build/eco/src/model/scrb_ref_pkg.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x21",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/scrb_subch.tcl", "sdc": ["constraints/scrb_subch_func.sdc"]},
-  "goal": {"figure": "bench_read_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/scrb_subch.tcl",
+    "sdc": [
+      "constraints/scrb_subch_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_read_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

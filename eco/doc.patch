@@ -265,7 +265,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/plan.rst b/doc/plan.rst
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -1395,3 +1395,121 @@
+@@ -1395,3 +1395,142 @@
  and FF together on the routed top, because the spares moved the pins'
  spread at FF to 11.2 ps, over its class's 10 ps with the spare, when the
  stages were sized at SS alone.
@@ -275,11 +275,18 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +
 +Release 2.2 carries revision 3 of the function. It lets software sample a
 +partition statistic without losing counts, and stop every patrol read for a
-+window and see when the last one has left. The revision is made in metal
-+only on release 2.1's layouts of both levels, with the spare cells of
-+section 14.3, and release 2.1 stays as built. Release 2.1's RTL, testbench,
-+model and constraints stay as they are, and revision 3 is held as patches in
-+``eco/``, which ``make eco-src`` applies to a copy in the build folder.
++window and see when the last one has left, and it mends two rules that
++release 2.1 breaks. Both levels are laid out again with release 2.1's flow
++in release 1.2's outlines, pins, pin order, layers and power grid, with the
++spare clusters of section 14.3. Release 2.1's RTL, testbench and model stay
++as they are, and revision 3 is held as patches in ``eco/``, which ``make
++eco-src`` applies to a copy in the build folder that the layout
++synthesizes.
++
++Item 5 below can't be made in spare cells. Each of the 20 flags needs the
++choice between its two threshold registers without the flag's own state,
++which no net of the released netlists carries, so every flag would take a
++multiplexer of its own, and each spare cluster holds one AO22.
 +
 +15.1 Changes
 +------------
@@ -386,4 +393,18 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +the write of 1 that enables the walker again loads its start address, so the
 +pass restarts from the start and the lines already read in it are read
 +again.
++
++15.5 Layout
++-----------
++
++Both levels are laid out with release 2.1's flow and settings, with one
++addition at the partition. The write-back queue's SRAM takes its write data
++from the registers that drive ``rsp_data``, and its gated clock arrives
++about 130 ps after theirs, so the clock tree stage pads those paths for
++hold. The partition's controller outputs then also pass the top's port
++buffer and the partition's clock offset in the top, about 40 ps that the
++partition's own constraints do not see. While hold is repaired at the clock
++tree stage, the controller outputs are therefore timed against 410 ps
++instead of 350 ps, so that the padding goes on the SRAM's branch and not on
++the way to the pin.
 +

@@ -361,6 +361,17 @@ if {$port_hold_margin > 0} {
     [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
 }
 
+# A controller output of a partition passes the top's port buffer and the
+# partition's clock offset in the top, which the partition's constraints do
+# not see. Its budget is tightened by that share while hold is repaired, so
+# that hold buffers for a register's other loads go on their own branch and
+# not on the way to the pin.
+if {$port_setup_margin > 0} {
+  set outside [at_mean_arrival clk]
+  set_output_delay {*}$outside -max [expr {$controller_output_delay + $port_setup_margin}] \
+    [get_ports $controller_outputs]
+}
+
 # Outputs timed against the forwarded clock share its path up to the divided
 # clock's buffer. Flat timing credits that shared path (about 41 ps at SS),
 # the top's timing model can't, so they keep that much more hold slack.
@@ -369,7 +380,7 @@ if {$forwarded_clock ne ""} {
     [get_ports $forwarded_outputs]
 }
 repair_timing -hold -hold_margin $hold_margin
-if {$port_hold_margin > 0 || $forwarded_clock ne ""} {
+if {$port_hold_margin > 0 || $port_setup_margin > 0 || $forwarded_clock ne ""} {
   read_sdc $::env(SDC)
 }
 

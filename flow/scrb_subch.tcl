@@ -150,6 +150,12 @@ set sram_gate              ICGx4_ASAP7_75t_R
 set setup_margin           25
 set hold_margin            5
 set port_hold_margin       20
+# The top adds about 40 ps to the partition's controller outputs (its port
+# buffer and the partition's clock offset), so the hold repair at the clock
+# tree stage times them 60 ps tighter than their 350 ps budget.
+set port_setup_margin      60
+set controller_output_delay 350
+set controller_outputs     {rd_ready rsp_* wb_valid wb_last wb_addr* wb_data* pat_valid pat_addr*}
 set forwarded_clock        ""
 set test_sdcs              {constraints/scrb_subch_shift.sdc constraints/scrb_subch_capture.sdc}
 # Test-mode hold is left to the ECO stage on the routed database, where its

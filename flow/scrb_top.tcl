@@ -138,6 +138,7 @@ set sram_gate              ICGx4_ASAP7_75t_R
 set setup_margin           10
 set hold_margin            5
 set port_hold_margin       0
+set port_setup_margin      0
 set partition_mean_file    $::env(LEVEL_DIR)/../scrb_subch/views/scrb_subch_SS.mean
 # Placement estimates read the top's leaves 16 ps later against the
 # partition pins than extraction after routing (run r08). The ECO stage then

@@ -181,7 +181,7 @@ MACRO_MODELS := $(wildcard macros/*.v)
 # Four-state simulation
 # ============================================================================
 
-FOURSTATE_RTL      := $(filter %_pkg.sv,$(wildcard rtl/*/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*/*.sv))
+FOURSTATE_RTL       = $(patsubst %,$(ECO_SRC)/%,$(RTL_scrb_top) $(filter-out $(RTL_scrb_top),$(RTL_scrb_subch)))
 FOURSTATE_NETLISTS ?= $(BUILD)/scrb_top/synth.v $(BUILD)/scrb_subch/synth.v
 FOURSTATE_BENCH    := tests/fourstate/scrb_fourstate_tb.sv
 
@@ -192,7 +192,7 @@ file_list = mkdir -p $(dir $(2)); printf '%s\n' $(1) > $(2)
 fourstate_run = $(call check_sim,$(1),scrb_fourstate_tb,$(CHECKS)/fourstate_$(2).log,+label=$(2) $(3)); \
   code=$$?; $(call verdict,$(CHECKS)/fourstate_$(2).log,fourstate $(2))
 
-checks-fourstate: $(CHECK_MODELS)
+checks-fourstate: $(CHECK_MODELS) $(ECO_SRC)/applied
 	@$(call file_list,$(FOURSTATE_RTL) $(MACRO_MODELS) $(CHECK_MODELS) $(FOURSTATE_BENCH),$(CHECKS)/fourstate_rtl.f)
 	@$(call file_list,$(FOURSTATE_NETLISTS) $(MACRO_MODELS) $(CHECK_MODELS) $(FOURSTATE_BENCH),$(CHECKS)/fourstate_netlist.f)
 	@failed=""; \
@@ -281,10 +281,10 @@ checks-bad: $(CHECK_MODELS) reset-timing-bad check-spares-bad
 # The testbench's reset latency run, against its table shifted by one cycle,
 # must end in BENCH FAIL with a miss against the table. The simulator's exit
 # code does not tell a failed run, so the log decides.
-BENCH_FILES := model/scrb_ref_pkg.sv tb/scrb_tb_pkg.sv tb/scrb_tb.sv tb/scrb_tb_axi.sv tb/scrb_tb_mc.sv
+BENCH_FILES  = $(patsubst %,$(ECO_SRC)/%,model/scrb_ref_pkg.sv tb/scrb_tb_pkg.sv tb/scrb_tb.sv tb/scrb_tb_axi.sv tb/scrb_tb_mc.sv)
 
 .PHONY: reset-timing-bad
-reset-timing-bad:
+reset-timing-bad: $(ECO_SRC)/applied
 	@mkdir -p $(BAD)
 	@$(call file_list,$(FOURSTATE_RTL) $(MACRO_MODELS) $(KIT_MODELS) $(BENCH_FILES),$(BAD)/reset_timing.f)
 	@echo "bench      +test=reset_timing +reset_timing_skew=1 (must fail)"

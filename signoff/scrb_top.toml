@@ -67,6 +67,7 @@ output_ns = [0.0, 2.0]
 name = "scrb_subch"
 lef  = "$subch_views/scrb_subch.lef"
 gds  = "build/scrb_subch/final.gds"
+report = "build/signoff/scrb_subch/report.json"
 lib  = { slow = "$subch_views/scrb_subch_SS.lib", typical = "$subch_views/scrb_subch_TT.lib", fast = "$subch_views/scrb_subch_FF.lib" }
 
 [[macro]]

@@ -9,10 +9,6 @@ LOCKSTEP_ECO_BAD_RUN := axi
 
 .PHONY: eco-lockstep eco-lockstep-bad
 
-# The targets depend on eco-src and not on $(ECO_SRC)/applied directly,
-# because the Makefile reads eco/eco.mk after this file and ECO_SRC is still
-# empty when these prerequisites are expanded.
-
 # The same comparison with the ID revision field compared, on one run. It
 # must end on a lockstep mismatch of s_axi_rdata.
 eco-lockstep-bad: lockstep-release eco-src
