@@ -345,9 +345,10 @@ pictures-routed: $(BUILD)/scrb_subch/16_fill.odb $(BUILD)/scrb_top/16_fill.odb
 # ============================================================================
 
 # The sign-off command's bench and mutant runs of the grade go side by side
-# with the partition's layout through placement, its early run, equivalence,
-# the retiming proofs, the lockstep comparison and the revision 3 testbench's
-# new runs with their bad inputs, each at four threads.
+# with the layout of both levels through placement (the top on the placed
+# partition's views), the early run of each, equivalence, the retiming
+# proofs, the lockstep comparison and the revision 3 testbench's new runs
+# with their bad inputs, each at four threads.
 .PHONY: ci ci-verify ci-verify-subch ci-verify-top ci-layout
 ci:
 	@mkdir -p $(BUILD)/signoff
@@ -370,7 +371,7 @@ ci-verify-top:
 	$(call signoff_only,scrb_top_1100,mutants,mutants)
 	$(call signoff_only,scrb_top_1100,lock$(comma)design$(comma)bench$(comma)coverage,bench)
 
-ci-layout: subch equiv check-subch check-bad signoff-early-subch eco-lockstep retime-proved retime-seq rev3-bad
+ci-layout: subch equiv check-subch check-bad signoff-early-subch top check-top signoff-early-top eco-lockstep retime-proved retime-seq rev3-bad
 
 .PHONY: clean
 clean:
