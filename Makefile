@@ -11,6 +11,15 @@ export FLOW_HOME
 .DELETE_ON_ERROR:
 .PHONY: help FORCE
 
+# Revision 3 is rtl/ with eco/rtl.patch applied to a copy in the build
+# folder (eco/eco.mk), and that copy is what the layout synthesizes, so a
+# change to the other patches leaves the layout alone. The synthesis reader
+# takes no path through a link, and build/ may be one.
+ECO          := $(BUILD)/eco
+ECO_SRC      := $(ECO)/src
+ECO_SRC_REAL  = $(realpath $(ECO_SRC))
+src_paths     = $(patsubst %,$(ECO_SRC_REAL)/%,$(1))
+
 include tools/tools.mk
 -include murphi/model.mk
 include scripts/checks.mk
@@ -20,6 +29,7 @@ include tests/lockstep/lockstep.mk
 include tools/retime.mk
 include tests/induct/induct.mk
 include tests/seqeq/seqeq.mk
+-include tests/ready/ready.mk
 
 help:
 	@echo "make synth        synthesis of both levels"
@@ -50,15 +60,6 @@ stamp = $(patsubst %,$(BUILD)/md5/%.md5,$(1))
 # ============================================================================
 
 rtl_order = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
-
-# Revision 3 is rtl/ with eco/rtl.patch applied to a copy in the build
-# folder (eco/eco.mk), and that copy is what the layout synthesizes, so a
-# change to the other patches leaves the layout alone. The synthesis reader
-# takes no path through a link, and build/ may be one.
-ECO          := $(BUILD)/eco
-ECO_SRC      := $(ECO)/src
-ECO_SRC_REAL  = $(realpath $(ECO_SRC))
-src_paths     = $(patsubst %,$(ECO_SRC_REAL)/%,$(1))
 
 RTL_scrb_subch ?= $(call rtl_order,$(wildcard rtl/common/*.sv rtl/subch/*.sv))
 # The top reads the partition only for its ports.
@@ -296,6 +297,8 @@ signoff: gds
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) checks-bad || status=1; \
 	$(MAKE) rev3-bad || status=1; \
+	$(MAKE) ready-check || status=1; \
+	$(MAKE) ready-check-bad || status=1; \
 	$(MAKE) eco-lockstep || status=1; \
 	$(MAKE) retime-induct || status=1; \
 	$(MAKE) retime-induct-bad || status=1; \
@@ -347,8 +350,8 @@ pictures-routed: $(BUILD)/scrb_subch/16_fill.odb $(BUILD)/scrb_top/16_fill.odb
 # The sign-off command's bench and mutant runs of the grade go side by side
 # with the layout of both levels through placement (the top on the placed
 # partition's views), the early run of each, equivalence, the retiming
-# proofs, the lockstep comparison and the revision 3 testbench's new runs
-# with their bad inputs, each at four threads.
+# proofs, the lockstep comparison, the revision 3 testbench's new runs and
+# the partition readies' check, with their bad inputs, each at four threads.
 .PHONY: ci ci-verify ci-verify-subch ci-verify-top ci-layout
 ci:
 	@mkdir -p $(BUILD)/signoff
@@ -371,7 +374,7 @@ ci-verify-top:
 	$(call signoff_only,scrb_top_1100,mutants,mutants)
 	$(call signoff_only,scrb_top_1100,lock$(comma)design$(comma)bench$(comma)coverage,bench)
 
-ci-layout: subch equiv check-subch check-bad signoff-early-subch top check-top signoff-early-top eco-lockstep retime-proved retime-seq rev3-bad
+ci-layout: subch equiv check-subch check-bad signoff-early-subch top check-top signoff-early-top eco-lockstep retime-proved retime-seq rev3-bad ready-check ready-check-bad
 
 .PHONY: clean
 clean:

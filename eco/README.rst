@@ -34,18 +34,18 @@ File                       Change
                            and its partition's two-entry patrol buffer, one
                            core cycle a step)
 ``tb/scrb_tb.sv``          ``CTRL`` bits [1:0] and the copies in the register
-                           checks of ``axi``, a monitor of the statistics, the
-                           patrol offers and the partition readies in reset,
-                           the runs ``stats_clear``, ``stats_total``,
-                           ``pat_hold`` and ``flags_clear``, and the bad-input
-                           modes of ``+rev3_bad``
+                           checks of ``axi``, a monitor of the statistics and
+                           the patrol offers, the runs ``stats_clear``,
+                           ``stats_total``, ``pat_hold`` and ``flags_clear``,
+                           and the bad-input modes of ``+rev3_bad``
 =========================  ===================================================
 
-The readies are read at the pins of the partition instances ``u_subch0`` to
-``u_subch5`` inside ``dut``, by hierarchical reference, and so is the
-partition's register request in ``flags_clear``. The partition is a hard
-block, so these names are the same in the netlists. Every other check still
-works at the ports of ``scrb_top`` and through the register bus.
+The testbench works at the ports of ``scrb_top`` and through the register bus
+only, because the sign-off command's design check refuses a testbench that
+reaches inside the design. The rule on ``walk_ready`` and ``evt_ready`` can
+be seen only at the pins of the partition instances, so it is checked by a
+wrapper that holds the testbench as its child and reads those pins from
+outside it (Friarbird-SCRB Partition Ready Check).
 
 2 Model and Monitor
 ===================
@@ -132,52 +132,44 @@ Each trial starts from a count, a flag and a log that have been read back.
 The model then steps the flag over the edges of the write and the increment,
 and the bench compares ``RD_COUNT``, ``RD_FLAGS`` and the log with it once the
 line has left. The stimulus checks that the second half was on ``rsp_*`` in
-cycle V and that the write was on the partition's ``csr_req_*`` pins in cycle
-R, so the measured latencies that place them are checked in every trial.
-
-2.5 Partition Readies
----------------------
-
-The monitor reads ``rd_ready``, ``walk_valid``, ``walk_ready`` and
-``evt_ready`` at the pins of every partition in every core cycle. In each
-cycle with ``rd_ready`` low, ``walk_ready`` and ``evt_ready`` must be low
-(Friarbird-SCRB Interface, sections 2.1 and 2.3). The partition's registers
-are X until the power-on reset has reached them, so the check starts when
-``rd_ready`` rises after the first core reset. It runs in every run.
-
-At the end of each run the bench prints how many partition resets it saw, and
-how many of them began after a cycle with ``walk_ready`` high, with an offer
-taken into an empty patrol buffer (``walk_valid`` and ``walk_ready`` high,
-``pat_valid`` low), and with ``evt_ready`` high.
+cycle V. The bench keeps cycle R of each write in ``flags_write_cycle``, and
+the ready check confirms that the write was on the partition's ``csr_req_*``
+pins in that cycle, so the measured latencies that place the write and the
+line are both checked in every trial.
 
 3 Runs
 ======
 
 The sign-off command takes at most twelve runs, so each new run follows an
 existing one in its ``+test`` list. The four design files of release 2.2
-(``scrb_subch_eco``, ``scrb_top_eco`` and their ``_1000`` variants) carry the
-same lists. The runs that changed are listed below with their cycles and
-Verilator time in the partition's bench check. The new run's share is the
-difference from the run alone.
+(``scrb_subch``, ``scrb_top`` and their ``_1100`` variants) carry the new
+runs in the same places. The runs that changed are listed below with their
+cycles and Verilator time in the partition's bench check. The new run's share
+is the difference from the run alone.
 
-============================  ===================================  ========  =======
-Run                           New checks                           Cycles    Time
-============================  ===================================  ========  =======
-``errors,stats_clear``        Clears of every statistic in the     9,499     2.1 s
-                              cycle of an increment, a reset
-                              meeting a clear
-``resets_bus,pat_hold``       ``PAT_HOLD`` in every phase of the   15,187    3.0 s
-                              walkers, ``STATUS[2]``, the
-                              patrol-free window
-``mixed,stats_total``         Exact totals sampled by copy reads   17,666    4.3 s
-``axi``                       ``CTRL[1]``, copy reads and writes,  30,721    5.3 s
-                              partial strobes, unmapped offsets
-============================  ===================================  ========  =======
+===================================  ===================================  ========  =======
+Run                                  New checks                           Cycles    Time
+===================================  ===================================  ========  =======
+``errors,stats_clear,flags_clear``   Clears of every statistic in the     12,941    1.0 s
+                                     cycle of an increment, a reset
+                                     meeting a clear, rank-device flags
+                                     cleared around a reaching
+                                     increment
+``resets_bus,pat_hold``              ``PAT_HOLD`` in every phase of the   15,187    3.0 s
+                                     walkers, ``STATUS[2]``, the
+                                     patrol-free window
+``mixed,stats_total``                Exact totals sampled by copy reads   17,666    4.3 s
+``axi``                              ``CTRL[1]``, copy reads and writes,  30,721    5.3 s
+                                     partial strobes, unmapped offsets
+===================================  ===================================  ========  =======
 
-Alone, ``stats_clear`` adds about 5,100 cycles to ``errors``, ``pat_hold``
-about 5,800 to ``resets_bus`` and ``stats_total`` about 4,600 to ``mixed``.
-The twelve runs together took 38.1 s of Verilator time at the partition and
-37.9 s at the top, against the sign-off command's 40 s.
+Alone, ``stats_clear`` adds about 5,100 cycles to ``errors``,
+``flags_clear`` about 3,400 to ``errors,stats_clear``, ``pat_hold`` about
+5,800 to ``resets_bus`` and ``stats_total`` about 4,600 to ``mixed``. Before
+``flags_clear`` was added, the twelve runs together took 38.1 s of Verilator
+time at the partition and 37.9 s at the top, against the sign-off command's
+40 s. The first row is from a later bench check of the partition, in which
+the twelve runs took 16.6 s together.
 
 3.1 Statistics
 --------------
@@ -251,8 +243,8 @@ phase was missed, except a clear in the first cycle after a take, which
 cannot occur because nothing is taken while the hold acts. At intervals 0 and
 1 a walker has an offer raised in every cycle, so every hold meets one.
 
-3.3 Rank-Device Flags and Readies
----------------------------------
+3.3 Rank-Device Flags
+---------------------
 
 ``flags_clear`` sets ``RD_THRESH`` to 2 in partitions 0 and 3 and runs the
 trials below. Each starts from a count of 0 with the flag clear. A trial with
@@ -275,38 +267,15 @@ Partition  Counter           Flag   Write lands       Expected
 
 The run ends with a core reset of 16 cycles, placed so that the partition
 reset begins in the cycle after walker 3 (interval 11, ``pat_ready`` high) has
-had an offer taken into its empty patrol buffer. The run checks that the reset
-began in that cycle, with ``evt_ready`` high in the cycle before it, and that
-``RD_FLAGS`` reads 0 after it. The controller model lowers ``pat_ready`` from
-the cycle after ``rst_n`` falls, which is why the interval is longer than the
-five cycles that the reset takes to reach the partition. Alone the run takes
-3,949 cycles, 0.9 s in a Verilator build of the bench, and it adds about
-3,900 cycles to a run that it follows (``gaps,flags_clear`` took 9,699).
-
-The check of section 2.5 met the partition resets below, counted over the
-six partitions, on the mended RTL in the four-state simulator. The power-on
-reset is not counted.
-
-================  ========  ===============  ==================  ==============
-Run               Resets    After            After an offer      After
-                            ``walk_ready``   into an empty       ``evt_ready``
-                            high             buffer              high
-================  ========  ===============  ==================  ==============
-``flags_clear``   6         6                1                   6
-``stats_clear``   12        12               0                   12
-``stats_total``   6         6                0                   6
-``pat_hold``      6         6                0                   6
-``resets``        30        30               0                   29
-``resets_bus``    384       384              0                   384
-``reset_timing``  6         0                0                   6
-``pass_resets``   6         5                0                   6
-``axi``           0         0                0                   0
-``errors``        0         0                0                   0
-================  ========  ===============  ==================  ==============
-
-``axi`` and ``errors`` apply no core reset after the power-on reset, so the
-check has no reset to judge in them. In ``reset_timing`` the patrol buffers
-are full when each reset arrives, so only ``evt_ready`` is high before it.
+had an offer taken into its empty patrol buffer, and checks that ``RD_FLAGS``
+reads 0 after it. The bench finds the walker's phase from ``mc3_pat_valid``,
+which rises in the cycle after each take while ``pat_ready`` is held high,
+and keeps the planned first cycle of the partition reset in
+``flags_reset_cycle``. The ready check confirms that the reset began in that
+cycle after a taken offer and with ``evt_ready`` high. The controller model
+lowers ``pat_ready`` from the cycle after ``rst_n`` falls, which is why the
+interval is longer than the five cycles that the reset takes to reach the
+partition. Alone the run takes 3,949 cycles.
 
 4 Bad Inputs
 ============
@@ -318,10 +287,11 @@ with the simulator command of the project's checks (Friarbird-SCRB
 Tool-Specific Files, section 2), and each must end in ``BENCH PASS``. It then
 runs every mode, and each must end in ``BENCH FAIL`` with its first ``ERROR``
 line from the check that the mode aims at. Modes 1, 5 and 6 run
-``stats_clear``, modes 11 to 13 run ``flags_clear`` and the others
-``pat_hold``. The modes are listed below with the first ``ERROR`` line and the
-error count of each, from the four-state run. A run stops counting at 41
-errors. The whole target took 15 s.
+``stats_clear``, mode 11 runs ``flags_clear`` and the others ``pat_hold``.
+The modes are listed below with the first ``ERROR`` line and the error count
+of each, from the four-state run. A run stops counting at 41 errors. The
+whole target took 10 s. The bad modes of the ready check are run by
+``make ready-check-bad`` (Friarbird-SCRB Partition Ready Check, section 4).
 
 ====  ====================================  ====================================
 N     Wrong expectation                     First ``ERROR`` line, errors
@@ -353,15 +323,7 @@ N     Wrong expectation                     First ``ERROR`` line, errors
       that reaches the threshold drops a    the cycle of its increment (0x1018)
       set flag, as in release 2.1           reads 0x00000010, expected
                                             0x00000000``, 2
-12    ``walk_ready`` falls one cycle after  ``sc0 walk_ready 0 in cycle 3476 of
-      ``rd_ready``, as in release 2.1       a partition reset, expected 1``, 6
-13    ``evt_ready`` falls one cycle after   ``sc0 evt_ready 0 in cycle 3476 of
-      ``rd_ready``, as in release 2.1       a partition reset, expected 1``, 6
 ====  ====================================  ====================================
-
-In modes 12 and 13 the bench expects the ready to keep, in the first cycle of
-a partition reset, the value that it had in the cycle before, and to be low
-from the second cycle on.
 
 5 Results
 =========
@@ -442,46 +404,52 @@ Hold reaches lane 0 only                    ``pat_hold``
                                             ``pat_hold``
 ==========================================  ==================================
 
-The two mended rules were checked after those runs, with the bench of this
-change in the four-state simulator and the simulator command of
-``make rev3-bad`` (seed 1). Each run below was made on the mended RTL and on
-revision 3's RTL before the mend, as ``rtl.patch`` of commit b82a559 has it.
-The first ``ERROR`` line before the mend and the error count of the run are
-listed below. Every run ended in ``BENCH PASS`` on the mended RTL.
+The two mended rules were checked after those runs in the four-state
+simulator with the simulator command of ``make rev3-bad`` (seed 1). Each run
+below was made with the bench alone on the mended RTL and on revision 3's RTL
+before the mend, as ``rtl.patch`` of commit b82a559 has it. The first
+``ERROR`` line before the mend and the error count of each run are listed
+below.
 
-================  ==============================================  ============
-Run               First ``ERROR`` line before the mend, errors    Mended RTL
-================  ==============================================  ============
-``flags_clear``   ``sc0 RD_FLAGS[4] set, cleared in the cycle of  Pass
-                  its increment (0x1018) reads 0x00000000,
-                  expected 0x00000010``, 14
-``stats_clear``   ``sc0 walk_ready 1 in cycle 534 of a partition  Pass
-                  reset, expected 0``, 24
-``stats_total``   ``sc0 walk_ready 1 in cycle 513 of a partition  Pass
-                  reset, expected 0``, 12
-``pat_hold``      ``sc0 walk_ready 1 in cycle 5339 of a           Pass
-                  partition reset, expected 0``, 12
-``resets``        ``sc0 walk_ready 1 in cycle 1821 of a           Pass
-                  partition reset, expected 0``, 60
-``resets_bus``    ``sc0 walk_ready 1 in cycle 523 of a partition  Pass
-                  reset, expected 0``, 768
-``reset_timing``  ``sc0 evt_ready 1 in cycle 2139 of a partition  Pass
-                  reset, expected 0``, 6
-``pass_resets``   ``sc0 evt_ready 1 in cycle 1087 of a partition  Pass
-                  reset, expected 0``, 11
-``axi``           None, ``BENCH PASS``                            Pass
-``errors``        None, ``BENCH PASS``                            Pass
-================  ==============================================  ============
+===================================  ===================================  ========
+Run                                  First ``ERROR`` line before the      Mended
+                                     mend, errors                         RTL
+===================================  ===================================  ========
+``flags_clear``                      ``sc0 RD_FLAGS[4] set, cleared in    Pass
+                                     the cycle of its increment
+                                     (0x1018) reads 0x00000000,
+                                     expected 0x00000010``, 2
+``errors,stats_clear,flags_clear``   The same line, 2                     Pass
+``stats_clear``                      None, ``BENCH PASS``                 Pass
+``stats_total``                      None, ``BENCH PASS``                 Pass
+``pat_hold``                         None, ``BENCH PASS``                 Pass
+``resets``                           None, ``BENCH PASS``                 Pass
+``resets_bus``                       None, ``BENCH PASS``                 Pass
+``reset_timing``                     None, ``BENCH PASS``                 Pass
+``pass_resets``                      None, ``BENCH PASS``                 Pass
+``axi``                              None, ``BENCH PASS``                 Pass
+``errors``                           None, ``BENCH PASS``                 Pass
+===================================  ===================================  ========
 
-Before the mend ``flags_clear`` also failed its trial at partition 3 (``sc3
-RD_FLAGS[14] ... reads 0x00000000, expected 0x00004000``) and the ready check
-at all six partitions in its core reset. The neighbouring trials passed on
-both RTLs, as they must. The same ten runs, ``flags_clear`` with modes 11 to
-13, ``gaps,flags_clear``, and the lists ``errors,stats_clear``,
-``gaps,pass_resets``, ``resets,reset_timing``, ``resets_bus,pat_hold`` (with
-``+verilator+rand+reset+2 +verilator+seed+7``) and ``mixed,stats_total`` of
-the design files were also run in a Verilator build of the bench on the mended
-RTL, with the same verdicts and first ``ERROR`` lines.
+The second error of ``flags_clear`` before the mend is its trial at
+partition 3 (``sc3 RD_FLAGS[14] ... reads 0x00000000, expected
+0x00004000``). The neighbouring trials passed on both RTLs, as they must. The
+ready rule is not judged by the bench alone. Its runs on both RTLs are
+given in Friarbird-SCRB Partition Ready Check, section 5.
+
+The bench was also built in Verilator (``--binary --timing``) on the mended
+RTL, as the sign-off command builds it. ``flags_clear`` was run alone, in
+mode 11, and with the random register starts of the design files
+(``+verilator+rand+reset+2 +verilator+seed+7``), and the lists
+``errors,stats_clear,flags_clear``, ``errors,stats_clear``,
+``gaps,pass_resets``, ``resets,reset_timing``, ``resets_bus,pat_hold``,
+``mixed,stats_total`` and ``axi`` were run with the plusargs of the design
+files. Each gave the verdict and first ``ERROR`` line of the four-state run.
+
+The sign-off command's design check then passed at both levels with the
+patched sources (``PASS  design       14 of 14 items passed``), where it had
+failed on the bench's references into ``dut``, and its bench check passed at
+the partition (``PASS  bench        15 of 15 items passed, 212 s``).
 
 6 Known Misses
 ==============
@@ -510,20 +478,18 @@ covers them.
 ``stats_total``, not exactly. Their exact behaviour at a clear is checked in
 ``stats_clear``.
 
-``flags_clear`` is not in the ``+test`` lists of the four design files
-of release 2.2, so the sign-off command does not run it. The ready check runs
-in every run of those lists. The sign-off results of section 5 were made
-before the flag and ready checks and were not repeated with them.
+``flags_clear`` runs in the sign-off command's bench check as part of
+``errors,stats_clear,flags_clear``. The ready check does not, because the
+bench of that check may not reach inside ``dut``. It runs in
+``make ready-check`` on the RTL only. The sign-off results of section 5 were
+made before the flag and ready checks. Only the design check at both levels
+and the bench check at the partition were repeated with them.
 
-The ready check and ``flags_clear`` read pins of the partition instances by
-hierarchical reference. Besides the RTL, the ten runs of section 5 were made
-once on the synthesized netlists of both levels in ``build/eco`` with the
-kit's cell models (four-state, without timing), and all of them passed. They
-were not run on the routed netlists.
-
-The ready check is the rule of Friarbird-SCRB Interface, section 2.3, and
-nothing more. It does not judge the cycle in which ``walk_ready`` and
-``evt_ready`` rise after a reset, which the specification leaves open.
+While the ready check was still part of the bench, the ten runs of section 5
+were made once on the synthesized netlists of both levels in ``build/eco``
+with the kit's cell models (four-state, without timing), and all of them
+passed. The wrapper has not been run on a netlist, and none of these runs was
+made on the routed netlists.
 
 The controller model holds ``pat_ready`` low from the cycle after ``rst_n``
 falls, so no partition reset in these runs begins with ``pat_ready`` high. A

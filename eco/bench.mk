@@ -11,10 +11,10 @@ REV3_BAD         := $(ECO)/bad_rev3
 REV3_BENCH_FILES  = $(patsubst %,$(ECO_SRC)/%,model/scrb_ref_pkg.sv tb/scrb_tb_pkg.sv tb/scrb_tb.sv tb/scrb_tb_axi.sv tb/scrb_tb_mc.sv)
 REV3_RTL          = $(filter %_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*/*.sv)) \
                     $(filter-out %_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*/*.sv))
-REV3_MODES       := 1 2 3 4 5 6 7 8 9 10 11 12 13
+REV3_MODES       := 1 2 3 4 5 6 7 8 9 10 11
 
 # Run and first ERROR line of each mode
-rev3_test     = $(if $(filter 1 5 6,$(1)),stats_clear,$(if $(filter 11 12 13,$(1)),flags_clear,pat_hold))
+rev3_test     = $(if $(filter 1 5 6,$(1)),stats_clear,$(if $(filter 11,$(1)),flags_clear,pat_hold))
 rev3_error_1  = sc[0-9] [A-Z_]+ +(copy )?read in cycle [0-9]+: 0x[0-9a-f]+, model
 rev3_error_2  = sc[0-9] pat_valid 0 in cycle [0-9]+, model 1
 rev3_error_3  = sc[0-9] STATUS 0x[0-9a-f]+ read in cycle [0-9]+, pat_valid 1
@@ -26,8 +26,6 @@ rev3_error_8  = sc[0-9] pat_valid 1 in cycle [0-9]+, model 0 \(hold 0\)
 rev3_error_9  = CTRL in the first cycle after a core reset
 rev3_error_10 = sc[0-9] pat_valid 1 in cycle [0-9]+, model 0 \(hold 1\)
 rev3_error_11 = sc[0-9] RD_FLAGS\[[0-9]+\] set, cleared in the cycle of its increment \(0x[0-9a-f]+\) reads 0x[0-9a-f]+, expected 0x00000000
-rev3_error_12 = sc[0-9] walk_ready 0 in cycle [0-9]+ of a partition reset, expected 1
-rev3_error_13 = sc[0-9] evt_ready 0 in cycle [0-9]+ of a partition reset, expected 1
 
 .PHONY: rev3-bad
 rev3-bad: $(ECO_SRC)/applied
