@@ -18,7 +18,8 @@ findings on the 1.1 GHz grade, and rows T1 to T4 are its RTL changes for
 timing, each with the path of the report that asked for it. Rows R24 to R26
 are the findings on release 2.1, and row P1 is its change for power, with
 the line of the power breakdown that asked for it. Rows R27 to R35 are the
-findings on release 2.2, revision 3 made in metal only.
+findings on revision 3 made in metal only, and rows R36 to R39 the findings
+on revision 3's mends and on release 2.2 laid out again.
 
 .. list-table::
    :header-rows: 1
@@ -442,6 +443,46 @@ findings on release 2.2, revision 3 made in metal only.
        alone.
      - ``make eco-lockstep`` (Friarbird-SCRB Lockstep Comparison, section
        6.3)
+   * - R36
+     - medium
+     - ``RD_THRESH`` = 2, two corrected lines of device 4 on rank 0 set
+       ``RD_FLAGS[4]``. A third line's increment lands at the end of V+1
+       with an ``RD_FLAGS`` write of 0x10 that lands in the same cycle: the
+       flag reads 0 afterwards, count 3, and no event is sent, so a device
+       that keeps failing is left with its flag clear.
+     - Each flag is set from its increment's threshold test, whether the
+       flag was set or not. The event is still sent only when it was clear.
+     - ``+test=flags_clear`` (seven trials), ``make rev3-bad`` mode 11
+   * - R37
+     - medium
+     - A core reset with the patrol buffer empty and ``pat_ready`` high:
+       ``rd_ready`` is low from the partition reset's first cycle, but
+       ``walk_ready`` and the top's ``evt_ready`` stay high in it, so an
+       offer or an event taken there is lost to the reset.
+     - Both readies are cleared from the reset of the next cycle (the first
+       stage of the partition's reset pipeline, the lanes' second core
+       stage at the top).
+     - ``make ready-check`` (nine runs of the testbench), ``make
+       ready-check-bad`` modes 1 and 2
+   * - R38
+     - high
+     - R36's mend in spare cells. Synthesis folded each flag's own state
+       into its primed terms (an AO33 or AND3 a flag), so the flag's set
+       term needs a multiplexer of the two threshold registers for each of
+       the 20 flags, and the partition's 16 clusters hold one AO22 each.
+     - Both levels laid out again from the revision 3 RTL with release
+       2.1's flow (the specification, section 15).
+     - Run r20, sign-off of the four configurations
+   * - R39
+     - high
+     - Run r20, first layout. The clock tree stage padded hold from
+       ``u_dec.rsp_data[184]`` into the write-back SRAM (its gated clock
+       128 ps later) with six buffers ahead of the fork to the pin, so the
+       partition view asked 578 ps clock to output against 361 ps, and the
+       top's ``mc3_rsp_data[184]`` missed by 4.8 ps (flow estimate).
+     - The controller outputs are timed 60 ps tighter while hold is
+       repaired at that stage (the specification, section 15.5).
+     - Run r20 (top +44.4 ps by the flow's estimate), sign-off of the top
    * - S1
      - high
      - An asynchronous AXI reset assertion reaches the D inputs of live

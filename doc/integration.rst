@@ -977,19 +977,19 @@ back as in section 14.4. Their setup and hold checks carry a guard band of
 is longer. With it, the models read the AXI and ``irq`` ports 34 to 60 ps
 harsher than flat timing (section 19). Release 2.0 is rebuilt from its own commit (1bcb890).
 
-18 Release 2.2: Revision 3 in Metal Only
-=========================================
+18 Release 2.2: Revision 3
+==========================
 
-Release 2.2 makes revision 3 (the specification, section 15) on release
-2.1's routed databases with release 2.1's spare cells. Every cell, place and
-filler, the clock tree, the scan chains, the outlines, pins, pin order and
-power grid stay as they are, so the chip takes new masks of M1 to M5 and V1
-to V4 only, and V5 and every layer above keep release 2.1's shapes. The
-registers that software sees change as given below (the interface, sections
-3.2 and 3.4).
+Release 2.2 carries revision 3 (the specification, section 15). Both levels
+are laid out again with release 2.1's flow from the revision 3 RTL, in
+release 1.2's outlines, pins, pin order, layers and power grid, with release
+2.1's spare plan. The chip's floorplan takes it unchanged, but every mask
+of both levels changes. The registers and ports that software and the
+controller see change as given below (the interface, sections 2.3, 3.2, 3.4
+and 4.4).
 
 =============================  =================================================
-Register                       Revision 3
+Register or port               Revision 3
 =============================  =================================================
 Top ``ID``                     Revision field 3 (0x5C2B0003)
 Top ``CTRL[1]`` ``PAT_HOLD``   RW, reset 0 by the core reset; withholds every
@@ -998,20 +998,23 @@ Partition ``STATUS[2]``        1 while the partition holds a patrol offer not
                                yet taken at ``pat_*``
 Partition 0x820 to 0x83C       Read-to-clear copies of the eight statistics
 Partition statistics           A clear keeps the increment of its own cycle
+Partition ``RD_FLAGS``         A write of 1 does not clear a flag that an
+                               increment sets in the same cycle
+Partition ``walk_ready``       Low in every cycle in which the partition is in
+                               reset, as ``rd_ready`` is
 =============================  =================================================
 
 Software that stops patrol traffic for a window sets ``PAT_HOLD`` and waits
 until ``STATUS[2]`` reads 0 in all six partitions (the specification,
-section 15.4). A driver that writes ``CTRL`` must now give ``PAT_HOLD`` the
+section 15.4). A driver that writes ``CTRL`` must give ``PAT_HOLD`` the
 value it wants, because every write loads both bits.
 
-The spare flops that revision 3 uses capture functional data but keep their
-places in the chains, so the chains' order and lengths are release 2.1's.
-Scan patterns must be generated again from release 2.2's netlists, whose
-logic differs. The spares used at each level are listed in the ``use``
-column of ``build/eco/LEVEL/spares.tsv`` (the function they took, or
-``free``), and the edits in ``eco/scrb_subch.edits`` and
-``eco/scrb_top.edits``.
+The chains are stitched again by place. The partition's eight chains hold
+659 flops each, as in release 2.1, and the top's own four chains 872, 873,
+872 and 872 flops (release 2.1: 871, 869, 872 and 870). The order of every
+chain comes with the views, and scan patterns must be generated from release
+2.2's netlists. Every spare cell is free, and the spare list comes with the
+views as ``LEVEL_spares.tsv``.
 
 19 Open Items
 =============

@@ -482,8 +482,10 @@ covers them.
 ``errors,stats_clear,flags_clear``. The ready check does not, because the
 bench of that check may not reach inside ``dut``. It runs in
 ``make ready-check`` on the RTL only. The sign-off results of section 5 were
-made before the flag and ready checks. Only the design check at both levels
-and the bench check at the partition were repeated with them.
+made before the flag and ready checks. With them, the recorded sign-off runs
+of both levels in run r20 (Run r20: Release 2.2 Laid Out Again) passed the
+design, bench, coverage, mutant and gate-level checks at 909 ps and at
+1.0 GHz, with the same coverage figures and survivors as section 5.
 
 While the ready check was still part of the bench, the ten runs of section 5
 were made once on the synthesized netlists of both levels in ``build/eco``

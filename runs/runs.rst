@@ -370,6 +370,46 @@ fill.
      - none
      - 0
      - release 2.1's cells
+   * - r20
+     - scrb_subch
+     - 7a397db's RTL, b82a559's flow
+     - GDS, flow's estimate
+     - +30.9 (flow)
+     - 0
+     - +5.6 (flow)
+     - none
+     - 0
+     - 4,847.6 at synthesis
+   * - r20
+     - scrb_top
+     - 7a397db's RTL, b82a559's flow
+     - GDS, flow's estimate; partition outputs missed
+     - -4.8 (flow)
+     - -19.8 (flow)
+     - +13.3 (flow)
+     - none
+     - 0
+     - 1,844.8 at synthesis
+   * - r20
+     - scrb_subch
+     - 813b455, release 2.2 laid out again
+     - GDS, recorded sign-off runs
+     - +22.0
+     - 0
+     - +5.3
+     - none
+     - 0
+     - 4,847.6 at synthesis
+   * - r20
+     - scrb_top
+     - 813b455, release 2.2 laid out again
+     - GDS, recorded sign-off runs
+     - +43.0
+     - 0
+     - +6.8
+     - none
+     - 0
+     - 1,844.8 at synthesis
 
 The records of the runs that decided something are in this folder. Runs r01 to
 r03: Trial Placement covers the first placements of both levels, the patrol
@@ -404,7 +444,10 @@ Layouts covers the metal-only ECO of both levels on their spares, its
 failed trials and its sign-off runs without the function group, and Run r18: Snoop Path Loss between Releases 2.0 and 2.1
 the cause of release 2.1's thinner top setup and its fix. Run r19: Release
 Runs of Release 2.2, First Attempts covers the release runs that failed and
-why. Runs r10 to r19 are at 909 ps. From r04 on, the
+why. Run r20: Release 2.2 Laid Out Again covers why the two mends of
+revision 3 needed a new layout, the partition's output margin that the
+first layout asked for, and the recorded sign-off runs. Runs r10 to r20 are
+at 909 ps. From r04 on, the
 slacks are the sign-off command's (or the flow's or flat timing's where the
 row says so), on extracted parasitics with propagated
 clocks, and overflow is global routing's count before detailed routing, which
