@@ -272,10 +272,10 @@ The test command is
 
     make ci
 
-On a fresh clone with an empty home folder it took 22.8 minutes (1,365 s)
-at commit 3d3cf6d, while a sign-off run used eight of the machine's cores,
-against 28.2 minutes (1,690 s) at commit 29f16d8 on an idle machine. That
-is over the 20-minute aim. It runs the sign-off command's lock, design,
+On a fresh clone with an empty home folder it took 23.4 minutes (1,406 s)
+at commit 504a97b on an idle machine, and 22.8 minutes (1,365 s) at commit
+3d3cf6d while a sign-off run used eight of the machine's cores. That is over
+the 20-minute aim. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks of the grade's configurations, side by
 side with the flow of both levels to detailed placement at 909 ps (spare
 cells included, the top on the placed partition's views), equivalence of
