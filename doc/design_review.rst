@@ -18,7 +18,7 @@ findings on the 1.1 GHz grade, and rows T1 to T4 are its RTL changes for
 timing, each with the path of the report that asked for it. Rows R24 to R26
 are the findings on release 2.1, and row P1 is its change for power, with
 the line of the power breakdown that asked for it. Rows R27 to R35 are the
-findings on revision 3 made in metal only, and rows R36 to R39 the findings
+findings on revision 3 made in metal only, and rows R36 to R40 the findings
 on revision 3's mends and on release 2.2 laid out again.
 
 .. list-table::
@@ -483,6 +483,20 @@ on revision 3's mends and on release 2.2 laid out again.
      - The controller outputs are timed 60 ps tighter while hold is
        repaired at that stage (the specification, section 15.5).
      - Run r20 (top +44.4 ps by the flow's estimate), sign-off of the top
+   * - R40
+     - medium
+     - A master that is not reset with ``axi_rst_n`` offers a write, and
+       the slave's synchronized reset falls in the cycle in which it raises
+       ``s_axi_awready`` and ``s_axi_wready``. Those are registers that the
+       reset clears one edge later, so the write is taken in the slave's
+       first reset cycle and gets no response. Reads alike with
+       ``s_axi_arready``.
+     - Each ready is its register ANDed with the synchronized reset, which
+       is a register itself, so the readies are low from the first cycle of
+       the slave's reset (``axi_clk`` cycle 2 after ``axi_rst_n`` falls, 3
+       before).
+     - ``+test=reset_timing`` (the AXI reset table), ``make ready-check``,
+       ``make ready-check-bad`` mode 5
    * - S1
      - high
      - An asynchronous AXI reset assertion reaches the D inputs of live

@@ -985,8 +985,8 @@ are laid out again with release 2.1's flow from the revision 3 RTL, in
 release 1.2's outlines, pins, pin order, layers and power grid, with release
 2.1's spare plan. The chip's floorplan takes it unchanged, but every mask
 of both levels changes. The registers and ports that software and the
-controller see change as given below (the interface, sections 2.3, 3.2, 3.4
-and 4.4).
+controller see change as given below (the interface, sections 2.3, 3.1,
+3.2, 3.4, 4.4 and 4.6).
 
 =============================  =================================================
 Register or port               Revision 3
@@ -1002,6 +1002,9 @@ Partition ``RD_FLAGS``         A write of 1 does not clear a flag that an
                                increment sets in the same cycle
 Partition ``walk_ready``       Low in every cycle in which the partition is in
                                reset, as ``rd_ready`` is
+Top ``s_axi_awready``,         Low in every cycle in which the AXI slave is in
+``s_axi_wready`` and           reset, from ``axi_clk`` cycle 2 after
+``s_axi_arready``              ``axi_rst_n`` falls (3 in release 2.1)
 =============================  =================================================
 
 Software that stops patrol traffic for a window sets ``PAT_HOLD`` and waits

@@ -37,7 +37,18 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  3 Registers
  ===========
-@@ -194,9 +194,12 @@
+@@ -172,6 +172,10 @@
+ write wins over a read offered in the same cycle. Address bits [1:0] are
+ ignored.
+ 
++The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low
++in every cycle in which it is in reset, the first cycle of its synchronized
++reset included, so no transfer is taken that the reset would then lose.
++
+ A write whose ``wstrb`` is not 4'hF gets SLVERR and changes nothing, at every
+ address, ``ID`` and ``STATUS`` included. Otherwise unmapped addresses read as
+ zero and ignore writes with OKAY, and read-only registers ignore writes with
+@@ -194,9 +198,12 @@
  ===============  ======================  ========  ============================
  0x0000           ID                      RO        [31:16] block code
                                                     16'h5C2B, [15:0] revision
@@ -52,7 +63,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  0x000C           TICK_DIV                RW        [15:0] reference periods a
                                                     tick, 0 stops ticks,
                                                     reset 0
-@@ -237,12 +240,20 @@
+@@ -237,12 +244,20 @@
  0x1000 (N+1)     Partition N window      RW        4 KB, section 3.4
  ===============  ======================  ========  ============================
  
@@ -75,7 +86,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  3.3 Event kinds
  ---------------
  
-@@ -270,6 +281,8 @@
+@@ -270,6 +285,8 @@
                                                     [1] CNT_EN, reset 1
  0x004            STATUS                  RO        [0] CLEARING (sweep),
                                                     [1] queue empty,
@@ -84,7 +95,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
                                                     [13:8] queued entries
  0x008            RD_THRESH               RW        [7:0], 0 is off, reset 0
  0x00C            BANK_THRESH             RW        [9:0], 0 is off, reset 0
-@@ -291,6 +304,8 @@
+@@ -291,6 +308,8 @@
                                                     i = {rank, bank}
  0x400 + 4i       ROW_ENTRY[i]            RW        [31] valid, [30:16] tag,
                                                     [7:0] count, i = row index
@@ -93,7 +104,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  ===============  ======================  ========  ============================
  
  With ``CTRL.WB_EN`` at 0 no queue entry is reserved, so corrected lines are
-@@ -299,6 +314,20 @@
+@@ -299,6 +318,20 @@
  The statistics are 32 bits wide and saturate. ``CNT_DROP`` can rise by two and
  ``EVT_DROP`` by three in one cycle.
  
@@ -114,7 +125,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  A read of ``BANK_COUNT`` or ``ROW_ENTRY`` returns the count decayed to the
  current epoch and reads zero in the epoch field (bits [19:10] of a bank entry,
  [15:8] of a row entry). A write stores the fields in the table with the
-@@ -413,8 +442,12 @@
+@@ -413,8 +446,12 @@
  --------------------------------
  
  The cycles in which line results, ticks and register writes reach these
@@ -129,7 +140,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  .. list-table::
     :header-rows: 1
-@@ -426,12 +459,24 @@
+@@ -426,12 +463,24 @@
       - The written value stands, and no flag or event is raised
     * - Tick and increment of one rank-device counter
       - Decrement first, then increment
@@ -158,7 +169,30 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  4.5 Register bus and resets
  ---------------------------
-@@ -602,7 +647,8 @@
+@@ -533,15 +582,18 @@
+                      ``axi_clk``       assertion,   ``axi_clk``       release,
+                                        ``clk``                        ``clk``
+ ===================  ================  ===========  ================  ===========
+-s_axi_awready        3                 6
+-s_axi_wready         3                 6
++s_axi_awready        2                 4
++s_axi_wready         2                 4
+ s_axi_bvalid         3                 6
+-s_axi_arready        3                 6
++s_axi_arready        2                 4
+ s_axi_rvalid         3                 6
+ irq                  3                 6            3 (pending)       6
+ ===================  ================  ===========  ================  ===========
+ 
+-Every output in the table is 0 during the reset. ``irq`` returns to the level
++Every output in the table is 0 from its figure until the release. The
++readies clear in the first cycle in which the slave is in reset (section
++3.1), and the valids and ``irq`` at the slave's first edge in reset, one
++cycle later. ``irq`` returns to the level
+ of its pending, enabled sources, which the AXI reset leaves alone. The ready
+ and valid outputs have no release figure, because they rise only in answer to
+ a request. The bus reset was applied at ten offsets from the start of a write
+@@ -602,7 +654,8 @@
  The bit sets when the last offer enters the partition's two-entry patrol
  buffer, before the controller has issued that read on ``pat_*``. Firmware
  that needs the read itself done must allow for the two reads that the buffer
@@ -168,7 +202,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  A range written while the walker runs is used from its next step (section
  6.1 of the specification), so a pass end after such a write can cover a range
-@@ -649,3 +695,93 @@
+@@ -649,3 +702,93 @@
     * - AXI reset alone
       - ``PAT_DONE`` keeps its bits, and a pass end in the reset still sets
         its bit
@@ -265,7 +299,18 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/plan.rst b/doc/plan.rst
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -1395,3 +1395,142 @@
+@@ -626,8 +626,8 @@
+ not enqueued.
+ 
+ An AXI reset alone returns the AXI slave to idle. An outstanding transaction
+-gets no response, and the slave's ready and valid outputs and ``irq`` are low
+-during the reset. Core registers keep their values. An access already handed
++gets no response. The slave's readies are low in every cycle in which it is
++in reset, and its valids and ``irq`` from the cycle after the first. Core registers keep their values. An access already handed
+ to the core is completed there, and its answer is discarded. The divider keeps
+ running.
+ 
+@@ -1395,3 +1395,148 @@
  and FF together on the routed top, because the spares moved the pins'
  spread at FF to 11.2 ps, over its class's 10 ps with the spare, when the
  stages were sized at SS alone.
@@ -275,7 +320,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +
 +Release 2.2 carries revision 3 of the function. It lets software sample a
 +partition statistic without losing counts, and stop every patrol read for a
-+window and see when the last one has left, and it mends two rules that
++window and see when the last one has left, and it mends three rules that
 +release 2.1 breaks. Both levels are laid out again with release 2.1's flow
 +in release 1.2's outlines, pins, pin order, layers and power grid, with the
 +spare clusters of section 14.3. Release 2.1's RTL, testbench and model stay
@@ -291,8 +336,8 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +15.1 Changes
 +------------
 +
-+The six changes are listed below with the section of the interface
-+specification that gives each in full. Items 5 and 6 mend rules that
++The seven changes are listed below with the section of the interface
++specification that gives each in full. Items 5 to 7 mend rules that
 +release 2.1 breaks.
 +
 +====  =================================================  ==================
@@ -312,6 +357,9 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +      ``RD_FLAGS`` write that clears the flag
 +6     ``walk_ready`` and ``evt_ready`` low in every      2.3
 +      cycle in which the partition is in reset
++7     ``s_axi_awready``, ``s_axi_wready`` and            3.1, 4.6
++      ``s_axi_arready`` low in every cycle in which the
++      AXI slave is in reset
 +====  =================================================  ==================
 +
 +No port is added, and the latencies of section 13.2 hold while ``PAT_HOLD``
@@ -320,6 +368,9 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +of ``csr_req_addr``. ``STATUS[2]`` is the patrol buffer's head register, which
 +drives ``pat_valid``. ``PAT_HOLD`` is one register in the register file on an
 +ungated clock, and the top gates each lane's offer and its ready with it.
++The AXI slave's three readies are its registers gated by the synchronized
++AXI reset, which is a register itself, so they are low from the first cycle
++in which the slave is in reset, one cycle before its valids and ``irq``.
 +
 +15.2 Statistics
 +---------------

@@ -236,6 +236,56 @@ diff -ruN a/rtl/top/scrb_axi_slave.sv b/rtl/top/scrb_axi_slave.sv
    localparam logic [1:0]  OKAY     = 2'b00;
    localparam logic [1:0]  SLVERR   = 2'b10;
  
+@@ -218,26 +218,38 @@
+     end
+   end
+ 
++  logic awready_q;
++  logic wready_q;
++  logic arready_q;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      state         <= IDLE;
+-      req           <= 1'b0;
+-      req_write     <= 1'b0;
+-      s_axi_awready <= 1'b0;
+-      s_axi_wready  <= 1'b0;
+-      s_axi_arready <= 1'b0;
++      state     <= IDLE;
++      req       <= 1'b0;
++      req_write <= 1'b0;
++      awready_q <= 1'b0;
++      wready_q  <= 1'b0;
++      arready_q <= 1'b0;
+     end else begin
+-      state         <= state_next;
+-      req           <= req_next;
+-      s_axi_awready <= (state_next == WRITE_ACCEPT);
+-      s_axi_wready  <= (state_next == WRITE_ACCEPT);
+-      s_axi_arready <= (state_next == READ_ACCEPT);
++      state     <= state_next;
++      req       <= req_next;
++      awready_q <= (state_next == WRITE_ACCEPT);
++      wready_q  <= (state_next == WRITE_ACCEPT);
++      arready_q <= (state_next == READ_ACCEPT);
+       if (state == IDLE) begin
+         req_write <= awvalid_q && wvalid_q;
+       end
+     end
+   end
+ 
++  // In the first cycle of a reset the registers still hold their working
++  // values, and a transfer taken at its end would be lost. The synchronized
++  // reset is itself a register, so the readies are low in every cycle in
++  // which the slave is in reset.
++  assign s_axi_awready = awready_q & rst_n;
++  assign s_axi_wready  = wready_q & rst_n;
++  assign s_axi_arready = arready_q & rst_n;
++
+   // ==========================================================================
+   // Responses
+   // ==========================================================================
 diff -ruN a/rtl/top/scrb_csr_master.sv b/rtl/top/scrb_csr_master.sv
 --- a/rtl/top/scrb_csr_master.sv
 +++ b/rtl/top/scrb_csr_master.sv
