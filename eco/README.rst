@@ -13,11 +13,13 @@ Release 2.2 carries revision 3 of the function: read-to-clear copies of the
 eight partition statistics with a clear that keeps the increment of its
 cycle, ``CTRL[1]`` (``PAT_HOLD``) at the top, partition ``STATUS[2]`` and
 revision 3 of ``ID`` (Friarbird-SCRB Interface, sections 3.2, 3.4, 4.4 and
-4.9). It also mends two rules that release 2.1 breaks. An increment that
+4.9). It also mends three rules that release 2.1 breaks. An increment that
 reaches ``RD_THRESH`` sets its rank-device flag also in the cycle of an
-``RD_FLAGS`` write that clears the flag, and ``walk_ready`` and ``evt_ready``
-are low in every cycle in which the partition is in reset (sections 2.3 and
-4.4). The change to the testbench and reference model is held in
+``RD_FLAGS`` write that clears the flag, ``walk_ready`` and ``evt_ready``
+are low in every cycle in which the partition is in reset, and the AXI
+slave's ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low in
+every cycle in which the slave is in reset (sections 2.3, 3.1, 4.4 and
+4.6). The change to the testbench and reference model is held in
 ``bench.patch``. ``make eco-src`` applies ``rtl.patch``, ``bench.patch`` and
 ``doc.patch`` in that order to a copy of ``rtl/``, ``tb/``, ``model/`` and
 ``doc/`` in the build folder, and the released files are not changed.
@@ -37,7 +39,10 @@ File                       Change
                            checks of ``axi``, a monitor of the statistics and
                            the patrol offers, the runs ``stats_clear``,
                            ``stats_total``, ``pat_hold`` and ``flags_clear``,
-                           and the bad-input modes of ``+rev3_bad``
+                           the bad-input modes of ``+rev3_bad``, and the
+                           AXI readies' figures in the reset table of
+                           ``reset_timing`` (2 ``axi_clk`` and 4 ``clk``
+                           cycles, 3 and 6 in release 2.1)
 =========================  ===================================================
 
 The testbench works at the ports of ``scrb_top`` and through the register bus
@@ -45,7 +50,8 @@ only, because the sign-off command's design check refuses a testbench that
 reaches inside the design. The rule on ``walk_ready`` and ``evt_ready`` can
 be seen only at the pins of the partition instances, so it is checked by a
 wrapper that holds the testbench as its child and reads those pins from
-outside it (Friarbird-SCRB Partition Ready Check).
+outside it (Friarbird-SCRB Ready Check). The same wrapper checks the AXI
+readies against the slave's synchronized reset, which is not a port.
 
 2 Model and Monitor
 ===================
@@ -291,7 +297,7 @@ line from the check that the mode aims at. Modes 1, 5 and 6 run
 The modes are listed below with the first ``ERROR`` line and the error count
 of each, from the four-state run. A run stops counting at 41 errors. The
 whole target took 10 s. The bad modes of the ready check are run by
-``make ready-check-bad`` (Friarbird-SCRB Partition Ready Check, section 4).
+``make ready-check-bad`` (Friarbird-SCRB Ready Check, section 4).
 
 ====  ====================================  ====================================
 N     Wrong expectation                     First ``ERROR`` line, errors
@@ -434,8 +440,18 @@ Run                                  First ``ERROR`` line before the      Mended
 The second error of ``flags_clear`` before the mend is its trial at
 partition 3 (``sc3 RD_FLAGS[14] ... reads 0x00000000, expected
 0x00004000``). The neighbouring trials passed on both RTLs, as they must. The
-ready rule is not judged by the bench alone. Its runs on both RTLs are
-given in Friarbird-SCRB Partition Ready Check, section 5.
+partition ready rule is not judged by the bench alone. Its runs on both RTLs
+are given in Friarbird-SCRB Ready Check, section 5.
+
+The AXI readies were mended later, and ``reset_timing`` was run alone in the
+same way on the RTL with that mend and on the RTL before it, as
+``rtl.patch`` of commit dcf1446 has it, both with the new reset table. Before
+the mend it ended in ``BENCH FAIL`` with 15 errors, the first
+``reset_timing: s_axi_arready not at its reset value in clk cycle 4 after
+axi_rst_n fell, table 4``, and after it in ``BENCH PASS``. With release 2.1's
+figures in the table the mended RTL failed the run with six errors, which
+report the readies at their reset value from ``clk`` cycle 4 and ``axi_clk``
+cycle 2.
 
 The bench was also built in Verilator (``--binary --timing``) on the mended
 RTL, as the sign-off command builds it. ``flags_clear`` was run alone, in

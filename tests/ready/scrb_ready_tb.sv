@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// scrb_ready_tb.sv  Partition readies in reset, around the main testbench
+// scrb_ready_tb.sv  Partition and bus readies in reset
 // ----------------------------------------------------------------------------
 
 module scrb_ready_tb;
@@ -86,7 +86,7 @@ module scrb_ready_tb;
   end
 
   // ==========================================================================
-  // Readies in reset
+  // Partition readies in reset
   // ==========================================================================
 
   // Cycles are counted as the bench counts them, from its first clock edge
@@ -177,6 +177,65 @@ module scrb_ready_tb;
   end
 
   // ==========================================================================
+  // Bus readies in reset
+  // ==========================================================================
+
+  // Ports of scrb_top, in the order awready, wready, arready
+  localparam int BUS_READIES = 3;
+
+  logic [BUS_READIES-1:0] bus_ready;
+  string                  bus_ready_name [BUS_READIES] = '{"s_axi_awready", "s_axi_wready", "s_axi_arready"};
+
+  assign bus_ready = {bench.s_axi_arready, bench.s_axi_wready, bench.s_axi_awready};
+
+  // Cycles of axi_clk are counted from its first edge, as above
+  longint                 axi_cycle              = 0;
+  longint                 bus_reset_cycles       = 0;
+  bit                     bus_low_seen           = 0;
+  bit                     bus_armed              = 0;
+  bit                     bus_released_last      = 0;
+  logic [BUS_READIES-1:0] bus_ready_last         = '0;
+  int                     bus_resets             = 0;
+  int                     bus_resets_after_ready = 0;
+  int                     bus_resets_after       [BUS_READIES] = '{default: 0};
+
+  // The readies must be low in every axi_clk cycle with axi_rst_sync_n low.
+  // The check is armed when axi_rst_sync_n rises after its first low, because
+  // the synchronizer has no clear and is X until axi_rst_n reaches it.
+  always @(posedge bench.dut.axi_clk) begin
+    bit   first;
+    logic expected;
+
+    first = bus_armed && bus_released_last && bench.dut.axi_rst_sync_n === 1'b0;
+    if (first) begin
+      bus_resets++;
+      bus_resets_after_ready += int'(|bus_ready_last);
+      for (int r = 0; r < BUS_READIES; r++)
+        bus_resets_after[r] += int'(bus_ready_last[r]);
+    end
+
+    if (bus_armed && bench.dut.axi_rst_sync_n === 1'b0) begin
+      bus_reset_cycles++;
+      for (int r = 0; r < BUS_READIES; r++) begin
+        expected = (ready_bad == 5 && first) ? bus_ready_last[r] : 1'b0;
+        bus_ready_in_reset: assert (bus_ready[r] === expected)
+          else ready_error($sformatf("%s %b in axi_clk cycle %0d of a bus reset, expected %b", bus_ready_name[r],
+                                     bus_ready[r], axi_cycle, expected));
+      end
+    end
+
+    if (bench.dut.axi_rst_sync_n === 1'b0)
+      bus_low_seen = 1;
+    if (bench.dut.axi_rst_sync_n === 1'b1 && bus_low_seen)
+      bus_armed = 1;
+    bus_released_last = (bench.dut.axi_rst_sync_n === 1'b1);
+    for (int r = 0; r < BUS_READIES; r++)
+      bus_ready_last[r] = (bus_ready[r] === 1'b1);
+
+    axi_cycle++;
+  end
+
+  // ==========================================================================
   // Verdict
   // ==========================================================================
 
@@ -191,10 +250,15 @@ module scrb_ready_tb;
     if (run_listed(runs, "flags_clear") && (writes_placed == 0 || resets_placed == 0))
       ready_error($sformatf("flags_clear placed %0d RD_FLAGS writes and %0d partition resets", writes_placed,
                             resets_placed));
+    if (run_listed(runs, "reset_timing") && bus_resets_after_ready == 0)
+      ready_error($sformatf("reset_timing gave %0d bus resets and none after a cycle with a bus ready high",
+                            bus_resets));
     $display("partition resets %0d, after walk_ready high %0d, after an offer taken into an empty patrol buffer %0d, after evt_ready high %0d",
              resets_seen.sum(), resets_after_walk.sum(), resets_after_offer.sum(), resets_after_evt_ready.sum());
-    $display("ready check: %0d partition cycles in reset, %0d RD_FLAGS writes and %0d partition resets at planned cycles, %0d errors",
-             reset_cycles, writes_placed, resets_placed, ready_errors);
+    $display("bus resets %0d, after a bus ready high %0d (s_axi_awready %0d, s_axi_wready %0d, s_axi_arready %0d)",
+             bus_resets, bus_resets_after_ready, bus_resets_after[0], bus_resets_after[1], bus_resets_after[2]);
+    $display("ready check: %0d partition cycles and %0d axi_clk cycles in reset, %0d RD_FLAGS writes and %0d partition resets at planned cycles, %0d errors",
+             reset_cycles, bus_reset_cycles, writes_placed, resets_placed, ready_errors);
     if (ready_errors == 0)
       $display("READY PASS");
     else
