@@ -35,6 +35,10 @@ REVISION3_FIELDS = [
 ]
 
 
+# Bus readies that revision 3 holds low in the first cycle of the AXI slave's
+# reset, where release 1.2 can still raise them
+REVISION3_READIES = ["s_axi_awready", "s_axi_wready", "s_axi_arready"]
+
 # Runs of the revision 3 bench that set PAT_HOLD and check its effect, which
 # the stimulus keeps from both copies
 REVISION3_TESTS_LEFT_OUT = ["pat_hold"]
@@ -148,8 +152,9 @@ def revision3_fields(lanes, unmasked):
     bits = [("32'h0000_0000" if name and name == unmasked else value) for name, _, value in REVISION3_FIELDS]
     lines = ruled("Fields of revision 3")
     if unmasked:
-        label = next(label for name, label, _ in REVISION3_FIELDS if name == unmasked)
-        lines += [f"  // Bad case: the {label} field is compared", ""]
+        label = next((f"the {label} field" for name, label, _ in REVISION3_FIELDS if name == unmasked),
+                     "every bus ready")
+        lines += [f"  // Bad case: {label} compared whole", ""]
     lines += [
         "  // Fields that release 1.2 lacks are left out of s_axi_rdata by the",
         "  // address of the read whose data the port holds: the ID revision, CTRL[1],",
@@ -172,6 +177,7 @@ def revision3_fields(lanes, unmasked):
         "  logic                  hold_written         = 0;",
         "  longint unsigned       clears_in_increment  = 0;",
         "  longint unsigned       clears_by_copy       = 0;",
+        "  longint unsigned       readies_in_reset     = 0;",
         "",
         "  function automatic int field_of(logic [15:0] address);",
         "    int lane;",
@@ -368,6 +374,15 @@ def wrapper(ports, delayed, revision3=False, unmasked=""):
     for _, _, name in outputs:
         valid = qualifier(name, output_names)
         guard = f"(!lockstep_random || reference_{valid} || grade_{valid}) && " if valid else ""
+        if revision3 and name in REVISION3_READIES and unmasked != "readies":
+            lines += [
+                "      // Revision 3 holds the ready low while its slave is in reset",
+                f"      if (reference_{name} && u_grade.axi_rst_sync_n === 1'b0)",
+                "        readies_in_reset++;",
+                f"      if ((reference_{name} & u_grade.axi_rst_sync_n) !== grade_{name})",
+                f"        lockstep_miss(\"{name}\", $sformatf(\"'h%h\", reference_{name}), $sformatf(\"'h%h\", grade_{name}));",
+            ]
+            continue
         if revision3 and name == "s_axi_rdata":
             lines += [
                 f"      if ((reference_{name} & ~rdata_left_out) !== (grade_{name} & ~rdata_left_out))",
@@ -400,9 +415,9 @@ def wrapper(ports, delayed, revision3=False, unmasked=""):
         counts = " ".join(f"{name}=%0d {name}_apart=%0d" for name in names)
         values = ", ".join(f"reads[{index}], reads_apart[{index}]" for index in range(1, len(REVISION3_FIELDS)))
         lines += [
-            f"    $display(\"LOCKSTEP LEFT OUT hold_writes=%0d reads=%0d {counts} clears_in_increment=%0d clears_by_copy=%0d\",",
+            f"    $display(\"LOCKSTEP LEFT OUT hold_writes=%0d reads=%0d {counts} clears_in_increment=%0d clears_by_copy=%0d readies_in_reset=%0d\",",
             f"             hold_writes, reads.sum(), {values},",
-            "             clears_in_increment, clears_by_copy);",
+            "             clears_in_increment, clears_by_copy, readies_in_reset);",
         ]
     lines += [
         "  end",
@@ -454,7 +469,7 @@ def main():
     parser.add_argument("--delay", default="")
     parser.add_argument("--only-run", default="")
     parser.add_argument("--revision3", action="store_true")
-    parser.add_argument("--unmask", default="", choices=[""] + [name for name, _, _ in REVISION3_FIELDS[1:]])
+    parser.add_argument("--unmask", default="", choices=[""] + [name for name, _, _ in REVISION3_FIELDS[1:]] + ["readies"])
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)

@@ -71,7 +71,8 @@ def left_out_line(totals):
     reads = ", ".join(f"{totals.get(key, 0):,} {label} ({totals.get(key + '_apart', 0):,} apart)" for key, label in fields)
     return (f"left out   {totals.get('hold_writes', 0):,} CTRL writes with bit 1 cleared; of {totals.get('reads', 0):,}"
             f" reads, {reads}; {totals.get('clears_in_increment', 0):,} clears in an increment cycle and"
-            f" {totals.get('clears_by_copy', 0):,} by a copy read")
+            f" {totals.get('clears_by_copy', 0):,} by a copy read; {totals.get('readies_in_reset', 0):,} cycles with a"
+            f" release 1.2 bus ready high in revision 3's slave reset")
 
 
 def main():
