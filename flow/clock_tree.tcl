@@ -287,6 +287,69 @@ if {[info exists partition_mean_file]} {
 }
 
 # ============================================================================
+# Divider clock pins
+# ============================================================================
+
+# The tree builder taps a divider early, so that the divided clock's own
+# tree brings its registers level with the core clock's. The test modes
+# time the divider as a port register, held to 5% of their period from the
+# port registers' mean, and its lead of about 250 ps left no margin there.
+# Delay stages go on its clock pin until the lead is within the level's
+# limit. The divided clock's registers move later by as much, which only
+# the crossings to and from the core clock see.
+proc divider_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      if {[catch {get_cells -of_objects $source} cell] || $cell eq ""} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      while {$inst ne "NULL" && [$inst findITerm CLK] eq "NULL"} {
+        set inputs [lmap iterm [$inst getITerms] {
+          expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+        }]
+        set driver "NULL"
+        if {[llength $inputs] == 1} {
+          foreach other [[[lindex $inputs 0] getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+              set driver [$other getInst]
+            }
+          }
+        }
+        set inst $driver
+      }
+      if {$inst ne "NULL" && $inst ni $found} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+if {[info exists divider_lead_limit]} {
+  foreach divider [divider_registers] {
+    set pin [get_pins [[$divider findITerm CLK] getName /]]
+    set stages 0
+    estimate_parasitics -placement
+    set lead [expr {[top_register_middle] - [clock_middle $pin SS]}]
+    while {$lead > $divider_lead_limit && $stages < 6} {
+      insert_buffer -buffer_cell $partition_delay_buffer -load_pins $pin \
+        -buffer_name divider_delay_$stages -net_name divider_delay_net_$stages
+      incr stages
+      estimate_parasitics -placement
+      set lead [expr {[top_register_middle] - [clock_middle $pin SS]}]
+    }
+    puts [format "divider %s: %d delay stages, lead %.1f ps on the top's registers at SS" \
+      [$divider getName] $stages $lead]
+  }
+}
+
+# ============================================================================
 # Forwarded clock
 # ============================================================================
 

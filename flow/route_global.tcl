@@ -19,6 +19,109 @@ route_nets_on $trunk_nets {*}$clock_trunk
 puts "clock trunk: [llength $trunk_nets] nets on [join $clock_trunk { and }]"
 
 # ============================================================================
+# Supply stacks at the clock roots
+# ============================================================================
+
+# The top keeps only every n-th stack from a rail up to its M7 straps (see
+# pdn.tcl). A root clock buffer draws about 50 uA at one spot, and fed
+# through one stack 1.4 um along its rail in a channel it read 1.04% of
+# static drop against the 1.0% share. Each rail of a root buffer therefore
+# gets the stacks of the nearest strap on either side, copied from a stack
+# that the grid kept. The partition keeps every stack, so nothing is added
+# there.
+proc rail_stacks {net_name} {
+  set block [ord::get_db_block]
+  set stacks [dict create]
+  set pieces [dict create]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set low [[$via getBottomLayer] getName]
+        if {$low ni {M2 M3 M4 M5 M6}} {
+          continue
+        }
+        set center [$box getViaXY]
+        if {$low eq "M2"} {
+          dict set stacks $center 1
+        }
+        dict lappend pieces $center [list via $via]
+      } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend pieces [list $x $y] [list fill [$box getTechLayer] \
+          [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]]
+      }
+    }
+  }
+  set result [dict create]
+  foreach center [dict keys $stacks] {
+    dict set result $center [dict get $pieces $center]
+  }
+  return $result
+}
+
+if {[info exists rail_stagger]} {
+  set root_master [[ord::get_db] findMaster $clock_root]
+  set roots [lmap inst [$block getInsts] {expr {[$inst getMaster] eq $root_master ? $inst : [continue]}}]
+  set row_extents [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach y [list [$box yMin] [$box yMax]] {
+      dict lappend row_extents $y [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach net_name {VDD VSS} {
+    set stacks  [rail_stacks $net_name]
+    set columns [lsort -integer -unique [lmap center [dict keys $stacks] {lindex $center 0}]]
+    set rails   [lsort -integer -unique [lmap center [dict keys $stacks] {lindex $center 1}]]
+    set model   [lindex [dict keys $stacks] 0]
+    set wire    [lindex [[$block findNet $net_name] getSWires] 0]
+    set added 0
+    foreach inst $roots {
+      set box [$inst getBBox]
+      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach y [list [$box yMin] [$box yMax]] {
+        if {$y ni $rails} {
+          continue
+        }
+        set left  [lindex [lmap x $columns {expr {$x <= $middle ? $x : [continue]}}] end]
+        set right [lindex [lmap x $columns {expr {$x > $middle ? $x : [continue]}}] 0]
+        foreach x [list $left $right] {
+          if {$x eq "" || [dict exists $stacks [list $x $y]]} {
+            continue
+          }
+          set on_rail 0
+          foreach extent [dict get $row_extents $y] {
+            if {$x >= [lindex $extent 0] && $x <= [lindex $extent 1]} {
+              set on_rail 1
+            }
+          }
+          if {!$on_rail} {
+            continue
+          }
+          foreach piece [dict get $stacks $model] {
+            if {[lindex $piece 0] eq "via"} {
+              odb::dbSBox_create $wire [lindex $piece 1] $x $y STRIPE
+            } else {
+              lassign $piece kind layer x1 y1 x2 y2
+              odb::dbSBox_create $wire $layer [expr {$x + $x1}] [expr {$y + $y1}] \
+                [expr {$x + $x2}] [expr {$y + $y2}] DRCFILL
+            }
+          }
+          dict set stacks [list $x $y] [dict get $stacks $model]
+          incr added
+        }
+      }
+    }
+    puts "clock roots: $net_name gets $added rail stacks at [llength $roots] root buffers"
+  }
+}
+
+# ============================================================================
 # Global route
 # ============================================================================
 

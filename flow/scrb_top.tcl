@@ -147,6 +147,10 @@ set partition_estimate_bias 3.0
 set partition_delay_buffer BUFx4_ASAP7_75t_L
 set partition_delay_sizes  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
                             BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The test modes hold port registers, the divider among them, to 250 ps
+# from their mean at SS. The divider's lead on the middle of the top's
+# registers is held to 200 ps, which leaves 50 ps for the estimate.
+set divider_lead_limit     200
 set forwarded_clock        axi_clk_out
 set forwarded_driver       BUFx8_ASAP7_75t_L
 set forwarded_hold_margin  15
