@@ -1019,6 +1019,20 @@ chain comes with the views, and scan patterns must be generated from release
 2.2's netlists. Every spare cell is free, and the spare list comes with the
 views as ``LEVEL_spares.tsv``.
 
+The ``axi_clk`` divider's clock pin carries two delay stages in release 2.2
+(the specification, section 15.5), so the forwarded clock and the AXI
+registers run later than in earlier releases. The latency of
+``axi_clk_out`` at its pin with 20 fF, from flat timing in the read-back of
+release 2.2's hand-off (run r21), is given below in ps. It is about 55 ps
+later than the grade's of run r12 (section 16), and the AXI budgets count
+from the pin, so they are unchanged.
+
+=====================================================  ==============  ==============  ==============
+Figure (ps)                                            SS              TT              FF
+=====================================================  ==============  ==============  ==============
+``axi_clk_out`` latency at the pin, early to late      537.5 to 613.6  392.8 to 447.2  308.4 to 350.4
+=====================================================  ==============  ==============  ==============
+
 19 Open Items
 =============
 
@@ -1028,8 +1042,9 @@ The notes leave the following open.
   router writes no arcs against a clock generated on an output. The chip
   times them against the forwarded clock with the constraints of section
   14.3, and the models cannot give the credit for the clock path that the AXI
-  registers share with the pin, so they read those ports 24 to 46 ps harsher
-  than flat timing (section 14.4). The AXI outputs keep enough hold slack
+  registers share with the pin, so they read those ports 29 to 54 ps harsher
+  than flat timing in release 2.2's read-back (run r21; section 14.4 gives
+  run r08's figures). The AXI outputs keep enough hold slack
   that the models pass hold as well.
 * The skew figures of section 4.2 hold for the functional mode. The test
   modes rest on sign-off's setup and hold at 200 MHz.

@@ -310,7 +310,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  to the core is completed there, and its answer is discarded. The divider keeps
  running.
  
-@@ -1395,3 +1395,148 @@
+@@ -1395,3 +1395,163 @@
  and FF together on the routed top, because the spares moved the pins'
  spread at FF to 11.2 ps, over its class's 10 ps with the spare, when the
  stages were sized at SS alone.
@@ -449,7 +449,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +-----------
 +
 +Both levels are laid out with release 2.1's flow and settings, with one
-+addition at the partition. The write-back queue's SRAM takes its write data
++addition at the partition and two at the top. The write-back queue's SRAM takes its write data
 +from the registers that drive ``rsp_data``, and its gated clock arrives
 +about 130 ps after theirs, so the clock tree stage pads those paths for
 +hold. The partition's controller outputs then also pass the top's port
@@ -458,4 +458,19 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +tree stage, the controller outputs are therefore timed against 410 ps
 +instead of 350 ps, so that the padding goes on the SRAM's branch and not on
 +the way to the pin.
++
++The top keeps only every fourth stack from a rail up to its M7 straps, and
++a root clock buffer (BUFx16f) draws about 50 uA at one spot. Fed through a
++single stack 1.4 um along its rail, the root buffer read 1.04% of static
++drop against the top's 1.0% share. Each rail of a root buffer therefore
++gets the stacks of the nearest strap on either side before global routing.
++
++The tree builder taps the ``axi_clk`` divider about 250 ps ahead of the top's
++registers, so that the divided clock's own tree brings the AXI registers
++level with the core clock's. The shift and capture modes time the divider
++as a port register, which must stay within 250 ps (5% of their period) of
++the port registers' mean. Delay stages on the divider's clock pin hold its
++lead within 200 ps by the flow's estimate, and the AXI registers then run
++about 55 ps after the core clock's registers, which only the crossings
++between the two clocks see.
 +

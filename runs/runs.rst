@@ -410,6 +410,36 @@ fill.
      - none
      - 0
      - 1,844.8 at synthesis
+   * - r21
+     - scrb_top
+     - 218b128's RTL, run r20's flow
+     - GDS; sign-off failed drop and port skew
+     - +26.5 (flow)
+     - 0
+     - +12.1 (flow)
+     - none
+     - 0
+     - 1,845.5 at synthesis
+   * - r21
+     - scrb_subch
+     - d7829c3, AXI readies mended
+     - GDS, recorded sign-off runs; layout as r20's
+     - +22.0
+     - 0
+     - +5.3
+     - none
+     - 0
+     - 4,847.6 at synthesis
+   * - r21
+     - scrb_top
+     - d7829c3, AXI readies mended
+     - GDS, recorded sign-off runs
+     - +26.0
+     - 0
+     - +4.4
+     - none
+     - 0
+     - 1,845.5 at synthesis
 
 The records of the runs that decided something are in this folder. Runs r01 to
 r03: Trial Placement covers the first placements of both levels, the patrol
@@ -446,8 +476,11 @@ the cause of release 2.1's thinner top setup and its fix. Run r19: Release
 Runs of Release 2.2, First Attempts covers the release runs that failed and
 why. Run r20: Release 2.2 Laid Out Again covers why the two mends of
 revision 3 needed a new layout, the partition's output margin that the
-first layout asked for, and the recorded sign-off runs. Runs r10 to r20 are
-at 909 ps. From r04 on, the
+first layout asked for, and the recorded sign-off runs. Run r21: Release
+2.2 with the AXI Readies Mended covers the top laid out again after the AXI
+slave's readies were mended, the root clock buffer's drop and the divider's
+port skew that its first layout showed, and the recorded sign-off runs. Runs
+r10 to r21 are at 909 ps. From r04 on, the
 slacks are the sign-off command's (or the flow's or flat timing's where the
 row says so), on extracted parasitics with propagated
 clocks, and overflow is global routing's count before detailed routing, which

@@ -63,37 +63,37 @@ scrb_subch_eco,timed_endpoints,40451
 scrb_subch_eco,wire_length_um,157383
 scrb_top,bench_cycles,9683
 scrb_top,bench_read_gbps,32
-scrb_top,cell_area_um2,3321.62
+scrb_top,cell_area_um2,3328.64
 scrb_top,core_area_um2,91154.2
 scrb_top,die_area_um2,91518.8
 scrb_top,excepted_endpoints,124
 scrb_top,exceptions,15
-scrb_top,hold_slack_ns,0.006752
+scrb_top,hold_slack_ns,0.004416
 scrb_top,max_delays_ns,1
 scrb_top,multicycles,3
 scrb_top,period_ns,1
-scrb_top,power_mw,110.86
-scrb_top,setup_slack_ns,0.134029
-scrb_top,synth_cells,12244
+scrb_top,power_mw,111.071
+scrb_top,setup_slack_ns,0.117049
+scrb_top,synth_cells,12236
 scrb_top,timed_endpoints,45772
-scrb_top,wire_length_um,261785
+scrb_top,wire_length_um,264094
 scrb_top_1100,bench_cycles,9683
 scrb_top_1100,bench_read_gbps,32
-scrb_top_1100,cell_area_um2,3321.62
+scrb_top_1100,cell_area_um2,3328.64
 scrb_top_1100,core_area_um2,91154.2
 scrb_top_1100,die_area_um2,91518.8
 scrb_top_1100,excepted_endpoints,124
 scrb_top_1100,exceptions,15
-scrb_top_1100,hold_slack_ns,0.006752
+scrb_top_1100,hold_slack_ns,0.004416
 scrb_top_1100,max_delays_ns,0.909
 scrb_top_1100,multicycles,3
 scrb_top_1100,period_ns,0.909
-scrb_top_1100,power_mw,121.613
+scrb_top_1100,power_mw,121.845
 scrb_top_1100,read_throughput_gbps,35.2035
-scrb_top_1100,setup_slack_ns,0.043029
-scrb_top_1100,synth_cells,12244
+scrb_top_1100,setup_slack_ns,0.026049
+scrb_top_1100,synth_cells,12236
 scrb_top_1100,timed_endpoints,45772
-scrb_top_1100,wire_length_um,261785
+scrb_top_1100,wire_length_um,264094
 scrb_top_1100_eco,bench_cycles,9683
 scrb_top_1100_eco,bench_read_gbps,32
 scrb_top_1100_eco,cell_area_um2,3287.66

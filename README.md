@@ -15,14 +15,17 @@ outlines, pins, pin order, layers and power grid, with release 2.1's spare
 clusters. Revision 3 adds a read-to-clear copy of each of the partition's
 eight statistics, a clear that keeps the increment of its own cycle, the
 patrol hold (`CTRL[1]` `PAT_HOLD`) with the partition's `STATUS[2]`, and
-revision 3 of `ID`. It also mends two rules that release 2.1 breaks: a
+revision 3 of `ID`. It also mends three rules that release 2.1 breaks: a
 rank-device flag that an increment sets in the cycle of its clearing
-`RD_FLAGS` write stays set, and `walk_ready` and the top's `evt_ready` are
-low in every cycle in which the partition is in reset (the specification,
-section 15). Release 2.1, release 2.0 and release 1.2 stay buildable from
+`RD_FLAGS` write stays set, `walk_ready` and the top's `evt_ready` are low
+in every cycle in which the partition is in reset, and the AXI slave's
+`s_axi_awready`, `s_axi_wready` and `s_axi_arready` are low in every cycle
+in which the slave is in reset (the specification, section 15). Release 2.1, release 2.0 and release 1.2 stay buildable from
 their own commits.
 
-![Partition of release 2.2 by unit, spare clusters ringed (run r20)](runs/scrb_subch_units_r20.png)
+![Partition of release 2.2 by unit, spare clusters ringed (run r20, unchanged in run r21)](runs/scrb_subch_units_r20.png)
+
+![Top of release 2.2 by unit, spare clusters ringed (run r21)](runs/scrb_top_units_r21.png)
 
 ## Targets and results
 
@@ -31,31 +34,32 @@ release 2.2's databases at 909 ps, beside release 2.1's figure and the
 figure of the same databases timed as the 1.0 GHz part. Sign-off figures
 come from the sign-off command's runs of `signoff/scrb_subch_1100.toml`,
 `signoff/scrb_top_1100.toml`, `signoff/scrb_subch.toml` and
-`signoff/scrb_top.toml`, recorded in `runs/signoff.csv` by run r20 (Run
-r20: Release 2.2 Laid Out Again), and own-check figures from `make checks`
-on the same databases. Release 2.1's figures are run r15's, which the
+`signoff/scrb_top.toml`, recorded in `runs/signoff.csv` by run r21 (Run
+r21: Release 2.2 with the AXI Readies Mended), and own-check figures from
+`make checks` on the same databases. The partition's layout is run r20's,
+byte for byte. Release 2.1's figures are run r15's, which the
 release runs of run r16 gave again.
 
 | Target | Limit | Release 2.2 at 909 ps | Release 2.1 at 909 ps | Release 2.2 at 1.0 GHz | Run |
 |---|---|---|---|---|---|
-| Power on the sustained workload, partition | <= 23.46 mW at 909 ps | 19.52 mW | 19.17 mW | 17.79 mW (2.1: 17.48) | r20, r15 |
-| Power on the sustained workload, top with six partitions | <= 144.5 mW at 909 ps | 121.61 mW | 118.98 mW | 110.86 mW (2.1: 108.46) | r20, r15 |
-| Setup at SS, partition, functional mode | >= 0 | +22.0 ps | +25.1 ps | +58.0 ps (2.1: +65.0) | r20 |
-| Setup at SS, top (partitions by their views) | >= 0 | +43.0 ps | +4.1 ps | +134.0 ps (2.1: +95.1) | r20 |
-| Hold, both levels, all three modes, SS/TT/FF | >= 0 | partition +5.3 ps, top +6.8 ps | partition +7.0 ps, top +7.5 ps | same | r20 |
-| AXI4-Lite and `irq`, 1.0 ns at the `axi_clk_out` pin, 20 fF | met at SS, TT, FF | met; read back from the top's views in all three modes (model AXI hold at FF +45.0 ps) | met | met | r20, `make handoff` |
-| Flat setup and hold across the hierarchy | >= 0 at SS, TT, FF | setup +42.5 ps (SS), hold +6.2 ps (FF) | +8.9 ps, +7.9 ps | not measured | r20, `make checks` |
-| Core-clock skew across the hierarchy | <= 100 ps | 83.4 ps (SS), 64.1 (TT), 53.2 (FF) | 85.3, 65.4, 57.1 ps | same tree | r20, `make checks` |
-| Skew classes (specification, section 13.4), 5 ps spare | 65, 15 and 30 ps | 54.6, 1.6 and 16.8 ps (SS); 34.5, 1.9 and 11.1 ps (FF) | 50.7, 6.9, 16.2 (SS); 30.9, 7.4, 12.0 (FF) | same tree | r20, `make checks` |
-| Port registers' skew (sign-off clocks check) | 5% of the period | met (45.5 ps bar) | met | met (50 ps bar) | r20 |
-| Read throughput (`bench_read_gbps` / period) | >= 35.2 GB/s | 35.204 GB/s (32 bytes a cycle) | 35.204 GB/s | 32.0 GB/s | r20 |
-| Function against release 1.2, every port, every cycle | equal, revision 3's fields left out | equal on 16 runs, 639,286 cycles (`CTRL[1]`, `STATUS[2]`, `ID` revision, copies and statistics after a kept increment left out) | equal on 16 runs, 633,345 cycles | same RTL | `make eco-lockstep` |
-| Spare cells | every register within 20 um of a cluster | 16 and 21 clusters, all free; farthest register 16.2 and 16.8 um | 16.5 and 18.6 um | same | r20, `make checks` |
+| Power on the sustained workload, partition | <= 23.46 mW at 909 ps | 19.52 mW | 19.17 mW | 17.79 mW (2.1: 17.48) | r21, r15 |
+| Power on the sustained workload, top with six partitions | <= 144.5 mW at 909 ps | 121.84 mW | 118.98 mW | 111.07 mW (2.1: 108.46) | r21, r15 |
+| Setup at SS, partition, functional mode | >= 0 | +22.0 ps | +25.1 ps | +58.0 ps (2.1: +65.0) | r21 |
+| Setup at SS, top (partitions by their views) | >= 0 | +26.0 ps | +4.1 ps | +117.0 ps (2.1: +95.1) | r21 |
+| Hold, both levels, all three modes, SS/TT/FF | >= 0 | partition +5.3 ps, top +4.4 ps | partition +7.0 ps, top +7.5 ps | same | r21 |
+| AXI4-Lite and `irq`, 1.0 ns at the `axi_clk_out` pin, 20 fF | met at SS, TT, FF | met; read back from the top's views in all three modes (model AXI hold at FF +30.4 ps) | met | met | r21, `make handoff` |
+| Flat setup and hold across the hierarchy | >= 0 at SS, TT, FF | setup +17.5 ps (SS), hold +6.2 ps (FF) | +8.9 ps, +7.9 ps | not measured | r21, `make checks` |
+| Core-clock skew across the hierarchy | <= 100 ps | 92.3 ps (SS), 71.1 (TT), 60.6 (FF) | 85.3, 65.4, 57.1 ps | same tree | r21, `make checks` |
+| Skew classes (specification, section 13.4), 5 ps spare | 65, 15 and 30 ps | 54.6, 7.3 and 17.1 ps (SS); 34.5, 9.2 and 11.3 ps (FF) | 50.7, 6.9, 16.2 (SS); 30.9, 7.4, 12.0 (FF) | same tree | r21, `make checks` |
+| Port registers' skew (sign-off clocks check) | 5% of the period | met (45.5 ps bar; the `axi_clk` divider 192 ps against 250 in the test modes) | met | met (50 ps bar) | r21 |
+| Read throughput (`bench_read_gbps` / period) | >= 35.2 GB/s | 35.204 GB/s (32 bytes a cycle) | 35.204 GB/s | 32.0 GB/s | r21 |
+| Function against release 1.2, every port, every cycle | equal, revision 3's fields left out | equal on 16 runs, 639,286 cycles (`CTRL[1]`, `STATUS[2]`, `ID` revision, copies, statistics after a kept increment and release 1.2's bus readies in the AXI slave's reset left out) | equal on 16 runs, 633,345 cycles | same RTL | `make eco-lockstep` |
+| Spare cells | every register within 20 um of a cluster | 16 and 21 clusters, all free; farthest register 16.2 and 15.6 um | 16.5 and 18.6 um | same | r21, `make checks` |
 | Abstracts against release 1.2 | equal pin for pin, same outline | equal, 1,245 and 6,637 pins | equal | same | `make lef-check` |
-| SLVT share of cells | <= 28% (plan well under 10%) | 1.9% over all levels | 1.6% | same | r20, `make checks` |
-| Static IR drop, share of a level | <= 1.0% per rail | partition 0.84%, top 0.90% | 0.90%, 0.62% | 0.77%, 0.82% | r20 |
-| Manufacturability rules report, DRC, LVS | clean | clean at both levels | clean | same | r20 |
-| Mutants caught | bars of the sign-off command | passed; survivors 99 and 107 (partition) and 92 (top) | passed | same RTL | r20 |
+| SLVT share of cells | <= 28% (plan well under 10%) | 1.9% over all levels | 1.6% | same | r21, `make checks` |
+| Static IR drop, share of a level | <= 1.0% per rail | partition 0.84%, top 0.66% | 0.90%, 0.62% | 0.77%, 0.60% | r21 |
+| Manufacturability rules report, DRC, LVS | clean | clean at both levels | clean | same | r21 |
+| Mutants caught | bars of the sign-off command | passed; survivors 99 and 107 (partition) and 92 and 112 (top) | passed | same RTL | r21 |
 
 The SRAMs have a typical view only, so every figure that rests on them is
 an estimate. Their model draws its clock energy on every edge whether or
@@ -68,24 +72,27 @@ Revision 3 is held as patches of the RTL, the testbench and reference
 model, and the documents in `eco/`, which `make eco-src` applies to a copy
 in the build folder, so that `rtl/`, `tb/` and `model/` stay as release 2.1
 has them. `make gds` synthesizes the patched RTL and lays out both levels
-with release 2.1's flow, with one addition: the partition's controller
-outputs are timed 60 ps tighter while hold is repaired at the clock tree
-stage, so that hold padding into the write-back SRAM stays off their way to
-the pin (the specification, section 15.5). The flag mend could not be made
-in metal on release 2.1's spares, because every one of the 20 flags would
-need a multiplexer of its own and each spare cluster holds one AO22 (Run
-r20: Release 2.2 Laid Out Again, section 2).
+with release 2.1's flow, with three additions (the specification, section
+15.5). The partition's controller outputs are timed 60 ps tighter while
+hold is repaired at the clock tree stage, so that hold padding into the
+write-back SRAM stays off their way to the pin. At the top, each rail of a
+root clock buffer gets the supply stacks of the nearest strap on either
+side, and the `axi_clk` divider's clock pin gets delay stages until it
+leads the top's registers by at most 200 ps, for the test modes' port skew.
+The flag mend could not be made in metal on release 2.1's spares, because
+every one of the 20 flags would need a multiplexer of its own and each spare
+cluster holds one AO22 (Run r20: Release 2.2 Laid Out Again, section 2).
 
-In the working build of run r20, all four configurations gave SIGNOFF PASS
+In the working build of run r21, all four configurations gave SIGNOFF PASS
 (28 and 29 checks at 909 ps and at 1.0 GHz) with the power goals met, and
 `make signoff` ran every own check `ok`, every bad input failing as it must,
 `make rev3-bad`, `make ready-check`, `make eco-lockstep`, the induction
-proofs and the statistics unit (Run r20: Release 2.2 Laid Out Again).
-`make handoff` read the views of both levels back in all three modes at
-SS, TT and FF with the bad case failing, and `make lef-check` found both
-abstracts equal to release 1.2's. Each mend's test fails on the RTL before
-the mend and passes after it (Friarbird-SCRB Release 2.2 Testbench Change,
-section 5).
+proofs and the statistics unit (Run r21: Release 2.2 with the AXI Readies
+Mended). `make handoff` read the views of both levels back in all three
+modes at SS, TT and FF with the bad case failing, and `make lef-check` found
+both abstracts equal to release 1.2's. Each mend's test fails on the RTL
+before the mend and passes after it (Friarbird-SCRB Release 2.2 Testbench
+Change, section 5).
 
 Release 2.2 is not yet released: the release runs (`make signoff
 SIGNOFF_ARGS=--release` on a clean checkout, then `make handoff`) are still
@@ -93,42 +100,45 @@ to be made.
 
 Open for release 2.2:
 
-* The AXI slave's readies can be high in the first `axi_clk` cycle of its
-  synchronized reset, when a request was in flight. The AXI protocol holds
-  every valid low while `axi_rst_n` is low, two cycles before that, so no
-  transfer can meet them, and they are left as they are. Clearing them a
-  cycle earlier would need the synchronizer's first stage in logic or a gate
-  on the output pins.
-* The partition readies' check runs around the testbench (`make
-  ready-check`), because the sign-off command's bench may not reach inside
-  the design. It ran on the RTL only, not on the netlists.
+* The ready check runs around the testbench (`make ready-check`), because
+  the sign-off command's bench may not reach inside the design. It judges
+  the partition readies at the partition pins and the AXI readies against
+  the slave's synchronized reset, on the RTL only, not on the netlists.
+* The AXI slave's `s_axi_bvalid`, `s_axi_rvalid` and `irq` still clear at
+  its first edge in reset, one `axi_clk` cycle after the readies, as the
+  interface's reset table gives.
+* The top's new mutant survivor 112 toggles bit 1 of the error log's head
+  pointer in every cycle. Every register access falls on one phase of the
+  divided bus clock, so no port shows it, and it is listed, not killed (Run
+  r21, section 5).
 * The induction proofs judge release 2.1's counter units against release
   1.2's. Revision 3's counter units differ from release 1.2's by design, so
   their changes rest on the testbench, the lockstep comparison and the
   statistics unit's proof (`make stats-unit`).
-* The top's static IR drop rose from 0.62% to 0.90% of its 1.0% share at
-  909 ps, at the root clock buffer.
 * The testbench's exact-cycle checks rest on latencies measured on the RTL
   and run with `pat_ready` held high (Friarbird-SCRB Release 2.2 Testbench
   Change, sections 6 and 7.6).
-* The lockstep comparison never sets `PAT_HOLD` and leaves out every
-  statistic read after a clear in an increment's cycle, so the hold and the
-  kept increment are checked by the revision 3 testbench alone
-  (Friarbird-SCRB Lockstep Comparison, section 7).
+* The lockstep comparison never sets `PAT_HOLD`, leaves out every
+  statistic read after a clear in an increment's cycle and takes release
+  1.2's bus readies as 0 while revision 3's slave is in reset, so the hold,
+  the kept increment and the readies' mend are checked by the revision 3
+  testbench and the ready check alone (Friarbird-SCRB Lockstep Comparison,
+  sections 6 and 7).
 * Carried from release 2.1: the equivalence checker ends undecided on both
   counter units and the decoder, which are proved equal to release 1.2's by
   induction and by sequential equivalence instead (`make retime-induct`,
   `make retime-seq`); only the first power lever was made; the top's timing
-  models read the AXI and `irq` ports 29 to 50 ps harsher than flat timing;
+  models read the AXI and `irq` ports 29 to 54 ps harsher than flat timing;
   the skew check measures the functional mode only; the mutant survivors 99
-  and 107 of the partition change no port.
+  and 107 of the partition and 92 of the top change no port.
 
 ## Release 2.1 (earlier)
 
-Release 2.1 is commit 488f7b9. It breaks two rules that release 2.2
+Release 2.1 is commit 488f7b9. It breaks three rules that release 2.2
 mends: an `RD_FLAGS` write of 1 clears a flag that an increment sets again
-in the same cycle, and `walk_ready` (and the top's `evt_ready`) is high in
-the first cycle of a partition reset (review rows R36 and R37). On a clean clone of it, with empty home and
+in the same cycle, `walk_ready` (and the top's `evt_ready`) is high in the
+first cycle of a partition reset, and the AXI readies can be high in the
+first cycle of the slave's reset (review rows R36, R37 and R40). On a clean clone of it, with empty home and
 build folders, `make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` built
 both levels, whose final DEFs equal run r15's byte for byte, and gave
 SIGNOFF PASS with the release bars on each of the four configurations
@@ -285,8 +295,8 @@ on each placed level, the lockstep comparison of revision 3 with release
 1.2's RTL (after its bad input has failed), the proofs of the decoder and
 walker against release 1.2's units (each with a bad copy that fails), the
 revision 3 testbench's new runs with their bad modes (`make rev3-bad`) and
-the partition readies' check with its bad modes (`make ready-check`, `make
-ready-check-bad`).
+the ready check of the partition and AXI readies with its bad modes (`make
+ready-check`, `make ready-check-bad`).
 
 `make eco-src` applies the revision 3 patches of `eco/` to a copy of the
 sources in the build folder, and `make gds` synthesizes that copy and lays
