@@ -501,7 +501,11 @@ bench of that check may not reach inside ``dut``. It runs in
 made before the flag and ready checks. With them, the recorded sign-off runs
 of both levels in run r20 (Run r20: Release 2.2 Laid Out Again) passed the
 design, bench, coverage, mutant and gate-level checks at 909 ps and at
-1.0 GHz, with the same coverage figures and survivors as section 5.
+1.0 GHz, with the same coverage figures and survivors as section 5. After
+the AXI readies' mend and its new reset table, the recorded runs of run r21
+(Run r21: Release 2.2 with the AXI Readies Mended) passed the same checks
+with the same coverage figures. The top's mutant draw changed with its RTL,
+and its survivors are 92 and 112 there.
 
 While the ready check was still part of the bench, the ten runs of section 5
 were made once on the synthesized netlists of both levels in ``build/eco``
