@@ -204,7 +204,8 @@ found both abstracts equal to release 1.2's (1,245 and 6,637 pins).
 ``make ci`` passed on a clean clone of commit c5d48f6 (the mend, the
 extended ready check and the lockstep variant, before the flow fixes) with
 an empty home folder in 2,009 s, while the first sign-off run used eight
-cores.
+cores, and on a clean clone of commit 799d3b8 (this record) in 1,527 s on
+an otherwise idle machine.
 
 8 Not Checked
 =============

@@ -282,9 +282,9 @@ The test command is
 
     make ci
 
-On a fresh clone with an empty home folder it took 23.4 minutes (1,406 s)
-at commit 504a97b on an idle machine, and 22.8 minutes (1,365 s) at commit
-3d3cf6d while a sign-off run used eight of the machine's cores. That is over
+On a fresh clone with an empty home folder it took 25.5 minutes (1,527 s)
+at commit 799d3b8 on an otherwise idle machine, and 33.5 minutes (2,009 s)
+at commit c5d48f6 while a sign-off run used eight of the machine's cores. That is over
 the 20-minute aim. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks of the grade's configurations, side by
 side with the flow of both levels to detailed placement at 909 ps (spare
